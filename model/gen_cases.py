@@ -1,0 +1,477 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+import bfwc_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+
+# Error variance per amplitude code, about (amplitude / 10)^2 with a floor
+# for code 0, whose coefficient was not reported at all.
+VARIANCE_TABLE = (60, 6, 10, 20, 40, 80, 160, 330)
+DELTA_QUARTER = 0x100
+
+
+def config_writes(variance=VARIANCE_TABLE, loading=DELTA_QUARTER, floor=None):
+    writes = [(model.ADDR_VARIANCE + n, v) for n, v in enumerate(variance)]
+    writes.append((model.ADDR_LOADING, loading))
+    if floor is not None:
+        writes.append((model.ADDR_PIVOT_FLOOR, floor))
+    writes.append((model.ADDR_CONTROL, 1))
+    return writes
+
+
+def estimated_cycles(precoder):
+    """Rough cycle count for the run-time budget (16 layers take about 12,500)."""
+    if precoder.report.rejected:
+        return 100
+    if precoder.discard:
+        return 2500
+    return 3100 + 590 * precoder.report.layers
+
+
+# BEAM CHOICES
+def layer_beams(rng, layout, strong=True):
+    """A Type II layer: orthogonal beams of one oversampling group."""
+    n1_count, n2_count = model.LAYOUTS[layout]
+    q1 = rng.randrange(4)
+    q2 = rng.randrange(4) if n2_count > 1 else 0
+    grid = [(k1, k2) for k1 in range(n1_count) for k2 in range(n2_count)]
+    rng.shuffle(grid)
+    beams = []
+    for b in range(4):
+        k1, k2 = grid[b % len(grid)]
+        m1 = 4 * k1 + q1
+        m2 = 4 * k2 + q2
+        if b == 0 and strong:
+            amp = (7, rng.randrange(4, 8))
+            phase = (0, rng.randrange(8))
+        else:
+            amp = (rng.randrange(1, 7), rng.randrange(1, 7))
+            phase = (rng.randrange(8), rng.randrange(8))
+        beams.append(model.Beam(m1, m2, amp, phase))
+    return beams
+
+
+def random_report(rng, tag, layers, layout, beams_per_layer):
+    beams = [layer_beams(rng, layout) for _ in range(layers)]
+    return model.Report(tag, layers, layout, beams_per_layer, beams)
+
+
+# CASE OUTPUT
+class Case:
+    def __init__(self, name, title, covers, writes, revision="A0"):
+        self.name = name
+        self.title = title
+        self.covers = covers
+        self.writes = writes
+        self.revision = revision
+        self.beats = []
+        self.notes = []
+        self.expected = []
+
+    def add(self, report, note="", expect="weights"):
+        self.add_beats(report.beats(), report.tag, note, expect)
+
+    def add_beats(self, beats, tag, note, expect):
+        self.beats.extend(beats)
+        if note:
+            self.notes.append("tag 0x%04x: %s" % (tag, note))
+        if expect != "dropped":
+            self.expected.append((tag, expect == "discard"))
+
+    def write(self, directory):
+        path = os.path.join(directory, self.name)
+        os.makedirs(path, exist_ok=True)
+        regs = model.Registers()
+        for addr, data in self.writes:
+            regs.write(addr, data)
+        floor = self.revision == "A1"
+        result = model.run(self.beats, regs, floor)
+        outcome = [(p.report.tag, p.discard) for p in result.precoders]
+        if outcome != self.expected:
+            raise SystemExit("case %s does not do what it is built for: expected %s, model gives %s"
+                             % (self.name, self.expected, outcome))
+        model.write_config(os.path.join(path, "config.hex"), self.writes)
+        model.write_csi(os.path.join(path, "csi.hex"), self.beats)
+        model.write_wgt(os.path.join(path, "wgt.hex"), result)
+
+        cycles = sum(estimated_cycles(p) for p in result.precoders)
+        lines = [
+            "Written by model/gen_cases.py (python3 model/gen_cases.py); do not edit.",
+            "",
+            self.title,
+            "",
+            "covers: %s" % self.covers,
+            "revision: %s" % self.revision,
+            "csi beats: %d" % len(self.beats),
+            "weight beats: %d" % len(result.wgt_beats()),
+            "expected: %s" % model.status_line(result),
+            "estimated cycles: %d" % cycles,
+            "",
+            "precoders in output order:",
+        ]
+        for n, precoder in enumerate(result.precoders):
+            report = precoder.report
+            layout = model.LAYOUT_NAMES.get(report.layout, "code %d" % report.layout)
+            state = "discard (%s)" % precoder.discard_reason if precoder.discard else "weights"
+            if precoder.floor_events:
+                state += ", %d pivot floor replacements" % precoder.floor_events
+            lines.append("  %2d tag 0x%04x K %2d layout %s L %d: %s"
+                         % (n, report.tag, report.layers, layout, report.beams_per_layer, state))
+        if self.notes:
+            lines.append("")
+            lines.append("notes:")
+            lines.extend("  " + note for note in self.notes)
+        with open(os.path.join(path, "case.txt"), "w") as f:
+            f.write("\n".join(lines) + "\n")
+        return result, cycles
+
+
+# CASES
+def workload():
+    rng = random.Random(1001)
+    case = Case("workload",
+                "Six back-to-back reports of 16 layers and 4 beams in the 4x4 layout, with a "
+                "nonzero variance table and delta = 0.25. The sustained run for throughput and "
+                "activity.",
+                "throughput target, design review R3 and R4",
+                config_writes())
+    for n in range(6):
+        case.add(random_report(rng, 0x100 + n, 16, 1, 4))
+    return case
+
+
+def spread_report(rng, tag, layout):
+    """Three layers whose ports span more than 1000:1 in power.
+
+    Beams 0 and 1 are half a period apart in n1 and carry equal phase codes, so
+    they add on even n1 and nearly cancel on odd n1 (amplitudes 1 and 0.71 on
+    polarization 0, 0.18 and 0.13 on polarization 1). A weak third beam on
+    layer 0 makes the columns of some port pairs nearly, not exactly, parallel.
+    """
+    n1_count, n2_count = model.LAYOUTS[layout]
+    q1 = rng.randrange(4)
+    layers = []
+    for l in range(3):
+        m2 = rng.randrange(4 * n2_count)
+        phases = (rng.randrange(8), rng.randrange(8))
+        third = model.Beam((q1 + n1_count + 2 * n1_count * rng.randrange(2)) % (4 * n1_count),
+                           rng.randrange(4 * n2_count), (1 if l == 0 else 0, 0),
+                           (rng.randrange(8), 0))
+        layers.append([model.Beam(q1, m2, (7, 2), phases),
+                       model.Beam(q1 + 2 * n1_count, m2, (6, 1), phases),
+                       third,
+                       model.Beam(0, 0, (0, 0), (0, 0))])
+    return model.Report(tag, 3, layout, 3, layers)
+
+
+def power_spread():
+    rng = random.Random(2002)
+    case = Case("power_spread",
+                "Port powers spread over more than 1000:1 (amplitude codes per polarization and "
+                "beams that cancel on every other port) with parallel and nearly parallel port "
+                "columns, "
+                "delta = 1/64. Every precoder must leave with weights, bit-exact.",
+                "design review R1 (column exponents)",
+                config_writes(variance=(0, 1, 2, 4, 8, 16, 32, 64), loading=16))
+    for tag, layout in ((0x200, 1), (0x201, 0)):
+        report = spread_report(rng, tag, layout)
+        spread, closest = port_statistics(report)
+        if spread < 1000 or not 0.99 < closest < 1.0:
+            raise SystemExit("report 0x%04x: power spread %.0f:1, closest columns %.6f"
+                             % (tag, spread, closest))
+        case.add(report, "%s layout, port powers spread %.0f:1, closest port columns that are "
+                 "not parallel at |cos| = %.4f" % (model.LAYOUT_NAMES[layout], spread, closest))
+    return case
+
+
+def port_statistics(report):
+    """Power ratio of the strongest to the weakest port, and the largest |cos| of
+    two columns that are not parallel up to the rounding of H."""
+    h = model.rebuild_channel(report)
+    columns = [[complex(*row[i]) for row in h] for i in range(model.PORTS)]
+    powers = [sum(abs(x) ** 2 for x in column) for column in columns]
+    closest = 0.0
+    for i in range(model.PORTS):
+        for c in range(i):
+            inner = abs(sum(x.conjugate() * y for x, y in zip(columns[i], columns[c])))
+            cosine = inner / (powers[i] * powers[c]) ** 0.5
+            if cosine < 1.0 - 1e-5:
+                closest = max(closest, cosine)
+    return max(powers) / min(powers), closest
+
+
+def layer_counts():
+    rng = random.Random(3003)
+    case = Case("layer_counts",
+                "A 16-layer report followed by reports of 1, 8 and 15 layers, so that loops "
+                "running past K would read the 16-layer subband's words.",
+                "design review R2 (layer count after a larger subband)",
+                config_writes())
+    for n, layers in enumerate((16, 1, 8, 15)):
+        case.add(random_report(rng, 0x300 + n, layers, 1, 4))
+    return case
+
+
+def layer_counts_after_reset():
+    rng = random.Random(3004)
+    case = Case("layer_counts_after_reset",
+                "Reports of 1, 8 and 15 layers as the first reports after reset, so that loops "
+                "running past K would read memory never written.",
+                "design review R2 (layer count after reset)",
+                config_writes())
+    for n, layers in enumerate((1, 8, 15)):
+        case.add(random_report(rng, 0x310 + n, layers, 1, 4))
+    return case
+
+
+def layouts():
+    rng = random.Random(5005)
+    case = Case("layouts",
+                "Each port layout (8x2, 4x4, 16x1) with 2, 3 and 4 beams per layer, one or two "
+                "layers each.",
+                "design review R5 (difference terms for every layout and beam count)",
+                config_writes())
+    n = 0
+    for layout in (0, 1, 2):
+        for beams_per_layer in (2, 3, 4):
+            case.add(random_report(rng, 0x500 + n, 1 + n % 2, layout, beams_per_layer))
+            n += 1
+    return case
+
+
+def malformed():
+    rng = random.Random(8008)
+    case = Case("malformed",
+                "Malformed reports between good ones: short, long, wrong marker, K = 0 and 17, "
+                "layout 3, L = 1 and 5, reserved header and beam bits, m1 and m2 out of range. "
+                "Every rejected report gives an 8-beat discard precoder with its tag, a wrong "
+                "marker gives nothing.",
+                "design review R8 (framing and range checks), discard precoder for K out of range",
+                config_writes())
+    tag = [0x800]
+
+    def good(layers=1, layout=1, beams_per_layer=2, note=""):
+        report = random_report(rng, tag[0], layers, layout, beams_per_layer)
+        tag[0] += 1
+        case.add(report, note)
+        return report
+
+    def header_only(layers, layout, beams_per_layer, reserved=0, marker=model.MARKER,
+                    extra=0, note=""):
+        report = model.Report(tag[0], layers, layout, beams_per_layer, [], reserved, marker)
+        tag[0] += 1
+        beats = [report.header()] + [rng.getrandbits(64) for _ in range(extra)]
+        case.add_beats([(n == len(beats) - 1, d) for n, d in enumerate(beats)], report.tag, note,
+                       "dropped" if marker != model.MARKER else "discard")
+
+    good(note="good")
+    report = random_report(rng, tag[0], 3, 1, 3)
+    tag[0] += 1
+    beats = report.beats()[:4]
+    case.add_beats([(n == 3, d) for n, (_, d) in enumerate(beats)], report.tag,
+                   "short, csi_last on the third of six layer beats", "discard")
+    report = random_report(rng, tag[0], 2, 1, 2)
+    tag[0] += 1
+    case.add_beats([(True, report.header())], report.tag,
+                   "short, csi_last on the header of a 2-layer report", "discard")
+    good(note="good after short reports")
+    report = random_report(rng, tag[0], 2, 0, 4)
+    tag[0] += 1
+    beats = [d for _, d in report.beats()] + [rng.getrandbits(64) for _ in range(3)]
+    case.add_beats([(n == len(beats) - 1, d) for n, d in enumerate(beats)], report.tag,
+                   "long, three extra beats before csi_last", "discard")
+    good(note="good after a long report")
+    report = random_report(rng, tag[0], 2, 1, 2)
+    report.marker = 0xBF5D
+    tag[0] += 1
+    case.add(report, "wrong marker 0xbf5d on a well framed 2-layer report, dropped", "dropped")
+    header_only(1, 1, 2, marker=0x0000, note="wrong marker 0x0000 on a lone beat, dropped")
+    good(note="good after wrong markers")
+    header_only(0, 1, 2, note="K = 0, csi_last on the header")
+    header_only(0, 1, 2, extra=2, note="K = 0, two more beats")
+    header_only(17, 1, 2, extra=34, note="K = 17 with 34 layer beats")
+    good(note="good after K out of range")
+    header_only(2, 3, 2, extra=4, note="layout 3")
+    header_only(2, 1, 1, extra=4, note="L = 1")
+    header_only(2, 1, 5, extra=4, note="L = 5")
+    header_only(2, 1, 2, reserved=0x000001, extra=4, note="reserved header bit 0 set")
+    header_only(2, 1, 2, reserved=0x400000, extra=4, note="reserved header bit 22 set")
+    good(note="good after bad header fields")
+
+    report = random_report(rng, tag[0], 2, 0, 3)
+    report.beams[1][2].m1 = 32
+    tag[0] += 1
+    case.add(report, "m1 = 32 in the 8x2 layout (layer 1, beam 2)", "discard")
+    report = random_report(rng, tag[0], 2, 2, 2)
+    report.beams[0][1].m2 = 4
+    tag[0] += 1
+    case.add(report, "m2 = 4 in the 16x1 layout (layer 0, beam 1)", "discard")
+    report = random_report(rng, tag[0], 1, 1, 4)
+    report.beams[0][3].reserved = 0x200
+    tag[0] += 1
+    case.add(report, "reserved beam bit 9 set (layer 0, beam 3)", "discard")
+    report = random_report(rng, tag[0], 2, 0, 2)
+    for layer in report.beams:
+        layer[2].m1 = 63
+        layer[3].reserved = 0x3FF
+    tag[0] += 1
+    case.add(report, "accepted: beams 2 and 3 are out of range but L = 2 ignores them")
+    good(layers=2, layout=2, beams_per_layer=4, note="good at the end")
+    return case
+
+
+def pivot_discard():
+    case = Case("pivot_discard",
+                "Reports whose matrix has a pivot that is not positive, with delta = 0 and "
+                "variance 0 for amplitude codes 0 and 7, between good reports.",
+                "pivot discard (STATUS.DISCARDED), recovery after a discarded subband",
+                config_writes(variance=(0, 40, 40, 60, 80, 120, 200, 0), loading=0))
+    rng = random.Random(9009)
+    case.add(random_report(rng, 0x900, 8, 1, 4), "good, full rank from the variances")
+    silent = [[model.Beam(rng.randrange(16), rng.randrange(16), (0, 0), (0, 0))
+               for _ in range(4)]]
+    case.add(model.Report(0x901, 1, 1, 2, silent),
+             "all amplitudes 0: the matrix is zero, pivot 0 is 0", "discard")
+    for tag, seed in ((0x902, NEGATIVE_PIVOT_SEED), (0x903, ZERO_PIVOT_SEED)):
+        report = rank_one_report(random.Random(seed), tag)
+        pivot = first_bad_pivot(report, case.writes)
+        if (pivot < 0) != (tag == 0x902):
+            raise SystemExit("seed %d no longer gives the intended pivot (%d)" % (seed, pivot))
+        case.add(report,
+                 "one layer of amplitude code 7 only: rank one, a Schur pivot rounds to %s"
+                 % ("a negative value" if tag == 0x902 else "zero"), "discard")
+    case.add(random_report(rng, 0x904, 8, 0, 4), "good after the discards")
+    return case
+
+
+def rank_one_report(rng, tag):
+    beams = [[model.Beam(rng.randrange(16), rng.randrange(16), (7, 7),
+                         (rng.randrange(8), rng.randrange(8))) for _ in range(4)]]
+    return model.Report(tag, 1, 1, 2, beams)
+
+
+# Seeds of rank_one_report whose first non-positive pivot is negative (-1 in
+# column 2) or zero (column 1) under the pivot_discard configuration.
+NEGATIVE_PIVOT_SEED = 8
+ZERO_PIVOT_SEED = 1
+
+
+def first_bad_pivot(report, writes):
+    regs = model.Registers()
+    for addr, data in writes:
+        regs.write(addr, data)
+    precoder = model.compute(report, regs)
+    column = getattr(precoder, "pivot_column", None)
+    if column is None:
+        raise SystemExit("report 0x%04x has no pivot that is not positive" % report.tag)
+    return precoder.cholesky[column][column][0]
+
+
+def weak_layers():
+    case = Case("weak_layers",
+                "Weak and nearly collinear layers with delta = 1/64: one layer of a single "
+                "beam at amplitude 0.125 on one polarization, two layers that differ only in "
+                "a weak beam's phase, and four layers of which two are weak.",
+                "weak and nearly collinear layers",
+                config_writes(loading=16))
+    rng = random.Random(4004)
+    weak = [[model.Beam(5, 9, (1, 0), (3, 0)), model.Beam(0, 0, (0, 0), (0, 0)),
+             model.Beam(0, 0, (0, 0), (0, 0)), model.Beam(0, 0, (0, 0), (0, 0))]]
+    case.add(model.Report(0x400, 1, 1, 2, weak), "one beam of amplitude 0.125 on polarization 0")
+    base = layer_beams(rng, 1)
+    twin = [model.Beam(b.m1, b.m2, b.amp, b.phase) for b in base]
+    twin[3] = model.Beam(base[3].m1, base[3].m2, (1, 1),
+                         ((base[3].phase[0] + 1) % 8, base[3].phase[1]))
+    base[3] = model.Beam(base[3].m1, base[3].m2, (1, 1), base[3].phase)
+    case.add(model.Report(0x401, 2, 1, 4, [base, twin]),
+             "two layers that differ only in the phase of a beam of amplitude 0.125")
+    layers = [layer_beams(rng, 1) for _ in range(2)]
+    for _ in range(2):
+        layers.append([model.Beam(b.m1, b.m2, (1, rng.randrange(0, 2)), b.phase)
+                       for b in layer_beams(rng, 1, strong=False)])
+    case.add(model.Report(0x402, 4, 1, 4, layers), "two strong and two weak layers")
+    return case
+
+
+def random_mixed():
+    rng = random.Random(6006)
+    case = Case("random_mixed",
+                "Random reports with random layer count, layout and beam count, for runs with "
+                "random stalls on both streams.",
+                "stall handling on the CSI and weight streams",
+                config_writes(variance=(50, 5, 9, 18, 36, 72, 144, 300), loading=0x0C0))
+    for n in range(7):
+        layers = rng.choice((1, 1, 2, 3, 4, 6, 9))
+        case.add(random_report(rng, 0x600 + n, layers, rng.randrange(3), rng.randrange(2, 5)))
+    return case
+
+
+def floor_case(name, floor, title):
+    case = Case(name, title,
+                "A1 pivot floor and FLOOR status bit (design review R9), not run on A0",
+                config_writes(variance=(0, 40, 40, 60, 80, 120, 200, 0), loading=0, floor=floor),
+                revision="A1")
+    rng = random.Random(7000 + floor)
+    case.add(rank_one_report(random.Random(NEGATIVE_PIVOT_SEED), 0x700 + floor),
+             "rank one: a negative Schur pivot, replaced by the floor")
+    case.add(rank_one_report(random.Random(ZERO_PIVOT_SEED), 0x701 + floor),
+             "rank one: a zero Schur pivot, replaced by the floor")
+    case.add(random_report(rng, 0x702 + floor, 4, 1, 3), "full rank from the variances")
+    return case
+
+
+def pivot_floor_02():
+    return floor_case("pivot_floor_02", 0x02,
+                      "A1 with PIVOT_FLOOR = 0x02 and delta = 0: negative, zero and small "
+                      "positive pivots take 0x02 as their upper byte instead of discarding.")
+
+
+def pivot_floor_05():
+    case = Case("pivot_floor_05",
+                "A1 with PIVOT_FLOOR = 0x05 and delta = 0.25: ordinary reports in which the "
+                "floor replaces a few small pivots (or none) and leaves the others.",
+                "A1 pivot floor and FLOOR status bit (design review R9), not run on A0",
+                config_writes(floor=0x05), revision="A1")
+    rng = random.Random(7200)
+    case.add(spread_report(rng, 0x7A0, 1), "port powers over 1000:1")
+    case.add(random_report(rng, 0x7A1, 2, 0, 3), "ordinary report, 8x2")
+    case.add(random_report(rng, 0x7A2, 4, 1, 4), "ordinary report, 4x4")
+    case.add(random_report(rng, 0x7A3, 1, 2, 2), "ordinary report, 16x1")
+    return case
+
+
+def pivot_floor_7f():
+    return floor_case("pivot_floor_7f", 0x7F,
+                      "A1 with PIVOT_FLOOR = 0x7f and delta = 0: nearly every pivot is "
+                      "replaced, while the output scale, whose mantissa is above 0x4000, "
+                      "must never be.")
+
+
+CASES = [workload, power_spread, layer_counts, layer_counts_after_reset, layouts, malformed,
+         pivot_discard, weak_layers, random_mixed, pivot_floor_02, pivot_floor_05, pivot_floor_7f]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--out", default=CASE_DIR, help="case directory (default tests/cases)")
+    parser.add_argument("--only", action="append", help="write only this case")
+    args = parser.parse_args(argv)
+    total = 0
+    for make in CASES:
+        case = make()
+        if args.only and case.name not in args.only:
+            continue
+        result, cycles = case.write(args.out)
+        total += cycles
+        print("%-24s %s, about %d cycles" % (case.name, model.status_line(result), cycles))
+    print("about %d cycles in all" % total)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
