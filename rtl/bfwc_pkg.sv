@@ -2,7 +2,7 @@
 package bfwc_pkg;
 
   // SIZING
-  parameter int LANES = 4;  // lanes of the MAC array, 3 to 5
+  parameter int LANES = 3;  // lanes of the MAC array, 3 to 5
 
   // BANKS
   parameter int BANKS = 12;
