@@ -1,0 +1,727 @@
+  // WORKLOAD
+  // Back-to-back 16-layer subbands with both streams free; the steady state is taken from the later precoders
+  task automatic test_workload();
+    logic [31:0] capability;
+    int lanes;
+    int count;
+    longint unsigned interval;
+    longint unsigned worst;
+
+    u_csi.set_pattern(seed, 0, 1, 0, 1);
+    u_weights.set_pattern(seed, 0, 0, 1, 1);
+    reg_read(ADDR_CAPABILITY, capability);
+    if (capability !== CAPABILITY_VALUE)
+      fail($sformatf("CAPABILITY reads %h, expected %h", capability, CAPABILITY_VALUE));
+    lanes = int'(capability[7:0]);
+    $display("FIGURE lanes %0d", lanes);
+
+    queue_case(WORKLOAD_CASE);
+    drain();
+
+    count = u_weights.last_cycles.size();
+    if (count < 4)
+      fail($sformatf("workload gave %0d precoders, too few for a steady state", count));
+    worst = 0;
+    for (int i = count - 3; i < count; i++) begin
+      interval = u_weights.last_cycles[i] - u_weights.last_cycles[i - 1];
+      $display("precoder %0d: %0d clk cycles after the previous one", i, interval);
+      if (interval > worst)
+        worst = interval;
+    end
+    $display("FIGURE precoder_cycles %0d", worst);
+    $display("FIGURE steady_start_ns %0.0f", u_weights.last_times[count - 4]);
+    $display("FIGURE steady_end_ns %0.0f", u_weights.last_times[count - 1]);
+    if (worst * longint'(lanes) > 65536)
+      fail($sformatf("%0d cycles per precoder with %0d lanes exceed the target of 65536 / LANES", worst, lanes));
+    check_idle_status("after the workload");
+  endtask
+
+  // RANDOM HANDSHAKES
+  task automatic test_random();
+    int stall;
+    enable();
+    u_csi.set_pattern(seed, 35, 6, 4, 300);
+    u_weights.set_pattern(seed, 35, 0, 1, 1);
+    foreach (random_cases[i])
+      queue_case(random_cases[i]);
+    configure_defaults();
+    queue_good(1 + draw(3));
+    queue_report(report_kind_t'(BAD_MARKER + draw(BEAM_RESERVED_SET - BAD_MARKER + 1)), 1 + draw(3), draw(3), 2 + draw(3));
+    queue_good(1 + draw(3));
+
+    // Long back-pressure while reports keep coming
+    while (wgt_valid !== 1'b1)
+      @(posedge clk);
+    stall = 8000 + draw(4000);
+    u_weights.stall(stall);
+    repeat (2 + draw(2))
+      queue_good(1 + draw(2));
+    clk_cycles(stall + 2);
+
+    // Short random stalls on both sides
+    u_weights.set_pattern(seed, 30, 2, 100, 1500);
+    repeat (3 + draw(2))
+      queue_good(1 + draw(4));
+    drain();
+    check_idle_status("after random handshakes");
+  endtask
+
+  // CONFIGURATIONS AND LAYOUTS
+  task automatic test_cases();
+    if (model_cases.size() == 0)
+      fail("no cases to run");
+    u_csi.set_pattern(seed, 10, 3, 0, 1);
+    u_weights.set_pattern(seed, 10, 0, 1, 1);
+    foreach (model_cases[i])
+      queue_case(model_cases[i]);
+
+    // The pivot floor has no effect in this revision: zero and negative pivots are still discarded
+    floor_override = 8'h7F;
+    queue_case("pivot_discard");
+    floor_override = -1;
+    drain();
+    check_idle_status("after the cases");
+  endtask
+
+  // MALFORMED REPORTS
+  task automatic expect_event(input int position, input string what);
+    logic [31:0] want;
+    want = 32'h1 << position;
+    drain();
+    if (events != want)
+      fail($sformatf("bench fault: %s set events %h", what, events));
+    reg_expect(ADDR_STATUS, want, what);
+    reg_write(ADDR_STATUS, ~want);
+    reg_expect(ADDR_STATUS, want, {what, ", after clearing the other bits"});
+    reg_write(ADDR_STATUS, want);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", after clearing its bit"});
+    events = '0;
+  endtask
+
+  task automatic test_malformed();
+    report_kind_t kind;
+    report_kind_t kinds [$];
+    int mixed;
+    enable();
+    u_csi.set_pattern(seed, 20, 4, 0, 1);
+    u_weights.set_pattern(seed, 20, 0, 1, 1);
+
+    // One of each, each with its own STATUS bit
+    for (int k = BAD_MARKER; k <= BEAM_RESERVED_SET; k++)
+      kinds.push_back(report_kind_t'(k));
+    foreach (kinds[k]) begin
+      kind = kinds[k];
+      queue_report(kind, 1 + draw(4), draw(3), 2 + draw(3));
+      expect_event(kind == BAD_MARKER ? STATUS_DROPPED : STATUS_REJECTED, kind.name());
+    end
+    queue_report(SHORT, 1, draw(3), 2 + draw(3));
+    expect_event(STATUS_REJECTED, "report of one layer cut short");
+
+    // Zero pivot, with a pivot floor that must not act in this revision
+    reg_write(ADDR_LOADING, 32'h0);
+    reg_write(ADDR_PIVOT_FLOOR, 32'h7F);
+    queue_report(PIVOT, 1 + draw(2), draw(3), 2 + draw(3));
+    expect_event(STATUS_DISCARDED, "zero pivot");
+    reg_write(ADDR_LOADING, {17'h0, LOADING_RESET});
+
+    // Malformed reports mixed with good ones, back to back
+    u_csi.set_pattern(seed, 0, 1, 0, 1);
+    mixed = 9 + draw(3);
+    for (int i = 0; i < mixed; i++) begin
+      if (i % 3 == 1)
+        queue_good(1 + draw(2));
+      else
+        queue_report(report_kind_t'(BAD_MARKER + draw(BEAM_RESERVED_SET - BAD_MARKER + 1)), 1 + draw(16), draw(3),
+                     2 + draw(3));
+    end
+    foreach (malformed_cases[i])
+      queue_case(malformed_cases[i]);
+    drain();
+    check_idle_status("after mixed reports");
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] patterns [$];
+    logic [15:0] unlisted [$];
+    int positions [$];
+    longint unsigned taken;
+    int unsigned headers;
+
+    // Reset values
+    foreach (register_addresses[i])
+      reg_expect(register_addresses[i], reset_value(register_addresses[i]), "reset value");
+    if (LANES < 3 || LANES > 5)
+      fail($sformatf("LANES is %0d", LANES));
+
+    // Read and write
+    patterns = '{32'hFFFF_FFFF, 32'h0, 32'hAAAA_AAAA, 32'h5555_5555, random_word()};
+    foreach (writable_addresses[i]) begin
+      address = writable_addresses[i];
+      if (address == ADDR_CONTROL)
+        continue;
+      foreach (patterns[p]) begin
+        reg_write(address, patterns[p]);
+        reg_expect(address, patterns[p] & writable_mask(address), "read after write");
+      end
+    end
+    foreach (writable_addresses[i])
+      if (writable_addresses[i] != ADDR_CONTROL)
+        reg_write(writable_addresses[i], random_word());
+    check_configuration("each register keeps its own value");
+
+    // CONTROL holds ENABLE only
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL with ENABLE written 0");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL with every bit written 1");
+
+    // Unlisted addresses, aliases of listed ones among them
+    unlisted = '{16'h0006, 16'h0007, 16'h0010, 16'h0011, 16'h001F, 16'h00FF, 16'h7FFF, 16'hFFFF, 16'hBF0C};
+    for (int b = 4; b < 16; b++) begin
+      unlisted.push_back(16'h0001 | (16'h1 << b));
+      unlisted.push_back(16'h0003 | (16'h1 << b));
+      unlisted.push_back(16'h000A | (16'h1 << b));
+    end
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+    end
+    check_configuration("after writes to unlisted addresses");
+
+    // Read-only registers
+    reg_write(ADDR_CAPABILITY, ~CAPABILITY_VALUE);
+    reg_write(ADDR_PRECODER_COUNT, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_idle_status("read-only registers written");
+    check_configuration("read-only registers written");
+
+    // STATUS bits, each cleared alone by writing one
+    reg_write(ADDR_LOADING, 32'h0);
+    reg_write(ADDR_VARIANCE, 32'h0);
+    u_csi.set_pattern(seed, 0, 1, 0, 1);
+    u_weights.set_pattern(seed, 0, 0, 1, 1);
+    queue_report(BAD_MARKER, 1, 0, 2);
+    queue_report(LAYERS_ZERO, 0, 0, 2);
+    queue_report(PIVOT, 1, draw(3), 2 + draw(3));
+    drain();
+    check_idle_status("three events");
+    for (int b = 0; b < 32; b++)
+      if (b != STATUS_REJECTED && b != STATUS_DROPPED && b != STATUS_DISCARDED)
+        positions.push_back(b);
+    foreach (positions[i])
+      reg_write(ADDR_STATUS, 32'h1 << positions[i]);
+    check_idle_status("STATUS written with ones outside its sticky bits");
+    positions = '{STATUS_DROPPED, STATUS_REJECTED, STATUS_DISCARDED};
+    foreach (positions[i]) begin
+      reg_write(ADDR_STATUS, 32'h1 << positions[i]);
+      events[positions[i]] = 1'b0;
+      check_idle_status($sformatf("STATUS bit %0d cleared", positions[i]));
+    end
+
+    // BUSY while a subband is in the block
+    reg_write(ADDR_LOADING, {17'h0, LOADING_RESET});
+    headers = reports;
+    queue_report(GOOD, 16, draw(3), 4);
+    while (reports == headers)
+      @(posedge clk);
+    repeat (2 + draw(2))
+      reg_expect(ADDR_STATUS, 32'h1 << STATUS_BUSY, "BUSY while a 16-layer subband is in the block");
+    drain();
+    check_idle_status("BUSY after the subband left");
+
+    // BUSY while a report is parsed and while the output waits for ready
+    taken = u_csi.accepted;
+    queue_report(GOOD, 4, draw(3), 2 + draw(3));
+    while (u_csi.accepted < taken + 3)
+      @(posedge clk);
+    u_csi.hold(1'b1);
+    clk_cycles(20);
+    reg_expect(ADDR_STATUS, 32'h1 << STATUS_BUSY, "BUSY while a report is parsed");
+    u_csi.hold(1'b0);
+    u_weights.stall(100000);
+    while (wgt_valid !== 1'b1)
+      @(posedge clk);
+    clk_cycles(2000);
+    reg_expect(ADDR_STATUS, 32'h1 << STATUS_BUSY, "BUSY while the output waits for ready");
+    u_weights.stall(0);
+    drain();
+    check_idle_status("BUSY after the output");
+
+    // ENABLE low holds the next header, not the report in progress
+    headers = reports;
+    queue_report(GOOD, 12, draw(3), 4);
+    queue_report(GOOD, 1, draw(3), 2);
+    while (reports == headers)
+      @(posedge clk);
+    reg_write(ADDR_CONTROL, 32'h0);
+    while (u_csi.pending() > 3)
+      @(posedge clk);
+    clk_cycles(3000);
+    if (u_csi.pending() != 3)
+      fail("the second report was taken while CONTROL.ENABLE was 0");
+    enable();
+    drain();
+    check_idle_status("after ENABLE was low");
+
+    // Pivot floor is stored and read back, and FLOOR stays 0
+    repeat (3 + draw(2)) begin
+      data = random_word();
+      reg_write(ADDR_PIVOT_FLOOR, data);
+      reg_expect(ADDR_PIVOT_FLOOR, data & 32'hFF, "PIVOT_FLOOR");
+    end
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_FLOOR);
+    check_idle_status("FLOOR");
+    check_configuration("end of the register test");
+  endtask
+
+  // STATUS CLEAR MEETING ITS SET EVENT
+  // The clocks are made commensurate here so that each repetition lines up the same way in the core. For each
+  // delay of the event, a read shows whether the event came first; a clear issued at the same moment must then
+  // leave the bit set whenever the read did not yet see it.
+  task automatic queue_event(input int position);
+    case (position)
+      STATUS_DROPPED: queue_report(BAD_MARKER, 1, 0, 2, 1);
+      STATUS_REJECTED: queue_report(LAYERS_ZERO, 0, 0, 2, 1);
+      default: queue_report(PIVOT, 1, 1, 2);
+    endcase
+  endtask
+
+  // One repetition: event after delay clk cycles, access after wait_regs reg_clk cycles; returns the bit
+  task automatic meet(input int position, input int delay, input int wait_regs, input bit clear, output bit seen);
+    logic [31:0] data;
+    reg_cycles(2);
+    @(posedge reg_clk);
+    fork
+      begin
+        clk_cycles(delay);
+        queue_event(position);
+      end
+      begin
+        reg_cycles(wait_regs);
+        if (clear)
+          reg_write(ADDR_STATUS, 32'h1 << position);
+        else
+          reg_read(ADDR_STATUS, data);
+      end
+    join
+    drain();
+    if (clear)
+      reg_read(ADDR_STATUS, data);
+    seen = data[position];
+    reg_write(ADDR_STATUS, 32'h1 << position);
+    events = '0;
+  endtask
+
+  // The event comes between d_lower and d_upper clk cycles after its report is queued
+  task automatic sweep_clear(input int position, input int d_lower, input int d_upper, input string name);
+    int wait_regs;
+    int low;
+    int high;
+    int middle;
+    bit seen;
+    bit kept;
+    bit seen_before;
+    bit kept_before;
+
+    // Bracket the delay at which the read stops seeing the event
+    wait_regs = d_upper / 9 + 3;
+    low = 9 * wait_regs - d_upper - 10;
+    if (low < 0)
+      low = 0;
+    high = 9 * wait_regs - d_lower + 40;
+    meet(position, low, wait_regs, 1'b0, seen);
+    if (!seen)
+      fail($sformatf("%s: no event %0d clk cycles after its report", name, 9 * wait_regs - low));
+    meet(position, high, wait_regs, 1'b0, seen);
+    if (seen)
+      fail($sformatf("%s: event seen before its report was sent", name));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      meet(position, middle, wait_regs, 1'b0, seen);
+      if (seen)
+        low = middle;
+      else
+        high = middle;
+    end
+
+    // Around the boundary, every delay either shows the event to the read or keeps it through the clear
+    seen_before = 1'b1;
+    kept_before = 1'b0;
+    for (int delay = low - 3; delay <= high + 3; delay++) begin
+      if (delay < 0)
+        continue;
+      meet(position, delay, wait_regs, 1'b0, seen);
+      meet(position, delay, wait_regs, 1'b1, kept);
+      $display("%s: event delay %0d, read sees it %0d, kept through the clear %0d", name, delay, seen, kept);
+      if (!seen && !kept)
+        fail($sformatf("%s: bit lost when its clear met the event (delay %0d)", name, delay));
+      if ((seen && !seen_before) || (kept_before && !kept))
+        fail($sformatf("%s: outcome not monotonic in the event's delay (delay %0d)", name, delay));
+      seen_before = seen;
+      kept_before = kept;
+    end
+    if (seen_before || !kept_before)
+      fail($sformatf("%s: the sweep did not cross the event", name));
+  endtask
+
+  task automatic test_status_clear();
+    logic [31:0] data;
+    realtime start;
+    realtime unseen;
+    realtime seen_time;
+    enable();
+    u_csi.set_pattern(seed, 0, 1, 0, 1);
+    u_weights.set_pattern(seed, 0, 0, 1, 1);
+    reg_period = 9.0 * clk_period;
+    reg_realign = 1'b1;
+    reg_cycles(4);
+
+    sweep_clear(STATUS_DROPPED, 0, 30, "DROPPED");
+    sweep_clear(STATUS_REJECTED, 0, 30, "REJECTED");
+
+    // The pivot discard comes late: find about when, by polling
+    reg_write(ADDR_LOADING, 32'h0);
+    @(posedge reg_clk);
+    start = $realtime;
+    queue_event(STATUS_DISCARDED);
+    unseen = start;
+    data = '0;
+    while (!data[STATUS_DISCARDED]) begin
+      if ($realtime - start > 50000.0)
+        fail("no zero-pivot discard within 50 us");
+      reg_read(ADDR_STATUS, data);
+      if (!data[STATUS_DISCARDED])
+        unseen = u_reg.request_time;
+    end
+    seen_time = u_reg.ack_time;
+    drain();
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_DISCARDED);
+    events = '0;
+    sweep_clear(STATUS_DISCARDED, int'((unseen - start) / clk_period), int'((seen_time - start) / clk_period) + 20,
+                "DISCARDED");
+    reg_write(ADDR_LOADING, {17'h0, LOADING_RESET});
+    check_idle_status("after the sweeps");
+  endtask
+
+  // CORE RESET ALONE
+  // Resets the core between clock edges; the source keeps the rest of a report in progress, which the block then
+  // drops as it looks for a header
+  task automatic reset_core_in_traffic(input string what);
+    bit mid_report;
+    between_edges();
+    mid_report = !at_header;
+    $display("%s: core reset at %0.3f ns, in mid-report %b, csi_valid %b, wgt_valid %b", what, $realtime,
+             mid_report, csi_valid, wgt_valid);
+    u_csi.restart(mid_report);
+    fork
+      core_reset(RESET_NS);
+      begin
+        // Register access in the first reg_clk cycle after the reset ends
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        u_reg.at_once = 1'b1;
+        reg_expect(ADDR_STATUS, 32'h0, {what, ": STATUS in the first access after the core reset"});
+      end
+    join
+    clk_cycles(200);
+    if (reports != 0)
+      fail({what, ": a header was taken before ENABLE was set again"});
+    check_configuration({what, ": configuration after the core reset"});
+    reg_expect(ADDR_PRECODER_COUNT, 32'h0, {what, ": PRECODER_COUNT after the core reset"});
+    enable();
+    if (mid_report)
+      events[STATUS_DROPPED] = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit cancelled;
+    int unsigned headers;
+    enable();
+    u_csi.set_pattern(seed, 0, 1, 0, 1);
+    u_weights.set_pattern(seed, 20, 0, 1, 1);
+
+    // Beat offered in mid-report
+    queue_good(3);
+    queue_good(2);
+    while (!(reports == 1 && u_csi.accepted >= 3 && csi_valid && csi_ready && !csi_last))
+      @(posedge clk);
+    reset_core_in_traffic("beat offered in mid-report");
+    queue_good(1);
+    drain();
+    check_idle_status("after the reset in mid-report");
+
+    // Precoder being computed
+    clear_events();
+    headers = reports;
+    queue_good(4);
+    while (reports == headers)
+      @(posedge clk);
+    clk_cycles(1500 + draw(1000));
+    reset_core_in_traffic("precoder being computed");
+    queue_good(2);
+    drain();
+    check_idle_status("after the reset during a computation");
+
+    // Precoder being sent, the next report waiting
+    clear_events();
+    u_csi.set_pattern(seed, 30, 4, 0, 1);
+    queue_good(2);
+    queue_good(1);
+    queue_good(3);
+    while (!(u_weights.sending && wgt_valid))
+      @(posedge clk);
+    u_weights.stall(20 + draw(20));
+    clk_cycles(10);
+    reset_core_in_traffic("precoder being sent");
+    queue_good(1);
+    queue_report(LONG, 1, 0, 2);
+    drain();
+    check_idle_status("after the reset during the output");
+
+    // Register write in progress
+    clear_events();
+    fork
+      u_reg.transfer(1'b1, ADDR_LOADING, 32'h1234, data, cancelled);
+      begin
+        reg_cycles(2);
+        between_edges();
+        core_reset(RESET_NS);
+      end
+    join
+    if (cancelled)
+      fail("a register write was cancelled by the core reset");
+    reg_read(ADDR_LOADING, data);
+    if (data != 32'h1234 && data != {17'h0, LOADING_RESET})
+      fail($sformatf("LOADING reads %h after a write met the core reset", data));
+    shadow[ADDR_LOADING] = data;
+
+    // Fewer layers than before, as the first reports after the core reset
+    queue_case("layer_counts_after_reset");
+    drain();
+    check_idle_status("after the reset during a register write");
+  endtask
+
+  // REGISTER RESET ALONE
+  task automatic test_register_reset();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    bit cancelled;
+    int steps;
+
+    enable();
+    reg_write(ADDR_LOADING, 32'h155);
+    reg_write(ADDR_VARIANCE + 1, 32'h2AAA);
+    reg_write(ADDR_PIVOT_FLOOR, 32'h33);
+    u_csi.set_pattern(seed, 20, 4, 0, 1);
+    u_weights.set_pattern(seed, 20, 0, 1, 1);
+    queue_good(3);
+    queue_report(SHORT, 2, draw(3), 3);
+    queue_good(2);
+    queue_report(BAD_MARKER, 1, 0, 2);
+    queue_good(4);
+
+    // Idle register port, traffic running
+    clk_cycles(500 + draw(2000));
+    between_edges();
+    register_reset(RESET_NS);
+    u_reg.at_once = 1'b1;
+    reg_expect(ADDR_LOADING, 32'h155, "LOADING in the first access after the register reset");
+    check_configuration("configuration after the register reset");
+
+    // Write in progress
+    steps = 5 + draw(2);
+    for (int step = 0; step < steps; step++) begin
+      previous = shadow[ADDR_VARIANCE + 3];
+      value = {17'h0, 15'(random_word())};
+      fork
+        u_reg.transfer(1'b1, ADDR_VARIANCE + 3, value, data, cancelled);
+        begin
+          reg_cycles(1 + step);
+          between_edges();
+          register_reset(RESET_NS);
+        end
+      join
+      reg_read(ADDR_VARIANCE + 3, data);
+      if (data != value && (data != previous || !cancelled))
+        fail($sformatf("VARIANCE3 reads %h after its write of %h met the register reset", data, value));
+      shadow[ADDR_VARIANCE + 3] = data;
+      reg_expect(ADDR_VARIANCE + 3, data, "VARIANCE3 read again");
+    end
+
+    // Request raised during the reset and held until it is acknowledged
+    fork
+      register_reset(RESET_NS);
+      begin
+        reg_cycles(1);
+        u_reg.hold_in_reset = 1'b1;
+        u_reg.transfer(1'b0, ADDR_LOADING, '0, data, cancelled);
+        if (cancelled || data != 32'h155)
+          fail($sformatf("request held through the register reset: LOADING reads %h", data));
+      end
+    join
+
+    drain();
+    check_idle_status("traffic across register resets");
+    check_configuration("configuration across register resets");
+  endtask
+
+  // RESET IN EACH CYCLE OF A TRANSFER
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit cancelled;
+    realtime reset_time;
+    realtime write_ack;
+    int length;
+
+    // Length of one write, in clk cycles
+    reg_write(ADDR_LOADING, 32'h0042);
+    length = int'(($realtime - u_reg.request_time) / clk_period) + 4;
+    $display("a register write takes %0d clk cycles", length - 4);
+
+    // Core reset from each clk cycle of a write
+    for (int delay = 0; delay < length; delay++) begin
+      value = {17'h0, 15'(random_word())};
+      if (value == {17'h0, LOADING_RESET})
+        value = 32'h0;
+      fork
+        u_reg.transfer(1'b1, ADDR_LOADING, value, data, cancelled);
+        begin
+          @(posedge reg_req);
+          clk_cycles(delay);
+          between_edges();
+          reset_time = $realtime;
+          core_reset(RESET_NS);
+        end
+      join
+      if (cancelled)
+        fail($sformatf("write cancelled by a core reset %0d clk cycles into it", delay));
+      write_ack = u_reg.ack_time;
+      u_reg.at_once = 1'b1;
+      reg_read(ADDR_LOADING, data);
+      if (data != value && data != {17'h0, LOADING_RESET})
+        fail($sformatf("core reset %0d cycles into a write of %h: LOADING reads %h", delay, value, data));
+      if (write_ack < reset_time && data != {17'h0, LOADING_RESET})
+        fail($sformatf("core reset after the write's acknowledge did not reset LOADING (delay %0d)", delay));
+      shadow[ADDR_LOADING] = data;
+    end
+
+    // Core reset from each reg_clk cycle of a read
+    for (int delay = 0; delay < length; delay += 3) begin
+      fork
+        u_reg.transfer(1'b0, ADDR_CAPABILITY, '0, data, cancelled);
+        begin
+          @(posedge reg_req);
+          clk_cycles(delay);
+          between_edges();
+          core_reset(RESET_NS);
+        end
+      join
+      if (cancelled || data !== CAPABILITY_VALUE)
+        fail($sformatf("read across a core reset %0d clk cycles into it gave %h", delay, data));
+    end
+
+    // Register reset from each clk cycle of a write, then an access in the first cycle after it
+    for (int delay = 0; delay < length; delay++) begin
+      previous = shadow[ADDR_LOADING];
+      value = previous ^ {17'h0, 15'(1 + draw(32767))};
+      fork
+        begin
+          u_reg.transfer(1'b1, ADDR_LOADING, value, data, cancelled);
+          // Posted during the reset, the read is raised as soon as it ends
+          wait (reg_rst_n === 1'b0);
+          reg_read(ADDR_LOADING, data);
+        end
+        begin
+          @(posedge reg_req);
+          clk_cycles(delay);
+          between_edges();
+          register_reset(RESET_NS);
+        end
+      join
+      if (data != value && data != previous)
+        fail($sformatf("register reset %0d cycles into a write of %h: LOADING reads %h", delay, value, data));
+      if (!cancelled && data != value)
+        fail($sformatf("acknowledged write lost to a register reset %0d cycles into it", delay));
+      reg_expect(ADDR_LOADING, data, "LOADING read again after the register reset");
+      shadow[ADDR_LOADING] = data;
+    end
+
+    // Register reset from each reg_clk cycle of a read
+    for (int delay = 0; delay < length; delay += 3) begin
+      fork
+        begin
+          u_reg.transfer(1'b0, ADDR_CAPABILITY, '0, data, cancelled);
+          if (!cancelled && data !== CAPABILITY_VALUE)
+            fail($sformatf("read across a register reset %0d clk cycles into it gave %h", delay, data));
+          wait (reg_rst_n === 1'b0);
+          reg_expect(ADDR_CAPABILITY, CAPABILITY_VALUE, "first read after a register reset");
+        end
+        begin
+          @(posedge reg_req);
+          clk_cycles(delay);
+          between_edges();
+          register_reset(RESET_NS);
+        end
+      join
+    end
+    check_configuration("after the reset sweeps");
+  endtask
+
+  // BOTH RESETS
+  task automatic test_both_resets();
+    logic [31:0] data;
+    bit cancelled;
+    bit mid_report;
+    int rounds;
+    enable();
+    u_csi.set_pattern(seed, 25, 4, 0, 1);
+    u_weights.set_pattern(seed, 25, 0, 1, 1);
+    rounds = 3 + draw(1);
+    for (int round = 0; round < rounds; round++) begin
+      queue_good(1 + draw(3));
+      queue_report(SHORT, 2, draw(3), 2);
+      queue_good(1 + draw(2));
+      fork
+        begin
+          clk_cycles(200 + draw(5000));
+          between_edges();
+          mid_report = !at_header;
+          u_csi.restart(mid_report);
+          fork
+            core_reset(RESET_NS);
+            begin
+              #(real'(draw(2000)) / 1000.0);
+              register_reset(RESET_NS);
+            end
+          join
+        end
+        begin
+          reg_cycles(draw(400));
+          u_reg.transfer(draw(2) == 1, ADDR_VARIANCE + 5, 32'h0777, data, cancelled);
+        end
+      join
+      u_reg.at_once = 1'b1;
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after both resets");
+      shadow[ADDR_VARIANCE + 5] = '0;
+      reg_read(ADDR_VARIANCE + 5, data);
+      if (data != 0 && data != 32'h0777)
+        fail($sformatf("VARIANCE5 reads %h after both resets", data));
+      shadow[ADDR_VARIANCE + 5] = data;
+      check_configuration("after both resets");
+      reg_expect(ADDR_PRECODER_COUNT, 32'h0, "PRECODER_COUNT after both resets");
+      enable();
+      if (mid_report)
+        events[STATUS_DROPPED] = 1'b1;
+      queue_good(1);
+      drain();
+      check_idle_status("after both resets");
+      clear_events();
+    end
+  endtask
