@@ -1,0 +1,72 @@
+# DESIGN
+export DESIGN_NAME = bfwc
+export DESIGN_NICKNAME = bfwc
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bfwc.v
+# The flow's SDC leaves scan_en and test_mode free; the placed timing report
+# reads the functional one.
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/bfwc_flow.sdc
+export LAYOUT_SDC_FILE := $(SDC_FILE)
+export FUNC_SDC_FILE ?= $(PROJECT_DIR)/constraints/bfwc_func.sdc
+export CHECKED_SDC_FILES = $(LAYOUT_SDC_FILE) $(FUNC_SDC_FILE) $(PROJECT_DIR)/constraints/bfwc_shift.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# CORNERS
+# Placement and its timing run at the slow corner, which sets the clock.
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT
+
+# FLOORPLAN
+# Core 346.032 x 81.0 um (6408 sites by 300 rows), sized for 52% after the scan
+# swap and spare insertion at LANES = 3. The synthesized 8,816 um2 of cells grow
+# by the factor seen on the four-lane netlist (10,487 to 12,326 um2 with SDFHx1
+# flops, sizing, port buffers, taps and 2.6% spares) to about 10,360 um2. With the
+# SRAMs (12 x 351.1 um2 by LEF) that is 14,575 um2, hence 28,030 um2 of core. The
+# height leaves 37 um of logic below the SRAM row, and with 300 rows the SRAMs'
+# top edge meets the core's with their M4 pins on track.
+export CORE_AREA = 1.08 1.08 347.112 82.08
+export DIE_AREA = 0 0 348.192 83.16
+
+# MACROS AND PINS
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -corner_avoidance 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export SRAM_HALO = 2
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export SRAM_CHANNEL_WIDTH = 14.04
+export SRAM_PAIR_GAP = 4.104
+export SRAM_ROW_X = 44.064
+
+# SCAN SWAP, TAPS AND GRID
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 40
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export SCAN_CHAINS_CLK = 15
+export SPARE_GRID = 36 28
+export SPARE_SHARE = 0.025
+export PIVOT_STAGE_PATTERN = u_pivot.input_*
+export PIVOT_FLOOR_STAGE = u_pivot.input_d*
+export PIVOT_FLOOR_FIELD = u_pivot.floor_q*
+
+export SKIP_REPORT_METRICS = 1
