@@ -163,7 +163,9 @@ module bfwc_csi
   logic        beat_last;
   logic [63:0] beat;
 
-  assign accept = csi_valid && csi_ready;
+  // The raw reset only gates the port. A beat taken inside on the edge where the reset
+  // starts is cleared by the synchronized reset, which asserts at the same moment.
+  assign accept = csi_valid && ready;
   assign csi_ready = ready && rst_n_async;
 
   always_ff @(posedge clk) begin

@@ -262,8 +262,9 @@ module bfwc_out
   logic [127:0] next_data;
   logic         move;
 
+  // The raw reset only gates the port; inside, the synchronized reset clears the head.
   assign wgt_valid = head_valid && rst_n_async;
-  assign pop = wgt_valid && wgt_ready;
+  assign pop = head_valid && wgt_ready;
   assign move = next_valid && (!head_valid || pop);
 
   always_ff @(posedge clk) begin
