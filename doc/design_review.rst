@@ -1,0 +1,275 @@
+BFWC design review
+==================
+
+Before design work the architecture was reviewed independently, from the
+requirements and the architecture alone. Each finding is a concrete case
+worked through the design, and only faults that such a case shows are
+listed. A second review read the fixed architecture the same way. Later
+changes to the architecture, and corrections to the arithmetic, are recorded
+at the end.
+
+Bench runs are named by their plusargs. Where a cover does not exist yet, the
+table says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - After panel 0 with A'[4][4] = 2^-5, A'[5][5] = 1 and
+       ``|A'[5][4]| = 2^-3``, rows of one column want different exponents,
+       so an element saturates or loses bits, and a later exponent change
+       rescales stored mantissas.
+     - serious
+     - Column exponents are fixed before the first write from the diagonal
+       bounds and held in flops. Write-back only aligns and rounds.
+     - +test=cases (case power_spread, over 1000:1 with nearly parallel port
+       columns), bit-exact against the model
+   * - R2
+     - K = 8 writes 256 channel words, but loops over 16 layers read stale
+       words of an earlier subband, or random words after reset.
+     - serious
+     - Every loop runs over the header's K, and a precoder is 8K beats.
+     - +test=cases (cases layer_counts and layer_counts_after_reset, K = 1, 8
+       and 15), gate-level runs of the sign-off tool from random memory
+   * - R3
+     - A background program sharing lane state with the factorization
+       overwrites panel operands, or the scaling slips past 18 cycles.
+     - serious
+     - One phase at a time on all lanes. The subband order was changed again
+       after the second review (case 1), and a bank and register-file
+       scoreboard later replaced the drain between phases.
+     - +test=workload, turnaround assertion in every run
+   * - R4
+     - The solves ask the two channel banks for 3 accesses a cycle, so each
+       solve takes about 3,200 cycles and LANES = 5 has only a few percent of
+       margin.
+     - minor
+     - Each lane keeps its right-hand side in its register file and L is
+       broadcast from the covariance banks. The schedule is derived for the
+       LANES chosen.
+     - +test=workload (cycles per precoder against 65,536 / LANES). The
+       core's unit testbench meets the target at LANES = 3, 4 and 5, at 5 by
+       only 50 cycles.
+   * - R5
+     - Four twiddles a cycle from one table at the west end make the
+       error-covariance pass take 3,200 cycles and collide with the rebuild.
+     - minor
+     - A small sine table in each lane. The CSI unit writes error descriptors
+       into the filling covariance buffer.
+     - +test=workload, +test=cases (case layouts, each layout and beam
+       count)
+   * - R6
+     - A toggle handshake repeats a held write after a core reset, or
+       acknowledges a write never done. A core reset shorter than a reg_clk
+       period can be missed.
+     - serious
+     - Level request and acknowledge, each domain's reset state crossed to
+       the other, the side that stays up drops its half, minimum reset length
+       of five reg_clk periods.
+     - +test=reset_sweep (each reset alone in every cycle of a register
+       transfer, with an access in the first cycle after it),
+       +test=both_resets (both together from a random start),
+       +test=core_reset, +test=register_reset
+   * - R7
+     - Gated flops keep power-up values through reset, so wgt_valid can rise
+       with a random tag. csi_ready takes a beat on the first edge of a
+       reset.
+     - serious
+     - Synchronized reset ORed into every clock-gate enable, handshake flops
+       on ungated leaves, csi_ready, wgt_valid and reg_ack ANDed with the raw
+       reset.
+     - the four-state reset simulation, gate-level runs of the sign-off tool,
+       +test=core_reset (reset asserted with a beat offered)
+   * - R8
+     - A short report leaves channel words unwritten, the next beat after a
+       core reset is taken as a header, and K above 16 wraps addresses.
+     - serious
+     - Framing on csi_last, a header with a marker and range checks, dropping
+       through csi_last, a discard precoder for a rejected report.
+     - +test=malformed (short, long, bad marker, out-of-range fields),
+       +test=core_reset (core reset in mid-report)
+   * - R9
+     - A0 lacks what A1 needs. A spare flop on a gated leaf misses the event,
+       the floor would act on the output scale, and no spare mix was given.
+     - serious
+     - Spare flops on ungated leaves, a diagonal flag in the pivot input
+       stage, the A1 change listed gate by gate and the spare mix sized from
+       it.
+     - the model's A1 cases pivot_floor_02, pivot_floor_05 and
+       pivot_floor_7f (the output scale never replaced), A1 bench (not built
+       yet), A1 sign-off (not run yet)
+   * - R10
+     - A 40 um spare grid against a 34.7 um channel pitch leaves a port
+       register about 38 um from the nearest spares.
+     - minor
+     - One cluster at mid-height in every SRAM channel and a grid of about
+       36 x 28 um in the logic.
+     - the spare coverage rules of the CI floorplan check
+   * - R11
+     - Row segments of 10 um between macro halos get no taps, so the 30 um
+       tap rule fails for some 900 port flops.
+     - serious
+     - Our own tap script puts a tap in every channel row segment.
+     - signoff run --early, the CI floorplan check
+   * - R12
+     - With 300 ps of slack in the pivot input stage, the A1 floor (about
+       600 ps) misses by about 300 ps and may resize nothing.
+     - serious
+     - An empty A0 stage with at least 700 ps of slack, the discard check one
+       stage later (turnaround 14 of 18 cycles), spare MAJ and AO22 beside
+       it.
+     - the pivot stage slack check, A1 sign-off (not run yet)
+   * - R13
+     - Sizing the core at 52% from the synthesized netlist lands near 56%
+       after the scan swap, spares and taps.
+     - minor
+     - Utilization counts SDFHx1 area, spares and taps, measured after the
+       swap and spare insertion.
+     - the CI floorplan check
+   * - R14
+     - 1,000 spare cells and 32 flops are about 102 um2, 1.45% of the cell
+       area.
+     - minor
+     - Spares sized from area, with a count of each cell type per cluster.
+     - the spare share rule of the CI floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - With the order factor(n), accumulate(n + 1), solve(n), the solves of
+       the last subband of a burst wait for a report that never comes, so its
+       precoder never leaves.
+     - serious
+     - Fixed by the schedule change. The lanes finish one subband before the
+       next, so every accepted report gives its precoder without further
+       input.
+     - +test=workload and +test=cases, whose final precoder follows the
+       final report with no input after it
+   * - 2
+     - A register request that is already high when reg_rst_n ends is never
+       acknowledged, because the port waits to see it low.
+     - serious
+     - Fixed in the register bridge. A request that is high when the
+       synchronized release arrives is a new request. The wait for a low
+       request stays only on the clk side of the crossing.
+     - +test=register_reset (request raised during the reset and held until
+       acknowledged)
+   * - 3
+     - L columns with different exponents are summed in one trailing-update
+       accumulation before any alignment.
+     - serious
+     - Fixed by the per-product alignment stage in each lane, between the
+       multiplier and the accumulator.
+     - +test=cases (case power_spread), bit-exact against the model
+   * - 4
+     - Y and W have no exponent rule. With K = 1, one beam of amplitude 1/8
+       on 16 ports and delta = 1/64, ``|w| = 0.47``, 3.8 times ``|h|``, and
+       the weights saturate in the exponent of H.
+     - serious
+     - Fixed by the Y exponent 0 and the W exponent from the loading, with
+       their bounds in the specification.
+     - +test=cases (case weak_layers), the accuracy table
+   * - 5
+     - If the A1 floor compares the upper byte unsigned, a negative diagonal
+       (0xFFF0 against floor 0x02) is not replaced.
+     - serious
+     - Fixed in the specification. The comparison is signed and the field's
+       range is 0 to 127.
+     - the model's A1 case pivot_floor_02 (negative and zero pivots
+       replaced), A1 bench (not built yet)
+   * - 6
+     - The discard precoder has no defined length when K is out of range
+       (K = 0 gives zero beats, K = 17 gives 136).
+     - serious
+     - Fixed. A discard precoder is exactly 8 beats of zeros.
+     - +test=malformed (K = 0 and K = 17)
+
+Architecture changes
+--------------------
+
+The changes below were reviewed in the same way, against the throughput
+budget, the bank access rates and the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - Change
+     - Reason
+     - Cover
+   * - sequential subband schedule
+     - Second review case 1. The budget for K = 16 stays at about 12,500 of
+       16,384 cycles, because the rebuild and the output overlap on the
+       other buffer pair.
+     - +test=workload
+   * - 32-entry lane register file
+     - A lane solves a whole right-hand side in place, with one rounding per
+       element and no partial-sum exponents. It costs 512 flops a lane, which
+       the outline, sized from the synthesized netlist, counts.
+     - the CI floorplan check (utilization), +test=workload
+   * - three lanes instead of four
+     - Four lanes gave 74,636 synthesized cells against an estimate of about
+       50,000. Three give 62,109 and 17,091 cycles per 16-layer precoder,
+       22% inside the target of 21,845.
+     - +test=workload (51,273 lane cycles against 65,536), the CI floorplan
+       check
+
+Corrections from the reference model
+------------------------------------
+
+Writing the reference model showed five faults in the bit-exact arithmetic
+and one in the memory map. The specification holds the corrected rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - Correction
+     - Failing case
+     - Cover
+   * - conjugated error term in the Gram pass
+     - The error covariance must match the Gram term ``conj(H_li) H_lc``.
+       Unconjugated, the term was off by 1.5 against a magnitude of 1.7 in a
+       random 4x4 report.
+     - +test=cases, bit-exact against the model
+   * - backward-solve product exponent eL_i
+     - L_ki lies in column i. With eL_k the workload's first precoder had an
+       error of -16 dB.
+     - +test=workload, bit-exact against the model
+   * - solve frames from the pivot exponent
+     - eL_i follows the largest diagonal at or below row i, while L_ii of a
+       nearly dependent port is far smaller, so t_i and u_i lost bits.
+       ``L_ii <= 2^(1 - e_r(i))`` gives the tight frame.
+     - +test=cases (case power_spread), the accuracy table
+   * - difference-term exponent per polarization
+     - A fixed exponent of 6 kept about 7 bits of T and capped the accuracy
+       at about -44 dB.
+     - the accuracy table
+   * - normalized output power
+     - With a fixed exponent of P, a one-layer precoder had a P mantissa of 1
+       and its norm was 27% off.
+     - +test=cases (case weak_layers, K = 1), the accuracy table
+   * - matrix address within a column's words
+     - The address cs4(c) + (i >> 2) reached 150 and overlapped the
+       descriptors from address 144. Subtracting c >> 2 fills exactly 0 to
+       143.
+     - +test=cases, gate-level runs of the sign-off tool from random memory

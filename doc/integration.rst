@@ -1,0 +1,117 @@
+BFWC integration notes
+======================
+
+The block is a hard macro placed as a strip between the uplink control
+decoder (north) and the downlink precoding block (south). The chip holds eight
+instances, two per 100 MHz carrier, and every instance is the same layout.
+Port behaviour is specified in the interface description, and the clocks,
+targets and floorplan in the specification.
+
+Clocks
+------
+
+- clk and reg_clk enter on the west edge. The block builds its own clock
+  trees, and the hand-off Liberty carries their insertion delays.
+- The two clocks are asynchronous to each other. The block crosses between
+  them in the register bridge only, through two-flop synchronizers.
+- Both clocks must run while either reset is low, because each reset is
+  released through a synchronizer and its state crosses to the other domain.
+- In scan shift mode both clocks run at the period given in the
+  specification's modes table. No scan chain mixes the two clocks, so their
+  shift clocks need no alignment.
+
+Resets
+------
+
+- rst_n resets the clk domain and reg_rst_n the reg_clk domain. Both may be
+  asserted at any time, asynchronously, and each is released through the
+  block's own synchronizer.
+- The minimum length and what each reset does alone are given in the
+  interface description.
+- csi_ready, wgt_valid and reg_ack are ANDed with their domain's raw reset,
+  so each falls as soon as its reset is asserted, between clock edges if the
+  reset comes there. The path from each reset pin to those outputs is timed
+  within one period of the domain's clock, port budget included. A neighbour
+  that stays out of reset should treat a handshake in the cycle in which the
+  reset is asserted as not taken.
+- The downlink block must accept a precoder that ends without wgt_last,
+  which is what a core reset in mid-precoder gives.
+- After a core reset CONTROL.ENABLE is 0, so the chip's software must write
+  the configuration and ENABLE again.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 24
+
+   * - Side
+     - Ports
+     - Pins
+     - Placement
+   * - north
+     - csi_valid, csi_last, csi_data[63:0], csi_ready
+     - 67
+     - M5, over the CSI unit at the west end
+   * - south
+     - wgt_valid, wgt_last, wgt_data[127:0], wgt_tag[15:0], wgt_ready
+     - 147
+     - M5, under the output unit at the west end
+   * - west
+     - clk, reg_clk, rst_n, reg_rst_n, reg_req, reg_we, reg_addr[15:0],
+       reg_wdata[31:0], reg_ack, reg_rdata[31:0], test_mode, scan_en,
+       scan_in[15:0], scan_out[15:0]
+     - 121
+     - M4
+   * - east
+     - none
+     -
+     -
+
+The pin order is handed off with the views.
+
+Supply pins
+-----------
+
+VDD and VSS are the block's M7 straps, which run across its full height. The
+chip grid above (M8 and up) must connect to every strap. The block's grid
+keeps its own static drop within the specification's limit, and since drops
+add, the chip grid must hold its share to what remains of the chip's budget.
+The power figures that the grid was sized for are in the specification,
+section Power grid.
+
+What the chip must provide
+--------------------------
+
+- Port timing within the budgets of the specification's targets. The
+  neighbours' own paths to and from the ports must fit in the rest of the
+  clk period.
+- Drivers at least as strong as BUFx2_ASAP7_75t_R on every input, and at most
+  4 fF of load on every output, which puts the neighbours' port registers
+  next to the boundary.
+- test_mode and scan_en held low in function, and a test controller that
+  drives the 16 chains in scan shift mode.
+- A register bus that gives each instance its own request and acknowledge.
+  The block decodes the full 16-bit address and answers every address.
+- The uplink decoder sends the unused beam fields of a report as zero (see
+  the interface description, section CSI reports).
+
+Hand-off views
+--------------
+
+For each revision (A0 and A1) the hand-off holds, from one clean build:
+
+- GDS and LEF of the block,
+- Liberty of the block at each corner it is timed at,
+- the routed netlist and its SPEF,
+- the SDC of each mode,
+- the pin order,
+- a note of the spares used and the margin left.
+
+The layout flow's final stage writes the GDS, the routed DEF, the netlist and
+the SPEF of A0. The LEF, the Liberty views, the pin order file and every A1
+view are not built yet.
+
+Figures that involve the SRAMs rest on a typical-only SRAM model and are
+estimates.

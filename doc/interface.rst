@@ -1,0 +1,528 @@
+BFWC interface
+==============
+
+The block takes CSI reports on a 64-bit valid/ready stream from the uplink
+control decoder and sends precoder weights on a 128-bit valid/ready stream to
+the downlink precoding block. A request/acknowledge register port carries the
+configuration. The two streams run on clk and the register port on reg_clk,
+which is asynchronous to clk.
+
+Ports
+-----
+
+Inputs are sampled on the rising edge of their clock. A valid/ready transfer
+takes place on a rising clk edge where both valid and ready are high. The
+block does not require the sender to hold csi_valid until a beat is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     -
+     - clk domain reset, active low, asserted asynchronously
+   * - reg_clk
+     - in
+     - 1
+     -
+     - register port clock, asynchronous to clk
+   * - reg_rst_n
+     - in
+     - 1
+     -
+     - reg_clk domain reset, active low, asserted asynchronously
+   * - csi_valid
+     - in
+     - 1
+     - clk
+     - a CSI beat is offered
+   * - csi_ready
+     - out
+     - 1
+     - clk
+     - the block takes the offered beat, forced low while rst_n is low
+   * - csi_last
+     - in
+     - 1
+     - clk
+     - final beat of a report
+   * - csi_data
+     - in
+     - 64
+     - clk
+     - CSI beat
+   * - wgt_valid
+     - out
+     - 1
+     - clk
+     - a weight beat is offered, forced low while rst_n is low
+   * - wgt_ready
+     - in
+     - 1
+     - clk
+     - the sink takes the offered beat
+   * - wgt_last
+     - out
+     - 1
+     - clk
+     - final beat of a precoder
+   * - wgt_data
+     - out
+     - 128
+     - clk
+     - four weights
+   * - wgt_tag
+     - out
+     - 16
+     - clk
+     - ``{discard, tag[14:0]}``
+   * - reg_req
+     - in
+     - 1
+     - reg_clk
+     - register request
+   * - reg_we
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write, 0 for a read
+   * - reg_addr
+     - in
+     - 16
+     - reg_clk
+     - word address
+   * - reg_wdata
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - reg_clk
+     - acknowledge, forced low while reg_rst_n is low
+   * - reg_rdata
+     - out
+     - 32
+     - reg_clk
+     - read data, valid while reg_ack is high
+   * - test_mode
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in function
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable and clock-gate test enable, 0 in function
+   * - scan_in
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     -
+     - scan chain outputs
+
+CSI reports
+-----------
+
+A report is a header beat followed by two beats per layer, 1 + 2K beats in
+all, with csi_last high on the final beat and low on every other.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Bits
+     - Field
+     - Valid values
+   * - 63:48
+     - marker
+     - 16'hBF5C
+   * - 47:33
+     - tag
+     - any
+   * - 32:28
+     - K, layers
+     - 1 to 16
+   * - 27:26
+     - layout
+     - 0 (8x2), 1 (4x4), 2 (16x1)
+   * - 25:23
+     - L, beams per layer
+     - 2 to 4
+   * - 22:0
+     - reserved
+     - 0
+
+Layer l (0 to K - 1) takes beats 1 + 2l and 2 + 2l. The first holds beam 0 in
+bits 31:0 and beam 1 in bits 63:32, the second beam 2 in bits 31:0 and beam 3
+in bits 63:32.
+
+.. list-table:: Beam field
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Bits
+     - Field
+     - Valid values
+   * - 31:26
+     - m1, first beam index
+     - below 4 N1 (32, 16 or 64 for layouts 0, 1, 2)
+   * - 25:22
+     - m2, second beam index
+     - below 4 N2 (8, 16 or 4)
+   * - 21:19
+     - amplitude code, polarization 0
+     - any
+   * - 18:16
+     - phase code, polarization 0
+     - any
+   * - 15:13
+     - amplitude code, polarization 1
+     - any
+   * - 12:10
+     - phase code, polarization 1
+     - any
+   * - 9:0
+     - reserved
+     - 0
+
+Beams b >= L are ignored and are not checked. Their fields should be sent as
+zero, because a beat that carries 16'hBF5C in bits 63:48 is taken as a header
+where a header is expected (after a reset in mid-report, for example).
+
+The parser expects a header after rst_n and after every beat with csi_last.
+The configuration that a report uses (LOADING and VARIANCE0 to VARIANCE7) is
+snapshotted when its header is accepted.
+
+csi_ready is low
+
+- while rst_n is low,
+- at a header while CONTROL.ENABLE is 0,
+- at a header while the next buffer in turn is not free (section
+  `Order, back-pressure and throughput`_),
+- in the cycle after every accepted beat, so the block takes at most one
+  beat every two cycles,
+- while the block rebuilds a layer's channel, after the layer's second beat,
+- for a few cycles after a report ends, while its buffer is handed on.
+
+csi_ready comes from a flop, gated only by rst_n, and does not depend on
+csi_valid or on the beat's content. So every header, with any marker, waits
+for ENABLE and a free buffer. Beyond these rules the cycles in which
+csi_ready is high are not specified.
+
+Malformed reports
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Report
+     - Outcome
+   * - header with a wrong marker
+     - beats dropped through the next csi_last (the header's own if it has
+       one), no output, STATUS.DROPPED set
+   * - right marker, a header field out of range (K = 0 or above 16, layout 3,
+       L below 2 or above 4, reserved bits not 0)
+     - rejected
+   * - right marker, a beam b < L with m1 or m2 out of range or reserved bits
+       not 0
+     - rejected
+   * - csi_last before beat 1 + 2K (short), the header itself included
+     - rejected
+   * - no csi_last on beat 1 + 2K (long)
+     - rejected
+
+Once a report is rejected, its remaining beats are taken and dropped through
+the next csi_last. A rejected report sets STATUS.REJECTED and gives a discard
+precoder with the header's tag. It keeps its place in the report order.
+
+A subband whose factorization meets a pivot <= 0 also gives a discard
+precoder, and sets STATUS.DISCARDED.
+
+Weights
+-------
+
+A precoder for K layers is 8K beats, layer by layer. Beat 8l + q carries ports
+4q to 4q + 3 of layer l, with port 4q + m in ``wgt_data[32m +: 32]`` as
+``{im[15:0], re[15:0]}``. A weight is a 16-bit two's complement fraction
+(value m x 2^-15). The weights of one precoder have unit total power up to
+rounding, and they equal the reference model's output bit for bit.
+
+wgt_tag carries ``{discard, tag}`` on every beat, with the tag of the report,
+and wgt_last is high on the final beat only.
+
+A discard precoder is exactly 8 beats of zero data with wgt_tag = {1, tag} and
+wgt_last on the 8th beat, whatever K the header gave.
+
+Once wgt_valid is high it stays high, with wgt_data, wgt_tag and wgt_last
+unchanged, until the beat is taken. Only rst_n ends a beat early, and a
+precoder cut by rst_n ends without wgt_last.
+
+Order, back-pressure and throughput
+-----------------------------------
+
+- Every report with the right marker gives exactly one precoder, without
+  further input, unless rst_n intervenes. Precoders leave in report order.
+- No precoder starts before its report's final beat has been taken.
+- The block holds two buffers. A report takes one from the acceptance of its
+  header until its precoder's final beat has been taken. A header waits with
+  csi_ready low until the next buffer in turn is free, so at most two reports
+  are held.
+- With wgt_ready low the block keeps its current beat, finishes computing the
+  held subbands and stops taking reports once both buffers are full. Nothing
+  is lost or reordered.
+- In steady state, with 16-layer four-beam reports offered back to back and
+  wgt_ready high, the block sends one precoder per 65,536 / LANES clk cycles
+  or fewer (21,845 for the three lanes built). The workload run measures the
+  cycles between the final beats of consecutive precoders.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on reg_clk.
+
+1. The master drives reg_we, reg_addr and reg_wdata and raises reg_req. It
+   holds all of them stable until reg_ack is high.
+2. The block performs the access and raises reg_ack. For a read, reg_rdata
+   is valid while reg_ack is high.
+3. The master drops reg_req.
+4. The block drops reg_ack. The master may raise reg_req for the next access
+   only after reg_ack is low.
+
+The latency from reg_req to reg_ack is not fixed, because the access is made
+in the clk domain. Accesses are performed one at a time, in order.
+
+Registers
+---------
+
+Addresses are word addresses. Reserved bits read 0 and ignore writes.
+Unlisted addresses read 0 and ignore writes. Reads have no side effects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 16 36
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - CAPABILITY
+     - 31:16
+     - RO
+     - 16'hBF0C
+     - block identifier
+   * -
+     -
+     - 7:0
+     - RO
+     - LANES
+     - lanes built (3)
+   * - 0x0001
+     - CONTROL
+     - 0
+     - RW
+     - 0
+     - ENABLE, reports are taken at a header only while 1
+   * - 0x0002
+     - STATUS
+     - 0
+     - RO
+     - 0
+     - BUSY
+   * -
+     -
+     - 1
+     - W1C
+     - 0
+     - REJECTED, a report was rejected
+   * -
+     -
+     - 2
+     - W1C
+     - 0
+     - DROPPED, beats were dropped for a wrong marker
+   * -
+     -
+     - 3
+     - W1C
+     - 0
+     - DISCARDED, a pivot <= 0 discarded a subband
+   * -
+     -
+     - 4
+     - reserved in A0, W1C in A1
+     - 0
+     - FLOOR, the pivot floor replaced a diagonal (reads 0 in A0)
+   * - 0x0003
+     - LOADING
+     - 14:0
+     - RW
+     - 15'h0100
+     - diagonal loading, delta = field x 2^-10
+   * - 0x0004
+     - PIVOT_FLOOR
+     - 7:0
+     - RW
+     - 0
+     - pivot floor, no effect in A0, meaningful range 0 to 127 in A1
+   * - 0x0005
+     - PRECODER_COUNT
+     - 15:0
+     - RO
+     - 0
+     - precoders sent, discard precoders included, counted at the final
+       beat's transfer, wrapping at 2^16
+   * - 0x0008 to 0x000F
+     - VARIANCE0 to VARIANCE7
+     - 14:0
+     - RW
+     - 0
+     - error variance of amplitude code n, value = field x 2^-15
+
+BUSY is 1 while any buffer is not free, a report is being parsed or the output
+unit is sending. Writing 1 to a W1C bit clears it, and writing 0 leaves it.
+The cycle in which an event sets its bit is not specified, so a checker reads
+STATUS after the report concerned has ended or its precoder has been sent.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - The clk domain returns to its reset state. The registers take their
+       reset values, so CONTROL.ENABLE is 0 and no report is taken until it
+       is written. Both buffers become free, the parser expects a header,
+       and held subbands and a precoder being sent are lost. csi_ready and
+       wgt_valid fall when rst_n falls. The reg_clk side keeps its state.
+       A register request waits, with reg_ack low, until the core has left
+       reset.
+   * - reg_rst_n alone
+     - The reg_clk side of the register bridge returns to its reset state and
+       reg_ack falls when reg_rst_n falls. Registers, reports and precoders
+       are not affected. The clk side sees the reg_clk side in reset and
+       drops its acknowledge.
+   * - both
+     - Both of the above.
+
+Each reset must stay low for at least 50 ns, alone or together, with both
+clocks running. A reset's state reaches the other domain through a two-flop
+synchronizer (two reg_clk periods), and the register bridge then needs three
+more reg_clk periods to drop its request or acknowledge and see the handshake
+low. That makes five reg_clk periods. The clk domain needs far less.
+
+After a reset the first access behaves as follows:
+
+- A CSI beat offered in the first cycle after rst_n rises is not taken,
+  because CONTROL.ENABLE is 0 until it is written.
+- A register request that is high in the first reg_clk cycle after reg_rst_n
+  rises is a new request. It is taken when the synchronized release reaches
+  the bridge, performed and acknowledged.
+- A register request made in the first reg_clk cycle after rst_n rises waits
+  until the core's release has crossed to the reg_clk side, then is performed
+  and acknowledged.
+
+.. list-table:: Register transfer cut by a reset
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Reset
+     - Point of the transfer
+     - Outcome
+   * - rst_n
+     - reg_req high, reg_ack still low
+     - reg_ack stays low while the core is in reset. The access is then
+       performed once after the core leaves reset, on the reset register
+       values, and acknowledged. If the core had performed the access just
+       before the reset and its acknowledge was already crossing, reg_ack
+       rises for it without a new access, and a write is undone by the
+       reset. A written register therefore holds the written value or its
+       reset value, and the reset value if reg_ack rose before rst_n fell.
+   * - rst_n
+     - reg_ack high, reg_req not yet dropped
+     - The transfer is complete and reg_ack falls once reg_req falls. A write
+       is undone by the reset.
+   * - reg_rst_n
+     - reg_req high, reg_ack still low
+     - reg_ack is low from the assertion. A write has been performed once or
+       not at all, depending on whether the request had reached the core. A
+       read returns nothing. If reg_req is still high when the reset ends, the
+       access is made again as a new request.
+   * - reg_rst_n
+     - reg_ack high
+     - the access has been performed. reg_ack falls at the assertion. If
+       reg_req is still high when the reset ends, the access is made again.
+   * - both
+     - any
+     - the registers are reset. If reg_req is still high when both resets
+       have ended, the access is made as a new request.
+
+Every request that the block takes gets exactly one acknowledge. A repeated
+write has no effect beyond the first, except on a W1C bit that an event set
+in between, which the repeat clears.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - register write while a subband is running
+     - The configuration is snapshotted at each header. Reports whose header
+       is accepted after the write's reg_ack rises use the new value, reports
+       whose header was accepted before reg_req rose use the old one, and a
+       header accepted in between may use either.
+   * - event and W1C write on the same STATUS bit in one cycle
+     - the set wins and the bit stays 1
+   * - report header while both buffers are held
+     - csi_ready stays low at the header until a buffer is free
+   * - CONTROL.ENABLE cleared in mid-report
+     - the report completes and gives its precoder, and the next header waits
+       with csi_ready low
+   * - CONTROL.ENABLE cleared while subbands are held
+     - they are computed and sent
+   * - wgt_ready held low
+     - see section `Order, back-pressure and throughput`_
+   * - rst_n in mid-report
+     - The report is lost and the parser expects a header. Once ENABLE has
+       been written, the rest of the old report is dropped on its marker
+       with STATUS.DROPPED set.
+   * - rst_n in mid-precoder
+     - the precoder ends without wgt_last and is not sent again
+   * - reset during a register transfer
+     - table above
+
+Test pins
+---------
+
+test_mode and scan_en must be 0 in function. Scan shift mode and the chains
+are described in the specification, section Scan and clock gating.

@@ -1,0 +1,1067 @@
+BFWC specification
+==================
+
+The block (top module ``bfwc``) computes one regularized MMSE precoder per
+subband for the downlink of an FDD massive-MIMO baseband chip. A subband
+carries Type II CSI for up to 16 layers on 32 dual-polarized ports. The block
+rebuilds each layer's channel row from the report, forms
+
+.. math::
+
+   A = H^H H + E + \delta I \qquad W = A^{-1} H^H
+
+and streams out W normalized to unit total power. A is 32 x 32 and Hermitian,
+H is K x 32 for K layers, E is the covariance of the coefficients' quantization
+error and delta is the programmed diagonal loading. A is factored by blocked
+Cholesky (A = L L^H), and W follows from a forward and a backward solve.
+
+The chip holds eight instances, two per 100 MHz carrier. The block is one flat
+level. At this size a partition buys nothing that a floorplan with regions does
+not give, and flat timing then needs no script of its own. The respin is the
+level ``bfwc_a1``, built from the routed A0 database as described in section
+`Respin A1`_.
+
+The ports, the registers and the throughput target are specified in the
+interface description.
+
+Data flow
+---------
+
+A report enters on the CSI stream. The CSI unit rebuilds H into a channel
+buffer and writes one error descriptor per coefficient into the matching
+covariance buffer. The lanes then run the subband's phases one after the other
+on that buffer pair:
+
+- the error-covariance difference terms,
+- the diagonal pass, which fixes every column's exponent,
+- the Gram pass, which writes A with the loading and the error covariance,
+- the blocked Cholesky factorization with the pivot unit,
+- the forward and backward solves, which overwrite H with W, and the output
+  power,
+- the output scale, computed by the pivot unit.
+
+The output unit then reads W, applies the scale and sends the weights. There
+are two buffer pairs. While the lanes work on one pair, the output unit drains
+the other pair's weights and the CSI unit then fills it with the next report,
+so the lanes never wait for a report in steady state.
+
+Units
+-----
+
+The lane count is the sizing parameter (``LANES`` in ``bfwc_pkg``). The
+requirements accept 3 to 5 and the architecture planned 4. We build 3,
+because the first full-size synthesis with four lanes gave 74,636 cells
+against an estimate of about 50,000, while three lanes give 62,109 cells and
+still meet the throughput target with 22% to spare (section `Schedule`_).
+
+Cell counts below come from the synthesis with LANES = 3, before scan, clock
+tree and repair. They are estimates until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 50 10 10
+
+   * - Unit
+     - Instance
+     - Content
+     - Cells
+     - um2
+   * - ``bfwc_csi``
+     - ``u_csi``
+     - report parser, beam phase generator, coefficient decode, one
+       real-by-complex multiplier, variance lookup, H and descriptor writes,
+       variance sums S_p
+     - 4,114
+     - 584
+   * - ``bfwc_lane``
+     - ``u_lane[k].u_unit``
+     - 16 x 16 complex multiplier, per-product alignment shifter, 40-bit
+       complex accumulator with saturation, rounding, 32-entry operand
+       register file, small sine table
+     - 3 x 10,900
+     - 3 x 1,576
+   * - ``bfwc_xbar``
+     - ``u_xbar``
+     - registered paths between the 12 banks and the lanes, broadcast bus,
+       write-back steering, bank port selection by owner
+     - 2,375
+     - 347
+   * - ``bfwc_pivot``
+     - ``u_pivot``
+     - pivot input stage (empty in A0), discard check, reciprocal square
+       root, output scale, pivot floor flops
+     - 3,071
+     - 417
+   * - ``bfwc_seq``
+     - ``u_seq``
+     - phase loop nests, bank addresses, buffer states, column exponents in
+       flops, pivot interlock and turnaround assertion
+     - 14,173
+     - 1,973
+   * - ``bfwc_out``
+     - ``u_out``
+     - reads W, applies the output scale, rounds, packs four weights a beat,
+       skid buffer
+     - 3,707
+     - 543
+   * - ``bfwc_regs``
+     - ``u_regs``
+     - configuration, status, capability (clk domain)
+     - 579
+     - 99
+   * - ``bfwc_reg_cdc``
+     - ``u_reg_cdc``
+     - reg_clk side of the register port, level handshake into clk and back
+     - 402
+     - 64
+   * - ``bfwc_sram``
+     - ``u_xbar.u_bank[0]`` to ``u_xbar.u_bank[11]``
+     - wrapper of fakeram7_256x32 (instance ``u_mem``)
+     -
+     -
+   * - ``bfwc_icg``, ``bfwc_sync``, ``bfwc_rst_sync``
+     -
+     - wrappers of ICGx1, two-flop synchronizer, reset synchronizer
+       (``u_rst_sync_clk``, ``u_rst_sync_reg``)
+     -
+     -
+   * - spares
+     - inserted by the flow
+     - clusters of section `Spare cells`_
+     -
+     - 2.5% of cells
+
+With 978 cells of glue in the top level this is 62,109 cells, 11,425 flops
+and 8,829 um2. Placed, without taps, it comes to 68,481 cells. The first
+estimate was about 50,000 placed cells and 8,500 flops. The growth comes
+mainly from the lanes' register files and the sequencer.
+
+The lane register file has 32 entries of 32 bits (1,024 flops). The solves
+need it at that size. A lane keeps a whole right-hand side of 32 elements and
+solves it in place (conj(h), then y, then w), so every element is rounded
+once and no partial sum needs an exponent of its own. The Gram pass uses up
+to 16 entries (one column of H) and the trailing update uses 4. The 16 extra
+entries cost 512 flops a lane.
+
+Memories
+--------
+
+All twelve banks are fakeram7_256x32 (256 words of 32 bits, one port, read
+data one cycle after the address). A word holds one complex value as
+``{im[15:0], re[15:0]}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Buffer
+     - Banks
+     - Content
+   * - COV0, COV1
+     - 0 to 3, 4 to 7
+     - lower triangle of A, then L in place, error descriptors, difference
+       terms
+   * - CH0, CH1
+     - 8 and 9, 10 and 11
+     - H, overwritten by W in place
+
+Subband n uses COV[n mod 2] and CH[n mod 2]. Within a COV buffer whose banks
+are 4b to 4b + 3:
+
+- Element (i, c) of A or L, with i >= c and c = 4a + r, lies in bank
+  (i + c) mod 4 at address ``cs4(c) + (i >> 2) - a``, where
+  ``cs4(c) = 32a - 2a(a - 1) + r(8 - a)`` is the number of words per bank
+  that the columns before c take. The triangle takes addresses 0 to 143.
+  Four consecutive rows of one column, or four consecutive columns of one
+  row, fall in four different banks.
+- After the factorization the diagonal location (c, c) holds the pivot's
+  reciprocal square root as ``{16'h0, r_m}``.
+- Descriptor q (0 to 127) lies in bank q mod 4 at address 144 + (q >> 2).
+- Difference term T_p(t) is written to all four banks at address
+  176 + 25p + t.
+
+In a CH buffer element (l, i) of H or W lies in bank i mod 2 at address
+16l + (i >> 1).
+
+Every loop runs over the K layers of the report's header, and no word is read
+before it has been written in the same subband. Gate-level simulation starts
+the memories at random, so a read of an unwritten word shows up as a
+mismatch.
+
+Number format
+-------------
+
+A value is a 16-bit two's complement mantissa m with a signed exponent e, and
+is worth m x 2^(e - 15), so its magnitude is below 2^e. Complex values carry
+one exponent for both parts. Exponents fit in 6 bits and are computed with 7.
+The constant ONE is mantissa 0x4000 with exponent 1.
+
+Matrix columns carry one exponent each (block floating point). A column's
+exponent is fixed before its first element is written, from bounds held in
+flops, and write-back only aligns and rounds into it. An exponent changes
+only in a pass that writes its whole column.
+
+The model and the RTL follow the rules below bit for bit.
+
+Lane operation
+~~~~~~~~~~~~~~
+
+Every lane computation is a sequence of multiply-accumulate steps into a
+complex accumulator of 40 bits per part, followed by one rounding. For each
+step:
+
+- Both operands are 16-bit complex mantissas, each optionally conjugated. The
+  product p is exact (33 bits per part).
+- The product's exponent is eA + eB, and the shift into the destination frame
+  eD is ``s = eA + eB - eD``, clamped to [-64, 63].
+- ``align(p, s)`` shifts left by s and saturates to 40 bits when s >= 0. When
+  s < 0 it shifts right arithmetically by -s (rounding toward minus
+  infinity), and a shift of 40 or more gives 0 or -1.
+- The first step loads ``align(p, s)`` or ``sat40(0 - align(p, s))``. Later
+  steps add or subtract ``align(p, s)`` and saturate with sat40, which clamps
+  to [-2^39, 2^39 - 1].
+- The accumulator's LSB is worth 2^(eD - 30).
+
+The result is ``rnd16(acc) = (acc + 2^14) >>> 15``, computed wide and clamped
+to [-32768, 32767], with exponent eD. Real and imaginary parts are handled
+separately throughout. An initial value v with exponent ev enters as the step
+v x ONE, with shift ev + 1 - eD.
+
+The alignment stage sits between the multiplier and the accumulator, so each
+product is aligned on its own before it is summed. The accumulate is a
+one-cycle loop (the 40-bit complex add with saturation).
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pivot unit computes r = 1 / sqrt(d) for the pivots and for the output
+scale. The input is a real mantissa d with exponent e, and the output is a
+mantissa r_m with exponent e_r.
+
+1. For a pivot, d <= 0 discards the subband. For the output scale, d <= 0
+   gives r_m = 0 and e_r = 0.
+2. Normalize: ``n = 14 - floor(log2(d))``, ``x15 = d << n`` (16384 to 32767),
+   ``E' = e - n``.
+3. Make the exponent even: if E' is even, ``X = x15 << 1`` and ``E = E'``,
+   otherwise ``X = x15`` and ``E = E' + 1``. X is 16 bits (16384 to 65534).
+4. Seed: ``y0 = T[X >> 8]`` with the table
+   ``T[i] = round(2^14 / sqrt((i + 0.5) / 256))`` for i = 64 to 255, rounded
+   half up. Every entry is below 32768 (T[64] = 32641, T[255] = 16400).
+5. One Newton step: ``s = y0 * y0``, ``u = (X * s) >> 28``,
+   ``v = 3 * 2^16 - u``, ``y1 = (y0 * v) >> 17``.
+6. ``r_m = min(y1, 32767)`` and ``e_r = 1 - E / 2``.
+
+Over every input r_m lies in 16384 to 32767 and is within 6.2 x 10^-5 of the
+exact value. The RTL takes 6 cycles for this.
+
+Exponents and bounds
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Quantity
+     - Exponent
+     - Value or bound
+   * - H, and conj(H) as right-hand side
+     - eH = 2
+     - at most four beams of magnitude below 1, so ``|H| < 4``
+   * - variance sigma^2 (15-bit unsigned)
+     - 0
+     - below 1
+   * - twiddle W64[k]
+     - 0
+     - ``(round(32767 cos(2 pi k/64)), round(32767 sin(2 pi k/64)))``
+   * - difference terms T_p of polarization p
+     - ``eT_p = bitlen(S_p) - 15``
+     - ``|T_p(t)| <= S_p x 2^-15``, where S_p is the sum of the polarization's
+       variance fields (l < K, b < L), at most 21 bits
+   * - loading delta (15-bit field)
+     - 5
+     - delta = field x 2^-10, below 32
+   * - diagonal pass frame
+     - 10
+     - ``delta + T_p(0,0) + sum |H_li|^2 < 32 + 64 + 512``, since eT_p <= 6
+   * - Y
+     - eY = 0
+     - ``||y|| < 1``, proof below
+   * - W
+     - ``eW = (12 - bitlen(field)) >>> 1``
+     - ``||w|| < 1 / sqrt(delta)``, proof below
+   * - forward solve t_i
+     - ``e_t(i) = 1 - e_r(i)``
+     - ``|t_i| = L_ii |y_i| < 2^e_t(i)``
+   * - backward solve u_i
+     - e_t(i) + eW
+     - ``|u_i| = L_ii |w_i| < 2^(e_t(i) + eW)``
+   * - output power sum
+     - 2 eW + 2
+     - below 2^38 LSBs, proof in section `Output power and normalization`_
+   * - output weights
+     - 0
+     - unit total power
+
+Here bitlen(x) is floor(log2 x) + 1 for x > 0 and bitlen(0) = 0, so
+LOADING = 0 gives eW = 6, and a polarization whose variances are all 0 gets
+eT_p = -15 and T_p = 0. The CSI unit adds up S_p as it writes the descriptors.
+The exponents of T_p, t_i, u_i and P follow the data, because fixed ones
+would leave them with too few bits. A fixed eT = 6 keeps about 7 bits of T,
+and a fixed exponent for P leaves a one-layer precoder's P with a mantissa
+of 1.
+
+Y and W are bounded because A is at least the part that one layer and the
+loading contribute. For layer l with row h, A >= h^H h + delta I, since E and
+the other layers' terms are positive semidefinite. The forward solve gives
+y = L^-1 h^H, so
+
+.. math::
+
+   \|y\|^2 = h A^{-1} h^H \le \frac{\|h\|^2}{\|h\|^2 + \delta} < 1 .
+
+The backward solve gives w = L^-H y, and the smallest singular value of L is
+sqrt(lambda_min(A)) >= sqrt(delta), so
+``||w|| <= ||y|| / sqrt(delta) < 1 / sqrt(delta)``. A field of bit length f
+means delta >= 2^(f - 11), so 1 / sqrt(delta) <= 2^((11 - f) / 2) <= 2^eW.
+With LOADING = 0 there is no bound, and the weights saturate where A is close
+to singular.
+
+Column exponents
+~~~~~~~~~~~~~~~~
+
+The diagonal pass computes every A_ii in frame 10 before any column is
+written. From its accumulator value acc (LSB 2^-20) we take
+
+- ``b_i = bitlen(acc_re) + 10 - 30``, or -20 when acc_re <= 0, so that
+  A_ii < 2^b_i,
+- ``Bmax_c`` = the largest b_i over i >= c,
+- ``eA_c = (Bmax_c + b_c + 1) >>> 1`` for column c of A and of every Schur
+  complement,
+- ``eL_c = (Bmax_c + 1) >>> 1`` for column c of L.
+
+The sequencer holds eA, eL and the pivot exponents e_r in flops, 32 of each
+per buffer.
+
+The exponents rest on three facts about a Hermitian positive definite matrix:
+
+- Every 2 x 2 principal submatrix has a non-negative determinant, so
+  ``|A_ij| <= sqrt(A_ii A_jj)``.
+- The Schur complement S = A22 - A21 A11^-1 A12 left after each panel is
+  again positive definite, so the same inequality holds for every S.
+- The subtracted term A21 A11^-1 A12 is positive semidefinite, so
+  S_ii <= A_ii.
+
+Hence for i >= c, in A and in every Schur complement,
+``|A_ic| <= sqrt(A_ii A_cc) < 2^((b_i + b_c) / 2) <= 2^eA_c``. For L,
+``|L_ic| = |S_ic| / sqrt(S_cc) <= sqrt(S_ii) < 2^(b_i / 2) <= 2^eL_c``.
+
+The solves divide by L_ii = 1 / r_i. Since r_m >= 16384,
+``L_ii <= 2^(1 - e_r(i))``, which sets the frames e_t(i) of t_i and
+e_t(i) + eW of u_i.
+
+The diagonal pass truncates each product, so its acc can lie a few LSBs of
+2^-20 below the Gram pass value of A_ii. Where that crosses a power of two,
+the Gram pass's rnd16 clamps the mantissa at 32767.
+
+Algorithm
+---------
+
+The 32 ports are 2 polarizations of N1 x N2. Port i = 16p + N2 n1 + n2 for
+polarization p, 0 <= n1 < N1 and 0 <= n2 < N2. The layouts are 8x2, 4x4 and
+16x1 (codes 0, 1 and 2). Beams are oversampled by 4 in both dimensions
+(m1 < 4 N1, m2 < 4 N2). All phase indices are taken modulo 64 as a
+non-negative remainder. Sums run in ascending index order unless stated.
+
+CSI rebuild
+~~~~~~~~~~~
+
+For layer l < K and port i in polarization p, with beams b < L:
+
+- ``AMP = {0, 4096, 5793, 8192, 11585, 16384, 23170, 32767}`` for the
+  amplitude code a.
+- Beam phase ``phi = (m1 n1 (16/N1) + m2 n2 (16/N2)) mod 64``, and with the
+  phase code c, ``psi = (phi + 8c) mod 64``.
+- ``sum = sum over b of AMP[a] * W64[psi]``, exact, per part.
+- ``H_li = clamp16((sum + 2^16) >>> 17)`` per part, with exponent 2.
+
+The CSI unit computes one real-by-complex product a cycle. It also writes one
+error descriptor for each (l, b, p) as ``{7'b0, m2[3:0], m1[5:0], var[14:0]}``
+with ``var = VARIANCE[a]`` from the table snapshotted at the report's header.
+The descriptor's index is q = 64p + 4l + b.
+
+Error covariance by difference terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each coefficient adds sigma^2 b b^H for its beam vector b on its
+polarization. Element (i, c) of that term depends only on the port difference
+(n1(i) - n1(c), n2(i) - n2(c)), so the lanes compute one sum per difference
+and polarization instead of a rank-one update per coefficient. This needs
+3,200 real-by-complex products for 16 layers of four beams, against 17,408
+for direct updates.
+
+The canonical differences (d1, d2) of a layout are d1 = 0 with d2 = 0 to
+N2 - 1, then d1 = 1 to N1 - 1 with d2 = -(N2 - 1) to N2 - 1, numbered t in
+that order. A layout has 16 (16x1), 23 (8x2) or 25 (4x4) of them. For each p
+and t, in frame eT_p:
+
+.. code-block:: text
+
+   T_p(t) = rnd16( sum over l < K, then b < L, of
+                   W64[(m1 d1 (16/N1) + m2 d2 (16/N2)) mod 64] * var(l, b, p) )
+
+Each step has shift -eT_p. The imaginary part of T_p(0,0) is exactly 0. Each
+lane takes one term and walks the descriptors, which the banks broadcast,
+with the twiddles from its own sine table.
+
+Diagonal pass and Gram with loading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The diagonal pass accumulates, for every port i in frame 10, the steps
+delta x ONE (shift -4), T_p(0,0) x ONE (shift eT_p - 9) and conj(H_li) x H_li
+for l < K (shift -6). It gives the b_i of section `Column exponents`_ and writes
+nothing to the banks.
+
+The Gram pass then writes A_ic for every c and every i >= c in frame eA_c:
+
+- delta x ONE when i = c (shift 6 - eA_c),
+- E_ic x ONE when ports i and c share a polarization (shift
+  eT_p + 1 - eA_c),
+- conj(H_li) x H_lc for l < K (shift 4 - eA_c),
+
+and stores ``A_ic = rnd16(acc)``. For the difference d = (n1(i) - n1(c),
+n2(i) - n2(c)), E_ic is conj(T_p(d)) when d is canonical and T_p(-d)
+otherwise. The conjugate matches the Gram term, which is
+``sum conj(H_li) H_lc``, so the lane loads T_p(d) with its operand
+conjugated. Each lane holds one column of a four-column block in its register
+file, and a channel bank broadcasts h_l[i] one word a cycle.
+
+Blocked Cholesky
+~~~~~~~~~~~~~~~~
+
+The factorization is right-looking with panels of width 4. For panel
+P = 0 to 7, with c0 = 4P, columns j = c0 to c0 + 3 are processed in turn:
+
+a. When j > c0, every A_ij with i >= j is updated in frame eA_j as
+   ``rnd16(A_ij x ONE - sum over k = c0 .. j-1 of L_ik conj(L_jk))``, with
+   shift 1 for the first step and 2 eL_k - eA_j for the products.
+b. The pivot unit computes ``(r_m, e_r(j)) = rsqrt(A_jj.re, eA_j)``. A pivot
+   <= 0 discards the subband. The value ``{16'h0, r_m}`` is stored at the
+   diagonal location and e_r(j) in the sequencer's flops.
+c. Every i > j gets ``L_ij = rnd16(A_ij x r_j)`` in frame eL_j, with shift
+   eA_j + e_r(j) - eL_j.
+
+When P < 7 the trailing update follows. For every k = c0 + 4 to 31 and
+every i >= k,
+``A_ik = rnd16(A_ik x ONE - sum over j = c0 .. c0+3 of L_ij conj(L_kj))``
+in frame eA_k, with shift 1 for the first step and 2 eL_j - eA_k for the
+products. Each lane holds four panel elements of its own column k, the panel
+row of i is broadcast, and each lane reads and writes one element every four
+cycles.
+
+Forward and backward solves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes solve LANES layers at a time, one right-hand side per lane, held in
+the register file while L is broadcast from the covariance banks. For layer l
+the right-hand side is b_i = conj(H_li).
+
+Forward, for i = 0 to 31:
+
+- ``t_i = rnd16(conj(H_li) x ONE - sum over k < i of L_ik y_k)`` in frame
+  e_t(i), with shifts 3 - e_t(i) and eL_k - e_t(i),
+- ``y_i = rnd16(t_i x r_i)`` in frame 0, with shift 1.
+
+Backward, for i = 31 down to 0, with the sum over k = i + 1 to 31 ascending:
+
+- ``u_i = rnd16(y_i x ONE - sum of conj(L_ki) w_k)`` in frame e_t(i) + eW,
+  with shifts 1 - e_t(i) - eW and eL_i - e_t(i), because L_ki lies in
+  column i,
+- ``w_i = rnd16(u_i x r_i)`` in frame eW, with shift 1.
+
+W_li = w_i is written over H_li.
+
+Output power and normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output power sums ``align(conj(w_li) w_li, -2)`` over l < K and i < 32
+into P_acc, in frame 2 eW + 2. Each aligned term is at most 2^29, so the sum
+of 512 terms stays below 2^38, never saturates and does not depend on the
+order in which the lanes add. P_acc is then normalized:
+
+- ``n = bitlen(P_acc)`` (real part) and ``eP = n + 2 eW - 28``,
+- ``P = rnd16(align(P_acc, 30 - n))``, a mantissa of 2^14 to 2^15 clamped
+  as usual.
+
+The output scale is ``(g_m, e_g) = rsqrt(P, eP)``, and P_acc = 0 gives
+g = 0. The output unit sends ``rnd16(align(w_li g, eW + e_g))``, a single
+step saturated to 40 bits and rounded, with exponent 0.
+
+Discard
+~~~~~~~
+
+A subband is discarded when its report was rejected or when a pivot was
+<= 0. It leaves as the discard precoder of the interface description, and the
+lanes skip its remaining phases.
+
+Schedule
+--------
+
+The lanes work on one subband at a time and run its phases in order, all
+lanes in the same phase. The sequencer issues the lanes' operations and holds
+an operation back while it would read a bank word or register-file entry that
+an earlier operation has yet to write, or would meet a write on the same bank
+port. A phase can therefore start before the previous one has drained, and
+operations already issued always complete. The solves take the layers in
+groups of LANES. For each group the lanes load
+conj(h) into their register files, run the forward solve, the backward solve
+and the power sum, and store W. The output scale follows the last group.
+
+Each buffer pair goes through the states FREE, FILLING (CSI unit), READY,
+COMPUTING (lanes), DRAINING (output unit) and back to FREE. The CSI unit fills
+a buffer only when it is FREE, and a report takes its buffer when its header
+is accepted. The sequencer owns the states. Every accepted report gives its
+precoder without further input, and precoders leave in report order.
+
+The budget below is derived for K = 16, four beams and LANES = 4. The
+measured column comes from the core's unit testbench on the workload reports
+at steady state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Phase
+     - Products
+     - Budget
+     - Measured
+   * - difference terms
+     - 3,200
+     - 940
+     - 898
+   * - diagonal pass
+     - 576
+     - 270
+     - 288
+   * - Gram with loading and error covariance
+     - 8,448
+     - 2,650
+     - 2,460
+   * - Cholesky, 32 pivot turnarounds
+     - 6,000
+     - 2,800
+     - 3,014
+   * - solves and power, 4 groups
+     - 17,450
+     - 5,800
+     - 5,740
+   * - output scale
+     -
+     - 20
+     - 27
+   * - total
+     -
+     - 12,500
+     - 12,429
+
+The CSI unit's rebuild (2,048 products, one a cycle) and the output unit's 128
+beats overlap the lanes' work on the other buffer, so they do not add to the
+period.
+
+The difference terms, the diagonal pass, the Gram pass and the trailing
+update scale as 4 / LANES. A solve group costs about 1,450 cycles whatever
+LANES is, because each lane takes one right-hand side and the time per group
+is set by the broadcast of L, so the solves scale with ceil(16 / LANES). The
+pivot turnarounds do not scale. The bounds below assume no bank conflict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 14 14 14
+
+   * - LANES
+     - Bound
+     - Cycles
+     - Measured
+     - Target
+   * - 3
+     - everything but the solves scales by 4/3, solves in 6 groups
+     - 17,600
+     - 17,091
+     - 21,845
+   * - 4
+     - budget above
+     - 12,500
+     - 12,429
+     - 16,384
+   * - 5
+     - only the first three phases scale, solves in 4 groups
+     - 11,700
+     - 13,057
+     - 13,107
+
+LANES = 3, the value built, meets its target with 22% to spare, and the
+workload run of the testbench gives the same 17,091 cycles. LANES = 4 has 24%
+to spare. LANES = 5 meets its target by only 50 cycles. The solves take four
+groups at both four and five lanes, and with five lanes the trailing update
+asks each covariance bank for 3.5 accesses in four cycles (3 with four
+lanes), so a fifth lane gains less than its share.
+
+Pivot path
+----------
+
+The pivot turnaround runs from the last update of a diagonal element to its
+column's first scaled element. The diagonal is forwarded from the lane, and
+the sub-diagonal element is read from its bank in parallel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - lane rounding and alignment
+     - 1
+   * - forward to the pivot unit
+     - 1
+   * - pivot input stage (empty in A0)
+     - 1
+   * - discard check
+     - 1
+   * - reciprocal square root
+     - 6
+   * - broadcast to the lanes
+     - 1
+   * - lane scaling of the sub-diagonal element
+     - 3
+   * - total (bank read of 3 cycles in parallel)
+     - 14
+
+The bound is 18 cycles, which leaves 4 cycles of margin. An assertion in the
+sequencer fails every run in which a turnaround is longer. The core's unit
+testbench measures at most 17 cycles with three or five lanes and 16 with
+four, so the built path is longer than the table by up to 3 cycles.
+
+In A0 the pivot input stage is a register-to-register stage with no logic,
+and it must keep at least 700 ps of setup slack at SS with OCV. A1 puts the
+pivot floor there from spare cells and may resize nothing. The floor is an
+8-bit ripple comparator of MAJ cells (about 400 ps), a select inverter
+(65 ps) and eight AO22 multiplexers driving a return wire of about 30 um
+(78 ps). With extra load and derate that comes to about 600 ps, so the
+700 ps leave about 100 ps. The stage carries a flag that marks a diagonal,
+so that the floor never acts on the output scale, which takes the same path.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 28 36
+
+   * - Mode
+     - clk
+     - reg_clk
+     - Held by case analysis
+   * - func
+     - 1.111 ns
+     - 10 ns, asynchronous to clk
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - scan_en = 1, test_mode = 1
+
+The configuration registers live in the clk domain. Only the register
+bridge's port side runs on reg_clk, and it crosses a level request into clk
+and a level acknowledge back through two-flop synchronizers, with address and
+data held stable meanwhile.
+
+Each reset is asserted asynchronously and released through its own
+synchronizer, which test_mode bypasses. Behind the synchronizers every
+control flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Data flops (register files and datapath) have no reset.
+The synchronized reset is ORed into every clock-gate enable, so gated flops
+reset too. The port handshake flops and their data registers sit on ungated
+leaves, and csi_ready, wgt_valid and reg_ack are ANDed with their domain's
+raw reset input, so no port takes or offers a transfer from the moment its
+reset is asserted. Each domain's reset state also crosses to the other domain
+through a synchronizer of its own. What each reset does and its minimum
+length are specified in the interface description.
+
+Scan and clock gating
+---------------------
+
+Every flop except the synchronizer stages is a scan flop (SDFHx1). Its QN
+output inverts, so the shift data inverts at every such flop, and the scan
+shift simulation accounts for it. There are 16 chains (scan_in[k] to
+scan_out[k]). Chains 0 to 14 hold the clk flops, balanced within one flop, and
+chain 15 holds the reg_clk flops. No chain mixes clocks. Flops are swapped to
+scan flops after the floorplan and stitched by location after global
+placement, the spare flops included. The current placement has 11,479 scan
+flops, with 760 or 761 in each clk chain and 68 in the reg_clk chain.
+
+Clock gates are ICGx1 behind ``bfwc_icg``, with the enable ORed with the
+synchronized reset and the test enable on scan_en. Each lane, each lane's
+register file, the CSI unit and the output unit has a gate of its own, eight
+in all for LANES = 3.
+
+Floorplan
+---------
+
+The block is a strip between the uplink decoder (north) and the downlink
+precoding block (south).
+
+.. code-block:: text
+
+   north: csi_* over the CSI unit
+   +------+---------+--------------------------------------------+---------+
+   | regs | CSI     | CH pair | CH pair | COV pairs, banks 0 to 3 |         |
+   | cdc  | unit    |   SRAM row of six facing pairs, north edge   | lanes   |
+   |      +---------+---------+---------+------------------------+ 2, 3    |
+   |      | output  | sequencer, pivot  | lane 0  | lane 1  |     ...       |
+   +------+---------+-------------------+---------+---------+---------------+
+   west: clk, reg_*, resets, scan      south: wgt_* under the output unit
+
+- The twelve SRAMs (8.36 x 42 um) stand upright in one row on the north edge,
+  in six facing pairs. One SRAM of each pair is mirrored, so both pin edges
+  face a shared channel of at least 14 um that holds the two banks' port
+  registers. A pair with the gap to the next takes about 34.9 um, and the
+  row about 205 um, starting 48 um from the west edge of the core.
+- COV pair k holds bank k of COV0 and bank k of COV1, so either buffer spans
+  the same four pairs and every lane below reaches all its banks within
+  about 130 um.
+- The lanes sit in bank order along the south band and continue to the east
+  end. The sequencer and the pivot unit sit between the channel pairs and
+  lane 0.
+- The crossbar is registered at the bank (in the channel) and at the lane, so
+  a read takes three cycles from address to lane and no path crosses the
+  strip in one cycle.
+- The stock tap script leaves row segments under 14 um beside a macro without
+  taps. Our own tap script puts a tap in every row segment of the channels.
+- Signals route on M2 to M7. Pins are placed as listed in the integration
+  notes.
+
+The outline is fixed at RTL freeze from 52% starting utilization, counting
+the SRAMs and the standard cells after the scan swap, the spare insertion and
+the taps. The figures below are estimates until RTL freeze, when the outline
+is sized again from the frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - um2
+   * - standard cells as synthesized (LANES = 3)
+     - 8,829
+   * - placed, with SDFHx1 flops, sizing, port buffers, taps and spares
+       (growth factor 1.175, measured on the four-lane netlist)
+     - about 10,360
+   * - 12 SRAMs by Liberty area, 12 x 343.985
+     - 4,128
+   * - cells and SRAMs
+     - about 14,490
+   * - core at 52%
+     - about 27,860
+
+The placer and the CI floorplan check count the SRAMs' LEF footprint
+(8.36 x 42 um, 4,213 um2 for twelve), which asks for a core of about
+28,030 um2, 0.6% more. The layout takes that figure. Its core is
+346.032 x 81.0 um (300 rows), an aspect ratio of 4.27, and the placed design
+measures 51.91% (14,549 um2 of cells, taps and SRAMs). The height leaves
+37 um of logic below the SRAM row, and with 300 rows the SRAMs' top edge
+meets the core's with their M4 pins on track. The first trial outline, a
+core of about 300 x 72 um, was sized for the first cell estimate.
+
+The CI floorplan check measures utilization, aspect ratio, pin sides, macro
+orientation, keep-outs, routing layers, taps in the channel rows, the scan
+chains, and the spares' share and coverage on the placed design.
+
+Power grid
+----------
+
+- M1 and M2 rails follow the standard-cell rows.
+- Straps run on M5 (vertical), M6 (horizontal) and M7 (vertical).
+- The M7 straps are the block's supply pins (VDD and VSS), fed by the chip
+  grid above.
+- Each SRAM's M4 supply bars are joined by M5 straps over the macro, at a
+  pitch of 2.16 um, which land on the core grid's M6.
+- The M6 to M7 vias use a wider cut pitch than the default arrays, which the
+  DRC deck rejects.
+
+The pitches are set for the static IR drop target of section `Targets`_,
+which is 18.9 mV per rail at 0.63 V. We take the logic at about 6.4 uA/um2
+and each SRAM at its target power (about 18 uA/um2). All twelve SRAMs at once
+bound the case of eight active.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part of the path
+     - Strap width and pitch (um)
+     - Estimated drop (mV)
+   * - M1 and M2 rails between M5 straps
+     - 0.018, rows
+     - 0.4
+   * - via stack from M2 to M5
+     -
+     - 0.9
+   * - M5
+     - 0.12, 5.4
+     - 0.5
+   * - M6 (over an SRAM)
+     - 0.288, 5.4
+     - 0.7 (1.9)
+   * - vias to M7
+     -
+     - about 1
+   * - worst case per rail
+     - M7 0.544, 10.8
+     - about 5
+
+The estimate leaves most of the 18.9 mV unused. An analysis of the placed
+design, before the clock tree, gives 1.1 to 1.2% per rail once the current of
+each lane's clock gate is spread as a tree will spread it. The channel rows
+are the weakest part of the grid, with one strap of each net per 10 um row
+segment. The sign-off IR analysis on the routed block gives the figure.
+
+Spare cells
+-----------
+
+Spare clusters are placed after global placement. A cluster holds whole units
+of the mix below, two SDFHx1 flops and tie cells. The number of units per
+cluster is chosen so that the spares come to 2.5% of the cell area. The
+cluster nearest the pivot input stage holds at least 10 MAJ and 10 AO22,
+which covers the pivot floor of section `Respin A1`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cell (ASAP7 RVT)
+     - Per unit
+     - um2
+   * - NAND2xp5, NOR2xp33
+     - 2 each
+     - 0.23
+   * - INVx1
+     - 2
+     - 0.09
+   * - AOI22xp5, OAI22xp5
+     - 1 each
+     - 0.17
+   * - AO22x1, MAJx2
+     - 1 each
+     - 0.26
+   * - XOR2xp5, XNOR2xp5
+     - 1 each
+     - 0.26
+   * - BUFx2
+     - 1
+     - 0.07
+   * - unit
+     - 13
+     - 1.09
+
+- One cluster sits at mid-height in every SRAM channel (six). Its farthest
+  port register is about 22 um away.
+- The rest sit on a grid of about 36 x 28 um over the logic outside the SRAM
+  row. A point inside a grid cell is at most 22.8 um from a node, which
+  leaves room for the cluster's own extent within 30 um.
+- The current placement has 33 clusters of 6 units each, 2,847 gates and
+  ties, 66 flops and 253.2 um2, which is 2.48% of the cell area. Every cell
+  has spare gates within 25.3 um and two spare flops within 21.9 um.
+- The spare flops are inserted before clock tree synthesis on ungated clk
+  leaves, with their scan enable on scan_en, and stitched into the chains. A
+  flop on a gated leaf would miss an event while its gate is closed.
+- Spare inputs are tied low through signal wiring above M1, so that A1 can
+  rewire them from V1 up.
+
+The CI floorplan check holds the share to 2 to 3% and checks that every
+placed cell has spare gates and two spare flops within 30 um.
+
+Respin A1
+---------
+
+A1 adds two changes awaiting the system team's link-level approval. A0
+carries everything they need.
+
+- Pivot floor. For diagonal pivots only, before the discard check, if
+  ``signed(d[15:8]) < signed(PIVOT_FLOOR[7:0])`` then
+  ``d = {PIVOT_FLOOR[7:0], d[7:0]}``. The comparison is signed, so a
+  negative diagonal (0xFFF0 against a floor of 0x02, say) is replaced. The
+  field's meaningful range is 0 to 127. A larger value acts as a negative
+  floor, and the replaced pivot is still discarded. The floor sits in the
+  pivot input stage and keeps the turnaround within 18 cycles.
+- Sticky status. Each replacement sets STATUS.FLOOR, which writing one
+  clears. It reuses the write-one-to-clear strobe of the existing status bits.
+
+In A0 the PIVOT_FLOOR field is in flops in the pivot unit, readable and
+otherwise unused, and STATUS.FLOOR reads 0. The pivot input stage keeps the
+slack of section `Pivot path`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Spare cells
+     - Gates
+   * - pivot floor
+     - 8 MAJ comparator, 8 AO22 byte multiplexer, inverters for polarity and
+       select
+     - about 20
+   * - sticky FLOOR bit
+     - 1 spare flop, set and clear logic, 1 AO22 into the read path
+     - about 6
+
+Each change uses at most 30 spare gates. The gate-by-gate list (cell type,
+polarity, cluster) is written before the outline is frozen. A1 is a script
+on A0's routed database that rewires spares from V1 up. Placement, masters
+and every layer below V1 stay as in A0. A1's netlist is proved equivalent to
+A1's RTL, which is A0's RTL with the two changes applied as a patch, and A1
+signs off against the same targets.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - setup corner
+     - SS, 0.63 V, 100 C, 5% OCV early and late on cells and nets (10% on
+       the SRAMs, whose view is typical only)
+   * - hold corners
+     - SS and FF, TT timed too
+   * - setup uncertainty
+     - clk 35 ps, reg_clk 300 ps
+   * - hold uncertainty
+     - 8 ps
+   * - CSI ports, both directions
+     - 400 ps external delay
+   * - weight ports, both directions
+     - 450 ps external delay
+   * - register port, both directions
+     - 4.0 ns external delay
+   * - scan ports in func
+     - as the CSI ports for chains 0 to 14, as the register port for chain 15
+   * - every port in shift
+     - 2.0 ns external delay, a fifth of the shift period
+   * - every port
+     - driven by BUFx2_ASAP7_75t_R, loaded with 4 fF
+   * - SLVT share
+     - at most 28% of cells
+   * - static IR drop
+     - within 3% per rail at SS, each SRAM at 4 mW
+   * - spares
+     - 2 to 3% of cell area, gates and two flops within 30 um of every cell
+   * - pivot turnaround
+     - at most 18 cycles
+   * - A0 pivot input stage
+     - at least 700 ps setup slack at SS with OCV
+   * - starting utilization
+     - 52%, aspect ratio at least 4
+
+signoff/bfwc.limits.toml holds the targets that the sign-off command judges.
+Project scripts measure the rest. Timing figures that involve the SRAMs rest
+on a typical-only SRAM model and are estimates.
+
+Accuracy
+--------
+
+The 16-bit block floating point is compared with a double-precision MMSE
+precoder, ``W_double = (H^H H + E + delta I)^-1 H^H`` scaled to unit norm, on
+the same reports. The figure is the relative error
+``||W - W_double||_F / ||W_double||_F`` in dB, taken before and after the
+output rounding. The random rows hold 20 reports each at delta = 0.25 with
+the default variance table, and the case rows hold the reports of the named
+test cases that give weights.
+
+The figures below are the output of ``python3 model/accuracy.py`` (fixed seeds) on the
+model as committed with this table.
+
+.. list-table::
+   :header-rows: 2
+   :widths: 28 10 14 14 14 14
+
+   * - Reports
+     - Count
+     - Before rounding
+     -
+     - After rounding
+     -
+   * -
+     -
+     - median (dB)
+     - worst (dB)
+     - median (dB)
+     - worst (dB)
+   * - random, K = 1
+     - 20
+     - -49.6
+     - -47.3
+     - -49.6
+     - -47.3
+   * - random, K = 2
+     - 20
+     - -48.0
+     - -42.5
+     - -48.0
+     - -42.5
+   * - random, K = 4
+     - 20
+     - -44.6
+     - -41.7
+     - -44.6
+     - -41.7
+   * - random, K = 8
+     - 20
+     - -42.6
+     - -39.3
+     - -42.6
+     - -39.3
+   * - random, K = 16
+     - 20
+     - -40.3
+     - -38.8
+     - -40.3
+     - -38.8
+   * - case workload
+     - 6
+     - -38.4
+     - -37.5
+     - -38.4
+     - -37.5
+   * - case power_spread
+     - 2
+     - -19.5
+     - -18.7
+     - -19.5
+     - -18.7
+   * - case weak_layers
+     - 3
+     - -31.1
+     - -30.2
+     - -31.1
+     - -30.3
+   * - case layouts
+     - 9
+     - -48.5
+     - -45.6
+     - -48.5
+     - -45.6
+   * - case random_mixed
+     - 7
+     - -41.5
+     - -40.2
+     - -41.5
+     - -40.2
+
+RTL freeze
+----------
+
+The RTL freeze has not been declared yet. At freeze the outline is fixed from
+the rule in section `Floorplan`_, the synthesized cell area replaces the
+estimates above, and the outline joins the locked targets.
