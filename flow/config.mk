@@ -70,3 +70,42 @@ export PIVOT_FLOOR_STAGE = u_pivot.input_d*
 export PIVOT_FLOOR_FIELD = u_pivot.floor_q*
 
 export SKIP_REPORT_METRICS = 1
+
+# CORNERS FROM THE CLOCK TREE ON
+# Floorplan and placement stay at SS alone. From the clock tree on, each repair
+# sees SS and FF together, with the SRAM's only view in both, so that hold is
+# mended at FF.
+LATE_STAGE_GOALS = do-cts do-4_% do-route do-grt do-5_% do-finish do-final do-6_% \
+  do-gds do-gds-merged do-klayout% run
+ifneq ($(filter $(LATE_STAGE_GOALS),$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Repairs keep 20 ps in hand for extraction and for the block's place at the
+# top. Without the setup margin a routed run read +17.8 ps. The SRAM's hold
+# time of about 50 ps is part of its view, and its inputs take the buffers.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+endif
+
+# CLOCK TREE
+# The tree is built on the flow constraints with ideal port delays, then the
+# constraints are read again with the tree in place, so that the port budgets
+# count from the registers' mean arrival, and only then is timing repaired.
+export SRAM_CLOCK_PIN = clk
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global_post.tcl
+
+# DETAILED ROUTE, FILL AND FINAL
+# Fill cells without metal of their own go in after routing; decaps would need
+# room from the routed wires.
+override export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_post.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/fill_post.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

@@ -69,6 +69,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 lappend chains [snake [dict get $flops_by_clock reg_clk] $band]
 
 # STITCHING
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
 set sync_pattern {(^|[./])u_[A-Za-z0-9_]*sync[A-Za-z0-9_]*(\[[0-9]+\])?[./]}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set k 0
@@ -95,8 +97,19 @@ foreach chain $chains {
   }
 
   # The RTL ties scan_out low; its tie cell goes once nothing else uses it.
+  # The port gets a buffer of its own at its pin, since the last flop's output
+  # may also feed logic.
   set old_net [$scan_out getNet]
-  $scan_out connect $net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
+  set pin [$scan_out getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$k"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set loads 0
     set drivers {}
@@ -118,3 +131,4 @@ foreach chain $chains {
   incr k
 }
 close $report
+global_connect

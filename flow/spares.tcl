@@ -184,7 +184,7 @@ foreach site $sites {
       }
       if {$tied == $inputs_per_tie} {
         set tie [odb::dbInst_create $block $tie_master "spare_${cluster}_tie_$ties"]
-        set tie_net [odb::dbNet_create $block "spare_${cluster}_tie_$ties"]
+        set tie_net [odb::dbNet_create $block "spare_${cluster}_low_$ties"]
         [$tie findITerm L] connect $tie_net
         lappend cells $tie
         incr ties

@@ -5,3 +5,12 @@ layout-03,detailed placement,0.027,0.000,0.010,,,16279,layout_02_setup_repair.rs
 layout-04,detailed placement,0.028,0.000,0.028,,,16298,layout_03_pivot_floor.rst
 layout-05,detailed placement,0.033,0.000,0.023,,,16541,layout_06_placed_timing.rst
 layout-06,detailed placement,0.047,0.000,0.020,,,16669,layout_06_placed_timing.rst
+synth-01,synthesis (LANES 4),,,,,,10606,synth_01_lane_count.rst
+synth-02,synthesis (LANES 3),,,,,,8829,synth_01_lane_count.rst
+layout-07,detailed placement,0.036,0.000,0.022,,,14549,layout_07_three_lanes.rst
+layout-08,clock tree,0.027,0.000,0.020,,,14988,layout_08_clock_tree.rst
+layout-09,global route (stock reserve),0.015,0.000,0.020,9,,15135,layout_09_global_route.rst
+layout-10,routed and extracted (stock reserve),0.067,0.000,0.017,9,0,15135,layout_10_routed.rst
+layout-11,routed and extracted (M6 reserve 0.15),0.018,0.000,0.016,0,0,15058,layout_10_routed.rst
+layout-12,routed and extracted (M6 reserve 0.10),0.033,0.000,0.016,0,0,15292,layout_10_routed.rst
+layout-13,routed and extracted (SRAM clock buffers),0.054,0.000,0.013,0,0,15153,layout_11_sram_clock.rst

@@ -1,0 +1,6 @@
+# ROUTER VIOLATIONS
+# The router writes the violations that it leaves; the flow stops on any.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  utl::error FLW 974 "detailed routing left violations, see $drc_report"
+}
