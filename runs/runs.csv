@@ -14,3 +14,4 @@ layout-10,routed and extracted (stock reserve),0.067,0.000,0.017,9,0,15135,layou
 layout-11,routed and extracted (M6 reserve 0.15),0.018,0.000,0.016,0,0,15058,layout_10_routed.rst
 layout-12,routed and extracted (M6 reserve 0.10),0.033,0.000,0.016,0,0,15292,layout_10_routed.rst
 layout-13,routed and extracted (SRAM clock buffers),0.054,0.000,0.013,0,0,15153,layout_11_sram_clock.rst
+signoff-01,sign-off (A0 layout-13),0.066,0.000,0.011,0,0,15153,signoff_01_first_pass.rst
