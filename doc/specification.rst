@@ -643,11 +643,12 @@ four, so the built path is longer than the table by up to 3 cycles.
 In A0 the pivot input stage is a register-to-register stage with no logic,
 and it must keep at least 700 ps of setup slack at SS with OCV. A1 puts the
 pivot floor there from spare cells and may resize nothing. The floor is an
-8-bit ripple comparator of MAJ cells (about 400 ps), a select inverter
-(65 ps) and eight AO22 multiplexers driving a return wire of about 30 um
-(78 ps). With extra load and derate that comes to about 600 ps, so the
-700 ps leave about 100 ps. The stage carries a flag that marks a diagonal,
-so that the floor never acts on the output scale, which takes the same path.
+8-bit ripple comparator of MAJ cells, a select gate and eight AOI22 and OAI22
+multiplexers in front of the stage's upper byte. The gate-level plan in the A1
+change description estimates about 745 ps at SS, against 900 to 920 ps of A0
+slack at those pins on the routed layout, so about 155 ps remain. The stage
+carries a flag that marks a diagonal, so that the floor never acts on the
+output scale, which takes the same path.
 
 Clocks, resets and modes
 ------------------------
@@ -907,15 +908,16 @@ slack of section `Pivot path`_.
      - Spare cells
      - Gates
    * - pivot floor
-     - 8 MAJ comparator, 8 AO22 byte multiplexer, inverters for polarity and
-       select
-     - about 20
+     - 8 MAJ comparator, 1 NAND2, 2 INV, 4 AOI22 and 4 OAI22 byte multiplexer
+     - 19
    * - sticky FLOOR bit
-     - 1 spare flop, set and clear logic, 1 AO22 into the read path
-     - about 6
+     - 1 spare flop, 2 OAI22, 1 NOR2, 1 AO22, 6 BUF repeaters across the 260 um
+       to the register file
+     - 10
 
 Each change uses at most 30 spare gates. The gate-by-gate list (cell type,
-polarity, cluster) is written before the outline is frozen. A1 is a script
+polarity, cluster) is in the A1 change description (doc/a1_change.rst), and
+scripts/a1_spare_check.py checks it against the spares of the routed A0. A1 is a script
 on A0's routed database that rewires spares from V1 up. Placement, masters
 and every layer below V1 stay as in A0. A1's netlist is proved equivalent to
 A1's RTL, which is A0's RTL with the two changes applied as a patch, and A1
@@ -1062,6 +1064,9 @@ model as committed with this table.
 RTL freeze
 ----------
 
-The RTL freeze has not been declared yet. At freeze the outline is fixed from
-the rule in section `Floorplan`_, the synthesized cell area replaces the
-estimates above, and the outline joins the locked targets.
+The RTL is frozen at commit 1ea215c, the RTL of the signed-off A0 (run
+signoff-01). The outline was fixed from the 52% rule on the three-lane netlist:
+die 348.192 x 83.16 um, core 346.032 x 81.0 um, 51.91% after the scan swap and
+spares. From here an RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in runs/. A1's change is a patch
+applied to a copy of this RTL, never an edit of it.
