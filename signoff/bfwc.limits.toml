@@ -61,3 +61,9 @@ load_ff = 4.0
 figure = "lane_cycles_per_precoder"
 value = "bench_precoder_cycles * bench_lanes"
 max = 65536
+
+# OUTLINE
+# Fixed at RTL freeze from 52% starting utilization: die 348.192 x 83.16 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28956
