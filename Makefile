@@ -124,6 +124,8 @@ sim:
 EARLY_INPUT := $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
+# A whole sign-off at a pinned core count, so that its runs repeat.
+SIGNOFF_JOBS ?= 6
 PYTHON ?= /usr/bin/python3
 SIGNOFF_SCRIPTS ?= $(MAKE) own-checks
 
@@ -131,7 +133,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_SCRIPTS)
 
 # The reference model's own self-test.
