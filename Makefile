@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all synth equivalence equivalence-synth equivalence-final model-check floorplan place cts route gds \
-	early sim signoff ci clean tools-check FORCE
+	early sim signoff ci clean tools-check a1-sources FORCE
 
 all: synth
 
@@ -110,6 +110,26 @@ $(EQUIVALENCE_DIR)/synth.pass: $(EQUIVALENCE_DIR)/synth.inputs
 
 $(EQUIVALENCE_DIR)/synth.inputs: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(RTL_FILES) $(SYNTH_NETLIST) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
+
+# RESPIN A1
+# A1's sources are A0's with the patches of eco/ applied, in a copy under the build folder, so
+# that rtl/ and tb/ still build A0.
+A1_DIR := $(BUILD)/a1
+A1_SRC := $(A1_DIR)/src
+A1_PATCHES := $(sort $(wildcard eco/*.patch))
+A1_RTL_FILES := $(addprefix $(A1_SRC)/,$(RTL_FILES))
+A1_SOURCES := $(A1_SRC)/applied
+
+a1-sources: $(A1_SOURCES)
+
+$(A1_SOURCES): $(A1_SOURCES).inputs
+	rm -rf $(A1_SRC)/rtl $(A1_SRC)/tb
+	cp -r rtl tb $(A1_SRC)/
+	for patch in $(A1_PATCHES); do patch -s -p1 -d $(A1_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(A1_SOURCES).inputs: FORCE
+	$(call stamp,$@,$(shell find rtl tb -type f) $(A1_PATCHES),)
 
 # SIMULATION
 # The testbench's own command.
