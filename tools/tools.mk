@@ -25,8 +25,9 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_SCRIPTS := tools/synth.tcl tools/synth_timing.tcl
 SYNTH_SETTINGS = $(SYNTH_VERSION) vt=$(SYNTH_VTS) dont_use=$(SYNTH_DONT_USE)
 
+# $(call synthesize,DIR,SDC[,RTL FILES])
 synthesize = mkdir -p $(1); SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(2) \
-	SYNTH_RTL='$(RTL_FILES)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
+	SYNTH_RTL='$(or $(3),$(RTL_FILES))' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' gatesyn tools/synth.tcl 2>&1 | tee $(1)/synth.log
 
 # Timing of the synthesized netlist at the slow corner, before placement (no wires).
@@ -43,10 +44,10 @@ EQUIVALENCE_SETTINGS = $(SYNTH_VERSION) $(EQUIVALENCE_VERSION) wall=$(EQUIVALENC
 EQUIVALENCE_WALL_S ?= 3600
 EQUIVALENCE_GOLDEN_X ?= free
 
-# equivalent WORKDIR,NETLIST,HINTS,SCAN
+# equivalent WORKDIR,NETLIST,HINTS,SCAN[,RTL FILES]
 equivalent = EQ_TOP=$(TOP) EQ_LIBS='$(EQUIVALENCE_LIBS)' EQ_THREADS=$(THREADS) EQ_WALL_S=$(EQUIVALENCE_WALL_S) \
 	EQ_GOLDEN_X=$(EQUIVALENCE_GOLDEN_X) \
-	EQ_SCAN=$(4) tools/eqcheck.sh $(1) $(2) $(3) -- $(RTL_FILES) 2>&1 | tee $(1).log
+	EQ_SCAN=$(4) tools/eqcheck.sh $(1) $(2) $(3) -- $(or $(5),$(RTL_FILES)) 2>&1 | tee $(1).log
 
 # The verdict line of a passed proof, kept beside the stamp.
 equivalence_verdict = grep -h Verdict $(1)/eqcheck.log
