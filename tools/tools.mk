@@ -54,6 +54,10 @@ equivalence_verdict = grep -h Verdict $(1)/eqcheck.log
 
 # LAYOUT
 -include tools/pnr.mk
+-include tools/a1.mk
 
 # CHECKS
 include tools/checks.mk
+
+# HAND-OFF
+include tools/handoff.mk
