@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all synth equivalence equivalence-synth equivalence-final model-check floorplan place cts route gds \
-	early sim signoff ci clean tools-check a1-sources FORCE
+	early sim signoff ci clean tools-check a1-sources synth-a1 a1 FORCE
 
 all: synth
 
@@ -72,6 +72,7 @@ $(eval $(call layout_stage,place,PLACE,$(FLOORPLAN_OUTPUT)))
 $(eval $(call layout_stage,cts,CTS,$(PLACE_OUTPUT)))
 $(eval $(call layout_stage,route,ROUTE,$(CTS_OUTPUT)))
 $(eval $(call layout_stage,gds,GDS,$(ROUTE_OUTPUT)))
+$(eval $(call layout_stage,a1,A1_ECO,$(GDS_OUTPUT)))
 
 # EQUIVALENCE
 # The last netlist of the layout flow, with its scan chains, against the RTL; the synthesized
@@ -131,6 +132,21 @@ $(A1_SOURCES): $(A1_SOURCES).inputs
 $(A1_SOURCES).inputs: FORCE
 	$(call stamp,$@,$(shell find rtl tb -type f) $(A1_PATCHES),)
 
+# A1's synthesized netlist is the reference of its equivalence and sign-off only. A1's layout is
+# A0's, changed by script.
+A1_SYNTH_DIR := $(A1_DIR)/synth
+A1_SYNTH_NETLIST := $(A1_SYNTH_DIR)/$(TOP).v
+
+synth-a1: $(A1_SYNTH_NETLIST)
+
+$(A1_SYNTH_NETLIST): $(A1_SYNTH_NETLIST).inputs
+	rm -rf $(A1_SYNTH_DIR)/stages
+	$(call synthesize,$(A1_SYNTH_DIR),$(FUNC_SDC),$(A1_RTL_FILES))
+	$(call synth_timing,$@,$(FUNC_SDC),$(A1_SYNTH_DIR))
+
+$(A1_SYNTH_NETLIST).inputs: $(A1_SOURCES) FORCE
+	$(call stamp,$@,$(A1_RTL_FILES) $(FUNC_CONSTRAINTS) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(SYNTH_SETTINGS))
+
 # SIMULATION
 # The testbench's own command.
 SIM_COMMAND ?=
@@ -165,6 +181,113 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) place layout-check equivalence early
 	@echo 'ci: 6 passed, 0 failed'
+
+# HAND-OFF
+# The views of one revision's routed layout for chip integration. The revision's folder holds
+# bfwc.def, .v, .spef and .gds: for A0 the layout flow's final folder, for a later revision
+# build/NAME/final.
+.PHONY: handoff pin-order
+
+HANDOFF_REVISION ?= a0
+HANDOFF_SOURCE ?= $(if $(filter a0,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
+HANDOFF_DIR ?= $(BUILD)/handoff/$(HANDOFF_REVISION)
+HANDOFF_WORK ?= $(BUILD)/handoff/work/$(HANDOFF_REVISION)
+HANDOFF_CORNERS ?= SS TT FF
+HANDOFF_MODES ?= func shift
+HANDOFF_DEF = $(HANDOFF_SOURCE)/$(TOP).def
+# The sessions read the DEF unless HANDOFF_DB names a database. The abstract written from A0's
+# final database had no supply pins, where the one from its DEF has them.
+HANDOFF_DB ?=
+HANDOFF_LAYOUT = $(HANDOFF_DEF) $(HANDOFF_DB) flow/handoff/load.tcl tools/handoff.mk
+HANDOFF_SETTINGS = $(HANDOFF_TOOL_VERSION) threads=$(THREADS)
+
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP).spef
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef .spef _pin_order.rst) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+handoff_stamps = $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_WORK)/%.inputs,$(1))
+.PRECIOUS: $(HANDOFF_WORK)/%.inputs $(HANDOFF_WORK)/sdc/%.sdc
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)
+
+# GDS AND NETLIST
+# Copied as the layout wrote them.
+$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/%: $(HANDOFF_WORK)/%.inputs
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SOURCE)/$* $@
+
+$(call handoff_stamps,$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v): $(HANDOFF_WORK)/%.inputs: FORCE
+	$(call stamp,$@,$(HANDOFF_SOURCE)/$*,)
+
+# ABSTRACT
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/$(TOP).lef.inputs
+	$(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log,$@,)
+
+$(HANDOFF_WORK)/$(TOP).lef.inputs: FORCE
+	$(call stamp,$@,$(HANDOFF_LAYOUT) flow/handoff/abstract.tcl,$(HANDOFF_SETTINGS))
+
+# PARASITICS
+# The kit's extraction rules hold one RC corner, so one SPEF serves SS, TT and FF, as it does in
+# sign-off. The first corner's libraries are read only for their units.
+HANDOFF_RC_FILES = $(HANDOFF_RC_RULES) $(PLATFORM_DIR)/setRC.tcl $(call handoff_libs,$(firstword $(HANDOFF_CORNERS)))
+
+$(HANDOFF_SPEF): $(HANDOFF_WORK)/$(TOP).spef.inputs
+	$(call handoff_session,flow/handoff/parasitics.tcl,$(HANDOFF_WORK)/parasitics.log,$@,$(firstword $(HANDOFF_CORNERS)))
+
+$(HANDOFF_WORK)/$(TOP).spef.inputs: FORCE
+	$(call stamp,$@,$(HANDOFF_LAYOUT) $(HANDOFF_RC_FILES) flow/handoff/parasitics.tcl,$(HANDOFF_SETTINGS))
+
+# TIMING MODELS
+# One session for each mode and corner, because with several corners loaded the fast model gets
+# the slow corner's clock-to-output delays. The models are timed from copies of the constraints
+# without set_driving_cell, which would otherwise add the driving cell's delay to every arc.
+HANDOFF_MODEL_SDCS := $(patsubst constraints/%,$(HANDOFF_WORK)/sdc/%,$(wildcard constraints/*.sdc))
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+	if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
+
+handoff_model_inputs = $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDCS) flow/handoff/timing_model.tcl \
+  $(call handoff_libs,$(call handoff_corner,$*))
+handoff_model_variables = HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(TOP)_$(call handoff_mode,$*).sdc HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  HANDOFF_LIBRARY=$(TOP)_$*
+
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.lib.inputs
+	$(call handoff_session,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log,$@,$(call handoff_corner,$*),$(handoff_model_variables))
+
+$(call handoff_stamps,$(HANDOFF_MODELS)): $(HANDOFF_WORK)/$(TOP)_%.lib.inputs: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDCS) FORCE
+	$(call stamp,$@,$(handoff_model_inputs),$(HANDOFF_SETTINGS))
+
+# CONSTRAINTS OF EACH MODE
+# Written by the timer from the committed SDC, with the tree built and the slow corner loaded, so
+# that they source nothing and each port budget names the register clock pin that it counts from.
+handoff_sdc_inputs = $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(wildcard constraints/*.sdc) flow/handoff/constraints.tcl \
+  $(call handoff_libs,$(firstword $(HANDOFF_CORNERS)))
+handoff_sdc_variables = HANDOFF_SDC=constraints/$(TOP)_$*.sdc HANDOFF_SPEF=$(HANDOFF_SPEF)
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/$(TOP)_%.sdc.inputs
+	$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/constraints_$*.log,$@,$(firstword $(HANDOFF_CORNERS)),$(handoff_sdc_variables))
+
+$(call handoff_stamps,$(HANDOFF_SDCS)): $(HANDOFF_WORK)/$(TOP)_%.sdc.inputs: $(HANDOFF_SPEF) FORCE
+	$(call stamp,$@,$(handoff_sdc_inputs),$(HANDOFF_SETTINGS))
+
+# PIN ORDER
+# The hand-off's copy, and the committed one in doc/, from the same DEF.
+$(HANDOFF_DIR)/$(TOP)_pin_order.rst: $(HANDOFF_WORK)/$(TOP)_pin_order.rst.inputs
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_order.py --def $(HANDOFF_DEF) --revision $(HANDOFF_REVISION) --output $@
+
+$(HANDOFF_WORK)/$(TOP)_pin_order.rst.inputs: FORCE
+	$(call stamp,$@,$(HANDOFF_DEF) scripts/pin_order.py,)
+
+pin-order:
+	python3 scripts/pin_order.py --def $(HANDOFF_DEF) --revision $(HANDOFF_REVISION) --output doc/pin_order.rst
 
 # CLEAN
 clean:
