@@ -74,16 +74,61 @@ The pin order is handed off with the views.
 Supply pins
 -----------
 
-VDD and VSS are the block's M7 straps, which run across its full height. The
-chip grid above (M8 and up) must connect to every strap. The block's grid
-keeps its own static drop within the specification's limit, and since drops
-add, the chip grid must hold its share to what remains of the chip's budget.
-The power figures that the grid was sized for are in the specification,
-section Power grid.
+VDD and VSS are the block's pins on M7. Each net has 32 vertical straps that
+run the full height of the core, and the chip grid above (M8 and up) must
+connect to all 64 of them. The block routes nothing above M7. Positions are
+taken from the die's lower-left corner (die 348.192 x 83.16 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First strap, x (um)
+     - Last strap, x (um)
+     - Extent, y (um)
+   * - VSS
+     - M7
+     - 32
+     - 0.544
+     - 10.8
+     - 2.808 to 3.352
+     - 337.608 to 338.152
+     - 1.071 to 82.089
+   * - VDD
+     - M7
+     - 32
+     - 0.544
+     - 10.8
+     - 3.480 to 4.024
+     - 338.280 to 338.824
+     - 1.071 to 82.089
+
+Strap k of a net (k = 0 to 31) lies 10.8k um east of the net's first strap,
+so each VDD strap sits 0.128 um east of a VSS strap. The routed DEF holds
+these shapes as the pins of VDD and VSS.
+
+The block's static drop at SS on the workload is 0.98% (6.2 mV) on VDD and
+0.95% (6.0 mV) on VSS (signoff-01). That analysis held every point of every
+M7 strap at the supply, so the figure holds only when the chip connects every
+strap. The chip's own drop adds to it, and that includes the drop along each
+strap between the chip's connections to it. The specification's limit is 3%
+per rail (18.9 mV at 0.63 V), so the chip's grid may drop at most 12.7 mV
+(2.0%) down to the straps if the cells are to stay within that limit.
+
+The analysis took 94.3 mW per instance (about 150 mA at 0.63 V, signoff-01),
+of which 78.6 mW is the SRAMs on their typical-only view. The drop and the
+power are therefore estimates. The power figures that the grid was sized for
+are in the specification, section Power grid.
 
 What the chip must provide
 --------------------------
 
+- A connection from the chip grid to every VDD and VSS strap on M7, as
+  listed under Supply pins.
 - Port timing within the budgets of the specification's targets. The
   neighbours' own paths to and from the ports must fit in the rest of the
   clk period.

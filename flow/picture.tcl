@@ -7,22 +7,47 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(LAYOUT_DEF)
 
-# Registers are highlighted by unit (combinational cells keep no unit name),
-# and the grid and nets are left out.
+# Only highlighted cells are drawn, so buffers, clock cells and top-level glue
+# stay black, and the grid and nets are left out.
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Misc/Highlight selected" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-set groups {u_csi* 0 u_xbar* 1 u_lane* 2 u_pivot* 3 u_seq* 3 u_out* 4 u_reg* 5 spare_* 6}
-foreach {pattern group} $groups {
+
+# UNITS BY INSTANCE NAME
+# The GUI fixes the color of each highlight group, and the legend names it.
+# The names keep the DEF's escaped brackets, so ? stands for the backslash.
+set units {
+  {lane 0}              {u_lane?\[0*}  0  green
+  {lane 1}              {u_lane?\[1*}  1  yellow
+  {lane 2}              {u_lane?\[2*}  2  cyan
+  {sequencer}           {u_seq*}       3  magenta
+  {pivot}               {u_pivot*}     4  red
+  {CSI unit}            {u_csi*}       8  orange
+  {output unit}         {u_out*}       7  blue
+  {register port}       {u_reg*}      15  turquoise
+  {crossbar and SRAMs}  {u_xbar*}     13  brown
+  {spares}              {spare_*}     12  pink
+}
+foreach {name pattern group color} $units {
   select -type Inst -name $pattern -highlight $group
 }
-# Offscreen, the view has no size of its own, so the area is given.
+
+# LEGEND BELOW THE DIE
 set die [[ord::get_db_block] getDieArea]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -width 900 $::env(LAYOUT_PICTURE)
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set column 0
+foreach {name pattern group color} $units {
+  set x [expr {4 + ($column % 5) * $width / 5}]
+  set y [expr {$column < 5 ? -6 : -13}]
+  gui::add_label $x $y $name "left center" $color 10
+  incr column
+}
+
+# Offscreen, the view has no size of its own, so the area is given.
+save_image -area [list 0 -17 $width $height] -width 900 $::env(LAYOUT_PICTURE)
 exit

@@ -22,5 +22,5 @@ gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -width 900 $::env(LAYOUT_PICTURE)
+save_image -area $area -width 800 $::env(LAYOUT_PICTURE)
 exit

@@ -56,3 +56,36 @@ respin, its configuration and its sign-off are not built yet; 971 of 35,028
 compare points of the RTL check rest on 20,000 random cycles, not on a proof.
 Six mutants survived within the bars (27 of 30 and 16 of 20 caught); they are
 listed in the report and want better tests.
+
+The 971 compare points that the RTL check left to its 64 random runs of 20,000
+cycles are listed in the check's points file. Every one is a register of an
+arithmetic datapath, most of them at the inputs or outputs of a multiplier. The
+random runs found no difference in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - points
+     - registers
+   * - lanes 0, 1 and 2
+     - 200, 202, 206
+     - multiplier operands (``a_*``, ``b_*``), partial products (``prod_*``) and
+       combined product (``product_*``)
+   * - output unit
+     - 111
+     - output scale partial products (``m1_upper``, ``m1_lower``) and their sum
+       (``m2_product``)
+   * - CSI unit
+     - 92
+     - beam phase (``b_psi``), amplitude by twiddle products (``d_upper_*``,
+       ``d_lower_*``) and beam sum (``e_sum_*``)
+   * - pivot unit
+     - 81
+     - Newton step products (``square``, ``partial_high``, ``partial_low``) and
+       result (``r_m``)
+   * - sequencer
+     - 79
+     - bank address fields of the generated operation (61 bits of ``g_op``), two
+       shift bits of ``i_op``, one write queue address bit, and 15 bits of the
+       output power sum (``power_acc``)
