@@ -1,10 +1,8 @@
 # RESPIN A1
-# The change is mapped onto A0's spares from the routed netlist and DEF, routed with every other
-# net held, spliced into A0's final DEF and read as the fill stage of a flow variant of its own,
-# then reported and streamed as A0 was. The variant keeps A0's final constraints. A spare whose
-# output the held wiring shuts in (DRT-0073) is avoided and the change mapped again; nets that a
-# violation of the spliced routing names are released for the next try. Any other failure stops
-# the loop.
+# The change is mapped onto A0's spares from the routed netlist and DEF, applied to A0's final
+# database with an incremental route in a flow variant of its own, then reported and streamed as
+# A0 was. The variant keeps A0's final constraints. A spare whose output the router cannot reach
+# (DRT-0073) is avoided and the change mapped again; any other failure stops the loop.
 A1_RESULTS = $(LAYOUT_WORK)/results/asap7/bfwc/a1
 A1_LOGS = $(LAYOUT_WORK)/logs/asap7/bfwc/a1
 A1_REPORTS = $(LAYOUT_WORK)/reports/asap7/bfwc/a1
@@ -16,34 +14,20 @@ A1_NETLIST = $(A1_FINAL)/bfwc.v
 A1_SPEF = $(A1_FINAL)/bfwc.spef
 A1_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=a1
 A1_ECO_OUTPUT = $(A1_GDS)
-A1_ECO_INPUTS = flow/a1_eco_map.py flow/a1_eco.tcl flow/a1_splice_def.py flow/a1_database.tcl \
+A1_ECO_INPUTS = flow/a1_eco_map.py flow/a1_eco.tcl \
   flow/config.mk flow/final_post.tcl flow/routed_timing.tcl flow/stage_report.tcl \
   $(wildcard constraints/*.sdc) tools/pnr.mk tools/a1.mk
-A1_RELEASE_UM ?= 0.5
-A1_ECO_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS) release=$(A1_RELEASE_UM)
+A1_ECO_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
 A1_ECO_COMMAND = rm -rf $(A1_RESULTS) $(A1_ECO_DIR) && rm -f $(addprefix $(A1_FINAL)/bfwc.,def gds v spef) && \
   mkdir -p $(A1_ECO_DIR) $(A1_RESULTS) $(A1_FINAL) && cp constraints/*.sdc $(A1_RESULTS)/ && \
-  for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
+  for attempt in 1 2 3 4 5 6 7 8; do \
     python3 flow/a1_eco_map.py --netlist $(ROUTED_NETLIST) --def $(ROUTED_DEF) --avoid $(A1_ECO_DIR)/avoid.txt \
       --liberty $(EQUIVALENCE_LIBS) --tcl $(A1_ECO_DIR)/edits.tcl --json $(A1_ECO_DIR)/edits.json || exit 1; \
-    rm -f $(A1_ECO_DIR)/changes.def $(A1_RESULTS)/6_1_fill.odb; \
-    A1_START_DEF=$(ROUTED_DEF) A1_EDITS=$(A1_ECO_DIR)/edits.tcl A1_TOUCHED=$(A1_ECO_DIR)/routed.txt \
-      A1_CHANGES_DEF=$(A1_ECO_DIR)/changes.def A1_RELEASE_UM=$(A1_RELEASE_UM) \
-      A1_RELEASE_NETS=$(A1_ECO_DIR)/release.txt \
+    A1_START=$(LAYOUT_RESULTS)/6_final.odb A1_EDITS=$(A1_ECO_DIR)/edits.tcl A1_TOUCHED=$(A1_ECO_DIR)/touched.txt \
       $(A1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/a1_eco.tcl RUN_LOG_NAME_STEM=6_a1_eco_$$attempt > /dev/null || true; \
-    if [ ! -f $(A1_ECO_DIR)/changes.def ]; then \
-      grep -o 'DRT-0073\] No access point for [^/ ]*' $(A1_LOGS)/6_a1_eco_$$attempt.log \
-        | sed 's/.* //' >> $(A1_ECO_DIR)/avoid.txt || exit 1; \
-      continue; \
-    fi; \
-    python3 flow/a1_splice_def.py $(ROUTED_DEF) $(A1_ECO_DIR)/changes.def $(A1_ECO_DIR)/routed.txt \
-      $(A1_ECO_DIR)/routed.def || exit 1; \
-    A1_ROUTED_DEF=$(A1_ECO_DIR)/routed.def \
-      $(A1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/a1_database.tcl RUN_LOG_NAME_STEM=6_a1_database_$$attempt \
-      > /dev/null || true; \
     test -f $(A1_RESULTS)/6_1_fill.odb && break; \
-    grep -q FLW-0999 $(A1_LOGS)/6_a1_database_$$attempt.log || exit 1; \
-    grep -o 'net:[^ ]*' $(A1_REPORTS)/a1_check_drc.rpt | sed 's/^net://' | sort -u >> $(A1_ECO_DIR)/release.txt; \
+    grep -o 'DRT-0073\] No access point for [^/ ]*' $(A1_LOGS)/6_a1_eco_$$attempt.log \
+      | sed 's/.* //' >> $(A1_ECO_DIR)/avoid.txt || exit 1; \
   done && test -f $(A1_RESULTS)/6_1_fill.odb && \
   for stage in 5_route 6_1_fill 6_final; do cp $(LAYOUT_RESULTS)/6_final.sdc $(A1_RESULTS)/$$stage.sdc; done && \
   $(A1_FLOW) do-6_report do-gds && \

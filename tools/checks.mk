@@ -5,7 +5,8 @@
 # and named with -f).
 ifndef CHECKS_MAKEFILE
 CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
-.PHONY: own-checks scan-check reset-check slvt-check clock-check pivot-check
+.PHONY: own-checks scan-check reset-check slvt-check clock-check pivot-check hold-report \
+  own-checks-a1 spare-check layer-check route-check
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -142,6 +143,56 @@ pivot-check:
 	@echo "pivot input stage: $(CHECK_DB)"
 	@$(call time_design,scripts/pivot_slack.tcl,$(CHECK_OUT)/pivot_paths.txt,$(CHECK_OUT)/pivot.log,PIVOT SLACK,\
 	  PIVOT_STAGE='$(PIVOT_STAGE)' PIVOT_SLACK_PS=$(PIVOT_SLACK_PS))
+	@sed -n 's/^PIVOT SLACK PASS: \([-0-9.]*\) ps.*/pivot_stage_slack_ps=\1/p' $(CHECK_OUT)/pivot.log \
+	  > $(CHECK_OUT)/pivot_figure.txt
+
+# HOLD ENDPOINTS
+# The worst hold endpoints at FF by class, for the records; a report, not a check.
+HOLD_COUNT ?= 10
+
+hold-report:
+	@mkdir -p $(CHECK_OUT)
+	@echo "hold endpoints at FF: $(CHECK_DB)"
+	@$(call time_design,scripts/hold_endpoints.tcl,$(CHECK_OUT)/hold_endpoints.txt,$(CHECK_OUT)/hold.log,HOLD ENDPOINTS,\
+	  HOLD_COUNT=$(HOLD_COUNT) CHECK_LIBS='$(call handoff_libs,FF)')
+	@cat $(CHECK_OUT)/hold_endpoints.txt
+
+# RESPIN A1
+# The same checks on A1's routed layout, with the floor in the pivot stage and a slack target
+# of its own there, and the respin's own: the spares used by each change and those left, the
+# layers below V1 against A0's GDS, and the wiring of other nets against A0's DEF. The
+# equivalence job on A1's routed netlist (make equivalence-a1) is left out: it did not decide
+# within its hour, where the sign-off's equiv and rtl checks prove the same netlist.
+A1_PIVOT_SLACK_PS ?= 0
+A1_SPARE_FIGURES = $(A1_ECO_DIR)/spare_figures.txt
+A1_CHECKS = scan-check reset-check slvt-check clock-check pivot-check spare-check layer-check route-check
+A1_CHECK_VARIABLES = CHECK_STAGE=a1 CHECK_NETLIST=$(A1_NETLIST) CHECK_DEF=$(A1_DEF) CHECK_DB=$(A1_DEF) \
+  CHECK_SPEF=$(A1_SPEF) CHECK_CLOCK_TREE=1 CHECK_OUT=$(CHECKS_DIR)/a1 \
+  RESET_NETLISTS='$(A1_SYNTH_NETLIST) $(A1_NETLIST)' PIVOT_SLACK_PS=$(A1_PIVOT_SLACK_PS)
+
+spare-check:
+	@$(call need,$(A1_NETLIST),SPARE COUNT)
+	@python3 scripts/a1_spare_count.py --start $(ROUTED_NETLIST) --final $(A1_NETLIST) --figures $(A1_SPARE_FIGURES) \
+	  --clusters $(A1_ECO_DIR)/spares_left.csv
+
+# KLayout's Python module comes with the interpreter that PYTHON_EXE names.
+layer-check:
+	@test -n "$(PYTHON_EXE)" || { echo "LAYER CHECK FAIL: PYTHON_EXE names no interpreter with KLayout"; exit 1; }
+	@$(call need,$(A1_GDS),LAYER CHECK)
+	@$(PYTHON_EXE) scripts/a1_layer_check.py $(ROUTED_GDS) $(A1_GDS)
+
+route-check:
+	@$(call need,$(A1_DEF),ROUTE COMPARE)
+	@python3 scripts/a1_route_compare.py $(ROUTED_DEF) $(A1_DEF)
+
+own-checks-a1:
+	@failed=""; \
+	for check in $(A1_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(CHECKS_MAKEFILE) $$check \
+	    $(A1_CHECK_VARIABLES) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "A1 OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "A1 OWN CHECKS PASS"
 
 own-checks:
 	@failed=""; \
