@@ -1,14 +1,10 @@
 # RESPIN A1 ON THE ROUTED A0 DATABASE
-# Rewires placed spares by the edits that flow/a1_eco_map.py wrote and routes the changed nets
-# from M2 up. The router moves wires of other nets to make way, so every other net is held as
-# special wiring in this session, which reads A0's final DEF. Only the changed nets' routes are
-# kept from here: flow/a1_splice_def.py puts them into A0's DEF. No cell is added, moved,
-# resized or removed, and no master changes.
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(A1_START_DEF)
+# Rewires placed spares by the edits that flow/a1_eco_map.py wrote, routes the changed nets from
+# M2 up on A0's final database, and writes the result as the fill stage of the A1 variant. No
+# cell is added, moved, resized or removed, and no master changes. Held as special wiring, the
+# other nets shut spare outputs in and moved more nets than this incremental route does (runs/
+# record eco-a1), so the router may move a neighbour; the own route comparison lists them.
+read_db $::env(A1_START)
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
@@ -16,7 +12,6 @@ set cells_before [llength [$block getInsts]]
 # Every edit names the net that it expects to find, so a database other than the one mapped
 # stops the script.
 set touched [dict create]
-set changed_cells [dict create]
 
 proc a1_net {name} {
   set block [ord::get_db_block]
@@ -45,9 +40,8 @@ proc a1_iterm {instance pin} {
 # Spares and their tie nets are dont_touch from their insertion; the mark is lifted for the
 # edit alone.
 proc a1_reconnect {iterm net} {
-  global touched changed_cells
+  global touched
   set inst [$iterm getInst]
-  dict set changed_cells [$inst getName] 1
   set inst_mark [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]
@@ -108,164 +102,33 @@ proc a1_move {change instance pin from to} {
   utl::info FLW 989 "$change: $instance/$pin moves from $from to $to"
 }
 
-# EDITS
-source $::env(A1_EDITS)
-
-# HELD WIRING
-# Every other net keeps its shapes as special wires, which the router leaves alone. Held
-# without exception, the wires of a spare cluster shut the new connections in (DRT-0073, or
-# shorts that do not clear), so signal nets with a shape on M2 or M3 within A1_RELEASE_UM of a
-# changed cell stay routable and may move. Clock nets are always held.
-set release [expr {round($::env(A1_RELEASE_UM) * [$block getDbUnitsPerMicron])}]
-set windows {}
-foreach name [dict keys $changed_cells] {
-  set box [[$block findInst $name] getBBox]
-  lappend windows [list [expr {[$box xMin] - $release}] [expr {[$box yMin] - $release}] \
-    [expr {[$box xMax] + $release}] [expr {[$box yMax] + $release}]]
-}
-
-proc a1_near {x1 y1 x2 y2} {
-  global windows
-  foreach window $windows {
-    lassign $window wx1 wy1 wx2 wy2
-    if {$x1 <= $wx2 && $x2 >= $wx1 && $y1 <= $wy2 && $y2 >= $wy1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc a1_hold {net clock} {
-  set wire [$net getWire]
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  set shapes {}
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $step]} {
-      set shape [odb::dbWirePathShape_shape_get $step]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via == "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {!$clock && $layer in {M1 M2 M3} && [a1_near [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        return 0
-      }
-      if {[$shape isVia]} {
-        set box [$via getBBox]
-        lappend shapes [list via $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
-      } else {
-        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] == "via"} {
-      lassign $shape kind via x y
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      lassign $shape kind layer x1 y1 x2 y2
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  return 1
-}
-
-# The spares' tie nets run between the cluster's pins, and the change takes pins off them, so
-# the router may move them too.
-# Nets that a violation of an earlier try names are routable too.
-set release_list [dict create]
-if {[file exists $::env(A1_RELEASE_NETS)]} {
-  set file [open $::env(A1_RELEASE_NETS)]
-  foreach name [split [read $file] \n] {
-    if {$name != ""} {
-      dict set release_list $name 1
-    }
-  }
-  close $file
-}
-set held 0
-set released {}
-set routed [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[string match spare_*_low_* $name]} {
-    dict set routed $name 1
-    continue
-  }
-  if {[dict exists $touched $name]} {
-    dict set routed $name 1
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    continue
-  }
-  if {[$net getWire] == "NULL"} {
-    continue
-  }
-  set clock [expr {[$net getSigType] == "CLOCK" || [string match clknet* $name]}]
-  if {![dict exists $release_list $name] && [a1_hold $net $clock]} {
-    incr held
-  } else {
-    dict set routed $name 1
-    lappend released $name
-  }
-}
-utl::info FLW 979 "[llength $released] nets near the changed cells may move: [lsort $released]"
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getSigType] in {POWER GROUND}} {
-    utl::error FLW 990 "the change touches supply net $name"
-  }
-}
-utl::info FLW 991 "[dict size $routed] nets are routed, [dict size $touched] of them changed, $held are held"
-
-# GLOBAL ROUTE OF THE CHANGED NETS
+# INCREMENTAL ROUTE
+# Spare outputs that are now used, and pins that left a net, change the wiring of every net
+# that they touch; those nets are routed again in full.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M6 0.10
-global_route
+global_route -start_incremental
+source $::env(A1_EDITS)
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND}} {
+    utl::error FLW 990 "the change touches supply net $name"
+  }
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 991 "[dict size $touched] nets are routed again"
+global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/a1_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-# The router's last check also reads the held special wires, whose shapes it judges one by one
-# (minimum area, line ends, corners), so its report is counted here and not judged. The spliced
-# design is checked in full as regular wiring afterwards.
-set report [open $::env(REPORTS_DIR)/a1_route_drc.rpt]
-set near 0
-set other 0
-foreach line [split [read $report] \n] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    set hit 0
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routed $name]} {
-        set hit 1
-      }
-    }
-    if {$hit} {
-      incr near
-      utl::info FLW 997 "reported beside a routed net: $sources"
-    } else {
-      incr other
-    }
-  }
+if {[file exists $::env(REPORTS_DIR)/a1_route_drc.rpt] && [file size $::env(REPORTS_DIR)/a1_route_drc.rpt] > 0} {
+  utl::error FLW 992 "detailed routing left violations, see $::env(REPORTS_DIR)/a1_route_drc.rpt"
 }
-close $report
-utl::info FLW 998 "the router reports $near markers beside routed nets and $other between held wires alone"
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] > 1 && [$net getWire] == "NULL"} {
@@ -279,6 +142,6 @@ if {[llength [$block getInsts]] != $cells_before} {
   utl::error FLW 994 "the cell count changed from $cells_before to [llength [$block getInsts]]"
 }
 set touched_file [open $::env(A1_TOUCHED) w]
-puts $touched_file [join [lsort [dict keys $routed]] \n]
+puts $touched_file [join [lsort [dict keys $touched]] \n]
 close $touched_file
-write_def $::env(A1_CHANGES_DEF)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -250,31 +250,6 @@ def inverted_output(design, register):
     return design.pin_net(design.register(register), "QN")
 
 
-def true_copy(design, inverted, near):
-    # Nets that carry the true value of an inverted register output through buffers and
-    # inverters, nearest first.
-    (one,), mask = variables(1)
-    candidates = []
-    frontier = [inverted]
-    seen = {inverted}
-    while frontier:
-        net = frontier.pop()
-        for instance, pin in design.loads.get(net, []):
-            cell, pins = design.instances[instance]
-            if design.cells[cell]["sequential"] or not re.match(r"(INV|BUF|HB)", cell):
-                continue
-            for out_pin, (direction, _) in design.cells[cell]["pins"].items():
-                if direction == "output" and out_pin in pins and pins[out_pin] not in seen:
-                    out = pins[out_pin]
-                    seen.add(out)
-                    frontier.append(out)
-                    value = design.evaluate(out, {inverted: mask & ~one}, mask)
-                    if value == one:
-                        x, y = design.place(instance)
-                        candidates.append((abs(x - near[0]) + abs(y - near[1]), out))
-    return [net for _, net in sorted(candidates)]
-
-
 def reset_tree(design, leaves):
     # Every net whose cone ends at the synchronizer's last stage and the reset and test_mode
     # ports, and that equals the released reset or its inverse. The polarity is 1 where the net
@@ -386,6 +361,8 @@ def ungated(design, net, port):
 
 
 # SPARES
+SPARE_NAME = re.compile(r"spare_(\d+)_")
+
 class Spares:
     def __init__(self, design, avoid=()):
         self.design = design
@@ -402,6 +379,23 @@ class Spares:
             elif tie and not outputs:
                 self.free.setdefault(cell, []).append(name)
         self.used = []
+
+    def home(self, point, needs):
+        clusters = {}
+        for cell, names in self.free.items():
+            for name in names:
+                cluster = SPARE_NAME.match(name).group(1)
+                clusters.setdefault(cluster, {"cells": {}, "places": []})
+                clusters[cluster]["cells"][cell] = clusters[cluster]["cells"].get(cell, 0) + 1
+                clusters[cluster]["places"].append(self.design.place(name))
+        fitting = []
+        for cluster, found in clusters.items():
+            if all(found["cells"].get(cell, 0) >= count for cell, count in needs.items()):
+                places = found["places"]
+                center = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+                fitting.append((abs(center[0] - point[0]) + abs(center[1] - point[1]), cluster, center))
+        expect(fitting, "no spare cluster holds %s" % needs)
+        return sorted(fitting)[0][2]
 
     def take(self, cell, point, reach):
         names = self.free.get(cell, [])
@@ -423,6 +417,12 @@ def centroid(design, instances):
 
 
 # CHANGE
+# The FLOOR bit's clear and read cross about 250 um between the register file and the pivot
+# cluster. Each leg starts with a BUFx2 beside its driver and has one every 70 um: with hops of
+# 110 um and the OAI22 driving the first, the slew at SS reached the 320 ps limit.
+HOP_UM = 70.0
+
+
 def plan(design, names, avoid=()):
     spares = Spares(design, avoid)
     gates = []
@@ -456,60 +456,77 @@ def plan(design, names, avoid=()):
                "input_d[%d]/D does not carry forward_d[%d]" % (8 + bit, 8 + bit))
         data_true.append(net)
     floor_inverted = [design.pin_net(f, "QN") for f in floor]
-    cluster = centroid(design, stage + forward + floor)
-    floor_true_0 = true_copy(design, floor_inverted[0], cluster)
 
     diagonal_register = design.register("%s.forward_diagonal" % pivot)
-    diagonal = design.pin_net(design.register("%s.input_diagonal" % pivot), "D")
-    expect(design.evaluate(diagonal, {design.pin_net(diagonal_register, "QN"): mask & ~one}, mask) == one,
-           "input_diagonal/D does not carry forward_diagonal")
+    diagonal_inverted = design.pin_net(diagonal_register, "QN")
+
+    # Every gate of the comparator and the select comes from one cluster, the nearest to the
+    # stage that holds them all, so that the carry chain runs on short wires.
+    needs = {"MAJx2_ASAP7_75t_R": 7, "INVx1_ASAP7_75t_R": 2, "NAND2xp5_ASAP7_75t_R": 1,
+             "AOI22xp5_ASAP7_75t_R": 6, "OAI22xp5_ASAP7_75t_R": 4, "AO22x1_ASAP7_75t_R": 2}
+    home = spares.home(centroid(design, stage + forward + floor), needs)
 
     # PIVOT FLOOR
+    # Signed a < b is unsigned a + ~b + 1 with no carry out, with both sign bits inverted:
+    # c0 = 1, c(i+1) = MAJ(a(i), ~b(i), c(i)), and c8 = MAJ(~a7, b7, c7). The true floor bits
+    # 0 and 7 come from inverters on the field's QN; bit 7 is early, off the chain. The select
+    # and its inverse are made side by side from c8, in two copies each for the eight
+    # multiplexers.
     change = "floor"
-    if floor_true_0:
-        b0 = floor_true_0[0]
-    else:
-        b0 = "a1_floor_b0"
-        gate(change, "INVx1_ASAP7_75t_R", cluster, 40, {"A": floor_inverted[0]}, "Y", b0)
-    gate(change, "NAND2xp5_ASAP7_75t_R", cluster, 40, {"A": b0, "B": data_inverted[0]}, "Y", "a1_floor_carry_1")
+    gate(change, "INVx1_ASAP7_75t_R", home, 40, {"A": floor_inverted[0]}, "Y", "a1_floor_b0")
+    gate(change, "NAND2xp5_ASAP7_75t_R", home, 40, {"A": "a1_floor_b0", "B": data_inverted[0]}, "Y",
+         "a1_floor_carry_1")
     for bit in range(1, 7):
-        gate(change, "MAJx2_ASAP7_75t_R", cluster, 40,
+        gate(change, "MAJx2_ASAP7_75t_R", home, 40,
              {"A": data_true[bit], "B": floor_inverted[bit], "C": "a1_floor_carry_%d" % bit},
              "Y", "a1_floor_carry_%d" % (bit + 1))
-    gate(change, "INVx1_ASAP7_75t_R", cluster, 40, {"A": "a1_floor_carry_7"}, "Y", "a1_floor_carry_7_n")
-    gate(change, "MAJx2_ASAP7_75t_R", cluster, 40,
-         {"A": data_true[7], "B": floor_inverted[7], "C": "a1_floor_carry_7_n"}, "Y", "a1_floor_below")
-    select = gate(change, "MAJx2_ASAP7_75t_R", cluster, 40,
-                  {"A": "a1_floor_below", "B": diagonal, "C": None}, "Y", "a1_floor_replace")
-    gate(change, "INVx1_ASAP7_75t_R", cluster, 40, {"A": "a1_floor_replace"}, "Y", "a1_floor_keep")
+    gate(change, "INVx1_ASAP7_75t_R", home, 40, {"A": floor_inverted[7]}, "Y", "a1_floor_b7")
+    gate(change, "MAJx2_ASAP7_75t_R", home, 40,
+         {"A": data_inverted[7], "B": "a1_floor_b7", "C": "a1_floor_carry_7"}, "Y", "a1_floor_carry_8")
+    for copy in ("a", "b"):
+        gate(change, "AOI22xp5_ASAP7_75t_R", home, 40,
+             {"A1": "a1_floor_carry_8", "A2": "a1_floor_carry_8", "B1": diagonal_inverted,
+              "B2": diagonal_inverted}, "Y", "a1_floor_replace_" + copy)
+        gate(change, "AO22x1_ASAP7_75t_R", home, 40,
+             {"A1": "a1_floor_carry_8", "A2": "a1_floor_carry_8", "B1": diagonal_inverted,
+              "B2": diagonal_inverted}, "Y", "a1_floor_keep_" + copy)
     for bit in range(8):
         out = "a1_floor_d_%d" % (8 + bit)
-        near = design.place(stage[bit])
         if bit < 4:
-            gate(change, "AOI22xp5_ASAP7_75t_R", near, 40,
-                 {"A1": "a1_floor_replace", "A2": floor_inverted[bit], "B1": "a1_floor_keep",
+            gate(change, "AOI22xp5_ASAP7_75t_R", home, 40,
+                 {"A1": "a1_floor_replace_a", "A2": floor_inverted[bit], "B1": "a1_floor_keep_a",
                   "B2": data_inverted[bit]}, "Y", out)
         else:
-            gate(change, "OAI22xp5_ASAP7_75t_R", near, 40,
-                 {"A1": "a1_floor_keep", "A2": floor_inverted[bit], "B1": "a1_floor_replace",
+            gate(change, "OAI22xp5_ASAP7_75t_R", home, 40,
+                 {"A1": "a1_floor_keep_b", "A2": floor_inverted[bit], "B1": "a1_floor_replace_b",
                   "B2": data_inverted[bit]}, "Y", out)
         move(change, stage[bit], "D", data_true[bit], out)
 
     # FLOOR RESET VALUE
-    # floor_q[7] resets to one: its next state is ORed with the reset.
+    # floor_q[7] resets to one: its next state is ORed with the reset. The gates go in at the
+    # driver of the next state, ahead of any repeaters on its way to the flop, where the reset
+    # net that it already reads runs.
     tree = reset_tree(design, names["reset_leaves"])
     floor_7 = floor[7]
-    floor_7_next = design.pin_net(floor_7, "D")
     reset, polarity = reset_leaf(design, "%s.floor_q[7]" % pivot, tree)
-    near = design.place(floor_7)
+    sink = (floor_7, "D")
+    next_state = design.pin_net(floor_7, "D")
+    while True:
+        driver, _ = design.driver[next_state]
+        cell, pins = design.instances[driver]
+        if not re.match(r"(BUF|HB)", cell) or len(design.loads.get(next_state, [])) != 1:
+            break
+        sink = (driver, "A")
+        next_state = pins["A"]
+    near = design.place(design.driver[next_state][0])
     if polarity == 1:
-        gate(change, "INVx1_ASAP7_75t_R", near, 40, {"A": floor_7_next}, "Y", "a1_floor_reset_n")
+        gate(change, "INVx1_ASAP7_75t_R", near, 40, {"A": next_state}, "Y", "a1_floor_reset_n")
         gate(change, "NAND2xp5_ASAP7_75t_R", near, 40, {"A": "a1_floor_reset_n", "B": reset}, "Y",
              "a1_floor_reset_d")
     else:
-        gate(change, "NOR2xp33_ASAP7_75t_R", near, 40, {"A": floor_7_next, "B": reset}, "Y", "a1_floor_reset_n")
+        gate(change, "NOR2xp33_ASAP7_75t_R", near, 40, {"A": next_state, "B": reset}, "Y", "a1_floor_reset_n")
         gate(change, "INVx1_ASAP7_75t_R", near, 40, {"A": "a1_floor_reset_n"}, "Y", "a1_floor_reset_d")
-    move(change, floor_7, "D", floor_7_next, "a1_floor_reset_d")
+    move(change, sink[0], sink[1], next_state, "a1_floor_reset_d")
 
     # STICKY FLOOR BIT
     change = "status"
@@ -530,7 +547,7 @@ def plan(design, names, avoid=()):
     expect(flops, "no free spare flop")
     on_leaf = [n for n in flops if ungated(design, design.pin_net(n, "CLK"), "clk")]
     expect(on_leaf, "no free spare flop on an ungated clk leaf")
-    flop = min(on_leaf, key=lambda n: (abs(design.place(n)[0] - cluster[0]) + abs(design.place(n)[1] - cluster[1]), n))
+    flop = min(on_leaf, key=lambda n: (abs(design.place(n)[0] - home[0]) + abs(design.place(n)[1] - home[1]), n))
     spares.free["SDFHx1_ASAP7_75t_R"].remove(flop)
     spares.used.append(flop)
     flag_inverted = design.pin_net(flop, "QN")
@@ -542,16 +559,16 @@ def plan(design, names, avoid=()):
     gate(change, "OAI22xp5_ASAP7_75t_R", clear_place, 40,
          {"A1": clear_inverted, "A2": wdata_4_inverted, "B1": regs_released, "B2": regs_released},
          "Y", "a1_status_clear_0")
-    hops = max(1, math.ceil((abs(flop_place[0] - clear_place[0]) + abs(flop_place[1] - clear_place[1])) / 110.0))
+    hops = max(1, math.ceil((abs(flop_place[0] - clear_place[0]) + abs(flop_place[1] - clear_place[1])) / HOP_UM))
     previous = "a1_status_clear_0"
-    for hop in range(1, hops):
+    for hop in range(0, hops):
         point = (clear_place[0] + (flop_place[0] - clear_place[0]) * hop / hops,
                  clear_place[1] + (flop_place[1] - clear_place[1]) * hop / hops)
-        gate(change, "BUFx2_ASAP7_75t_R", point, 40, {"A": previous}, "Y", "a1_status_clear_%d" % hop)
-        previous = "a1_status_clear_%d" % hop
+        gate(change, "BUFx2_ASAP7_75t_R", point, 40, {"A": previous}, "Y", "a1_status_clear_%d" % (hop + 1))
+        previous = "a1_status_clear_%d" % (hop + 1)
     gate(change, "NOR2xp33_ASAP7_75t_R", flop_place, 40, {"A": flag_inverted, "B": previous}, "Y", "a1_status_hold")
     gate(change, "AO22x1_ASAP7_75t_R", flop_place, 40,
-         {"A1": "a1_floor_replace", "A2": valid_event, "B1": "a1_status_hold", "B2": "a1_status_hold"},
+         {"A1": "a1_floor_replace_a", "A2": valid_event, "B1": "a1_status_hold", "B2": "a1_status_hold"},
          "Y", "a1_status_next")
     move(change, flop, "D", flop_tie, "a1_status_next")
 
@@ -590,7 +607,7 @@ def plan(design, names, avoid=()):
     data_driver, _ = design.driver[data_net]
     driver_cell, driver_pins = design.instances[data_driver]
     expect(driver_cell.startswith("INV"), "bus_rdata[4]: read data is not driven by an inverter (%s)" % driver_cell)
-    data_inverted = driver_pins["A"]
+    read_inverted = driver_pins["A"]
 
     # STATUS DECODE
     address = [inverted_output(design, "%s.bus_addr[%d]" % (bridge, i)) for i in range(16)]
@@ -615,7 +632,7 @@ def plan(design, names, avoid=()):
     decode_inverted = sorted(decode)[0][1]
 
     mux_place = design.place(mux)
-    hops = max(1, math.ceil((abs(flop_place[0] - mux_place[0]) + abs(flop_place[1] - mux_place[1])) / 110.0))
+    hops = max(1, math.ceil((abs(flop_place[0] - mux_place[0]) + abs(flop_place[1] - mux_place[1])) / HOP_UM))
     previous = flag_inverted
     for hop in range(0, hops):
         point = (flop_place[0] + (mux_place[0] - flop_place[0]) * hop / hops,
@@ -623,18 +640,18 @@ def plan(design, names, avoid=()):
         gate(change, "BUFx2_ASAP7_75t_R", point, 40, {"A": previous}, "Y", "a1_status_read_%d" % (hop + 1))
         previous = "a1_status_read_%d" % (hop + 1)
     gate(change, "OAI22xp5_ASAP7_75t_R", mux_place, 40,
-         {"A1": decode_inverted, "A2": previous, "B1": data_inverted, "B2": data_inverted},
+         {"A1": decode_inverted, "A2": previous, "B1": read_inverted, "B2": read_inverted},
          "Y", "a1_status_read_data")
     move(change, mux, data_pin, data_net, "a1_status_read_data")
 
     return {"gates": gates, "moves": moves, "flop": flop,
             "found": {"forward_d_true": data_true, "forward_d_inverted": data_inverted,
-                      "floor_q_inverted": floor_inverted, "floor_q0_true": b0, "diagonal": diagonal,
-                      "floor_q7_next": floor_7_next, "floor_q7_reset": reset,
+                      "floor_q_inverted": floor_inverted, "diagonal_inverted": diagonal_inverted, "home": home,
+                      "floor_q7_next": next_state, "floor_q7_reset": reset,
                       "valid_event": valid_event, "status_clear_inverted": clear_inverted,
                       "bus_wdata4_inverted": wdata_4_inverted, "regs_released": regs_released,
                       "status_decode_inverted": decode_inverted, "read_mux": mux,
-                      "read_data_pin": data_pin, "read_data_inverted": data_inverted}}
+                      "read_data_pin": data_pin, "read_data_inverted": read_inverted}}
 
 
 def write_tcl(change, path):
