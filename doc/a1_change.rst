@@ -1,676 +1,196 @@
 Respin A1 netlist change
 ========================
 
-A1 adds the pivot floor and the sticky FLOOR status bit of the specification's
-section "Respin A1" to the routed A0 database, using only the spare cells that
-A0 placed. This note lists every gate of that change with its cell, its nets,
-its polarity and the spare cluster it comes from, so that the change script can
-be written from it. Net and instance names are those of the routed A0 netlist
-(build/flow/final/bfwc.v, with the leading backslash of escaped names dropped).
-New nets start with ``a1_``.
+A1 adds the pivot floor and the sticky FLOOR status bit of the specification's section
+"Respin A1" to the routed A0 layout, and makes PIVOT_FLOOR reset to 0x80, using only the spare
+cells that A0 placed. `make a1` does it by script on A0's final database: flow/a1_eco_map.py
+finds the nets and pins of the change and maps its gates onto free spares, and
+flow/a1_eco.tcl rewires those spares, moves the pins that change nets and routes the changed
+nets from M2 up. Placement, masters and every layer below V1 stay as in A0. This note gives the
+logic, the rule that picks the spares and what the script checks. The spares and nets of one
+build are in build/a1/eco/edits.json, and the run record eco-a1 lists those of the release
+build.
 
-Placement, masters and every layer below V1 stay as in A0. A1 changes wiring
-from V1 up only: spare inputs are lifted off their tie nets, and a few A0 pins
-move from one net to another.
+Nets found by query
+-------------------
 
-Polarity in A0
---------------
-
-Every flop of A0 is an SDFHx1, which has QN only, so a stored bit is often
-present only inverted. We use whichever polarity already exists as a net and
-add inverters only where neither the operand nor the carry can absorb the
-inversion.
+Every flop of A0 is an SDFHx1, which has QN only, so a stored bit often exists only inverted.
+The script starts from register and port names and checks each net it takes by evaluating
+the logic cone that drives it, with the cells' Liberty functions over every input value. A net
+that is missing, on a different function, or a pin that is on another net than expected stops
+the script with an error before any edit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 36 64
 
    * - Signal
-     - True net
-     - Inverted net
-   * - ``forward_d[8+i]``, i = 0 to 7
-     - ``u_pivot._1259_`` to ``u_pivot._1266_`` (INVx1 outputs, also the
-       D nets of ``input_d[15:8]``)
-     - ``u_pivot._0301_`` to ``u_pivot._0308_`` (QN)
-   * - ``floor_q[i]``
-     - none near the stage, except ``net6903`` for bit 0 (rebuffer at
-       x = 238.6 um)
-     - ``_0200_`` to ``_0207_`` (QN)
-   * - ``forward_diagonal``
-     - ``u_pivot._1269_`` (INVx1 at x = 198.4 um)
-     - ``u_pivot._0321_`` (QN)
-   * - ``valid[0]`` and not in reset
-     - ``u_pivot._2510_`` (the D net of ``valid[1]``)
-     - none
-   * - ``status_clear``
-     - ``u_regs._0083_``
-     - ``u_regs._0021_`` (QN)
-   * - ``bus_wdata[4]``
-     - ``_1621_``
-     - ``_0212_`` (QN)
-   * - reset released, register file
-     - ``net3820``
-     - ``net3814``
-   * - address is STATUS (0x0002)
-     - none
-     - ``u_regs._0042_`` (OR3x1, also used by STATUS bit 3)
+     - Found as
+   * - ``forward_d[8+i]``, inverted
+     - QN of the register ``u_pivot.forward_d[8+i]``
+   * - ``forward_d[8+i]``, true
+     - the D net of ``u_pivot.input_d[8+i]``, checked to equal the register's value
+   * - ``floor_q[i]``, inverted
+     - QN of ``u_pivot.floor_q[i]``
+   * - ``forward_diagonal``, inverted
+     - QN of ``u_pivot.forward_diagonal``
+   * - ``valid[0]`` out of reset
+     - the D net of ``u_pivot.valid[1]``, checked to equal ``valid[0]`` AND the released reset
+   * - the reset, either polarity
+     - nets whose cone ends at the clk reset synchronizer and the ``rst_n`` and ``test_mode``
+       ports and equals the released reset or its inverse
+   * - ``status_clear`` and ``bus_wdata[4]``, inverted
+     - QN of ``u_regs.status_clear`` and of ``u_reg_cdc.bus_wdata[4]``
+   * - address is STATUS, inverted
+     - the net in the cone of ``u_regs.bus_rdata[3]`` that depends on ``u_reg_cdc.bus_addr``
+       alone and is low only for address 0x0002, checked over all 65,536 addresses
    * - read data bit 4 before the read register
-     - ``u_regs._0109_``
-     - ``u_regs._0108_`` (AND4x1)
-
-The floor field flops sit next to ``input_d`` and ``forward_d`` near x = 283 um,
-but ``forward_diagonal``, ``input_diagonal`` and ``valid`` were placed near
-x = 198 um, about 85 um to the west. The register file is at the west edge,
-near x = 10 to 25 um, about 260 um from the pivot unit.
+     - the data pin of the hold multiplexer at ``u_regs.bus_rdata[4]``, checked to pass it
+       exactly while ``read`` is high out of reset; the inverter that drives it gives the
+       inverted bit
 
 Pivot floor
 -----------
 
-Where the logic goes
-~~~~~~~~~~~~~~~~~~~~
+The comparison is signed: a = ``forward_d[15:8]`` is below b = ``floor_q`` when
+(a XOR 0x80) < (b XOR 0x80) unsigned, that is when a + ~b + 1 has no carry out with both sign
+bits inverted. The carries are c1 = a0 OR ~b0, c(i+1) = MAJ(a(i), ~b(i), c(i)) for bits 1 to
+6, and c8 = MAJ(~a7, b7, c7). The floor acts when c8 is low on a diagonal pivot, and each upper
+bit then takes the floor's bit::
 
-The floor goes between ``forward_d`` and the D pins of ``input_d[15:8]``. We
-timed the routed A0 at SS with the functional constraints and the extracted
-parasitics. The paths into the stage have 899.7 to 921.7 ps of setup slack at
-``input_d[15:8]``, and 909 ps at ``input_diagonal``. The worst path of the stage
-as a whole is ``forward_e[1]`` to ``input_e[1]`` with 795 ps, which the floor
-does not touch. Behind the stage the discard check reads ``input_d``
-combinationally, and the placed design's stage report gives 449 ps out of the
-stage (``input_d[5]`` to ``discard_q``). The floor must act before the discard
-check, so behind the flops it would sit in that 449 ps path. The zero detector
-also reads the ``input_d`` QN nets directly, so behind the flops every replaced
-bit would be needed in both polarities. In front of the flops only eight D pins
-move.
+  replace = ~(c8 | ~diagonal)
+  keep    =   c8 | ~diagonal
+  d(i)    = replace ? b(i) : a(i),  i = 0 to 7
 
-Comparator
-~~~~~~~~~~
-
-With a = ``forward_d[15:8]`` and b = ``floor_q``, a < b unsigned when a + ~b + 1
-has no carry out, so the carries are c0 = 1 and c(i+1) = MAJ(a(i), ~b(i), c(i)).
-For the signed comparison both sign bits are inverted, so the last stage is
-c8 = MAJ(~a7, b7, c7) and the result is lt = ~c8.
-
-- Stage 0 has c0 = 1, so c1 = a0 | ~b0, which is a NAND2 of ``net6903`` (b0)
-  and ``u_pivot._0301_`` (~a0). No tie-high cell is needed.
-- Stages 1 to 6 take the true data bit and the floor QN exactly as they exist.
-- The sign stage needs b7 true, which does not exist near the stage. Because
-  MAJ is self-dual, ~c8 = MAJ(a7, ~b7, ~c7), so one INVx1 on c7 gives lt
-  directly from nets that exist. One inverter on the path (31 ps) is needed
-  in any arrangement, because the select below needs lt true.
-- The select is lt AND the diagonal flag. A MAJx2 with its third input left on
-  its tie-low net is the AND, and it drives the ten select loads much faster
-  than a NOR2xp33 could (71 ps against about 200 ps at 8 fF).
-
-Byte multiplexer
-~~~~~~~~~~~~~~~~
-
-Each upper bit becomes sel ? floor(i) : d(i). Only the inverted floor bits
-exist near the stage, so the multiplexers take both data inputs inverted and
-invert once more: an AOI22 with (sel, ~floor), (~sel, ~d), or an OAI22 with
-(~sel | ~floor) and (sel | ~d). Both give the true bit for the ``input_d`` D
-pin. The pivot cluster has six of each, so we take four of each and leave two
-of each. AO22 cells would need eight more inverters on the floor bits.
-
-Floor gates
-~~~~~~~~~~~
-
-All floor gates come from the pivot cluster ``spare_30`` (centre 266.8, 67.7 um,
-13 um from the input stage). Reach is the largest Manhattan distance from the
-spare cell to a cell it connects to, which is what the wiring estimate below
-assumes. ``C=tie`` keeps the input on its A0 tie-low net.
-
-.. list-table:: Pivot floor gates
+.. list-table:: Gates of the pivot floor
    :header-rows: 1
-   :widths: 6 10 34 16 16 9 9
+   :widths: 30 12 58
 
-   * - Gate
-     - Cell
+   * - Function
+     - Cells
      - Inputs
-     - Output
-     - Drives
-     - Cluster
-     - Reach (um)
-   * - F1
+   * - true floor bits 0 and 7
+     - 2 INVx1
+     - ``floor_q[0]`` and ``floor_q[7]`` QN. Bit 7 is early and off the carry chain.
+   * - stage 0, c1
      - NAND2xp5
-     - ``A=net6903 B=u_pivot._0301_``
-     - ``Y=a1_carry_1``
-     - -
-     - spare_30
-     - 35
-   * - F2
+     - true ``floor_q[0]``, ``forward_d[8]`` QN
+   * - stages 1 to 6
+     - 6 MAJx2
+     - true ``forward_d[9+i]``, ``floor_q[1+i]`` QN, the carry before
+   * - sign stage, c8
      - MAJx2
-     - ``A=u_pivot._1260_ B=_0201_ C=a1_carry_1``
-     - ``Y=a1_carry_2``
-     - -
-     - spare_30
-     - 35
-   * - F3
-     - MAJx2
-     - ``A=u_pivot._1261_ B=_0202_ C=a1_carry_2``
-     - ``Y=a1_carry_3``
-     - -
-     - spare_30
-     - 35
-   * - F4
-     - MAJx2
-     - ``A=u_pivot._1262_ B=_0203_ C=a1_carry_3``
-     - ``Y=a1_carry_4``
-     - -
-     - spare_30
-     - 35
-   * - F5
-     - MAJx2
-     - ``A=u_pivot._1263_ B=_0204_ C=a1_carry_4``
-     - ``Y=a1_carry_5``
-     - -
-     - spare_30
-     - 35
-   * - F6
-     - MAJx2
-     - ``A=u_pivot._1264_ B=_0205_ C=a1_carry_5``
-     - ``Y=a1_carry_6``
-     - -
-     - spare_30
-     - 35
-   * - F7
-     - MAJx2
-     - ``A=u_pivot._1265_ B=_0206_ C=a1_carry_6``
-     - ``Y=a1_carry_7``
-     - -
-     - spare_30
-     - 35
-   * - F8
-     - INVx1
-     - ``A=a1_carry_7``
-     - ``Y=a1_carry_7_n``
-     - -
-     - spare_30
-     - 10
-   * - F9
-     - MAJx2
-     - ``A=u_pivot._1266_ B=_0207_ C=a1_carry_7_n``
-     - ``Y=a1_below``
-     - -
-     - spare_30
-     - 35
-   * - F10
-     - MAJx2
-     - ``A=a1_below B=u_pivot._1269_ C=tie``
-     - ``Y=a1_replace``
-     - -
-     - spare_30
-     - 75
-   * - F11
-     - INVx1
-     - ``A=a1_replace``
-     - ``Y=a1_keep``
-     - -
-     - spare_30
-     - 10
-   * - F12
-     - AOI22xp5
-     - ``A1=a1_replace A2=_0200_ B1=a1_keep B2=u_pivot._0301_``
-     - ``Y=a1_pivot_d_8``
-     - ``u_pivot.input_d[8]/D``
-     - spare_30
-     - 35
-   * - F13
-     - AOI22xp5
-     - ``A1=a1_replace A2=_0201_ B1=a1_keep B2=u_pivot._0302_``
-     - ``Y=a1_pivot_d_9``
-     - ``u_pivot.input_d[9]/D``
-     - spare_30
-     - 35
-   * - F14
-     - AOI22xp5
-     - ``A1=a1_replace A2=_0202_ B1=a1_keep B2=u_pivot._0303_``
-     - ``Y=a1_pivot_d_10``
-     - ``u_pivot.input_d[10]/D``
-     - spare_30
-     - 35
-   * - F15
-     - AOI22xp5
-     - ``A1=a1_replace A2=_0203_ B1=a1_keep B2=u_pivot._0304_``
-     - ``Y=a1_pivot_d_11``
-     - ``u_pivot.input_d[11]/D``
-     - spare_30
-     - 35
-   * - F16
-     - OAI22xp5
-     - ``A1=a1_keep A2=_0204_ B1=a1_replace B2=u_pivot._0305_``
-     - ``Y=a1_pivot_d_12``
-     - ``u_pivot.input_d[12]/D``
-     - spare_30
-     - 35
-   * - F17
-     - OAI22xp5
-     - ``A1=a1_keep A2=_0205_ B1=a1_replace B2=u_pivot._0306_``
-     - ``Y=a1_pivot_d_13``
-     - ``u_pivot.input_d[13]/D``
-     - spare_30
-     - 35
-   * - F18
-     - OAI22xp5
-     - ``A1=a1_keep A2=_0206_ B1=a1_replace B2=u_pivot._0307_``
-     - ``Y=a1_pivot_d_14``
-     - ``u_pivot.input_d[14]/D``
-     - spare_30
-     - 35
-   * - F19
-     - OAI22xp5
-     - ``A1=a1_keep A2=_0207_ B1=a1_replace B2=u_pivot._0308_``
-     - ``Y=a1_pivot_d_15``
-     - ``u_pivot.input_d[15]/D``
-     - spare_30
-     - 35
+     - ``forward_d[15]`` QN, true ``floor_q[7]``, c7
+   * - replace, in two copies
+     - 2 AOI22xp5
+     - c8 on both A inputs, ``forward_diagonal`` QN on both B inputs
+   * - keep, in two copies
+     - 2 AO22x1
+     - the same
+   * - upper bits 8 to 11
+     - 4 AOI22xp5
+     - (replace, ``floor_q`` QN) and (keep, ``forward_d`` QN)
+   * - upper bits 12 to 15
+     - 4 OAI22xp5
+     - (keep, ``floor_q`` QN) and (replace, ``forward_d`` QN)
 
-The floor breaks eight A0 connections and makes no other change to A0 pins.
+Each multiplexer takes both data bits inverted and gives the true bit, because only the
+inverted floor bits exist near the stage. The eight multiplexer outputs take the D pins of
+``input_d[15:8]`` from A0's nets, which keep their other load, the hold multiplexer of
+``forward_d``. The select and its inverse are made side by side from c8, and each copy drives
+four multiplexers (the first copy of replace also the FLOOR event), so that no inverter stands
+between the comparator and the multiplexers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+All gates of the comparator, the select and the multiplexers come from one cluster: the one
+nearest to the pivot input stage among those that hold every cell the change needs (7 MAJ,
+6 AOI22, 4 OAI22, 2 AO22, 2 INV, 1 NAND2). On A0 that is ``spare_30``, about 13 um from the
+stage. A first mapping that took each gate from the nearest cluster alone mixed two clusters
+in the carry chain and missed setup by 140 ps (eco-a1 record).
 
-   * - A0 pin
-     - A0 net, which it leaves
-     - A1 net
-   * - ``u_pivot.input_d[8]`` to ``input_d[15]``, pin D
-     - ``u_pivot._1259_`` to ``u_pivot._1266_``
-     - ``a1_pivot_d_8`` to ``a1_pivot_d_15``
+Reset value of the field
+------------------------
 
-The nets ``u_pivot._1259_`` to ``u_pivot._1266_`` keep their other load, the
-hold multiplexer of ``forward_d``, and gain one MAJ input each (bit 8 only on
-its QN net). The floor QN nets ``_0200_`` to ``_0207_`` gain one comparator
-input and one multiplexer input each.
+``floor_q[7]`` resets to one, so that the field reads 0x80 after reset and the floor is off
+until software writes it (design review, finding A1-1). Its next state is ORed with the reset
+by a NOR2xp33 and an INVx1, placed at the driver of the next state, ahead of the three
+repeaters that carry it about 275 um from the register file's write logic to the flop. There
+the reset net that the next state already reads runs close by: taken at the flop, the same net
+reached a slew of 400 ps at SS.
+
+The pivot floor therefore uses 24 spare gates of the 30 allowed.
 
 FLOOR status bit
 ----------------
 
-The bit is set by every replacement of a diagonal pivot and cleared by writing
-one to STATUS bit 4. Set wins over clear in the same cycle, and the bit resets
-with the register file. The event is sel AND ``valid[0]``, so a pivot that is
-held in ``forward_d`` for several cycles still gives one event, and the output
-scale never sets the bit because its diagonal flag is 0. ``u_pivot._2510_``
-already carries ``valid[0]`` and not in reset, so the next state is::
+The bit lives in a spare flop: the free spare SDFHx1 nearest to the home cluster on a clk leaf
+that is reached from the clk port through buffers only, so that no clock gate can hide an event
+from it. On A0 that is ``spare_30_flop_0``. It stays in its scan chain with its SI, SE and CLK
+as in A0, and its QN keeps the next SI load. Its next state is::
 
-  next = sel & u_pivot._2510_ | floor & ~((status_clear & bus_wdata[4]) | reset)
+  next = replace & valid0 | floor & ~((status_clear & bus_wdata[4]) | reset)
 
-The flop is the spare ``spare_30_flop_0`` in the pivot cluster, on
-``clknet_leaf_240_clk``, the leaf of ``input_d[10]``. That leaf is driven from
-the clk port through buffers only. The event is ready late in the cycle (after
-the comparator, about 690 ps after the clock pin of ``forward_d``), so it cannot
-also travel the 260 um to the register file in the same cycle. The clear strobe
-and the read term are flop-to-flop paths with a whole cycle each, so they make
-the long trip instead, each through three BUFx2 repeaters in the clusters on the
-way (``spare_8``, ``spare_1``, ``spare_4``, ``spare_30``), with no segment
-longer than about 105 um.
-
-The clear is built next to the register file as one OAI22 of
-``u_regs._0021_`` (~status_clear), ``_0212_`` (~bus_wdata[4]) and ``net3820``
-(reset released) on both B inputs, which gives clear OR reset. The read term
-joins read data bit 4 at the input of the read register's hold multiplexer
-(AO32x1 ``u_regs._0577_``, pin B2). In A0 that pin takes ``u_regs._0109_``, an
-inverter of ``u_regs._0108_``. An OAI22 of the STATUS decode ``u_regs._0042_``
-(active low), the flop's QN and ``u_regs._0108_`` on both B inputs gives
-read_data[4] OR (STATUS AND FLOOR), so the new term needs no inverter.
-
-The flop stays in scan chain 12 with its SI, SE and CLK as in A0. Its QN net
-``scan_chain_12_spare_30_flop_0`` keeps the next SI load and gains the hold
-NOR2 and the first read repeater.
-
-.. list-table:: FLOOR status gates
+.. list-table:: Gates of the FLOOR bit
    :header-rows: 1
-   :widths: 6 10 34 16 16 9 9
+   :widths: 30 12 58
 
-   * - Gate
-     - Cell
+   * - Function
+     - Cells
      - Inputs
-     - Output
-     - Drives
-     - Cluster
-     - Reach (um)
-   * - S1
+   * - clear or reset, beside the register file
      - OAI22xp5
-     - ``A1=u_regs._0021_ A2=_0212_ B1=net3820 B2=net3820``
-     - ``Y=a1_floor_clear_0``
-     - -
-     - spare_8
-     - 25
-   * - S2
-     - BUFx2
-     - ``A=a1_floor_clear_0``
-     - ``Y=a1_floor_clear_1``
-     - -
-     - spare_8
-     - 110
-   * - S3
-     - BUFx2
-     - ``A=a1_floor_clear_1``
-     - ``Y=a1_floor_clear_2``
-     - -
-     - spare_1
-     - 110
-   * - S4
-     - BUFx2
-     - ``A=a1_floor_clear_2``
-     - ``Y=a1_floor_clear_3``
-     - -
-     - spare_4
-     - 110
-   * - S5
+     - ``status_clear`` QN and ``bus_wdata[4]`` QN, the released reset on both B inputs
+   * - clear to the flop
+     - BUFx2 chain
+     - one beside the OAI22 and one every 70 um on the way
+   * - hold
      - NOR2xp33
-     - ``A=scan_chain_12_spare_30_flop_0 B=a1_floor_clear_3``
-     - ``Y=a1_floor_hold``
-     - -
-     - spare_30
-     - 75
-   * - S6
+     - the flop's QN, the clear
+   * - next state
      - AO22x1
-     - ``A1=a1_replace A2=u_pivot._2510_ B1=a1_floor_hold B2=a1_floor_hold``
-     - ``Y=a1_floor_next``
-     - -
-     - spare_30
-     - 75
-   * - S7
-     - SDFHx1
-     - ``D=a1_floor_next``
-     - ``QN=scan_chain_12_spare_30_flop_0``
-     - -
-     - spare_30
-     - 5
-   * - S8
-     - BUFx2
-     - ``A=scan_chain_12_spare_30_flop_0``
-     - ``Y=a1_floor_read_1``
-     - -
-     - spare_30
-     - 75
-   * - S9
-     - BUFx2
-     - ``A=a1_floor_read_1``
-     - ``Y=a1_floor_read_2``
-     - -
-     - spare_4
-     - 110
-   * - S10
-     - BUFx2
-     - ``A=a1_floor_read_2``
-     - ``Y=a1_floor_read_3``
-     - -
-     - spare_1
-     - 110
-   * - S11
+     - (replace, ``valid[0]`` out of reset) and (hold, hold)
+   * - read to the register file
+     - BUFx2 chain
+     - one beside the flop and one every 70 um on the way
+   * - read data bit 4
      - OAI22xp5
-     - ``A1=u_regs._0042_ A2=a1_floor_read_3 B1=u_regs._0108_ B2=u_regs._0108_``
-     - ``Y=a1_read_data_4``
-     - ``u_regs._0577_/B2``
-     - spare_8
-     - 110
+     - (STATUS decode inverted, the flop's QN) and (read data bit 4 inverted on both B inputs),
+       which gives read data bit 4 OR (STATUS AND FLOOR); it takes the hold multiplexer's data
+       pin from A0's net
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The event is ready late in the cycle, after the comparator, so it cannot also travel the
+250 um to the register file in the same cycle; the flop sits in the pivot cluster and the clear
+strobe and the read term, each a flop-to-flop path with a whole cycle, make the trip instead.
+With three repeaters on each leg at 110 um, the OAI22 that drives the clear's first leg reached
+321 ps of slew at SS against the limit of 320 ps, so each leg now has a repeater beside its
+driver and one every 70 um, four on each side. The FLOOR bit uses 12 spare gates and one spare
+flop. After the change A0's inverter that drove the read data bit drives nothing; it keeps its
+place and master.
 
-   * - A0 pin
-     - A0 net, which it leaves
-     - A1 net
-   * - ``spare_30_flop_0``, pin D
-     - ``spare_30_low_8`` (tie low)
-     - ``a1_floor_next``
-   * - ``u_regs._0577_``, pin B2
-     - ``u_regs._0109_``
-     - ``a1_read_data_4``
+Routing
+-------
 
-After the change the A0 inverter ``u_regs._0509_`` drives nothing. It keeps its
-place and master, and its output net ``u_regs._0109_`` is left without a load.
+The script reconnects the spare pins, takes their inputs off their tie nets, moves the A0 pins
+that change nets, removes the wires of every net whose pins changed, and routes them again
+with an incremental global and detailed route on M2 to M7. The router then moved the wires of
+six other signal nets near the pivot cluster to make way, and no clock net and no supply wire.
+`make own-checks-a1` compares the routed DEF with A0's (cells, pins, supply wiring and clock
+nets must be equal; moved nets are listed) and the GDS layers below V1 with A0's, where every
+layer from the wells to M1 must be equal after merging. The new V1 vias land on the cells' M1
+pins, so the M1 mask does not change.
 
-Timing estimate
----------------
+Holding every other net as special wiring, as the closing notes of the sign-off command
+describe, was tried: the held wires shut a spare output in and left shorts in the pivot cluster
+that did not clear, and with nearby nets released in turn until the route closed, 81 other nets
+moved. The record eco-a1 gives those runs.
 
-The delays below are from the SS RVT Liberty tables (0.63 V, 100 C) at the
-input slew and load given, with the wire taken at 32.3 ohm/um and 0.173 fF/um
-(the platform's signal wire values), and 5% late derate on the sum. The A0
-figures are from our timing run of the routed netlist with the extracted
-parasitics. This is an estimate, not a timing run of A1.
+Checks
+------
 
-.. list-table:: Floor path, forward_d[8] to input_d[8+i]
-   :header-rows: 1
-   :widths: 44 14 14 14
-
-   * - Step
-     - Load (fF)
-     - Slew in (ps)
-     - Delay (ps)
-   * - ``forward_d[8]`` QN, extra load of the branch to the cluster (25 um)
-     - 7.0
-     - 32
-     - +41
-   * - wire to the cluster
-     - 
-     - 
-     - 5
-   * - F1 NAND2xp5
-     - 2
-     - 40
-     - 40
-   * - F2 to F7, six MAJx2 from input C
-     - 2
-     - 40
-     - 318
-   * - F8 INVx1
-     - 2
-     - 40
-     - 31
-   * - F9 MAJx2
-     - 2
-     - 40
-     - 53
-   * - F10 MAJx2, select
-     - 8
-     - 40
-     - 71
-   * - F11 INVx1, inverted select
-     - 6.5
-     - 70
-     - 72
-   * - F12 to F19, AOI22xp5 or OAI22xp5 (27 um to the D pin)
-     - 5.3
-     - 80
-     - 103
-   * - wire to ``input_d``
-     - 
-     - 
-     - 5
-   * - A0 inverter ``u_pivot._4331_`` no longer in the D path
-     - 
-     - 
-     - -29
-   * - total with 5% derate
-     - 
-     - 
-     - 745
-
-The A0 slack at ``input_d[15:8]`` is 899.7 to 921.7 ps, so about 155 ps
-remain at the worst of them (``input_d[12]``). The ripple carry from stage 0 is
-the critical part. The data bits of the higher stages and the floor bits arrive
-early, and so does the diagonal flag, although it comes 70 um from the west
-(``u_pivot._1269_`` arrives about 220 ps after its clock pin, against about
-610 ps for lt at F10). The figure is above the 600 ps that the specification's
-section "Pivot path" assumed, mainly because the select drives ten loads and
-its inverse eight. No cell can be resized in A1, so this margin must be
-confirmed by the A1 timing sign-off.
-
-.. list-table:: FLOOR status paths
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Path
-     - A0 slack (ps)
-     - Added (ps)
-     - A1 slack (ps)
-   * - ``forward_d[8]`` through F10 and S6 to ``spare_30_flop_0`` D
-     - 
-     - 
-     - about 300
-   * - ``status_clear`` through S1 to S6 to ``spare_30_flop_0`` D (three
-       repeaters)
-     - 
-     - 
-     - about 350
-   * - ``spare_30_flop_0`` QN through S8 to S11 to ``u_regs.bus_rdata[4]`` D
-     - 
-     - 
-     - about 400
-   * - ``u_regs._0108_`` through S11 to ``u_regs.bus_rdata[4]`` D
-     - 450.4
-     - +36
-     - about 414
-
-Hold is not worse than in A0 on any of these endpoints, because each new path
-has more cell delay than the A0 path that it replaces. Hold and slew of A1
-were not timed.
-
-What changes and what stays
----------------------------
-
-- Stays: every placement, every master and every layer below V1, the clock
-  tree, the scan chains and the tie cells.
-- Changes: wiring from V1 up on the nets named in the tables above. Spare
-  inputs leave their tie nets, spare outputs get their first wires, and the
-  D pins of ``input_d[15:8]``, the D pin of ``spare_30_flop_0`` and pin B2 of
-  ``u_regs._0577_`` change nets.
-- Not written yet: the A1 RTL change (a patch in eco/ that puts the floor on
-  ``input_d`` and the FLOOR bit in the register file, with the event taken as
-  ``valid[0]``, the diagonal flag and the comparison), the change script, and
-  the A1 sign-off configuration (signoff/bfwc_a1.toml with a ``[frozen]``
-  table and the same limits).
-
-Spare check
------------
-
-scripts/a1_spare_check.py reads the gate tables of this note, the routed DEF and
-the routed netlist. A spare is free when its inputs are all on tie nets and its
-output is unconnected, and a spare flop also needs its D on a tie net and a
-clock leaf reached from the clk port through buffers only. The script takes the
-free spares of each cluster in name order, checks that each change has at most
-30 gates and each cluster enough free cells of every type, and measures the
-reach of every gate. It prints PASS or FAIL and exits non-zero on a failure.
-
-On the routed A0 the script gives PASS with the result below. The largest reach
-is the largest over the gates of that cluster and type.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 14 14 20 20
-
-   * - Cluster
-     - Cell
-     - Needed
-     - Free
-     - Largest reach (um)
-     - Reach assumed (um)
-   * - spare_30
-     - MAJx2
-     - 8
-     - 10
-     - 69.9
-     - 75
-   * - spare_30
-     - AOI22xp5
-     - 4
-     - 6
-     - 30.9
-     - 35
-   * - spare_30
-     - OAI22xp5
-     - 4
-     - 6
-     - 27.8
-     - 35
-   * - spare_30
-     - INVx1
-     - 2
-     - 12
-     - 6.5
-     - 10
-   * - spare_30
-     - NAND2xp5
-     - 1
-     - 12
-     - 32.7
-     - 35
-   * - spare_30
-     - NOR2xp33
-     - 1
-     - 12
-     - 72.2
-     - 75
-   * - spare_30
-     - AO22x1
-     - 1
-     - 10
-     - 71.5
-     - 75
-   * - spare_30
-     - BUFx2
-     - 1
-     - 6
-     - 73.8
-     - 75
-   * - spare_30
-     - SDFHx1
-     - 1
-     - 2
-     - 3.2
-     - 5
-   * - spare_4
-     - BUFx2
-     - 2
-     - 6
-     - 104.9
-     - 110
-   * - spare_1
-     - BUFx2
-     - 2
-     - 6
-     - 105.7
-     - 110
-   * - spare_8
-     - OAI22xp5
-     - 2
-     - 6
-     - 105.7
-     - 110
-   * - spare_8
-     - BUFx2
-     - 1
-     - 6
-     - 103.1
-     - 110
-
-The pivot floor uses 19 gates and the FLOOR bit 10 gates and one flop. After
-A1 the pivot cluster keeps 2 MAJ, 2 AOI22, 2 OAI22, 9 AO22 and one spare flop.
-The script fails, as it should, on a copy of this note whose multiplexers ask
-for MAJ cells (12 MAJ against 10 in ``spare_30``), and on a copy that assumes
-20 um where the comparator needs up to 32.7 um.
-
-We also simulated both gate tables against the reference model's floor
-function over every upper byte, floor value and diagonal flag, and against the
-STATUS set, clear, reset and read rule, with no mismatch. That was a one-off
-check outside the repository. The change script and the equivalence proof of
-A1 will cover the same ground.
-
-Open points
------------
-
-- The specification's section "Respin A1" and section "Pivot path" still give
-  about 20 floor gates with eight AO22, about 6 gates for the FLOOR bit and
-  about 600 ps for the floor. This note needs 19 gates with four AOI22 and four
-  OAI22, 10 gates for the FLOOR bit (six of them repeaters) and about 745 ps.
-- The CI floorplan check asks the pivot cluster for 8 MAJ and 9 AO22. The
-  change needs 8 MAJ, 4 AOI22, 4 OAI22 and 1 AO22, which the current mix
-  holds, but the check does not look at AOI22 and OAI22.
-- The FLOOR flop is placed in the pivot cluster, while the A1 RTL keeps the bit
-  in the register file. The equivalence proof will need ``spare_30_flop_0``
-  matched to that register by name or by a mapping.
-- The floor path keeps about 155 ps at SS by this estimate, with no resizing
-  possible. A1's timing sign-off decides it.
+- ``spare-check`` counts, on the routed netlists, the spares that each change uses (24 and 12
+  gates, 1 flop) against the limit of 30 gates, and those left by type and cluster. It feeds
+  the two goals of signoff/bfwc_a1.toml.
+- ``layer-check``, ``route-check`` as above; ``equivalence-a1`` proves the routed A1 netlist
+  equal to A1's RTL, which keeps the FLOOR bit in the register file under the name
+  ``u_regs.floored``.
+- ``pivot-check`` on A1 reports the setup slack into the pivot input stage at SS, A1's own
+  target, which must not be negative.

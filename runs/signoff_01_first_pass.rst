@@ -54,7 +54,7 @@ What this run leaves out: the SRAM timing and power rest on the typical-only
 fakeram view and are estimates; DRC ran on a fifth of the die's windows; the A1
 respin, its configuration and its sign-off are not built yet; 971 of 35,028
 compare points of the RTL check rest on 20,000 random cycles, not on a proof.
-Six mutants survived within the bars (27 of 30 and 16 of 20 caught); they are
+Six mutants survived within the bars (28 of 30 and 16 of 20 caught); they are
 listed in the report and want better tests.
 
 The 971 compare points that the RTL check left to its 64 random runs of 20,000
