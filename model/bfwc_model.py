@@ -29,6 +29,11 @@ ADDR_PIVOT_FLOOR = 0x0004
 ADDR_VARIANCE = 0x0008
 LOADING_RESET = 0x0100
 
+# REVISIONS
+# A1's floor field resets to -128, below every signed upper byte, so the floor is off until written.
+REVISIONS = ("A0", "A1")
+FLOOR_RESET = {"A0": 0x00, "A1": 0x80}
+
 
 def _twiddle(k):
     angle = 2.0 * math.pi * k / 64.0
@@ -306,10 +311,11 @@ def frame_event(frame):
 
 # REGISTERS
 class Registers:
-    def __init__(self):
+    def __init__(self, revision="A0"):
+        self.revision = revision
         self.enable = 0
         self.loading = LOADING_RESET
-        self.pivot_floor = 0
+        self.pivot_floor = FLOOR_RESET[revision]
         self.variance = [0] * 8
 
     def write(self, addr, data):
@@ -323,7 +329,7 @@ class Registers:
             self.variance[addr - ADDR_VARIANCE] = data & 0x7FFF
 
     def snapshot(self):
-        copy = Registers()
+        copy = Registers(self.revision)
         copy.enable = self.enable
         copy.loading = self.loading
         copy.pivot_floor = self.pivot_floor
@@ -342,6 +348,7 @@ class Precoder:
         self.discard_reason = report.reason
         self.floor_events = 0
         self.floored = set()
+        self.pivots = []
         self.beats = []
 
 
@@ -425,8 +432,13 @@ def error_term(t_terms, term_index, layout, i, c):
     return t_terms[p][term_index[(-d[0], -d[1])]], False
 
 
-def compute(report, regs, floor_enable=False):
-    """Run one accepted report through the lanes; returns a Precoder."""
+def compute(report, regs, floor_enable=None):
+    """Run one accepted report through the lanes; returns a Precoder.
+
+    The pivot floor acts in revision A1. floor_enable overrides the revision of regs.
+    """
+    if floor_enable is None:
+        floor_enable = regs.revision == "A1"
     precoder = Precoder(report, regs)
     if report.rejected:
         precoder.beats = [0] * 8
@@ -502,6 +514,7 @@ def compute(report, regs, floor_enable=False):
                         acc.mac(a[i][k], e_l[k], a[j][k], e_l[k], conj_b=True, subtract=True)
                     a[i][j] = acc.result()
             d = a[j][j][0]
+            precoder.pivots.append(d)
             if floor_enable:
                 d, replaced = apply_floor(d, regs.pivot_floor)
                 if replaced:
@@ -630,7 +643,7 @@ class Result:
         return beats
 
 
-def run(beats, regs, floor_enable=False):
+def run(beats, regs, floor_enable=None):
     result = Result()
     if not regs.enable:
         raise ValueError("CONTROL.ENABLE is 0: no report would be accepted")
@@ -670,8 +683,8 @@ def read_hex(path, digits):
     return values
 
 
-def read_config(path):
-    regs = Registers()
+def read_config(path, revision="A0"):
+    regs = Registers(revision)
     for value in read_hex(path, 13):
         regs.write((value >> 32) & 0xFFFF, value & 0xFFFFFFFF)
     return regs
@@ -794,18 +807,22 @@ def compare(result, path):
     return ""
 
 
-def case_revision_a1(directory):
+def case_revision(directory):
+    """Revision named by the case's case.txt, A0 when it names none."""
     try:
         with open(os.path.join(directory, "case.txt")) as f:
-            return any(line.strip() == "revision: A1" for line in f)
+            for line in f:
+                if line.startswith("revision:") and line.split(":", 1)[1].strip() in REVISIONS:
+                    return line.split(":", 1)[1].strip()
     except OSError:
-        return False
+        pass
+    return "A0"
 
 
 def run_case(directory, wgt=None):
     """Run a case directory; returns (result, difference against wgt or its own wgt.hex)."""
-    regs = read_config(os.path.join(directory, "config.hex"))
-    result = run(read_csi(os.path.join(directory, "csi.hex")), regs, case_revision_a1(directory))
+    regs = read_config(os.path.join(directory, "config.hex"), case_revision(directory))
+    result = run(read_csi(os.path.join(directory, "csi.hex")), regs)
     return result, compare(result, wgt or os.path.join(directory, "wgt.hex"))
 
 
@@ -825,8 +842,10 @@ def main(argv=None):
     parser.add_argument("--check", help="compare against this wgt.hex, exit 1 on a difference")
     parser.add_argument("--dump", help="write intermediates of every precoder here")
     parser.add_argument("--case", help="case directory (sets --config, --csi and --check)")
-    parser.add_argument("--floor", action="store_true",
-                        help="A1 pivot floor and FLOOR status bit")
+    parser.add_argument("--revision", choices=REVISIONS,
+                        help="A0, or A1 with the pivot floor, its reset value and the FLOOR status bit "
+                             "(default A0, or the case's own)")
+    parser.add_argument("--floor", action="store_true", help="same as --revision A1")
     parser.add_argument("--selftest", action="store_true",
                         help="run the model's own checks against double precision")
     args = parser.parse_args(argv)
@@ -840,12 +859,14 @@ def main(argv=None):
         args.config = args.config or os.path.join(args.case, "config.hex")
         args.csi = args.csi or os.path.join(args.case, "csi.hex")
         args.check = args.check or os.path.join(args.case, "wgt.hex")
-        args.floor = args.floor or case_revision_a1(args.case)
+        args.revision = args.revision or case_revision(args.case)
+    if args.floor:
+        args.revision = "A1"
     if not args.config or not args.csi:
         parser.error("--config and --csi (or --case) are needed")
 
-    regs = read_config(args.config)
-    result = run(read_csi(args.csi), regs, args.floor)
+    regs = read_config(args.config, args.revision or "A0")
+    result = run(read_csi(args.csi), regs)
     print(status_line(result))
     if args.wgt:
         write_wgt(args.wgt, result)

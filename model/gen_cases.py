@@ -86,11 +86,10 @@ class Case:
     def write(self, directory):
         path = os.path.join(directory, self.name)
         os.makedirs(path, exist_ok=True)
-        regs = model.Registers()
+        regs = model.Registers(self.revision)
         for addr, data in self.writes:
             regs.write(addr, data)
-        floor = self.revision == "A1"
-        result = model.run(self.beats, regs, floor)
+        result = model.run(self.beats, regs)
         outcome = [(p.report.tag, p.discard) for p in result.precoders]
         if outcome != self.expected:
             raise SystemExit("case %s does not do what it is built for: expected %s, model gives %s"
@@ -411,6 +410,63 @@ def random_mixed():
     return case
 
 
+# RANDOM DATA
+# Every layer count from 1 to 16 exactly once, four per case in this order
+RANDOM_DATA_LAYERS = random.Random(1100).sample(range(1, 17), 16)
+
+
+def uniform_report(rng, tag, layers):
+    """Beams of any index, amplitude and phase code, unused beam fields zero."""
+    layout = rng.randrange(3)
+    beams_per_layer = rng.randrange(2, 5)
+    n1_count, n2_count = model.LAYOUTS[layout]
+    beams = []
+    for _ in range(layers):
+        layer = [model.Beam(rng.randrange(4 * n1_count), rng.randrange(4 * n2_count),
+                            (rng.randrange(8), rng.randrange(8)), (rng.randrange(8), rng.randrange(8)))
+                 for _ in range(beams_per_layer)]
+        layer += [model.Beam(0, 0, (0, 0), (0, 0))] * (4 - beams_per_layer)
+        beams.append(layer)
+    return model.Report(tag, layers, layout, beams_per_layer, beams)
+
+
+def random_data(number):
+    rng = random.Random(1100 + number)
+
+    # Variance entries of every bit length up to 15, LOADING over one range of 4 bits per case
+    lengths = [rng.randrange(16) for _ in range(8)]
+    variance = tuple(rng.randrange((1 << n) >> 1, 1 << n) for n in lengths)
+    low = 1 << (4 * (number - 1))
+    loading = rng.randrange(max(low, 1), min(16 * low, 0x8000))
+    layer_counts = RANDOM_DATA_LAYERS[4 * (number - 1):4 * number]
+    case = Case("random_data_%d" % number,
+                "Back-to-back reports of %s layers with random layouts, beam counts, beam indices, "
+                "amplitude and phase codes and tags, under a random variance table and "
+                "LOADING 0x%04x. Every precoder must leave with weights, bit-exact."
+                % (", ".join(str(k) for k in layer_counts), loading),
+                "datapath on random data, every layer count once over random_data_1 to random_data_4",
+                config_writes(variance=variance, loading=loading))
+    for layers in layer_counts:
+        case.add(uniform_report(rng, rng.randrange(1 << 15), layers))
+    return case
+
+
+def random_data_1():
+    return random_data(1)
+
+
+def random_data_2():
+    return random_data(2)
+
+
+def random_data_3():
+    return random_data(3)
+
+
+def random_data_4():
+    return random_data(4)
+
+
 def floor_case(name, floor, title):
     case = Case(name, title,
                 "A1 pivot floor and FLOOR status bit (design review R9), not run on A0",
@@ -452,8 +508,114 @@ def pivot_floor_7f():
                       "must never be.")
 
 
+def floor_outcome(report, writes):
+    """The report computed by A1 under the given register writes."""
+    regs = model.Registers("A1")
+    for addr, data in writes:
+        regs.write(addr, data)
+    return model.compute(report, regs.snapshot())
+
+
+def pivot_floor_00():
+    writes = config_writes(variance=(0, 40, 40, 60, 80, 120, 200, 0), loading=0, floor=0x00)
+    case = Case("pivot_floor_00",
+                "A1 with PIVOT_FLOOR = 0x00 and delta = 0: a negative pivot takes 0x00 as its "
+                "upper byte, while a zero pivot is not below the floor and still discards.",
+                "A1 floor of 0, negative and zero diagonals",
+                writes, revision="A1")
+    negative = rank_one_report(random.Random(NEGATIVE_PIVOT_SEED), 0x7B0)
+    outcome = floor_outcome(negative, writes)
+    if outcome.floored != {2} or not outcome.discard:
+        raise SystemExit("pivot_floor_00: the negative pivot of column 2 is no longer replaced "
+                         "before a zero pivot (%s)" % sorted(outcome.floored))
+    case.add(negative, "rank one: the pivot -1 (0xffff) of column 2 becomes 0x00ff, the zero pivot "
+             "of column 3 then discards", "discard")
+    case.add(rank_one_report(random.Random(ZERO_PIVOT_SEED), 0x7B1),
+             "rank one: a zero pivot in column 1, left by the floor and discarded", "discard")
+    several = random_report(random.Random(7301), 0x7B2, 4, 1, 3)
+    if len(floor_outcome(several, writes).floored) < 2:
+        raise SystemExit("pivot_floor_00: the four-layer report has lost its negative pivots")
+    case.add(several, "four layers: several negative pivots become 0x00xx and the factorization "
+             "goes on")
+    case.add(random_report(random.Random(7300), 0x7B3, 8, 1, 3),
+             "eight layers, full rank from the variances, no pivot below the floor")
+    return case
+
+
+def weak_port_report(tag):
+    """Sixteen layers in the 16x1 layout with a weak, uncorrelated polarization 0.
+
+    On polarization 1 the four beams of a layer are 16 indices apart, so they add in phase on
+    ports 16, 20, 24 and 28 and cancel on the others. Polarization 0 carries beam 0 alone at
+    amplitude code 2, and the sixteen layers' beam 0 directions are orthogonal, so ports 0 to 15
+    each get a diagonal of 16 x 0.177^2 + delta and no correlation among themselves.
+    """
+    layers = []
+    for l in range(16):
+        layer = [model.Beam(4 * l, 0, (2, 7), (0, 0))]
+        layer += [model.Beam(4 * l + 16 * k, 0, (0, 7), (0, 0)) for k in (1, 2, 3)]
+        layers.append(layer)
+    return model.Report(tag, 16, 2, 4, layers)
+
+
+# Recommended PIVOT_FLOOR, and the value that rewrites the weak ports' pivots
+FLOOR_RECOMMENDED = 0x01
+FLOOR_TOO_HIGH = 0x05
+
+
+def pivot_floor_weak_port():
+    writes = config_writes(variance=(0,) * 8, floor=FLOOR_RECOMMENDED)
+    case = Case("pivot_floor_weak_port",
+                "A1 with the recommended PIVOT_FLOOR = 0x01 and delta = 0.25: ports 0 to 15 are "
+                "weak (diagonal 0.75) and uncorrelated, while ports 16, 20, 24 and 28 reach about "
+                "256. The column exponent of the weak ports is then 5 and their pivots are "
+                "0x0300, which a floor of 5 would replace. At 0x01 no pivot is replaced and the "
+                "weights equal A0's.",
+                "A1 floor threshold against the column exponent (design review A1-2)",
+                writes, revision="A1")
+    report = weak_port_report(0x7C0)
+    outcome = floor_outcome(report, writes)
+    unfloored = floor_outcome(report, config_writes(variance=(0,) * 8, floor=0x80))
+    too_high = floor_outcome(report, config_writes(variance=(0,) * 8, floor=FLOOR_TOO_HIGH))
+    if (outcome.e_a[0] != 5 or outcome.pivots[0] != 0x0300 or max(outcome.b_exp) != 9
+            or outcome.floor_events or outcome.beats != unfloored.beats or 0 not in too_high.floored):
+        raise SystemExit("pivot_floor_weak_port: eA_0 %d, pivot 0 0x%04x, largest b %d, %d "
+                         "replacements at 0x%02x, column 0 replaced at 0x%02x: %s"
+                         % (outcome.e_a[0], outcome.pivots[0] & 0xFFFF, max(outcome.b_exp),
+                            outcome.floor_events, FLOOR_RECOMMENDED, FLOOR_TOO_HIGH,
+                            0 in too_high.floored))
+    case.add(report, "16 layers, weak ports 0 to 15 at pivot 0x0300 in column exponent 5, "
+             "strong ports at about 256")
+    return case
+
+
+# Seed of random_report (one layer, 4x4, two beams) whose pivot of column 15 alone lies below
+# a floor of 0x09 under the default configuration
+ONE_EVENT_SEED = 3
+ONE_EVENT_FLOOR = 0x09
+
+
+def pivot_floor_one_event():
+    writes = config_writes(floor=ONE_EVENT_FLOOR)
+    case = Case("pivot_floor_one_event",
+                "A1 with PIVOT_FLOOR = 0x09 and delta = 0.25: one report in which the floor "
+                "replaces exactly one pivot, for the sweep of a STATUS.FLOOR clear across its "
+                "event.",
+                "A1 FLOOR set against a clear in the same cycle, one event per replaced pivot",
+                writes, revision="A1")
+    report = random_report(random.Random(ONE_EVENT_SEED), 0x7D0, 1, 1, 2)
+    outcome = floor_outcome(report, writes)
+    if outcome.floored != {15} or outcome.discard:
+        raise SystemExit("pivot_floor_one_event: seed %d replaces columns %s"
+                         % (ONE_EVENT_SEED, sorted(outcome.floored)))
+    case.add(report, "one layer, the pivot of column 15 (upper byte 0x08) replaced")
+    return case
+
+
 CASES = [workload, power_spread, layer_counts, layer_counts_after_reset, layouts, malformed,
-         pivot_discard, weak_layers, random_mixed, pivot_floor_02, pivot_floor_05, pivot_floor_7f]
+         pivot_discard, weak_layers, random_mixed, random_data_1, random_data_2, random_data_3,
+         random_data_4, pivot_floor_02, pivot_floor_05, pivot_floor_7f, pivot_floor_00,
+         pivot_floor_weak_port, pivot_floor_one_event]
 
 
 def main(argv=None):
