@@ -44,10 +44,11 @@
       "+test=malformed +seed=4",
       "+test=registers +seed=5",
       "+test=status_clear +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=register_reset +seed=8",
-      "+test=reset_sweep +seed=9",
-      "+test=both_resets +seed=10"
+      "+test=core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=register_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=random_data +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,6 +59,10 @@ module bfwc_reg_master (
   int unsigned finished;
   logic [31:0] result_data;
   bit result_cancelled;
+  // Each caller's result is kept by its ticket, because the next queued request starts in the
+  // same time step as the caller wakes.
+  logic [31:0] ticket_data [int unsigned];
+  bit ticket_cancelled [int unsigned];
   event arrived;
   event completed;
 
@@ -73,8 +77,10 @@ module bfwc_reg_master (
     ->arrived;
     while (finished < ticket)
       @(completed);
-    read_data = result_data;
-    cancelled = result_cancelled;
+    read_data = ticket_data[ticket];
+    cancelled = ticket_cancelled[ticket];
+    ticket_data.delete(ticket);
+    ticket_cancelled.delete(ticket);
   endtask
 
   // A reset of the register side cancels the transfer, as it resets the master too
@@ -147,6 +153,8 @@ module bfwc_reg_master (
             fail($sformatf("reg_ack stays high after the request fell (address %h)", request.address));
         end
       end
+      ticket_data[finished + 1] = result_data;
+      ticket_cancelled[finished + 1] = result_cancelled;
       finished++;
       ->completed;
     end

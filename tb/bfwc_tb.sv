@@ -420,27 +420,59 @@ module bfwc_tb;
     #(real'(draw(400)) / 1000.0);
   endtask
 
+  // The reset runs start from random flop and memory contents, which their plusargs ask for. They release the first
+  // reset at its minimum length, both_resets both at once.
   task automatic power_up();
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    bit minimum;
+    bit core_first;
+    realtime stagger;
+    minimum = test == "core_reset" || test == "register_reset" || test == "reset_sweep" || test == "both_resets";
     checking = 1'b0;
     reset_shadow();
+
+    // A random start may leave a reset low from time zero, with no falling edge for the synchronizers
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #0.001;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     #2.0;
     checking = 1'b1;
-    #(100.0 + real'(draw(10000)) / 1000.0);
-    if (draw(2) == 1) begin
-      reg_rst_n = 1'b1;
-      #(real'(draw(20000)) / 1000.0);
+    if (minimum) begin
+      #(RESET_NS - 2.0);
+      core_first = test == "core_reset" || (test == "reset_sweep" && draw(2) == 1);
+      stagger = (test == "both_resets") ? 0.0 : real'(draw(20000)) / 1000.0;
+      if (core_first)
+        rst_n = 1'b1;
+      else
+        reg_rst_n = 1'b1;
+      #(stagger);
       rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      if (stagger == 0.0)
+        $display("power-up: both resets released after %0.3f ns", RESET_NS);
+      else if (core_first)
+        $display("power-up: rst_n released after %0.3f ns, reg_rst_n %0.3f ns later", RESET_NS, stagger);
+      else
+        $display("power-up: reg_rst_n released after %0.3f ns, rst_n %0.3f ns later", RESET_NS, stagger);
     end else begin
-      rst_n = 1'b1;
-      #(real'(draw(20000)) / 1000.0);
-      reg_rst_n = 1'b1;
+      #(100.0 + real'(draw(10000)) / 1000.0);
+      if (draw(2) == 1) begin
+        reg_rst_n = 1'b1;
+        #(real'(draw(20000)) / 1000.0);
+        rst_n = 1'b1;
+      end else begin
+        rst_n = 1'b1;
+        #(real'(draw(20000)) / 1000.0);
+        reg_rst_n = 1'b1;
+      end
     end
   endtask
 
   // TESTS
   `include "bfwc_tb_tests.svh"
+  `include "bfwc_tb_random_data.svh"
+  `include "bfwc_tb_directed.svh"
 
   // MAIN
   real watchdog_ns;
@@ -463,7 +495,7 @@ module bfwc_tb;
     if (!$value$plusargs("test=%s", test))
       test = "";
     case (test)
-      "workload", "random", "cases": watchdog_ns = 500000.0;
+      "workload", "random", "cases", "random_data": watchdog_ns = 500000.0;
       default: watchdog_ns = 200000.0;
     endcase
     // Only the watchdog demonstration sets this
@@ -478,7 +510,10 @@ module bfwc_tb;
     power_up();
     $display("test %s, seed %0d, clk period %0.3f ns, reg_clk phase %0.3f ns", test, seed, clk_period, reg_phase);
     case (test)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        check_workload_interval();
+      end
       "random": test_random();
       "cases": test_cases();
       "malformed": test_malformed();
@@ -488,6 +523,7 @@ module bfwc_tb;
       "register_reset": test_register_reset();
       "reset_sweep": test_reset_sweep();
       "both_resets": test_both_resets();
+      "random_data": test_random_data();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     $display("BENCH PASS");

@@ -568,109 +568,246 @@
     drain();
     check_idle_status("traffic across register resets");
     check_configuration("configuration across register resets");
+
+    // Request held through a register reset in each clk cycle of a transfer
+    sweep_resets(1'b0, 1'b1, 1'b1);
+    check_configuration("after the held-request sweep");
   endtask
 
   // RESET IN EACH CYCLE OF A TRANSFER
-  task automatic test_reset_sweep();
-    logic [31:0] data;
+  // Point of a register transfer at which a reset is asserted
+  typedef enum int {UNSAMPLED, WAITING, ACKNOWLEDGED, RELEASED, FINISHED} cut_point_t;
+
+  bit cut_reset_over;  // the reset of the present cut transfer has ended
+
+  function automatic string reset_name(input bit core, input bit register);
+    if (core && register)
+      return "both resets";
+    if (core)
+      return "core reset";
+    return "register reset";
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic logic [31:0] fresh_value(input logic [15:0] address, input logic [31:0] other);
     logic [31:0] value;
-    logic [31:0] previous;
+    do
+      value = random_word() & writable_mask(address);
+    while (value == other || value == reset_value(address));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] expected_register(input logic [15:0] address);
+    case (address)
+      ADDR_STATUS: return events;
+      ADDR_PRECODER_COUNT: return 32'(u_weights.precoders[15:0]);
+      default: return shadow[address];
+    endcase
+  endfunction
+
+  // Clk cycles from reg_req rising to the end of an undisturbed transfer of LOADING
+  task automatic transfer_cycles(input bit write, output int cycles);
+    logic [31:0] data;
     bit cancelled;
-    realtime reset_time;
-    realtime write_ack;
-    int length;
+    u_reg.transfer(write, ADDR_LOADING, shadow[ADDR_LOADING], data, cancelled);
+    if (cancelled || (!write && data !== shadow[ADDR_LOADING]))
+      fail($sformatf("undisturbed transfer of LOADING: cancelled %b, read %h", cancelled, data));
+    cycles = int'(($realtime - u_reg.request_time) / clk_period);
+  endtask
 
-    // Length of one write, in clk cycles
-    reg_write(ADDR_LOADING, 32'h0042);
-    length = int'(($realtime - u_reg.request_time) / clk_period) + 4;
-    $display("a register write takes %0d clk cycles", length - 4);
+  // One transfer of LOADING, with a reset of the chosen domains asserted delay clk cycles after reg_req rises. Another
+  // register is read in the first reg_clk cycle after the reset, or right after the transfer if that ends later.
+  // With hold, reg_req stays high through a register reset, so the access is made again after it.
+  task automatic cut_transfer(input bit write, input bit core, input bit register, input bit hold, input int delay,
+                              output cut_point_t point, output bit early);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] result;
+    logic [31:0] want;
+    logic [31:0] want_data;
+    logic [15:0] other;
+    logic [31:0] other_data;
+    logic [31:0] other_want;
+    bit cancelled;
+    bit completed;
+    bit ack_level;
+    bit ack_in_reset;
+    bit repeated;
+    realtime sampled;
+    realtime reset_start;
+    realtime reset_end;
+    realtime acknowledged;
+    string what;
 
-    // Core reset from each clk cycle of a write
-    for (int delay = 0; delay < length; delay++) begin
-      value = {17'h0, 15'(random_word())};
-      if (value == {17'h0, LOADING_RESET})
-        value = 32'h0;
-      fork
-        u_reg.transfer(1'b1, ADDR_LOADING, value, data, cancelled);
-        begin
-          @(posedge reg_req);
-          clk_cycles(delay);
-          between_edges();
-          reset_time = $realtime;
-          core_reset(RESET_NS);
-        end
-      join
-      if (cancelled)
-        fail($sformatf("write cancelled by a core reset %0d clk cycles into it", delay));
-      write_ack = u_reg.ack_time;
-      u_reg.at_once = 1'b1;
-      reg_read(ADDR_LOADING, data);
-      if (data != value && data != {17'h0, LOADING_RESET})
-        fail($sformatf("core reset %0d cycles into a write of %h: LOADING reads %h", delay, value, data));
-      if (write_ack < reset_time && data != {17'h0, LOADING_RESET})
-        fail($sformatf("core reset after the write's acknowledge did not reset LOADING (delay %0d)", delay));
-      shadow[ADDR_LOADING] = data;
+    what = $sformatf("%s %0d clk cycles into a %s of LOADING", reset_name(core, register), delay, access_name(write));
+
+    // Non-reset values, so that a core reset shows in the reads
+    other = register_addresses[delay % register_addresses.size()];
+    if (other == ADDR_LOADING)
+      other = ADDR_STATUS;
+    if (writable_mask(other) != 0 && shadow[other] == reset_value(other))
+      reg_write(other, fresh_value(other, shadow[other]));
+    if (!write && shadow[ADDR_LOADING] == reset_value(ADDR_LOADING))
+      reg_write(ADDR_LOADING, fresh_value(ADDR_LOADING, shadow[ADDR_LOADING]));
+    previous = shadow[ADDR_LOADING];
+    value = fresh_value(ADDR_LOADING, previous);
+
+    cut_reset_over = 1'b0;
+    fork
+      begin
+        u_reg.hold_in_reset = hold;
+        u_reg.transfer(write, ADDR_LOADING, value, data, cancelled);
+        acknowledged = u_reg.ack_time;
+
+        // The next request waits for the transfer, as the master keeps one result
+        wait (cut_reset_over);
+        u_reg.at_once = 1'b1;
+        other_want = expected_register(other);
+        reg_read(other, other_data);
+        if (other_data !== other_want)
+          fail($sformatf("%s: register %h reads %h in the first access after the reset, expected %h", what, other,
+                         other_data, other_want));
+      end
+      begin
+        @(posedge reg_req);
+        fork
+          begin
+            @(posedge reg_clk);
+            sampled = $realtime;
+          end
+          begin
+            clk_cycles(delay);
+            between_edges();
+            ack_level = reg_ack === 1'b1;
+            reset_start = $realtime;
+            fork
+              begin
+                if (core)
+                  core_reset(RESET_NS);
+              end
+              begin
+                if (register)
+                  register_reset(RESET_NS);
+              end
+              begin
+                // A complete transfer keeps reg_ack until reg_req falls
+                if (core && !register && ack_level)
+                  while (reg_req === 1'b1) begin
+                    @(reg_req or reg_ack);
+                    if (reg_req === 1'b1 && reg_ack !== 1'b1)
+                      fail({what, ": reg_ack fell before reg_req"});
+                  end
+              end
+            join
+            reset_end = $realtime;
+            cut_reset_over = 1'b1;
+          end
+        join
+      end
+    join
+    reg_read(ADDR_LOADING, result);
+
+    // The master may take the acknowledge at the very instant of the reset, before reg_req falls
+    completed = !cancelled && acknowledged <= reset_start;
+    if (reset_start < sampled)
+      point = UNSAMPLED;
+    else if (!completed && !ack_level)
+      point = WAITING;
+    else if (!completed)
+      point = ACKNOWLEDGED;
+    else if (ack_level)
+      point = RELEASED;
+    else
+      point = FINISHED;
+
+    // Outcome by reset and point
+    early = 1'b0;
+    if (hold && cancelled)
+      fail({what, ": a request held through the reset was cancelled"});
+    want_data = previous;
+    if (core && !register) begin
+      // An acknowledge that rises in the reset belongs to an access made before it
+      ack_in_reset = acknowledged - reg_high < reset_end;
+      early = point == WAITING && ack_in_reset;
+      want = reset_value(ADDR_LOADING);
+      if (point == UNSAMPLED || (point == WAITING && !ack_in_reset)) begin
+        want_data = reset_value(ADDR_LOADING);
+        if (write)
+          want = value;
+      end
+    end else if (!core) begin
+      want = write ? value : previous;
+      if (write && !hold && point == UNSAMPLED)
+        want = previous;
+      if (write && !hold && point == WAITING && result === previous)
+        want = previous;
+    end else begin
+      // Both: a request still high when the resets end is a new one
+      repeated = hold && point <= ACKNOWLEDGED;
+      if (repeated)
+        want_data = reset_value(ADDR_LOADING);
+      want = write && repeated ? value : reset_value(ADDR_LOADING);
     end
+    if (!write && !cancelled && data !== want_data)
+      fail($sformatf("%s (%s): read %h, expected %h", what, point.name(), data, want_data));
+    if (result !== want)
+      fail($sformatf("%s (%s): LOADING holds %h, expected %h (previous %h, written %h)", what, point.name(), result,
+                     want, previous, value));
+    shadow[ADDR_LOADING] = result;
+  endtask
 
-    // Core reset from each reg_clk cycle of a read
-    for (int delay = 0; delay < length; delay += 3) begin
-      fork
-        u_reg.transfer(1'b0, ADDR_CAPABILITY, '0, data, cancelled);
-        begin
-          @(posedge reg_req);
-          clk_cycles(delay);
-          between_edges();
-          core_reset(RESET_NS);
+  // Sweeps a reset of the chosen domains over every clk cycle of a write and of a read, through the acknowledge
+  task automatic sweep_resets(input bit core, input bit register, input bit hold);
+    int cycles;
+    int counts [5];
+    int early_count;
+    bit early;
+    cut_point_t point;
+    cut_point_t missed;
+    string name;
+    string waiting;
+    name = reset_name(core, register);
+    if (register && hold)
+      name = {name, ", request held"};
+    else if (register)
+      name = {name, ", request dropped"};
+    for (int write = 1; write >= 0; write--) begin
+      transfer_cycles(write[0], cycles);
+      foreach (counts[i])
+        counts[i] = 0;
+      early_count = 0;
+      for (int delay = 0; delay <= cycles + 2; delay++) begin
+        cut_transfer(write[0], core, register, hold, delay, point, early);
+        counts[point]++;
+        early_count += int'(early);
+      end
+      waiting = $sformatf("%0d waiting", counts[WAITING]);
+      if (core && !register)
+        waiting = $sformatf("%s (%0d acknowledged in the reset)", waiting, early_count);
+      $display("%s, %0d-cycle %s: %0d unsampled, %s, %0d acknowledged, %0d released, %0d finished", name, cycles,
+               access_name(write[0]), counts[UNSAMPLED], waiting, counts[ACKNOWLEDGED], counts[RELEASED],
+               counts[FINISHED]);
+      foreach (counts[i])
+        if (counts[i] == 0) begin
+          missed = cut_point_t'(i);
+          fail($sformatf("%s: the sweep missed the %s point of a %s", name, missed.name(), access_name(write[0])));
         end
-      join
-      if (cancelled || data !== CAPABILITY_VALUE)
-        fail($sformatf("read across a core reset %0d clk cycles into it gave %h", delay, data));
-    end
 
-    // Register reset from each clk cycle of a write, then an access in the first cycle after it
-    for (int delay = 0; delay < length; delay++) begin
-      previous = shadow[ADDR_LOADING];
-      value = previous ^ {17'h0, 15'(1 + draw(32767))};
-      fork
-        begin
-          u_reg.transfer(1'b1, ADDR_LOADING, value, data, cancelled);
-          // Posted during the reset, the read is raised as soon as it ends
-          wait (reg_rst_n === 1'b0);
-          reg_read(ADDR_LOADING, data);
-        end
-        begin
-          @(posedge reg_req);
-          clk_cycles(delay);
-          between_edges();
-          register_reset(RESET_NS);
-        end
-      join
-      if (data != value && data != previous)
-        fail($sformatf("register reset %0d cycles into a write of %h: LOADING reads %h", delay, value, data));
-      if (!cancelled && data != value)
-        fail($sformatf("acknowledged write lost to a register reset %0d cycles into it", delay));
-      reg_expect(ADDR_LOADING, data, "LOADING read again after the register reset");
-      shadow[ADDR_LOADING] = data;
+      // The core reset must land both before and after the core performs the access
+      if (core && !register && (early_count == 0 || early_count == counts[WAITING]))
+        fail($sformatf("%s: the sweep of a %s did not cross the core's access", name, access_name(write[0])));
     end
+  endtask
 
-    // Register reset from each reg_clk cycle of a read
-    for (int delay = 0; delay < length; delay += 3) begin
-      fork
-        begin
-          u_reg.transfer(1'b0, ADDR_CAPABILITY, '0, data, cancelled);
-          if (!cancelled && data !== CAPABILITY_VALUE)
-            fail($sformatf("read across a register reset %0d clk cycles into it gave %h", delay, data));
-          wait (reg_rst_n === 1'b0);
-          reg_expect(ADDR_CAPABILITY, CAPABILITY_VALUE, "first read after a register reset");
-        end
-        begin
-          @(posedge reg_req);
-          clk_cycles(delay);
-          between_edges();
-          register_reset(RESET_NS);
-        end
-      join
-    end
+  task automatic test_reset_sweep();
+    sweep_resets(1'b1, 1'b0, 1'b0);
+    sweep_resets(1'b0, 1'b1, 1'b0);
     check_configuration("after the reset sweeps");
   endtask
 
@@ -724,4 +861,9 @@
       check_idle_status("after both resets");
       clear_events();
     end
+
+    // Both resets together in each clk cycle of a transfer
+    sweep_resets(1'b1, 1'b1, 1'b0);
+    sweep_resets(1'b1, 1'b1, 1'b1);
+    check_configuration("after the sweeps of both resets");
   endtask
