@@ -105,8 +105,9 @@ First review
        stage, the A1 change listed gate by gate and the spare mix sized from
        it.
      - the model's A1 cases pivot_floor_02, pivot_floor_05 and
-       pivot_floor_7f (the output scale never replaced), A1 bench (not built
-       yet), A1 sign-off (not run yet)
+       pivot_floor_7f (the output scale never replaced), +test=floor of the
+       A1 bench (a floor above the output scale's upper byte leaves FLOOR at
+       0), A1 sign-off (not run yet)
    * - R10
      - A 40 um spare grid against a 34.7 um channel pitch leaves a port
        register about 38 um from the nearest spares.
@@ -195,7 +196,7 @@ Second review
      - Fixed in the specification. The comparison is signed and the field's
        range is 0 to 127.
      - the model's A1 case pivot_floor_02 (negative and zero pivots
-       replaced), A1 bench (not built yet)
+       replaced), +test=floor of the A1 bench
    * - 6
      - The discard precoder has no defined length when K is out of range
        (K = 0 gives zero beats, K = 17 gives 136).
@@ -273,3 +274,44 @@ and one in the memory map. The specification holds the corrected rules.
        descriptors from address 144. Subtracting c >> 2 fills exactly 0 to
        143.
      - +test=cases, gate-level runs of the sign-off tool from random memory
+
+Review of the A1 change
+-----------------------
+
+The A1 RTL patch and the floor's rule were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - A1-1
+     - The floor is on at the field's reset value. A field that resets to 0 is
+       a floor of 0, so after a reset A1 replaces negative pivots that A0
+       discards. In case pivot_discard the pivot -1 of tag 0x902 becomes
+       0x00ff and sets FLOOR, and with delta = 0 a four-layer report with
+       negative pivots leaves weights instead of a discard precoder.
+     - serious
+     - The field resets to 0x80 (-128), below every upper byte, so A1 behaves
+       as A0 until software writes it. The reference model takes the same
+       reset value for A1.
+     - A1 bench: +test=cases (pivot_discard at the reset value, A0's weights
+       and STATUS), +test=floor (pivot_discard after the field is written
+       back to 0x80), +test=registers and the reset runs (reset value 0x80)
+   * - A1-2
+     - The floor compares the upper byte, so its threshold is
+       ``F x 2^(eA_j - 7)`` and rises with the strongest port's power. With
+       delta = 0.25, uncorrelated ports at A_jj = 0.75 and ports at about 256
+       give eA_j = 5 and pivots of 0x0300, which a field of 5 replaces.
+     - serious
+     - A0 is frozen and the upper byte is the requirement's own rule, so the
+       fix is in the specification. Section "Respin A1" gives the threshold,
+       the sizing from the column exponent's offset and the recommended field
+       of 1.
+     - the model's A1 case pivot_floor_weak_port (that example at a field of
+       1, no pivot replaced, A0's weights), run by +test=floor of the A1
+       bench

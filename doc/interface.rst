@@ -374,7 +374,7 @@ Unlisted addresses read 0 and ignore writes. Reads have no side effects.
      - 4
      - reserved in A0, W1C in A1
      - 0
-     - FLOOR, the pivot floor replaced a diagonal (reads 0 in A0)
+     - FLOOR, the pivot floor replaced a diagonal pivot (A1, reads 0 in A0)
    * - 0x0003
      - LOADING
      - 14:0
@@ -385,8 +385,9 @@ Unlisted addresses read 0 and ignore writes. Reads have no side effects.
      - PIVOT_FLOOR
      - 7:0
      - RW
-     - 0
-     - pivot floor, no effect in A0, meaningful range 0 to 127 in A1
+     - 0 in A0, 8'h80 in A1
+     - pivot floor, no effect in A0, meaningful range 0 to 127 in A1, off at
+       reset
    * - 0x0005
      - PRECODER_COUNT
      - 15:0
@@ -405,6 +406,12 @@ BUSY is 1 while any buffer is not free, a report is being parsed or the output
 unit is sending. Writing 1 to a W1C bit clears it, and writing 0 leaves it.
 The cycle in which an event sets its bit is not specified, so a checker reads
 STATUS after the report concerned has ended or its precoder has been sent.
+
+In A1 PIVOT_FLOOR resets to 8'h80, which as a signed byte (-128) is below
+every pivot's upper byte, so the floor is off after rst_n and the block
+behaves as A0 until the field is written. Every diagonal pivot that the floor
+replaces sets FLOOR once. The specification's section "Respin A1" gives the
+floor's rule and threshold.
 
 Resets
 ------
@@ -503,6 +510,11 @@ Where requests meet
        header accepted in between may use either.
    * - event and W1C write on the same STATUS bit in one cycle
      - the set wins and the bit stays 1
+   * - PIVOT_FLOOR written while a subband is held (A1)
+     - PIVOT_FLOOR is not snapshotted at the header. Each pivot is compared
+       with the field's value when it enters the pivot unit, so a subband
+       being factored can meet both values. Software writes the field while
+       BUSY is 0 to give every subband one floor.
    * - report header while both buffers are held
      - csi_ready stays low at the header until a buffer is free
    * - CONTROL.ENABLE cleared in mid-report

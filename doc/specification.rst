@@ -49,74 +49,86 @@ Units
 -----
 
 The lane count is the sizing parameter (``LANES`` in ``bfwc_pkg``). The
-requirements accept 3 to 5 and the architecture planned 4. We build 3,
-because the first full-size synthesis with four lanes gave 74,636 cells
-against an estimate of about 50,000, while three lanes give 62,109 cells and
-still meet the throughput target with 22% to spare (section `Schedule`_).
+requirements accept 3 to 5 and the architecture planned 4. We build 3. The
+first full-size synthesis gave 74,636 cells with four lanes (synth-01) and
+62,109 with three (synth-02), and three lanes still meet the throughput
+target with 22% to spare (section `Schedule`_).
 
-Cell counts below come from the synthesis with LANES = 3, before scan, clock
-tree and repair. They are estimates until RTL freeze.
+The table gives the cells of each unit as synthesized, before scan, clock
+tree and repair. The synth-02 column is the synthesis that fixed the lane
+count, and the signoff-01 columns are the netlist of the frozen RTL that was
+signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 50 10 10
+   :widths: 13 15 40 12 12 8
 
    * - Unit
      - Instance
      - Content
-     - Cells
-     - um2
+     - Cells (synth-02)
+     - Cells (signoff-01)
+     - um2 (signoff-01)
    * - ``bfwc_csi``
      - ``u_csi``
      - report parser, beam phase generator, coefficient decode, one
        real-by-complex multiplier, variance lookup, H and descriptor writes,
        variance sums S_p
      - 4,114
-     - 584
+     - 4,164
+     - 586
    * - ``bfwc_lane``
      - ``u_lane[k].u_unit``
      - 16 x 16 complex multiplier, per-product alignment shifter, 40-bit
        complex accumulator with saturation, rounding, 32-entry operand
        register file, small sine table
      - 3 x 10,900
-     - 3 x 1,576
+     - 10,902, 10,975 and 10,808
+     - 1,579, 1,588 and 1,569
    * - ``bfwc_xbar``
      - ``u_xbar``
      - registered paths between the 12 banks and the lanes, broadcast bus,
        write-back steering, bank port selection by owner
      - 2,375
-     - 347
+     - 2,406
+     - 349
    * - ``bfwc_pivot``
      - ``u_pivot``
      - pivot input stage (empty in A0), discard check, reciprocal square
        root, output scale, pivot floor flops
      - 3,071
-     - 417
+     - 3,083
+     - 418
    * - ``bfwc_seq``
      - ``u_seq``
      - phase loop nests, bank addresses, buffer states, column exponents in
        flops, pivot interlock and turnaround assertion
      - 14,173
-     - 1,973
+     - 13,998
+     - 1,956
    * - ``bfwc_out``
      - ``u_out``
      - reads W, applies the output scale, rounds, packs four weights a beat,
        skid buffer
      - 3,707
-     - 543
+     - 3,715
+     - 541
    * - ``bfwc_regs``
      - ``u_regs``
      - configuration, status, capability (clk domain)
      - 579
-     - 99
+     - 590
+     - 100
    * - ``bfwc_reg_cdc``
      - ``u_reg_cdc``
      - reg_clk side of the register port, level handshake into clk and back
      - 402
-     - 64
+     - 393
+     - 63
    * - ``bfwc_sram``
      - ``u_xbar.u_bank[0]`` to ``u_xbar.u_bank[11]``
      - wrapper of fakeram7_256x32 (instance ``u_mem``)
+     -
      -
      -
    * - ``bfwc_icg``, ``bfwc_sync``, ``bfwc_rst_sync``
@@ -125,16 +137,37 @@ tree and repair. They are estimates until RTL freeze.
        (``u_rst_sync_clk``, ``u_rst_sync_reg``)
      -
      -
+     -
+   * - ``bfwc``
+     - top level
+     - glue logic and the two reset synchronizers
+     - 978
+     - 987
+     - 75
+   * - total
+     -
+     -
+     - 62,109
+     - 62,021
+     - 8,823
    * - spares
      - inserted by the flow
      - clusters of section `Spare cells`_
      -
+     -
      - 2.5% of cells
 
-With 978 cells of glue in the top level this is 62,109 cells, 11,425 flops
-and 8,829 um2. Placed, without taps, it comes to 68,481 cells. The first
-estimate was about 50,000 placed cells and 8,500 flops. The growth comes
-mainly from the lanes' register files and the sequencer.
+The plan first estimated the block at about 50,000 cells and 8,500 flops. No
+allowed lane count meets that estimate, so it was corrected to the size
+measured on the frozen RTL with three lanes:
+
+- 62,021 cells, 11,425 flops and 8,823 um2 as synthesized (signoff-01),
+- 74,200 placed cells, with the scan flops, the clock tree, repair and port
+  buffers, ties and spares, not counting the 3,489 taps and the fill
+  (signoff-01).
+
+The flops exceed the estimate mainly in the lanes' register files and in the
+sequencer.
 
 The lane register file has 32 entries of 32 bits (1,024 flops). The solves
 need it at that size. A lane keeps a whole right-hand side of 32 elements and
@@ -643,10 +676,11 @@ four, so the built path is longer than the table by up to 3 cycles.
 In A0 the pivot input stage is a register-to-register stage with no logic,
 and it must keep at least 700 ps of setup slack at SS with OCV. A1 puts the
 pivot floor there from spare cells and may resize nothing. The floor is an
-8-bit ripple comparator of MAJ cells, a select gate and eight AOI22 and OAI22
-multiplexers in front of the stage's upper byte. The gate-level plan in the A1
-change description estimates about 745 ps at SS, against 900 to 920 ps of A0
-slack at those pins on the routed layout, so about 155 ps remain. The stage
+8-bit ripple comparator of MAJ cells, the select and its inverse, and eight
+AOI22 and OAI22 multiplexers in front of the stage's upper byte. On the routed
+A1 the stage keeps 261.6 ps of setup slack at SS (eco-a1), against 866.8 ps at
+those pins in A0; a first mapping that spread the comparator over two spare
+clusters missed by 140 ps. The stage
 carries a flag that marks a diagonal, so that the floor never acts on the
 output scale, which takes the same path.
 
@@ -895,9 +929,14 @@ carries everything they need.
   pivot input stage and keeps the turnaround within 18 cycles.
 - Sticky status. Each replacement sets STATUS.FLOOR, which writing one
   clears. It reuses the write-one-to-clear strobe of the existing status bits.
+  A replaced pivot gives one event, in the cycle after it enters the pivot
+  unit, however long it is held there.
 
 In A0 the PIVOT_FLOOR field is in flops in the pivot unit, readable and
-otherwise unused, and STATUS.FLOOR reads 0. The pivot input stage keeps the
+otherwise unused, and STATUS.FLOOR reads 0. In A1 the field resets to 0x80
+instead of 0. As a signed byte that is -128, below every upper byte, so the
+floor is off after a reset and A1 behaves exactly as A0 until software writes
+the field. Writing 0x80 turns it off again. The pivot input stage keeps the
 slack of section `Pivot path`_.
 
 .. list-table::
@@ -908,20 +947,61 @@ slack of section `Pivot path`_.
      - Spare cells
      - Gates
    * - pivot floor
-     - 8 MAJ comparator, 1 NAND2, 2 INV, 4 AOI22 and 4 OAI22 byte multiplexer
-     - 19
+     - 7 MAJ and 1 NAND2 comparator with 2 INV for the true floor bits, the
+       select and its inverse side by side (2 AOI22, 2 AO22), 4 AOI22 and
+       4 OAI22 byte multiplexer, 1 NOR2 and 1 INV for the field's reset value
+     - 24
    * - sticky FLOOR bit
-     - 1 spare flop, 2 OAI22, 1 NOR2, 1 AO22, 6 BUF repeaters across the 260 um
+     - 1 spare flop, 2 OAI22, 1 NOR2, 1 AO22, 8 BUF repeaters across the 250 um
        to the register file
-     - 10
+     - 12
 
-Each change uses at most 30 spare gates. The gate-by-gate list (cell type,
-polarity, cluster) is in the A1 change description (doc/a1_change.rst), and
-scripts/a1_spare_check.py checks it against the spares of the routed A0. A1 is a script
+Each change uses at most 30 spare gates. The logic of each change, the rule
+that picks its spares and the checks of the result are in the A1 change
+description (doc/a1_change.rst); the project's spare count finds the numbers
+above on the routed netlists of A0 and A1. A1 is a script
 on A0's routed database that rewires spares from V1 up. Placement, masters
 and every layer below V1 stay as in A0. A1's netlist is proved equivalent to
 A1's RTL, which is A0's RTL with the two changes applied as a patch, and A1
 signs off against the same targets.
+
+Floor threshold
+~~~~~~~~~~~~~~~
+
+The floor compares the upper byte of the pivot's mantissa, whose LSB is worth
+``2^(eA_j - 7)`` in column j (section `Number format`_). A field F of 0 to 127
+therefore replaces every diagonal pivot below ``F x 2^(eA_j - 7)``, and the
+replaced pivot lies between that value and ``(F + 1) x 2^(eA_j - 7)``.
+
+The threshold is not a fixed value. eA_j follows the largest diagonal at or
+below j (section `Column exponents`_), so the threshold of a weak port rises
+with the power of the strong ones. For example, with LOADING at its reset
+value (delta = 0.25), weak ports with A_jj = 0.75 and a strong port at about
+256 give b_j = 0, Bmax_j = 9 and eA_j = 5. Pivot 0 is then 0x0300, and a field
+of 5 (threshold 1.25) replaces it, although the port is uncorrelated and its
+pivot is three times delta.
+
+The system team sizes the field from the offset of the column exponent over
+the port's own bound, ``o_j = eA_j - b_j = (Bmax_j - b_j + 1) >>> 1``, which
+is half the spread in octaves between the strongest diagonal at or below j
+and the port's own. Two rules follow:
+
+- An uncorrelated port keeps its diagonal as its pivot, at least
+  ``2^(b_j - 1)``, whose upper byte is then at least ``2^(6 - o_j)``. A field
+  of at most ``2^(6 - o)`` leaves every such port alone up to an offset o.
+- In exact arithmetic every pivot of A is at least the smallest eigenvalue
+  of A, which is at least delta. In column j delta has the upper byte
+  ``LOADING >> (eA_j + 3)``, so a field at or below that value leaves every
+  pivot that is at least delta.
+
+We recommend a field of 1. It is the smallest value that also replaces a zero
+pivot, since a field of 0 replaces negative pivots only and a zero pivot then
+still discards. It leaves uncorrelated ports alone up to an offset of 6, that
+is for diagonals within a ratio of 2^12 of each other, and leaves every pivot
+of at least delta in the columns where ``eA_j <= bitlen(LOADING) - 4`` (eA_j
+up to 5 at the reset loading). A larger field raises the threshold of every
+column in proportion, and at an offset of 5 a field of 3 can already replace
+the pivot of a weak, uncorrelated port.
 
 Targets
 -------
