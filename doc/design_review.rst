@@ -8,8 +8,11 @@ listed. A second review read the fixed architecture the same way. Later
 changes to the architecture, and corrections to the arithmetic, are recorded
 at the end.
 
-Bench runs are named by their plusargs. Where a cover does not exist yet, the
-table says so.
+Bench runs are named by their plusargs. Every cover named in the tables exists
+and passed in the release build of both revisions (signoff-03 and signoff-04,
+commit df486ec): the bench runs of A0 and A1, the cases named, gate-level
+simulation, the project's own checks and the CI floorplan check. The core's
+unit testbench passed all 15 cases with three lanes at the same commit.
 
 First review
 ------------
@@ -107,7 +110,7 @@ First review
      - the model's A1 cases pivot_floor_02, pivot_floor_05 and
        pivot_floor_7f (the output scale never replaced), +test=floor of the
        A1 bench (a floor above the output scale's upper byte leaves FLOOR at
-       0), A1 sign-off (not run yet)
+       0), A1 sign-off (signoff-04)
    * - R10
      - A 40 um spare grid against a 34.7 um channel pitch leaves a port
        register about 38 um from the nearest spares.
@@ -128,7 +131,8 @@ First review
      - An empty A0 stage with at least 700 ps of slack, the discard check one
        stage later (turnaround 14 of 18 cycles), spare MAJ and AO22 beside
        it.
-     - the pivot stage slack check, A1 sign-off (not run yet)
+     - the pivot stage slack check on A0 and A1 (795.0 and 261.6 ps), A1
+       sign-off (signoff-04)
    * - R13
      - Sizing the core at 52% from the synthesized netlist lands near 56%
        after the scan swap, spares and taps.

@@ -154,9 +154,23 @@ For each revision (A0 and A1) the hand-off holds, from one clean build:
 - the pin order,
 - a note of the spares used and the margin left.
 
-The layout flow's final stage writes the GDS, the routed DEF, the netlist and
-the SPEF of A0. The LEF, the Liberty views, the pin order file and every A1
-view are not built yet.
+`make handoff HANDOFF_REVISION=a0` and `HANDOFF_REVISION=a1` write them from
+the routed layout of `make signoff`. The hand-off note lists the files, the
+spares that A1 used and those left, and the margin left at each corner. The
+pin order is in doc/pin_order.rst.
+
+Revision A1
+-----------
+
+A1 has the same outline, pins, pin order, supply straps, clock trees and cell
+placement as A0; only its wiring from V1 up differs, so either revision fits
+the same place in the chip. Software sees two differences: PIVOT_FLOOR resets
+to 0x80 instead of 0, which keeps the floor off until it is written, and
+STATUS bit 4 (FLOOR) is a write-one-to-clear bit instead of reading 0. The
+field should be written while STATUS.BUSY is 0, because it is not held per
+subband. The LEF abstracts of the two revisions are identical, and their timing models
+differ by at most 0.92 ps at SS and 0.42 ps at FF in any arc (release build,
+signoff-04), from the changed wiring's parasitics.
 
 Figures that involve the SRAMs rest on a typical-only SRAM model and are
 estimates.

@@ -15,3 +15,12 @@ layout-11,routed and extracted (M6 reserve 0.15),0.018,0.000,0.016,0,0,15058,lay
 layout-12,routed and extracted (M6 reserve 0.10),0.033,0.000,0.016,0,0,15292,layout_10_routed.rst
 layout-13,routed and extracted (SRAM clock buffers),0.054,0.000,0.013,0,0,15153,layout_11_sram_clock.rst
 signoff-01,sign-off (A0 layout-13),0.066,0.000,0.011,0,0,15153,signoff_01_first_pass.rst
+signoff-02,sign-off from a clean checkout (A0 commit ea9161d),0.066,0.000,0.011,0,0,15153,signoff_02_clean_checkout.rst
+eco-a1-01,A1 change routed incrementally (plan's gates from the nearest spares),-0.140,-1.018,0.013,,0,15153,eco_a1.rst
+eco-a1-02,A1 change with every other net held as special wiring (did not route),,,,,5,15153,eco_a1.rst
+eco-a1-03,A1 change held but for nearby nets (81 other nets moved),,,,,0,15153,eco_a1.rst
+eco-a1-04,A1 change routed incrementally (comparator in one cluster),0.054,0.000,0.013,,0,15153,eco_a1.rst
+eco-a1-05,A1 change with the field's reset gates at its driver,0.054,0.000,0.013,,0,15153,eco_a1.rst
+eco-a1-06,A1 change with repeaters every 70 um,0.054,0.000,0.013,,0,15153,eco_a1.rst
+signoff-03,release build sign-off of A0 (commit df486ec),0.066,0.000,0.011,0,0,15153,signoff_03_release.rst
+signoff-04,release build sign-off of A1 (commit df486ec),0.066,0.000,0.011,0,0,15153,signoff_03_release.rst
