@@ -6,6 +6,7 @@ tools-check:
 	done
 
 # LIBRARIES
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_VTS ?= R L
