@@ -6,44 +6,75 @@ quantization error counted as noise. A CSI unit rebuilds the channel from DFT be
 accumulate lanes in 16-bit block floating point form the Gram matrix with the error covariance
 and diagonal loading, factor it by blocked Cholesky and solve for the weights, and an output unit
 normalizes and streams them. The block is built in ASAP7 for 900 MHz with twelve 256x32 SRAMs, as
-a strip between the uplink decoder (north) and the downlink precoding block (south).
+a strip between the uplink decoder (north) and the downlink precoding block (south). A0 is the
+first revision; A1, the next stepping, adds a pivot floor and a sticky FLOOR status bit by a
+metal-only change of A0 from its spare cells.
 
-![Placed layout of the signed-off run: SRAM pairs on the north edge, units in color](doc/placed.png)
+![Placed layout of A0, units in colour with the legend below the die](doc/placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst)
-and integration notes are in [doc/integration.rst](doc/integration.rst).
+[doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst),
+the integration notes are [doc/integration.rst](doc/integration.rst), the A1 change is
+[doc/a1_change.rst](doc/a1_change.rst) and the hand-off note is [doc/handoff.rst](doc/handoff.rst).
 
 ## Status
 
-A0 is signed off: `signoff run signoff/bfwc.toml` gave SIGNOFF PASS on the routed layout
-(run signoff-01, [runs/signoff_01_first_pass.rst](runs/signoff_01_first_pass.rst)), and the
-project's own checks (`make own-checks`) passed on it. The A1 respin is not built yet: its
-gate-by-gate change plan is in [doc/a1_change.rst](doc/a1_change.rst), and its ECO script, RTL
-patch and sign-off configuration are the next work. The RTL is frozen at commit 1ea215c
-(the signed-off RTL), with the outline fixed at die 348.192 x 83.16 um and core 346.032 x
-81.0 um. The block is
-larger than the specification's estimate of about 50,000 cells at every allowed lane count.
+Release 1.0 was built by one `make signoff` from a clean checkout of commit df486ec, and every
+figure below comes from that build unless it names another run
+([runs/signoff_03_release.rst](runs/signoff_03_release.rst); runs signoff-03 for A0 and
+signoff-04 for A1). A1 had no recorded figures yet, so its first sign-off in that build stopped
+on the record check; signoff-04 is its second run on the same build, with `--record`, and A1's
+own checks ran after it.
 
-| target (specification) | limit | measured | run |
+- **A0 is signed off**: `signoff run signoff/bfwc.toml` and `--release` gave SIGNOFF PASS, and
+  the project's own checks (`make own-checks`) passed.
+- **A1 is not signed off**: `signoff run signoff/bfwc_a1.toml` gave SIGNOFF OPEN. Every check
+  passes but one item, which stands in [signoff/pending](signoff/pending) with a reason that
+  starts with `tool:`. The frozen check counts each new V1 via of the respin as a change of M1,
+  though a metal change from V1 up cannot connect a spare output without one; the project's
+  layer check (`make layer-check`) compared the merged GDS layers from the wells to M1 with A0's
+  instead and found them equal. A1's own checks (`make own-checks-a1`) passed. Under
+  `--release`, where nothing may be open, the same item makes the run SIGNOFF FAIL.
+- The RTL of A0 is frozen at commit 1ea215c; A1's RTL is that RTL with the patches of eco/.
+
+| target (specification) | limit | A0 | A1 |
 |---|---|---|---|
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes) | signoff-01 |
-| lanes | 3 to 5 | 3 | synth-02 |
-| cells | about 50,000 (estimate) | 62,021 synthesized, 74,200 placed | signoff-01 |
-| setup, every mode and corner | no negative slack | +66.4 ps (func, SS) | signoff-01 |
-| hold, every mode and corner | no negative slack | +11.2 ps (FF) | signoff-01 |
-| clock skew, port skew | ASAP7 clock check | 26.0 ps, 14.1 ps | signoff-01 |
-| pivot input stage setup slack at SS | at least 700 ps | 795.0 ps | signoff-01, `make own-checks` |
-| static IR drop per rail at SS | 3% | 0.98% (6.2 mV) | signoff-01 |
-| DRC and LVS | no error beyond a stock block's | clean | signoff-01 |
-| starting utilization | 52% | 51.91% after scan swap and spares | layout-07 |
-| outline | strip, at least 4:1 | die 348.192 x 83.16 um, core 346.032 x 81.0 um (4.27) | layout-07 |
-| SLVT share | at most 28% of cells | 0.00% of 74,200 | signoff-01, `make own-checks` |
-| spares | 2 to 3% of cell area | 2.48%, 33 clusters | layout-07 |
-| spare coverage | gates and two flops within 30 um | 25.3 um and 21.9 um worst | layout-07 |
-| testbench coverage | 90% lines and branches | passes | signoff-01 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-01 |
-| power on the workload at SS | | 94.3 mW | signoff-01 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-03 | 51,273, signoff-04 |
+| lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,200 placed (taps and fill not counted), signoff-03 | 62,126 synthesized from A1's RTL, the same 74,200 placed cells, signoff-04 |
+| setup, every mode and corner | no negative slack | +66.4 ps (func, SS), signoff-03 | +66.4 ps (func, SS), signoff-04 |
+| hold, every mode and corner | no negative slack | +11.2 ps (FF), signoff-03 | +10.8 ps (FF), signoff-04 |
+| clock skew, port skew | the sign-off command's clock check | 26.0 ps, 14.1 ps, signoff-03 | 25.6 ps, 14.0 ps, signoff-04 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0; no negative slack in A1 (A1's goal) | 795.0 ps, signoff-03 own checks | 261.6 ps, signoff-04 goal and own checks |
+| static IR drop per rail at SS | at most 3% | 0.98% (6.2 mV), signoff-03 | 0.98% (6.2 mV), signoff-04 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-03 | clean, signoff-04 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal) | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-03 | unchanged (frozen outline), signoff-04 |
+| starting utilization | 52% | 51.91% after scan swap and spares, floorplan check of the release build | unchanged |
+| SLVT share | at most 28% of cells | 0.00% of 74,200, signoff-03 own checks | 0.00%, signoff-04 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.47% in 33 clusters; 25.4 um and 22.0 um worst, floorplan check of the release build | 2,611 spare cells left, signoff-04 own checks |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-04 goals |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-04 own checks (the frozen check's M1 item is open, see Status) |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-03 | 98.7%, 97.7%, signoff-04 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-03 | 29 of 30, 17 of 20, signoff-04 |
+| power on the workload at SS |  | 94.3 mW (estimate), signoff-03 | 94.3 mW (estimate), signoff-04 |
+
+Some of these figures rest on samples or estimates:
+
+- DRC ran on 63 of the die's 315 windows of 10 um, the sign-off command's sample for a die of
+  more than 36 windows (36 of them or a fifth, whichever is more), also at the release bars.
+- The RTL check proved all but 971 of A0's 35,028 compare points (964 of A1's 35,030). Those
+  rest on 64 random runs of 20,000 cycles, which found no difference. They are registers of
+  arithmetic datapaths, most of them at a multiplier's inputs or outputs: 608 in the lanes'
+  complex multipliers, 111 in the output scale multiplier, 92 in the CSI unit's beam products
+  and sums, 81 in the pivot unit's Newton step and 79 in the sequencer's computed bank
+  addresses and output power sum (signoff-01 record).
+- SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
+  power and IR drop figures above. The drop assumes supply at every M7 strap
+  ([doc/integration.rst](doc/integration.rst)).
+
+Open: the A1 item above, and the equivalence job on A1's routed netlist (`make
+equivalence-a1`), which did not decide within its hour; the sign-off's equiv and rtl checks
+prove that netlist against A1's synthesized netlist and RTL.
 
 ## Test command
 
@@ -51,25 +82,30 @@ larger than the specification's estimate of about 50,000 cells at every allowed 
 make ci
 ```
 
-It runs `signoff run signoff/bfwc.toml --only lock,design,bench,coverage,mutants`, the reference
-model's self-test, synthesis, the floorplan and placement with their checks, the CI floorplan
-check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed
-DEF. `.ci/run` installs what these use and calls it; a clean clone takes about 7 minutes.
-`make signoff` rebuilds everything to GDS and runs the whole sign-off and `make own-checks`
-(about 25 minutes).
+It runs `signoff run signoff/bfwc.toml --only lock,design,bench,coverage,mutants`, A1's design
+and testbench (`signoff run signoff/bfwc_a1.toml --only lock,design,bench` on the patched
+sources), the reference model's self-test, synthesis, the floorplan and placement with their
+checks, the CI floorplan check, equivalence of the placed netlist with the RTL, and
+`signoff run --early` on the placed DEF. `.ci/run` installs what these use and calls it.
+
+`make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, then builds A1 from
+A0's routed database, signs it off and runs A1's own checks (about an hour in all).
+`make handoff HANDOFF_REVISION=a0` (or `a1`) then writes the hand-off views.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file; `bfwc` is the top |
+| rtl/ | SystemVerilog RTL of A0, one module per file; `bfwc` is the top |
+| eco/ | A1's RTL and testbench changes, as patches that make applies to a copy of rtl/ and tb/ |
 | tb/ | the top-level testbench, the SRAM and clock-gate simulation models, unit benches |
 | model/ | the bit-exact reference model, the accuracy study and the case generator |
 | tests/cases/ | stimulus and expected weights written by the model's generator |
 | constraints/ | SDC by mode: func, shift, and the flow's own |
-| flow/ | floorplan, pins, macros, taps, power grid, scan swap and stitch, spares, placement hooks, checks |
-| signoff/ | the sign-off configuration and the specification's locked limits |
-| doc/ | specification, interface, design review, integration notes, pictures |
+| flow/ | floorplan, pins, macros, taps, power grid, scan, spares, placement hooks, the A1 change script, hand-off scripts |
+| scripts/ | the project's own checks |
+| signoff/ | the sign-off configurations of both revisions, their shared settings, the locked limits and the pending list |
+| doc/ | specification, interface, design review, integration notes, A1 change, hand-off, pin order, pictures |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | the tools' make includes, the synthesis script and their versions (see tools/README.rst) |
 
