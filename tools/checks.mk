@@ -160,12 +160,11 @@ hold-report:
 # RESPIN A1
 # The same checks on A1's routed layout, with the floor in the pivot stage and a slack target
 # of its own there, and the respin's own: the spares used by each change and those left, the
-# layers below V1 against A0's GDS, and the wiring of other nets against A0's DEF. The
-# equivalence job on A1's routed netlist (make equivalence-a1) is left out: it did not decide
-# within its hour, where the sign-off's equiv and rtl checks prove the same netlist.
+# layers below V1 against A0's GDS, the wiring of other nets against A0's DEF, and the two
+# equivalence proofs that take A1's routed netlist to A1's RTL (make equivalence-a1).
 A1_PIVOT_SLACK_PS ?= 0
 A1_SPARE_FIGURES = $(A1_ECO_DIR)/spare_figures.txt
-A1_CHECKS = scan-check reset-check slvt-check clock-check pivot-check spare-check layer-check route-check
+A1_CHECKS = scan-check reset-check slvt-check clock-check pivot-check spare-check layer-check route-check equivalence-a1
 A1_CHECK_VARIABLES = CHECK_STAGE=a1 CHECK_NETLIST=$(A1_NETLIST) CHECK_DEF=$(A1_DEF) CHECK_DB=$(A1_DEF) \
   CHECK_SPEF=$(A1_SPEF) CHECK_CLOCK_TREE=1 CHECK_OUT=$(CHECKS_DIR)/a1 \
   RESET_NETLISTS='$(A1_SYNTH_NETLIST) $(A1_NETLIST)' PIVOT_SLACK_PS=$(A1_PIVOT_SLACK_PS)

@@ -13,9 +13,9 @@ mkdir -p "$work/in"
 
 # NETLIST
 # With scan, the scan outputs leave both designs: the RTL ties them low, the layout drives them
-# from the chains.
-if [[ ${EQ_SCAN:-0} == 1 ]]; then
-  python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+# from the chains. A synthesized netlist as the golden (EQ_GOLDEN) loses them too.
+without_scan_out() {
+  python3 - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, rest = text.split(";", 1)
@@ -23,13 +23,24 @@ head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1)
 rest = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", rest, count=1)
 open(sys.argv[2], "w").write(head + ";" + rest)
 PY
+}
+
+if [[ ${EQ_SCAN:-0} == 1 ]]; then
+  without_scan_out "$netlist" "$work/in/netlist.v"
   remove=(--remove-port scan_out)
 else
   cp "$netlist" "$work/in/netlist.v"
   remove=()
 fi
 
+golden="in/reference.v"
+if [[ -n ${EQ_GOLDEN:-} ]]; then
+  without_scan_out "$EQ_GOLDEN" "$work/in/golden.v"
+  golden="in/golden.v"
+fi
+
 # REFERENCE
+# Written from the RTL also where a netlist is the golden, for the ports of the SRAM boxes.
 libs=()
 for lib in $EQ_LIBS; do libs+=(--lib "$lib"); done
 gatesyn ref --top "$top" "${libs[@]}" "${remove[@]}" --findings "$work/in/findings.txt" \
@@ -41,7 +52,7 @@ grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" || true
 
 # HINTS
 hint_line=""
-if [[ -d $hints ]]; then
+if [[ -z ${EQ_GOLDEN:-} && -d $hints ]]; then
   cp -r "$(realpath "$hints")" "$work/in/stages"
   hint_line="hints: ['in/stages']"
 fi
@@ -52,7 +63,7 @@ constants=""
 liberty=$(for lib in $EQ_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 cat > "$work/job.yaml" <<YAML
 input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['$golden', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'

@@ -45,10 +45,11 @@ EQUIVALENCE_SETTINGS = $(SYNTH_VERSION) $(EQUIVALENCE_VERSION) wall=$(EQUIVALENC
 EQUIVALENCE_WALL_S ?= 3600
 EQUIVALENCE_GOLDEN_X ?= free
 
-# equivalent WORKDIR,NETLIST,HINTS,SCAN[,RTL FILES]
+# equivalent WORKDIR,NETLIST,HINTS,SCAN[,RTL FILES[,GOLDEN NETLIST]]
+# With a golden netlist the RTL serves only for the SRAM boxes' ports, and no hints are given.
 equivalent = EQ_TOP=$(TOP) EQ_LIBS='$(EQUIVALENCE_LIBS)' EQ_THREADS=$(THREADS) EQ_WALL_S=$(EQUIVALENCE_WALL_S) \
-	EQ_GOLDEN_X=$(EQUIVALENCE_GOLDEN_X) \
-	EQ_SCAN=$(4) tools/eqcheck.sh $(1) $(2) $(3) -- $(or $(5),$(RTL_FILES)) 2>&1 | tee $(1).log
+	EQ_GOLDEN_X=$(EQUIVALENCE_GOLDEN_X) EQ_GOLDEN=$(6) \
+	EQ_SCAN=$(4) tools/eqcheck.sh $(1) $(2) '$(3)' -- $(or $(5),$(RTL_FILES)) 2>&1 | tee $(1).log
 
 # The verdict line of a passed proof, kept beside the stamp.
 equivalence_verdict = grep -h Verdict $(1)/eqcheck.log
