@@ -147,15 +147,32 @@ $(A1_SYNTH_NETLIST): $(A1_SYNTH_NETLIST).inputs
 $(A1_SYNTH_NETLIST).inputs: $(A1_SOURCES) FORCE
 	$(call stamp,$@,$(A1_RTL_FILES) $(FUNC_CONSTRAINTS) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(SYNTH_SETTINGS))
 
-# A1's routed netlist, with its chains, against A1's RTL.
+# A1's routed netlist against A1's RTL, in two proofs: the RTL against A1's synthesized netlist,
+# then that netlist against the routed one. The second job reads a copy of the routed netlist in
+# which the spare flop of the change carries the name of the RTL register that it holds, found
+# from the change's edit record; a rename changes no connection. Against the RTL directly, or
+# with the spare flop under its own name, the job found no relation between the registers.
+A1_EQUIVALENCE_NETLIST ?= $(A1_NETLIST)
+A1_NAMED_NETLIST = $(EQUIVALENCE_DIR)/a1_named.v
+
 equivalence-a1: $(EQUIVALENCE_DIR)/a1.pass
 
-$(EQUIVALENCE_DIR)/a1.pass: $(EQUIVALENCE_DIR)/a1.inputs
-	$(call equivalent,$(EQUIVALENCE_DIR)/a1,$(A1_NETLIST),$(A1_SYNTH_DIR)/stages,1,$(A1_RTL_FILES))
-	$(call equivalence_verdict,$(EQUIVALENCE_DIR)/a1) > $@
+$(EQUIVALENCE_DIR)/a1_synth.pass: $(EQUIVALENCE_DIR)/a1_synth.inputs
+	$(call equivalent,$(EQUIVALENCE_DIR)/a1_synth,$(A1_SYNTH_NETLIST),$(A1_SYNTH_DIR)/stages,0,$(A1_RTL_FILES))
+	$(call equivalence_verdict,$(EQUIVALENCE_DIR)/a1_synth) > $@
+
+$(EQUIVALENCE_DIR)/a1_synth.inputs: $(A1_SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(A1_RTL_FILES) $(A1_SYNTH_NETLIST) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
+
+$(EQUIVALENCE_DIR)/a1.pass: $(EQUIVALENCE_DIR)/a1_synth.pass $(EQUIVALENCE_DIR)/a1.inputs
+	python3 scripts/a1_register_names.py --edits $(A1_ECO_DIR)/edits.json --synth $(A1_SYNTH_NETLIST) \
+	  --routed $(A1_EQUIVALENCE_NETLIST) --out $(A1_NAMED_NETLIST)
+	$(call equivalent,$(EQUIVALENCE_DIR)/a1,$(A1_NAMED_NETLIST),,1,$(A1_RTL_FILES),$(A1_SYNTH_NETLIST))
+	{ cat $(EQUIVALENCE_DIR)/a1_synth.pass; $(call equivalence_verdict,$(EQUIVALENCE_DIR)/a1); } > $@
 
 $(EQUIVALENCE_DIR)/a1.inputs: $(A1_ECO_OUTPUT) $(A1_SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(A1_RTL_FILES) $(A1_NETLIST) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS) scan=1)
+	$(call stamp,$@,$(A1_SYNTH_NETLIST) $(A1_EQUIVALENCE_NETLIST) $(A1_ECO_DIR)/edits.json \
+	  scripts/a1_register_names.py $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS) scan=1)
 
 # SIMULATION
 # The testbench's own command.
