@@ -22,9 +22,12 @@ module bfwc_tb;
   real clk_period;
   real clk_high;
   real reg_high;
+  real reg_low;
   real reg_phase;
   real reg_period;
   bit reg_realign;
+  real reg_offset;  // wanted delay of the next reg_clk rise after a clk rise, or negative
+  realtime clk_rise;
   int seed;
   string test;
 
@@ -37,6 +40,7 @@ module bfwc_tb;
     reg_phase = real'(seed_state(seed, 3) % 10000) / 1000.0;
     reg_period = 10.0;
     reg_realign = 1'b0;
+    reg_offset = -1.0;
     clk = 1'b0;
     reg_clk = 1'b0;
     fork
@@ -48,7 +52,15 @@ module bfwc_tb;
         #(reg_phase);
         forever begin
           reg_high = $floor(reg_period * 500.0) / 1000.0;
-          #(reg_period - reg_high) reg_clk = 1'b1;
+          reg_low = reg_period - reg_high;
+
+          // Moves the next rising edge against clk the shorter way, so that the mean period stays as stated
+          if (reg_offset >= 0.0) begin
+            reg_low += positive_remainder(reg_offset - ($realtime + reg_low - clk_rise) + clk_period / 2.0, clk_period)
+                       - clk_period / 2.0;
+            reg_offset = -1.0;
+          end
+          #(reg_low) reg_clk = 1'b1;
           #(reg_high) reg_clk = 1'b0;
           // Puts the next rising edge half a clk cycle away from any clk edge
           if (reg_realign) begin
@@ -59,6 +71,29 @@ module bfwc_tb;
       end
     join_none
   end
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  function automatic real positive_remainder(input real value, input real divisor);
+    return value - divisor * $floor(value / divisor);
+  endfunction
+
+  // Delay of the present time after the last clk rise, 0 when clk rises in this time step
+  function automatic real clk_offset();
+    real offset;
+    offset = positive_remainder($realtime - clk_rise, clk_period);
+    if (offset > clk_period - 0.0005)
+      offset = 0.0;
+    return offset;
+  endfunction
+
+  // Puts the next reg_clk rising edges the given delay after clk rising edges
+  task automatic shift_reg_clk(input real offset);
+    reg_offset = offset;
+    wait (reg_offset < 0.0);
+    @(posedge reg_clk);
+  endtask
 
   // DESIGN
   logic        csi_valid;

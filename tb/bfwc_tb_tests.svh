@@ -572,6 +572,7 @@
     // Request held through a register reset in each clk cycle of a transfer
     sweep_resets(1'b0, 1'b1, 1'b1);
     check_configuration("after the held-request sweep");
+    check_phase_coverage();
   endtask
 
   // RESET IN EACH CYCLE OF A TRANSFER
@@ -622,9 +623,10 @@
 
   // One transfer of LOADING, with a reset of the chosen domains asserted delay clk cycles after reg_req rises. Another
   // register is read in the first reg_clk cycle after the reset, or right after the transfer if that ends later.
-  // With hold, reg_req stays high through a register reset, so the access is made again after it.
+  // With hold, reg_req stays high through a register reset, so the access is made again after it. The reg_clk edges
+  // are first moved to the given delay after the clk edges, and offset returns where the edge that samples reg_req fell.
   task automatic cut_transfer(input bit write, input bit core, input bit register, input bit hold, input int delay,
-                              output cut_point_t point, output bit early);
+                              input real phase, output cut_point_t point, output bit early, output real offset);
     logic [31:0] previous;
     logic [31:0] value;
     logic [31:0] data;
@@ -645,7 +647,8 @@
     realtime acknowledged;
     string what;
 
-    what = $sformatf("%s %0d clk cycles into a %s of LOADING", reset_name(core, register), delay, access_name(write));
+    what = $sformatf("%s %0d clk cycles into a %s of LOADING, reg_clk %0.3f ns after clk", reset_name(core, register),
+                     delay, access_name(write), phase);
 
     // Non-reset values, so that a core reset shows in the reads
     other = register_addresses[delay % register_addresses.size()];
@@ -658,6 +661,7 @@
     previous = shadow[ADDR_LOADING];
     value = fresh_value(ADDR_LOADING, previous);
 
+    shift_reg_clk(phase);
     cut_reset_over = 1'b0;
     fork
       begin
@@ -680,6 +684,7 @@
           begin
             @(posedge reg_clk);
             sampled = $realtime;
+            offset = clk_offset();
           end
           begin
             clk_cycles(delay);
@@ -762,12 +767,75 @@
     shadow[ADDR_LOADING] = result;
   endtask
 
-  // Sweeps a reset of the chosen domains over every clk cycle of a write and of a read, through the acknowledge
+  // PHASE OF REG_CLK AGAINST CLK
+  localparam int PHASE_BINS = 10;
+
+  string phase_sweeps [$];  // sweeps in the order run
+  bit [PHASE_BINS-1:0] phase_hits [string];  // bins in which an edge sampled reg_req, by sweep and access
+
+  function automatic int phase_bin(input real offset);
+    int bin;
+    bin = int'($floor(offset * real'(PHASE_BINS) / clk_period));
+    return bin < 0 ? 0 : bin >= PHASE_BINS ? PHASE_BINS - 1 : bin;
+  endfunction
+
+  function automatic real bin_start(input int bin);
+    return real'(bin) * clk_period / real'(PHASE_BINS);
+  endfunction
+
+  // A delay inside the bin, kept clear of its edges so that the drift of 1 ps per reg_clk cycle stays inside
+  function automatic real phase_in_bin(input int bin);
+    return bin_start(bin) + (0.1 + 0.8 * real'(draw(1000)) / 1000.0) * clk_period / real'(PHASE_BINS);
+  endfunction
+
+  function automatic void record_phase(input string sweep, input real offset);
+    bit [PHASE_BINS-1:0] hits;
+    hits = '0;
+    if (phase_hits.exists(sweep))
+      hits = phase_hits[sweep];
+    else
+      phase_sweeps.push_back(sweep);
+    hits[phase_bin(offset)] = 1'b1;
+    phase_hits[sweep] = hits;
+  endfunction
+
+  // Fails if a sweep missed a bin of the reg_clk phase, after listing every sweep
+  task automatic check_phase_coverage();
+    bit [PHASE_BINS-1:0] hits;
+    string missed;
+    string gaps;
+    missed = "";
+    foreach (phase_sweeps[i]) begin
+      hits = phase_hits[phase_sweeps[i]];
+      gaps = "";
+      for (int bin = 0; bin < PHASE_BINS; bin++)
+        if (!hits[bin])
+          gaps = {gaps, $sformatf(" %0.3f-%0.3f", bin_start(bin), bin_start(bin + 1))};
+      $display("%s: reg_clk rises in %0d of %0d bins of the clk period", phase_sweeps[i], $countones(hits),
+               PHASE_BINS);
+      if (gaps != "")
+        missed = {missed, $sformatf("; %s misses%s ns", phase_sweeps[i], gaps)};
+    end
+    if (phase_sweeps.size() == 0)
+      fail("no reset sweep recorded the reg_clk phase");
+    if (missed != "")
+      fail({"reg_clk phase not covered", missed});
+
+    // The run ends at the close of this time step, so wait rather than return to the pass line
+    @(posedge clk);
+  endtask
+
+  // Sweeps a reset of the chosen domains over every clk cycle of a write and of a read, through the acknowledge. Each
+  // step moves reg_clk by three tenths of the clk period, so that any ten steps visit every tenth. The read starts
+  // five tenths away from the write, so that a point of the transfer held for five steps sees every tenth across both.
   task automatic sweep_resets(input bit core, input bit register, input bit hold);
     int cycles;
+    int longest;
     int counts [5];
     int early_count;
+    int first_bin;
     bit early;
+    real offset;
     cut_point_t point;
     cut_point_t missed;
     string name;
@@ -777,13 +845,25 @@
       name = {name, ", request held"};
     else if (register)
       name = {name, ", request dropped"};
+    first_bin = draw(PHASE_BINS);
     for (int write = 1; write >= 0; write--) begin
-      transfer_cycles(write[0], cycles);
+      // Longest undisturbed transfer over the phases
+      longest = 0;
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        shift_reg_clk(phase_in_bin(bin));
+        transfer_cycles(write[0], cycles);
+        if (cycles > longest)
+          longest = cycles;
+      end
+      cycles = longest;
+
       foreach (counts[i])
         counts[i] = 0;
       early_count = 0;
       for (int delay = 0; delay <= cycles + 2; delay++) begin
-        cut_transfer(write[0], core, register, hold, delay, point, early);
+        cut_transfer(write[0], core, register, hold, delay,
+                     phase_in_bin((first_bin + 3 * delay + (write ? 0 : 5)) % PHASE_BINS), point, early, offset);
+        record_phase($sformatf("%s, %s", name, access_name(write[0])), offset);
         counts[point]++;
         early_count += int'(early);
       end
@@ -809,6 +889,7 @@
     sweep_resets(1'b1, 1'b0, 1'b0);
     sweep_resets(1'b0, 1'b1, 1'b0);
     check_configuration("after the reset sweeps");
+    check_phase_coverage();
   endtask
 
   // BOTH RESETS
@@ -866,4 +947,5 @@
     sweep_resets(1'b1, 1'b1, 1'b0);
     sweep_resets(1'b1, 1'b1, 1'b1);
     check_configuration("after the sweeps of both resets");
+    check_phase_coverage();
   endtask
