@@ -195,7 +195,7 @@ own-checks-a1:
 
 own-checks:
 	@failed=""; \
-	for check in scan-check reset-check slvt-check clock-check pivot-check; do \
+	for check in scan-check reset-check slvt-check clock-check pivot-check equivalence-final; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(CHECKS_MAKEFILE) $$check \
 	    || failed="$$failed $$check"; \
 	done; \
