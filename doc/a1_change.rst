@@ -189,8 +189,17 @@ Checks
 - ``spare-check`` counts, on the routed netlists, the spares that each change uses (24 and 12
   gates, 1 flop) against the limit of 30 gates, and those left by type and cluster. It feeds
   the two goals of signoff/bfwc_a1.toml.
-- ``layer-check``, ``route-check`` as above; ``equivalence-a1`` proves the routed A1 netlist
-  equal to A1's RTL, which keeps the FLOOR bit in the register file under the name
-  ``u_regs.floored``.
+- ``layer-check``, ``route-check`` as above.
+- ``equivalence-a1`` proves the routed A1 netlist equal to A1's RTL in two steps, each of which
+  must end in a proof: A1's RTL against A1's synthesized netlist, then that netlist against the
+  routed one. The RTL keeps the FLOOR bit in the register file as ``u_regs.floored``, and the
+  routed netlist holds it in the spare flop ``spare_30_flop_0``. The second step therefore reads
+  a copy of the routed netlist in which that flop carries the register's name, found by
+  scripts/a1_register_names.py from the change's edit record (the one spare flop that the
+  change used, and the one synthesized register without a flop of its name). A rename changes
+  no connection, so the proof holds for the netlist as routed. With the flop under its own name,
+  and against the RTL directly, the job found no relation between the registers within its
+  budget. A copy with one of the change's gates (``spare_30_23``) turned from NOR2 into NAND2
+  failed the second step at ``reg_rdata[4]``.
 - ``pivot-check`` on A1 reports the setup slack into the pivot input stage at SS, A1's own
   target, which must not be negative.

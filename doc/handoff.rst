@@ -48,7 +48,10 @@ written from A0's routed DEF by scripts/pin_order.py (`make pin-order`).
 The timing models give every check and delay against the block's clock ports, with the clock
 tree's latency as the model's clock tree path. The parent should time them with propagated
 clocks; with ideal clocks both the router's timer and OpenSTA take that latency off the port.
-The clock-to-output arcs carry no derate, so they read 5% under the block timed flat.
+The clock-to-output arcs carry no derate, so they read 5% under the block timed flat. The setup checks
+of rst_n and reg_rst_n are the exception: they count from the clock port without the clock
+latency, and are to be timed with the block's set_max_delay -ignore_clock_latency on both resets
+(see Timing model check).
 
 Spares used and left
 --------------------
@@ -119,6 +122,158 @@ inputs (16.2 to 16.8 ps) and two are register port flops fed from reg_wdata and 
 should time these endpoints flat with the block's netlist and SPEF. Routing closed with the stock reserve of a quarter of the tracks on M2 to
 M7, except a tenth on M6, and detailed routing left no violation.
 
+Timing model check
+------------------
+
+`make timing-model-check HANDOFF_REVISION=a0` (or a1) compares every port figure of the six
+timing models with the block timed flat from the handed-over bfwc.v and bfwc.spef. Each mode is
+timed at SS, TT and FF, and each view, mode and corner in a session of its own. The model is
+timed in a wrapper netlist that holds one instance of it. Both views read the constraints that
+the models were written from (the committed ones less set_driving_cell) with propagated clocks,
+the same 4 fF loads and a 40 ps transition at every input, clocks included. The port budgets
+count from the clock port in both views, because the reference register of the signed-off
+budgets exists only in the flat netlist.
+
+The figure compared is the slack of the worst path, for each port, clock, edge at the port and
+early or late timing:
+
+- setup and hold at each input, against each clock that checks it
+- clock to output, late and early, from each clock
+- input to output paths (the resets to csi_ready, wgt_valid and reg_ack)
+
+A path that one view has and the other lacks fails. A port without a setup, hold or output figure
+in both views fails unless a rule of scripts/model_compare.py explains it. On this build the
+rules cover clk and reg_clk (period and pulse width only), scan_en and test_mode (held by case
+analysis), the hold of rst_n and reg_rst_n (false path) and reg_wdata[31:15], which drive no
+cell because the registers take 15 bits of write data. The results stand in
+build/handoff/check/<revision>/<mode>_<corner>/compare.tsv.
+
+Tolerance
+~~~~~~~~~
+
+A difference of model slack less flat slack beyond 1.5 ps fails. It is derived as follows.
+
+- 40 ps is a point of every slew axis of the models, but for the clock axis of a few
+  clock-to-output tables (0 and 80 ps), so the setup, hold and input to output figures are read
+  on table points. The model then repeats the flat figure to the 0.01 ps to which its tables are
+  written.
+- The output load, 4 fF and the port's own wire and pin, lies between the first two load points
+  of the clock-to-output tables (0.86 and 5.76 fF, or 2.88 and 5.76 fF), so the timer
+  interpolates. Bounded by the tables' own second differences, the chord error is at most 1.3 ps
+  on every output but wgt_tag[15] (2.6 ps, an overestimate, since its curvature is taken up to
+  46 fF). 1.5 ps covers the rounding and the 1.3 ps.
+- The clock-to-output and input to output arcs carry no derate, where the flat timing derates
+  every cell and net on those paths by 1.05 late and 0.95 early. The check gives the model cell
+  the same cell derate (HANDOFF_MODEL_DERATE), so both views scale those paths alike. No output
+  path starts at an SRAM, whose 1.10 and 0.90 would leave a residue. The setup and hold arcs are
+  checks, which no cell derate touches, and the model holds them derated already. Left
+  underived, the model's late clock-to-output figures read 11 to 40 ps optimistic at SS and its
+  input to output figures 6 to 10 ps, which the tolerance does not hide.
+
+With the committed set_driving_cell instead of the transition, the driving buffer sees the
+model pin as a lumped capacitance and the flat port net as wire resistance and capacitance. At
+scan_in[11], the longest port net (10.9 fF of wire), that moves the setup figure by 4.8 ps, so
+the check leaves the driving cell out.
+
+Results
+~~~~~~~
+
+Worst difference of model slack less flat slack for each kind of figure, from the A0 hand-off
+views of this build, with the models written by the current flow/handoff/timing_model.tcl; a
+positive figure means that the model is optimistic. The A1 views gave the same figures within
+0.1 ps, but for the reset setup in shift mode at TT and FF (0.02 and 0.03 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Figure
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - setup, rst_n and reg_rst_n
+     - +0.02
+     - +0.03
+     - +0.02
+     - +0.02
+     - +1.11
+     - +0.87
+   * - setup, other inputs
+     - +2.73
+     - +2.75
+     - +2.76
+     - +2.73
+     - +2.74
+     - +2.76
+   * - hold
+     - +3.91
+     - +0.65
+     - -0.01
+     - +3.91
+     - +0.65
+     - -0.01
+   * - clock to output, late
+     - -0.54
+     - -0.56
+     - -0.23
+     - -0.54
+     - -0.56
+     - -0.23
+   * - clock to output, early
+     - -1.08
+     - -0.39
+     - -0.34
+     - -1.08
+     - -0.39
+     - -0.34
+   * - input to output, late
+     - -0.17
+     - -0.20
+     - -0.07
+     - -0.17
+     - -0.20
+     - -0.07
+
+All figures are in ps. Every mode and corner still fails, at 10 to 12 of about 1,257 figures,
+for two causes in the model writer that the flow could not remove. The third cause, the resets,
+is fixed where the models are written.
+
+- Resets. The resets carry set_max_delay with -ignore_clock_latency, but the model writer states
+  every check against the clock port with the register's clock latency taken off, so a parent
+  applying the same exception gained that latency (1427.4 ps of slack against the flat 1079.0 ps
+  at u_rst_sync_clk.stage2, SS). The writing session now writes the setup checks of rst_n and
+  reg_rst_n again with ideal clocks, each clock given the transition that the tree gives the
+  worst reset register, and puts them in place of the first ones. The model's reset checks
+  therefore count from the clock port without latency, and the parent must time them with the
+  block's own reset exceptions (set_max_delay -ignore_clock_latency from rst_n and reg_rst_n, as
+  in bfwc_func.sdc and bfwc_shift.sdc). Without the exception they read pessimistic by the
+  clock latency.
+- Setup at scan inputs. The writer's setup tables are exact at an input transition of 0 and
+  drift along the data transition axis. With every input at 0 ps both views agree on every setup
+  figure within 0.01 ps, at 40 ps on the clock alone as well, and at 40 ps on the data inputs
+  alone the model is optimistic by up to 2.73 ps (scan_in[11] at SS). The drift does not follow
+  the wire delay on the path (scan_in[12], 64 ps of wire, reads +0.59 ps, and scan_in[0], 5 ps,
+  reads +1.50 ps), so it is not the missing late net derate first suspected. The writer derates
+  the data nets: with the late net derate of the data paths at 1.0 in the writing session
+  scan_in[11] read 2.5 ps further off, and at 1.10 scan_in[12] read -2.45 ps. Its command has no
+  option for the slew sweep. Six scan inputs exceed the tolerance (scan_in[0], [7], [8], [11],
+  [13], and [14] at FF), each on its setup only, and their hold figures agree within 0.01 ps.
+- Hold of wgt_ready at SS. The model misses the fastest path, through the full adder
+  u_out._5938_ from B to CON and on from CON to SN into u_out.reserved[2]. The writer does not
+  follow the cell's CON to SN arc: with that arc disabled in the flat timing, the flat figure is
+  that of the model (-279.39 ps, into u_out.reserved[1]) exactly. The model is optimistic by
+  3.91 ps at SS, 0.65 ps at TT and 0.01 ps at FF, where hold binds.
+
+The parent should therefore time the setup of scan_in[0] to [14] and the hold of wgt_ready with
+the block's netlist and SPEF where it has less margin than these differences.
+
+The check was seen to fail on a bad model: the FF model of the functional mode, timed in place of
+the SS one against the flat SS timing, failed at 1,228 of 1,256 figures (the hold of csi_data[0]
+by 118.85 ps, for one). The tools' notes give the commands and the output.
+
 What rests on estimates
 -----------------------
 
@@ -133,11 +288,16 @@ What was not checked
 
 - DRC ran on 63 of the die's 315 windows, the sign-off command's sample for a die of this size,
   also at the release bars.
-- 971 of A0's 35,028 compare points (964 of A1's 35,030) rest on 64 random runs of 20,000
-  cycles, not on a proof. They are registers of the multipliers and adders of the lanes, the
-  output scale, the CSI unit, the pivot's Newton step and the sequencer's address arithmetic.
-- The timing models were checked against the block timed flat at a few ports (setup and hold
-  of csi_valid, csi_data[0] and reg_addr[0] at SS and FF), not at every pin.
+- In the sign-off command's rtl check, 971 of A0's 35,028 compare points (964 of A1's 35,030)
+  rest on 64 random runs of 20,000 cycles, not on a proof. They are registers of the
+  multipliers and adders of the lanes, the output scale, the CSI unit, the pivot's Newton step
+  and the sequencer's address arithmetic. Both routed netlists are proved equal to their RTL in
+  full by other means: A0's by one equivalence job against the RTL (`make equivalence-final`),
+  A1's by two, the RTL against A1's synthesized netlist and that netlist against the routed one
+  (`make equivalence-a1`, see the A1 change note). The sign-off command's equiv check proves the
+  routed netlist against the synthesized one as well, with every point decided.
+- The timing model check fails on this build for the two causes in the model writer given
+  above. Pulse width, period and clock latency of the models were not compared.
 - In A1, the sign-off command's frozen check counts each new V1 via as a change of M1; the
   project's layer check compared the merged GDS layers from the wells to M1 instead and found
   them equal. The item stands open in signoff/pending.
