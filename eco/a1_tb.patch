@@ -1,8 +1,8 @@
 diff --git a/tb/bfwc_tb.sv b/tb/bfwc_tb.sv
-index 7cc3a4d..edbc429 100644
+index aaf0bd8..4fc8eb9 100644
 --- a/tb/bfwc_tb.sv
 +++ b/tb/bfwc_tb.sv
-@@ -471,6 +471,7 @@ module bfwc_tb;
+@@ -506,6 +506,7 @@ module bfwc_tb;
  
    // TESTS
    `include "bfwc_tb_tests.svh"
@@ -10,15 +10,15 @@ index 7cc3a4d..edbc429 100644
    `include "bfwc_tb_random_data.svh"
    `include "bfwc_tb_directed.svh"
  
-@@ -496,6 +497,7 @@ module bfwc_tb;
+@@ -531,6 +532,7 @@ module bfwc_tb;
        test = "";
      case (test)
        "workload", "random", "cases", "random_data": watchdog_ns = 500000.0;
-+      "floor": watchdog_ns = 1000000.0;
++      "floor": watchdog_ns = 2000000.0;
        default: watchdog_ns = 200000.0;
      endcase
      // Only the watchdog demonstration sets this
-@@ -524,6 +526,7 @@ module bfwc_tb;
+@@ -559,6 +561,7 @@ module bfwc_tb;
        "reset_sweep": test_reset_sweep();
        "both_resets": test_both_resets();
        "random_data": test_random_data();
@@ -28,10 +28,10 @@ index 7cc3a4d..edbc429 100644
      $display("BENCH PASS");
 diff --git a/tb/bfwc_tb_floor.svh b/tb/bfwc_tb_floor.svh
 new file mode 100644
-index 0000000..866f8e0
+index 0000000..5476189
 --- /dev/null
 +++ b/tb/bfwc_tb_floor.svh
-@@ -0,0 +1,294 @@
+@@ -0,0 +1,476 @@
 +  // PIVOT FLOOR
 +  // FLOOR bit that a case's reports leave, from the expected line of its case.txt
 +  task automatic case_floor(input string name, output bit floored);
@@ -189,7 +189,50 @@ index 0000000..866f8e0
 +    events = '0;
 +  endtask
 +
-+  task automatic sweep_floor_clear();
++  // FLOOR CLEAR DURING A FACTORIZATION
++  // pivot_floor_clear replaces the pivot of column 3 first and most pivots from column 5 on. The clear is swept across
++  // the first event and STATUS is read right after it, before the second event, which follows the trailing update of
++  // panel 0. Replacements after the clear must set FLOOR again, and the scaling of their columns keeps the
++  // turnaround assertion of the sequencer at work after the clear.
++  task automatic meet_first_floor(input int delay, input int wait_regs, input bit clear, output bit outcome);
++    logic [31:0] data;
++    bit seen;
++    reg_cycles(2);
++    @(posedge reg_clk);
++    fork
++      begin
++        clk_cycles(delay);
++        queue_one_event();
++      end
++      begin
++        reg_cycles(wait_regs);
++        if (clear)
++          reg_write(ADDR_STATUS, 32'h1 << STATUS_FLOOR);
++        reg_read(ADDR_STATUS, data);
++      end
++    join
++    outcome = data[STATUS_FLOOR];
++    if (clear) begin
++      if (outcome)
++        reg_write(ADDR_STATUS, 32'h1 << STATUS_FLOOR);
++      wait_floor(30000.0, seen);
++      if (!seen)
++        fail($sformatf("FLOOR: no replacement after the clear at event delay %0d", delay));
++    end
++    drain();
++    reg_expect(ADDR_STATUS, 32'h1 << STATUS_FLOOR, $sformatf("FLOOR after the subband, event delay %0d", delay));
++    reg_write(ADDR_STATUS, 32'h1 << STATUS_FLOOR);
++    events = '0;
++  endtask
++
++  task automatic meet_case(input bit busy, input int delay, input int wait_regs, input bit clear, output bit outcome);
++    if (busy)
++      meet_first_floor(delay, wait_regs, clear, outcome);
++    else
++      meet_floor(delay, wait_regs, clear, outcome);
++  endtask
++
++  task automatic sweep_floor_clear(input string name, input bit busy);
 +    logic [31:0] data;
 +    realtime start;
 +    realtime unseen;
@@ -206,7 +249,7 @@ index 0000000..866f8e0
 +    bit kept_before;
 +    int collisions;
 +
-+    load_one_event("pivot_floor_one_event");
++    load_one_event(name);
 +    u_csi.set_pattern(seed, 0, 1, 0, 1);
 +    u_weights.set_pattern(seed, 0, 0, 1, 1);
 +    reg_period = 9.0 * clk_period;
@@ -239,15 +282,15 @@ index 0000000..866f8e0
 +    if (low < 0)
 +      low = 0;
 +    high = 9 * wait_regs - d_lower + 40;
-+    meet_floor(low, wait_regs, 1'b0, seen);
++    meet_case(busy, low, wait_regs, 1'b0, seen);
 +    if (!seen)
-+      fail($sformatf("FLOOR: no event %0d clk cycles after its report", 9 * wait_regs - low));
-+    meet_floor(high, wait_regs, 1'b0, seen);
++      fail($sformatf("FLOOR %s: no event %0d clk cycles after its report", name, 9 * wait_regs - low));
++    meet_case(busy, high, wait_regs, 1'b0, seen);
 +    if (seen)
-+      fail("FLOOR: event seen before its report was sent");
++      fail($sformatf("FLOOR %s: event seen before its report was sent", name));
 +    while (high - low > 1) begin
 +      middle = (low + high) / 2;
-+      meet_floor(middle, wait_regs, 1'b0, seen);
++      meet_case(busy, middle, wait_regs, 1'b0, seen);
 +      if (seen)
 +        low = middle;
 +      else
@@ -261,23 +304,157 @@ index 0000000..866f8e0
 +    for (int delay = low - 4; delay <= high + 4; delay++) begin
 +      if (delay < 0)
 +        continue;
-+      meet_floor(delay, wait_regs, 1'b0, seen);
-+      meet_floor(delay, wait_regs, 1'b1, kept);
-+      $display("FLOOR: event delay %0d, read sees it %0d, kept through the clear %0d", delay, seen, kept);
++      meet_case(busy, delay, wait_regs, 1'b0, seen);
++      meet_case(busy, delay, wait_regs, 1'b1, kept);
++      $display("FLOOR %s: event delay %0d, read sees it %0d, kept through the clear %0d", name, delay, seen, kept);
 +      if (!seen && !kept)
-+        fail($sformatf("FLOOR: bit lost when its clear met the event (delay %0d)", delay));
++        fail($sformatf("FLOOR %s: bit lost when its clear met the event (delay %0d)", name, delay));
 +      if (seen && kept)
-+        fail($sformatf("FLOOR: set again after a read had seen it, so one replacement gave more than one event (delay %0d)",
-+                       delay));
++        fail($sformatf("FLOOR %s: set again after a read had seen it, so one replacement gave more than one event (delay %0d)",
++                       name, delay));
 +      if ((seen && !seen_before) || (kept_before && !kept))
-+        fail($sformatf("FLOOR: outcome not monotonic in the event's delay (delay %0d)", delay));
++        fail($sformatf("FLOOR %s: outcome not monotonic in the event's delay (delay %0d)", name, delay));
 +      if (!seen && seen_before)
 +        collisions++;
 +      seen_before = seen;
 +      kept_before = kept;
 +    end
 +    if (seen_before || !kept_before || collisions != 1)
-+      fail("FLOOR: the sweep did not cross the event");
++      fail($sformatf("FLOOR %s: the sweep did not cross the event", name));
++  endtask
++
++  // FLOOR WRITTEN DURING A FACTORIZATION
++  // A switch case holds the expected weights and pivots for every switch pivot k, the first pivot that meets the new
++  // floor. The weights are held back until the first beat shows k, and FLOOR events read through STATUS bound k from
++  // the register port: each replacement seen after a clear comes from another pivot.
++  localparam int SWITCH_SIDE = 3;  // pivots wanted on each side of the write
++  logic [147:0] switch_weights [8192];
++  logic [27:0] switch_pivots [2048];  // {floor at entry, replaced, pivot}
++  int switch_delay;  // clk cycles from the report to the write, taken from the first switch case
++
++  // Reads STATUS until FLOOR is set or the time is up
++  task automatic wait_floor(input realtime limit, output bit seen);
++    logic [31:0] data;
++    realtime start;
++    start = $realtime;
++    seen = 1'b0;
++    while (!seen && $realtime - start < limit) begin
++      reg_read(ADDR_STATUS, data);
++      seen = data[STATUS_FLOOR];
++    end
++  endtask
++
++  // Counts replacements up to wanted, clearing FLOOR after each but the last one if keep is set
++  task automatic count_replacements(input int wanted, input bit keep, output int count);
++    bit seen;
++    seen = 1'b1;
++    count = 0;
++    while (seen && count < wanted) begin
++      wait_floor(20000.0, seen);
++      if (seen) begin
++        count++;
++        if (!keep || count < wanted)
++          reg_write(ADDR_STATUS, 32'h1 << STATUS_FLOOR);
++      end
++    end
++  endtask
++
++  task automatic floor_switch(input string name, input bit down);
++    int length;
++    int count;
++    int k;
++    int hits;
++    realtime start;
++    string side;
++    logic [7:0] old_floor;
++    logic [7:0] new_floor;
++    logic [7:0] floor;
++    logic [27:0] line;
++    logic [147:0] first;
++    bit replaced;
++
++    load_one_event(name);
++    length = one_event_weights.size();
++    foreach (switch_weights[i])
++      switch_weights[i] = '0;
++    foreach (switch_pivots[i])
++      switch_pivots[i] = '0;
++    $readmemh({"tests/cases/", name, "/switch_wgt.hex"}, switch_weights);
++    $readmemh({"tests/cases/", name, "/switch_pivots.hex"}, switch_pivots);
++    if (switch_weights[33 * length] != {148{1'b1}} || switch_pivots[33 * 32] != {28{1'b1}})
++      fail($sformatf("case %s: a switch file is missing or has no end line", name));
++    old_floor = shadow[ADDR_PIVOT_FLOOR][7:0];
++    new_floor = switch_pivots[0][27:20];
++    if (switch_pivots[32 * 32][27:20] != old_floor)
++      fail($sformatf("case %s: the switch files do not start from PIVOT_FLOOR %h", name, old_floor));
++    reg_write(ADDR_STATUS, 32'h1 << STATUS_FLOOR);
++    events = '0;
++
++    // Report in, output held
++    u_weights.stall(1000000);
++    foreach (one_event_beats[i])
++      u_csi.push(one_event_beats[i][64], one_event_beats[i][63:0]);
++    start = $realtime;
++    if (down) begin
++      count_replacements(SWITCH_SIDE, 1'b0, count);
++      if (count < SWITCH_SIDE)
++        fail($sformatf("%s: %0d pivots replaced before the write, %0d wanted", name, count, SWITCH_SIDE));
++      switch_delay = int'(($realtime - start) / clk_period);
++    end else
++      clk_cycles(switch_delay);
++    reg_write(ADDR_PIVOT_FLOOR, {24'h0, new_floor});
++    if (down)
++      reg_write(ADDR_STATUS, 32'h1 << STATUS_FLOOR);
++    else begin
++      count_replacements(SWITCH_SIDE, 1'b1, count);
++      if (count < SWITCH_SIDE)
++        fail($sformatf("%s: %0d pivots replaced after the write, %0d wanted", name, count, SWITCH_SIDE));
++      events[STATUS_FLOOR] = 1'b1;
++    end
++
++    // Switch pivot from the first beat, then every beat against its weights
++    for (int cycle = 0; wgt_valid !== 1'b1; cycle++) begin
++      if (cycle > 100000)
++        fail($sformatf("%s: no weights", name));
++      @(posedge clk);
++    end
++    first = {3'b0, wgt_last, wgt_tag, wgt_data};
++    k = -1;
++    hits = 0;
++    for (int s = 0; s <= 32; s++)
++      if (switch_weights[s * length] == first) begin
++        k = s;
++        hits++;
++      end
++    if (hits != 1)
++      fail($sformatf("%s: first weight beat %h matches %0d switch pivots", name, first, hits));
++    for (int i = 0; i < length; i++)
++      u_weights.push(switch_weights[k * length + i][144], switch_weights[k * length + i][143:128],
++                     switch_weights[k * length + i][127:0]);
++    u_weights.stall(0);
++    side = down ? "before" : "after";
++    $display("floor switch %s: PIVOT_FLOOR %h to %h, first pivot at the new floor %0d, %0d replacements seen %s the write",
++             name, old_floor, new_floor, k, count, side);
++    if (down ? k < count : 32 - k < count)
++      fail($sformatf("%s: switch pivot %0d does not fit the %0d replacements seen %s the write", name, k, count, side));
++    if (k < SWITCH_SIDE || k > 32 - SWITCH_SIDE)
++      fail($sformatf("%s: switch pivot %0d, so the write did not land in mid-factorization or pivots did not meet the field at their entry",
++                     name, k));
++
++    // Each pivot against the field at its entry, compared as signed bytes
++    for (int j = 0; j < 32; j++) begin
++      line = switch_pivots[32 * k + j];
++      floor = (j < k) ? old_floor : new_floor;
++      replaced = $signed(line[15:8]) < $signed(floor);
++      $display("floor switch %s: pivot %0d %h, PIVOT_FLOOR %h at entry, replaced %0d", name, j, line[15:0], floor,
++               replaced);
++      if (line[27:20] != floor || line[19:16] != 4'(replaced))
++        fail($sformatf("%s: pivot %0d at switch pivot %0d is %h in the switch files", name, j, k, line));
++    end
++
++    drain();
++    check_idle_status({"after ", name});
++    clear_events();
 +  endtask
 +
 +  // TEST
@@ -321,7 +498,12 @@ index 0000000..866f8e0
 +    // Written back to its reset value the floor is off, and the discards give A0's weights
 +    run_floor_case("pivot_discard", 8'h80);
 +
-+    sweep_floor_clear();
++    // PIVOT_FLOOR written in mid-factorization, both ways
++    floor_switch("pivot_floor_switch_down", 1'b1);
++    floor_switch("pivot_floor_switch_up", 1'b0);
++
++    sweep_floor_clear("pivot_floor_clear", 1'b1);
++    sweep_floor_clear("pivot_floor_one_event", 1'b0);
 +    configure_defaults();
 +    check_idle_status("after the floor tests");
 +    check_configuration("after the floor tests");
@@ -339,7 +521,7 @@ index e01803d..4b77d2b 100644
      endcase
    endfunction
 diff --git a/tb/bfwc_tb_tests.svh b/tb/bfwc_tb_tests.svh
-index f6c151e..3a0ac70 100644
+index 4b12d53..b7a69e3 100644
 --- a/tb/bfwc_tb_tests.svh
 +++ b/tb/bfwc_tb_tests.svh
 @@ -72,13 +72,9 @@

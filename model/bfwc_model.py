@@ -348,6 +348,7 @@ class Precoder:
         self.discard_reason = report.reason
         self.floor_events = 0
         self.floored = set()
+        self.entry_floors = []
         self.pivots = []
         self.beats = []
 
@@ -432,10 +433,12 @@ def error_term(t_terms, term_index, layout, i, c):
     return t_terms[p][term_index[(-d[0], -d[1])]], False
 
 
-def compute(report, regs, floor_enable=None):
+def compute(report, regs, floor_enable=None, floor_change=None):
     """Run one accepted report through the lanes; returns a Precoder.
 
     The pivot floor acts in revision A1. floor_enable overrides the revision of regs.
+    floor_change = (k, value) writes PIVOT_FLOOR between diagonal pivots k - 1 and k, so that
+    pivots 0 to k - 1 meet the snapshot's field and pivots k on meet value.
     """
     if floor_enable is None:
         floor_enable = regs.revision == "A1"
@@ -515,8 +518,12 @@ def compute(report, regs, floor_enable=None):
                     a[i][j] = acc.result()
             d = a[j][j][0]
             precoder.pivots.append(d)
+            floor = regs.pivot_floor
+            if floor_change is not None and j >= floor_change[0]:
+                floor = floor_change[1] & 0xFF
+            precoder.entry_floors.append(floor)
             if floor_enable:
-                d, replaced = apply_floor(d, regs.pivot_floor)
+                d, replaced = apply_floor(d, floor)
                 if replaced:
                     precoder.floor_events += 1
                     precoder.floored.add(j)

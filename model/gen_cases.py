@@ -612,10 +612,115 @@ def pivot_floor_one_event():
     return case
 
 
+# FLOOR WRITTEN DURING A FACTORIZATION
+# One layer, 4x4, two beams under the default configuration. Its pivots have upper bytes of 8 to
+# 69, so a floor of 0x7f replaces every one and 0x01 none, and a floor of 0x14 first replaces the
+# pivot of column 3, the last of panel 0, and then column 5 after the panel's trailing update.
+SWITCH_SEED = 0
+SWITCH_FLOORS = {"pivot_floor_switch_down": (0x7F, 0x01, 0x7E0),
+                 "pivot_floor_switch_up": (0x01, 0x7F, 0x7E1)}
+CLEAR_FLOOR = 0x14
+
+
+def switch_report(tag):
+    return random_report(random.Random(SWITCH_SEED), tag, 1, 1, 2)
+
+
+class SwitchCase(Case):
+    """A case whose PIVOT_FLOOR is written while its subband is factored.
+
+    switch_wgt.hex holds the expected weights for every switch pivot k = 0 to 32 (pivots 0 to
+    k - 1 meet the old floor, k to 31 the new one), 8K beats each in the format of wgt.hex.
+    switch_pivots.hex holds 32 lines for each k, one for each diagonal pivot in column order:
+    the floor at the pivot's entry (2 digits), 1 if it was replaced (1 digit) and the pivot before
+    the floor (4 digits). wgt.hex is the outcome without a write, k = 32.
+    """
+
+    def __init__(self, name, title, covers, writes, new_floor):
+        super().__init__(name, title, covers, writes, revision="A1")
+        self.new_floor = new_floor
+
+    def write(self, directory):
+        result, cycles = super().write(directory)
+        if len(result.precoders) != 1:
+            raise SystemExit("case %s must hold one report" % self.name)
+        precoder = result.precoders[0]
+        report = precoder.report
+        outcomes = [model.compute(report, precoder.regs, floor_change=(k, self.new_floor))
+                    for k in range(model.PORTS + 1)]
+        if any(p.discard for p in outcomes):
+            raise SystemExit("case %s: a switch pivot leaves a discard" % self.name)
+        if len(set(p.beats[0] for p in outcomes)) != len(outcomes):
+            raise SystemExit("case %s: two switch pivots give the same first weight beat" % self.name)
+        old = precoder.regs.pivot_floor
+        for k, p in enumerate(outcomes):
+            for j, pivot in enumerate(p.pivots):
+                if model.apply_floor(pivot, old)[1] == model.apply_floor(pivot, self.new_floor)[1]:
+                    raise SystemExit("case %s: both floors decide alike on pivot %d of switch pivot %d"
+                                     % (self.name, j, k))
+        path = os.path.join(directory, self.name)
+        tag16 = report.tag & 0x7FFF
+        with open(os.path.join(path, "switch_wgt.hex"), "w") as f:
+            for p in outcomes:
+                for n, data in enumerate(p.beats):
+                    f.write("%01x%04x%032x\n" % (int(n == len(p.beats) - 1), tag16, data))
+            f.write("f" * 37 + "\n")
+        with open(os.path.join(path, "switch_pivots.hex"), "w") as f:
+            for p in outcomes:
+                for j, (floor, pivot) in enumerate(zip(p.entry_floors, p.pivots)):
+                    f.write("%02x%01x%04x\n" % (floor, int(j in p.floored), pivot & 0xFFFF))
+            f.write("f" * 7 + "\n")
+        with open(os.path.join(path, "case.txt"), "a") as f:
+            f.write("\nswitch: PIVOT_FLOOR 0x%02x to 0x%02x, expected weights and pivots for every "
+                    "switch pivot in switch_wgt.hex and switch_pivots.hex\n"
+                    % (precoder.regs.pivot_floor, self.new_floor))
+        return result, cycles
+
+
+def switch_case(name, title):
+    old, new, tag = SWITCH_FLOORS[name]
+    case = SwitchCase(name, title,
+                      "A1 PIVOT_FLOOR written while a subband is factored, each pivot against the "
+                      "field at its entry",
+                      config_writes(floor=old), new)
+    case.add(switch_report(tag), "one layer, every pivot's upper byte between 0x01 and 0x7e")
+    return case
+
+
+def pivot_floor_switch_down():
+    return switch_case("pivot_floor_switch_down",
+                       "A1 with PIVOT_FLOOR = 0x7f, which replaces every pivot, written to 0x01, "
+                       "which replaces none, while the subband is factored.")
+
+
+def pivot_floor_switch_up():
+    return switch_case("pivot_floor_switch_up",
+                       "A1 with PIVOT_FLOOR = 0x01, which replaces no pivot, written to 0x7f, which "
+                       "replaces every one, while the subband is factored.")
+
+
+def pivot_floor_clear():
+    writes = config_writes(floor=CLEAR_FLOOR)
+    case = Case("pivot_floor_clear",
+                "A1 with PIVOT_FLOOR = 0x14 and delta = 0.25: the floor first replaces the pivot of "
+                "column 3 and then most pivots from column 5 on, for a STATUS.FLOOR clear swept "
+                "across the first event while later pivots are replaced.",
+                "A1 FLOOR set against a clear in the same cycle during a factorization with "
+                "replaced pivots",
+                writes, revision="A1")
+    report = switch_report(0x7F0)
+    floored = sorted(floor_outcome(report, writes).floored)
+    if floored[:2] != [3, 5] or len(floored) < 16:
+        raise SystemExit("pivot_floor_clear: the floor replaces columns %s" % floored)
+    case.add(report, "one layer, pivots of columns 3 and 5 to 30 replaced")
+    return case
+
+
 CASES = [workload, power_spread, layer_counts, layer_counts_after_reset, layouts, malformed,
          pivot_discard, weak_layers, random_mixed, random_data_1, random_data_2, random_data_3,
          random_data_4, pivot_floor_02, pivot_floor_05, pivot_floor_7f, pivot_floor_00,
-         pivot_floor_weak_port, pivot_floor_one_event]
+         pivot_floor_weak_port, pivot_floor_one_event, pivot_floor_switch_down,
+         pivot_floor_switch_up, pivot_floor_clear]
 
 
 def main(argv=None):

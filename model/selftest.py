@@ -1,3 +1,5 @@
+import contextlib
+import io
 import math
 import os
 import random
@@ -201,6 +203,36 @@ def check_framing(checks, rng):
                   "discard precoder is 8 zero beats with the discard flag")
 
 
+# REVISIONS AND THE PIVOT FLOOR
+def check_revisions(checks):
+    checks.expect(model.Registers("A1").pivot_floor == 0x80, "A1 PIVOT_FLOOR resets to 0x80",
+                  "0x%02x" % model.Registers("A1").pivot_floor)
+    checks.expect(model.Registers("A0").pivot_floor == 0x00, "A0 PIVOT_FLOOR resets to 0")
+    with tempfile.TemporaryDirectory() as scratch:
+        path = os.path.join(scratch, "config.hex")
+        model.write_config(path, gen_cases.config_writes())
+        regs = model.read_config(path, "A1")
+    checks.expect(regs.pivot_floor == 0x80, "A1 configuration without a floor write keeps 0x80",
+                  "0x%02x" % regs.pivot_floor)
+    checks.expect(not any(model.apply_floor(d, 0x80)[1] for d in range(-32768, 32768)),
+                  "a floor of 0x80 replaces no pivot")
+
+    # A floor written at pivot k: k = 32 is the old floor throughout, k = 0 the new one
+    report = gen_cases.switch_report(0x7E0)
+    old = model.Registers("A1")
+    for addr, data in gen_cases.config_writes(floor=0x7F):
+        old.write(addr, data)
+    new = old.snapshot()
+    new.pivot_floor = 0x01
+    checks.expect(model.compute(report, old, floor_change=(32, 0x01)).beats
+                  == model.compute(report, old).beats, "floor written after the last pivot")
+    checks.expect(model.compute(report, old, floor_change=(0, 0x01)).beats
+                  == model.compute(report, new).beats, "floor written before the first pivot")
+    middle = model.compute(report, old, floor_change=(12, 0x01))
+    checks.expect(middle.entry_floors == [0x7F] * 12 + [0x01] * 20 and middle.floored == set(range(12)),
+                  "floor written at pivot 12", str(sorted(middle.floored)))
+
+
 # CASES
 def check_cases(checks):
     names = sorted(os.listdir(CASE_DIR)) if os.path.isdir(CASE_DIR) else []
@@ -225,6 +257,18 @@ def check_cases(checks):
             _, difference = model.run_case(path, corrupted)
         checks.expect(difference.startswith("beat 0:"), "a flipped bit in wgt.hex is reported")
 
+    # Files of the cases with a floor written during the factorization, against a fresh copy
+    for name in names:
+        path = os.path.join(CASE_DIR, name)
+        if not os.path.isfile(os.path.join(path, "switch_wgt.hex")):
+            continue
+        with tempfile.TemporaryDirectory() as scratch:
+            with contextlib.redirect_stdout(io.StringIO()):
+                gen_cases.main(["--out", scratch, "--only", name])
+            for file in ("switch_wgt.hex", "switch_pivots.hex"):
+                with open(os.path.join(path, file)) as f, open(os.path.join(scratch, name, file)) as g:
+                    checks.expect(f.read() == g.read(), "case %s %s matches the model" % (name, file))
+
 
 def main():
     checks = Checks()
@@ -234,6 +278,7 @@ def main():
     check_hand_cases(checks)
     check_accuracy(checks, rng)
     check_framing(checks, rng)
+    check_revisions(checks)
     check_cases(checks)
     print("%d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0
