@@ -19,22 +19,34 @@ the integration notes are [doc/integration.rst](doc/integration.rst), the A1 cha
 
 ## Status
 
-Release 1.0 was built by one `make signoff` from a clean checkout of commit df486ec, and every
+Release 1.1 was built by one `make signoff` from a clean checkout of commit 08abe8a, and every
 figure below comes from that build unless it names another run
-([runs/signoff_03_release.rst](runs/signoff_03_release.rst); runs signoff-03 for A0 and
-signoff-04 for A1). A1 had no recorded figures yet, so its first sign-off in that build stopped
-on the record check; signoff-04 is its second run on the same build, with `--record`, and A1's
-own checks ran after it.
+([runs/signoff_05_release_1_1.rst](runs/signoff_05_release_1_1.rst); runs signoff-05 for A0 and
+signoff-06 for A1). The layout and its figures are those of release 1.0; what changed is the
+testbench, the equivalence of A1 and the check of the hand-off timing models.
 
 - **A0 is signed off**: `signoff run signoff/bfwc.toml` and `--release` gave SIGNOFF PASS, and
-  the project's own checks (`make own-checks`) passed.
+  the project's own checks (`make own-checks`, now with the equivalence of the routed netlist
+  and the RTL) passed.
 - **A1 is not signed off**: `signoff run signoff/bfwc_a1.toml` gave SIGNOFF OPEN. Every check
   passes but one item, which stands in [signoff/pending](signoff/pending) with a reason that
   starts with `tool:`. The frozen check counts each new V1 via of the respin as a change of M1,
   though a metal change from V1 up cannot connect a spare output without one; the project's
   layer check (`make layer-check`) compared the merged GDS layers from the wells to M1 with A0's
-  instead and found them equal. A1's own checks (`make own-checks-a1`) passed. Under
-  `--release`, where nothing may be open, the same item makes the run SIGNOFF FAIL.
+  instead and found them equal. Sign-off 1.6d gave the same result. Under `--release`, where
+  nothing may be open, the item makes the run SIGNOFF FAIL. A1's own checks
+  (`make own-checks-a1`) passed.
+- A1's routed netlist is proved equal to A1's RTL by two equivalence jobs that both end in a
+  proof (`make equivalence-a1`): the RTL against A1's synthesized netlist, then that netlist
+  against the routed one, in a copy where the spare flop that holds the FLOOR bit carries the
+  RTL register's name, found from the change's edit record. The sign-off command's equiv check
+  proves the routed netlist against the synthesized one too. Only its rtl check rests in part
+  (964 of 35,030 points) on random runs.
+- The hand-off timing models were compared with the block timed flat at every port
+  (`make timing-model-check`). The check fails at 10 to 12 of about 1,257 figures in each mode
+  and corner, for two limits of the model writer (setup at six scan inputs, up to 2.8 ps
+  optimistic, and the hold of wgt_ready at SS, 3.9 ps). It stands in signoff/pending and
+  [doc/handoff.rst](doc/handoff.rst) gives the figures.
 - The RTL of A0 is frozen at commit 1ea215c; A1's RTL is that RTL with the patches of eco/.
 
 | target (specification) | limit | A0 | A1 |
@@ -57,6 +69,8 @@ own checks ran after it.
 | testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-03 | 98.7%, 97.7%, signoff-04 |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-03 | 29 of 30, 17 of 20, signoff-04 |
 | power on the workload at SS |  | 94.3 mW (estimate), signoff-03 | 94.3 mW (estimate), signoff-04 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-03 own checks | two proofs, RTL to synthesized to routed, signoff-04 own checks |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | 10 to 12 of about 1,257 figures per mode and corner over, up to +3.91 ps, release 1.1 build | the same, release 1.1 build |
 
 Some of these figures rest on samples or estimates:
 
@@ -68,13 +82,17 @@ Some of these figures rest on samples or estimates:
   complex multipliers, 111 in the output scale multiplier, 92 in the CSI unit's beam products
   and sums, 81 in the pivot unit's Newton step and 79 in the sequencer's computed bank
   addresses and output power sum (signoff-01 record).
+- The mutant figures are a draw of the sign-off command at its default seed: 30 mutants over
+  all modules and 20 in control logic. A mutant that no run catches counts as caught where the
+  command's bounded proof shows that it changes nothing, and that proof is limited in processor
+  time, so the count can differ by one or two between machines. Mutant 20, for one, was proved
+  equivalent on this machine and can end undecided, as a survivor, where the proof runs out of
+  time; [tb/README.rst](tb/README.rst) argues each survivor.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
   power and IR drop figures above. The drop assumes supply at every M7 strap
   ([doc/integration.rst](doc/integration.rst)).
 
-Open: the A1 item above, and the equivalence job on A1's routed netlist (`make
-equivalence-a1`), which did not decide within its hour; the sign-off's equiv and rtl checks
-prove that netlist against A1's synthesized netlist and RTL.
+Open: the A1 frozen item and the timing model check above, both in signoff/pending.
 
 ## Test command
 
@@ -90,7 +108,9 @@ checks, the CI floorplan check, equivalence of the placed netlist with the RTL, 
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, then builds A1 from
 A0's routed database, signs it off and runs A1's own checks (about an hour in all).
-`make handoff HANDOFF_REVISION=a0` (or `a1`) then writes the hand-off views.
+`make handoff HANDOFF_REVISION=a0` (or `a1`) then writes the hand-off views, and
+`make timing-model-check HANDOFF_REVISION=a0` (or `a1`) compares their timing models with the
+block timed flat.
 
 ## Layout of the repository
 
