@@ -303,11 +303,59 @@ handoff_model_inputs = $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDCS) f
 handoff_model_variables = HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(TOP)_$(call handoff_mode,$*).sdc HANDOFF_SPEF=$(HANDOFF_SPEF) \
   HANDOFF_LIBRARY=$(TOP)_$*
 
-$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.lib.inputs
+HANDOFF_RAW_MODELS := $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_WORK)/raw/%,$(HANDOFF_MODELS))
+
+$(HANDOFF_RAW_MODELS): $(HANDOFF_WORK)/raw/$(TOP)_%.lib: $(HANDOFF_WORK)/raw/$(TOP)_%.lib.inputs
 	$(call handoff_session,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log,$@,$(call handoff_corner,$*),$(handoff_model_variables))
 
-$(call handoff_stamps,$(HANDOFF_MODELS)): $(HANDOFF_WORK)/$(TOP)_%.lib.inputs: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDCS) FORCE
+$(HANDOFF_RAW_MODELS:=.inputs): $(HANDOFF_WORK)/raw/$(TOP)_%.lib.inputs: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDCS) FORCE
 	$(call stamp,$@,$(handoff_model_inputs),$(HANDOFF_SETTINGS))
+
+# CALIBRATION OF THE MODELS
+# The written model's setup and hold tables drift from the block timed flat along the data
+# transition axis (hand-off note, section Timing model check). Both views are timed at every
+# data transition of those tables, the clocks at 20 ps, and scripts/model_calibrate.py adds the
+# difference at each transition to that column of each table. The model check then times the
+# corrected model with the clocks at 40 ps, a row that the calibration did not time.
+HANDOFF_CALIBRATION_TRANSITIONS ?= 0 5 10 20 40 80 160 320
+HANDOFF_CALIBRATION_CLOCK_TRANSITION ?= 20
+HANDOFF_CALIBRATION = $(HANDOFF_WORK)/calibration
+HANDOFF_CALIBRATION_SETTINGS = $(HANDOFF_SETTINGS) derate=$(HANDOFF_MODEL_DERATE) \
+  transitions=$(HANDOFF_CALIBRATION_TRANSITIONS) clock=$(HANDOFF_CALIBRATION_CLOCK_TRANSITION)
+handoff_calibration_inputs = $(HANDOFF_WORK)/sdc/$(TOP)_$(call handoff_mode,$*).sdc $(HANDOFF_WORK)/sdc/$(TOP)_common.sdc \
+  $(HANDOFF_LEFS) $(call handoff_libs,$(call handoff_corner,$*)) flow/handoff/port_figures.tcl
+handoff_calibration_variables = HANDOFF_INPUT_TRANSITION=$(HANDOFF_CALIBRATION_CLOCK_TRANSITION) \
+  HANDOFF_DATA_TRANSITIONS='$(HANDOFF_CALIBRATION_TRANSITIONS)' HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(TOP)_$(call handoff_mode,$*).sdc
+.PRECIOUS: $(foreach file,flat.txt model.txt wrapper.v,$(HANDOFF_CALIBRATION)/%/$(file)) \
+  $(HANDOFF_CALIBRATION)/%/flat.txt.inputs $(HANDOFF_CALIBRATION)/%/model.txt.inputs
+
+$(HANDOFF_CALIBRATION)/%/flat.txt: $(HANDOFF_CALIBRATION)/%/flat.txt.inputs
+	$(call handoff_session,flow/handoff/port_figures.tcl,$(@D)/flat.log,$@,$(call handoff_corner,$*),\
+	  $(handoff_calibration_variables) HANDOFF_MODEL= HANDOFF_MODEL_DERATE= \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_TOP=$(TOP) HANDOFF_SPEF=$(HANDOFF_SPEF))
+
+$(HANDOFF_CALIBRATION)/%/flat.txt.inputs: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDCS) FORCE
+	$(call stamp,$@,$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(handoff_calibration_inputs),$(HANDOFF_CALIBRATION_SETTINGS))
+
+$(HANDOFF_CALIBRATION)/%/wrapper.v: $(HANDOFF_WORK)/raw/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v scripts/model_compare.py
+	mkdir -p $(@D)
+	python3 scripts/model_compare.py wrapper --liberty $< --netlist $(HANDOFF_DIR)/$(TOP).v \
+	  --top $(TOP) --wrapper $(TOP)_model --output $@
+
+$(HANDOFF_CALIBRATION)/%/model.txt: $(HANDOFF_CALIBRATION)/%/model.txt.inputs
+	$(call handoff_session,flow/handoff/port_figures.tcl,$(@D)/model.log,$@,$(call handoff_corner,$*),\
+	  $(handoff_calibration_variables) HANDOFF_MODEL=$(HANDOFF_WORK)/raw/$(TOP)_$*.lib \
+	  HANDOFF_MODEL_DERATE='$(HANDOFF_MODEL_DERATE)' HANDOFF_LEFS='$(HANDOFF_LEFS) $(HANDOFF_DIR)/$(TOP).lef' \
+	  HANDOFF_NETLIST=$(@D)/wrapper.v HANDOFF_TOP=$(TOP)_model HANDOFF_SPEF=)
+
+$(HANDOFF_CALIBRATION)/%/model.txt.inputs: $(HANDOFF_CALIBRATION)/%/wrapper.v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODEL_SDCS) FORCE
+	$(call stamp,$@,$(@D)/wrapper.v $(HANDOFF_WORK)/raw/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP).lef $(handoff_calibration_inputs),$(HANDOFF_CALIBRATION_SETTINGS))
+
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/raw/$(TOP)_%.lib $(HANDOFF_CALIBRATION)/%/flat.txt \
+  $(HANDOFF_CALIBRATION)/%/model.txt scripts/model_calibrate.py
+	python3 scripts/model_calibrate.py --liberty $< --flat $(HANDOFF_CALIBRATION)/$*/flat.txt \
+	  --model $(HANDOFF_CALIBRATION)/$*/model.txt --output $@.tmp --report $(HANDOFF_CALIBRATION)/$*/corrections.tsv
+	mv $@.tmp $@
 
 # CONSTRAINTS OF EACH MODE
 # Written by the timer from the committed SDC, with the tree built and the slow corner loaded, so

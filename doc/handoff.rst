@@ -5,8 +5,8 @@ BFWC is handed to chip integration as two revisions of one block: A0, signed off
 next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
 change of A0 from V1 up. Both come from one build of this repository. This note says what is
 handed over, how it is built, which spares A1 used and which are left, and the margin that
-each corner keeps. The figures are those of the release build (run records signoff-03 and
-eco-a1), unless a line names another run.
+each corner keeps. The figures are those of the release 1.1 build (run records signoff-05 and
+signoff-06, and eco-a1 for the change itself), unless a line names another run.
 
 Views
 -----
@@ -29,7 +29,8 @@ lists them.
        M1 to M7 obstructed over the block
    * - bfwc_func_SS.lib, _TT.lib, _FF.lib
      - timing model of the functional mode at each corner, each written in a session of its
-       own with that corner's Liberty alone
+       own with that corner's Liberty alone, its setup and hold tables then corrected against
+       the block timed flat (see Timing model check)
    * - bfwc_shift_SS.lib, _TT.lib, _FF.lib
      - the same for the scan shift mode
    * - bfwc.v
@@ -175,13 +176,56 @@ model pin as a lumped capacitance and the flat port net as wire resistance and c
 scan_in[11], the longest port net (10.9 fF of wire), that moves the setup figure by 4.8 ps, so
 the check leaves the driving cell out.
 
+Calibration of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As written, the models missed the block timed flat at 10 to 12 of about 1,257 figures in each
+mode and corner, by up to 3.91 ps, for two causes in the model writer:
+
+- Setup at scan inputs. The writer's setup tables are exact at a data transition of 0 and
+  drift along the data transition axis. With every input at 0 ps both views agreed on every
+  setup figure within 0.01 ps, at 40 ps on the clock alone as well, and at 40 ps on the data
+  inputs the model was optimistic by up to 2.73 ps (scan_in[11] at SS). The drift grows up to
+  about 40 ps and then stays (scan_in[11] at SS: 0.19, 0.73, 1.95, 2.73, 2.96 and 2.97 ps at 5,
+  10, 20, 40, 80 and 160 ps), and does not follow the wire delay on the path (scan_in[12],
+  64 ps of wire, read +0.59 ps, and scan_in[0], 5 ps, +1.50 ps). The writer's command has no
+  option for its slew sweep. Six scan inputs were over the tolerance (scan_in[0], [7], [8],
+  [11], [13], and [14] at FF), each on its setup only.
+- Hold of wgt_ready. The model missed the fastest path, through the full adder u_out._5938_
+  from B to CON and on from CON to SN into u_out.reserved[2]. The writer does not follow the
+  cell's CON to SN arc: with that arc disabled in the flat timing, the flat figure was that of
+  the model (-279.39 ps, into u_out.reserved[1]) exactly. The model was optimistic by 3.91 ps at
+  SS, 0.65 ps at TT and 0.01 ps at FF, at every data transition.
+
+`make handoff` therefore corrects each model after writing it. The flat netlist with its SPEF
+and the model in its wrapper are timed once more, each in a session of its own, with the clocks
+at 20 ps and every other input at each transition of the tables' data axis (0, 5, 10, 20, 40,
+80, 160 and 320 ps). For each input, clock, check and data edge, scripts/model_calibrate.py adds
+the difference of model slack less flat slack at each transition to that column of the model's
+table, in every row. The writer ends the data axis of some tables between 299 and 320 ps
+instead of at 320; those columns take the difference interpolated between 160 and 320 ps.
+build/handoff/work/<revision>/calibration/<mode>_<corner>/corrections.tsv lists every
+correction. The script stops on a table whose axes are not the clock and data transitions, a
+column outside the timed transitions, a figure that one view has and the other lacks, and two
+checks against one clock that a single figure cannot tell apart.
+
+The calibration times the row of the clock axis at 20 ps; the model check times the row at
+40 ps, which the calibration did not time, so it tests that the corrections hold along the
+clock axis too, as both causes above predicted (each lies on the data side of the check).
+
+The first calibration stopped at reg_rst_n, whose setup tables named a template of another
+shape. The reset checks are written again with ideal clocks (above) and spliced into the model,
+and the spliced tables named the templates of the ideal model, which the first model numbers
+differently. The writing session now copies those templates into the model under the names
+ideal_<name>. In the earlier models the reset setup at TT in shift mode read 1.11 ps off; with
+the templates copied it agrees within 0.01 ps.
+
 Results
 ~~~~~~~
 
 Worst difference of model slack less flat slack for each kind of figure, from the A0 hand-off
-views of this build, with the models written by the current flow/handoff/timing_model.tcl; a
-positive figure means that the model is optimistic. The A1 views gave the same figures within
-0.1 ps, but for the reset setup in shift mode at TT and FF (0.02 and 0.03 ps).
+views of the release 1.1 build (signoff-05); a positive figure means that the model is
+optimistic. Every mode and corner passes. RESULTS_A1
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +239,25 @@ positive figure means that the model is optimistic. The A1 views gave the same f
      - shift TT
      - shift FF
    * - setup, rst_n and reg_rst_n
-     - +0.02
-     - +0.03
-     - +0.02
-     - +0.02
-     - +1.11
-     - +0.87
-   * - setup, other inputs
-     - +2.73
-     - +2.75
-     - +2.76
-     - +2.73
-     - +2.74
-     - +2.76
-   * - hold
-     - +3.91
-     - +0.65
+     - +0.00
+     - -0.00
+     - -0.00
      - -0.01
-     - +3.91
-     - +0.65
+     - +0.01
+     - +0.00
+   * - setup, other inputs
+     - +0.01
+     - +0.01
+     - +0.01
+     - +0.01
+     - +0.02
+     - +0.01
+   * - hold
+     - +0.01
+     - +0.01
+     - -0.01
+     - +0.01
+     - +0.01
      - -0.01
    * - clock to output, late
      - -0.54
@@ -237,38 +281,18 @@ positive figure means that the model is optimistic. The A1 views gave the same f
      - -0.20
      - -0.07
 
-All figures are in ps. Every mode and corner still fails, at 10 to 12 of about 1,257 figures,
-for two causes in the model writer that the flow could not remove. The third cause, the resets,
-is fixed where the models are written.
+All figures are in ps. The resets are handled where the models are written:
 
 - Resets. The resets carry set_max_delay with -ignore_clock_latency, but the model writer states
   every check against the clock port with the register's clock latency taken off, so a parent
   applying the same exception gained that latency (1427.4 ps of slack against the flat 1079.0 ps
-  at u_rst_sync_clk.stage2, SS). The writing session now writes the setup checks of rst_n and
+  at u_rst_sync_clk.stage2, SS). The writing session writes the setup checks of rst_n and
   reg_rst_n again with ideal clocks, each clock given the transition that the tree gives the
   worst reset register, and puts them in place of the first ones. The model's reset checks
   therefore count from the clock port without latency, and the parent must time them with the
   block's own reset exceptions (set_max_delay -ignore_clock_latency from rst_n and reg_rst_n, as
   in bfwc_func.sdc and bfwc_shift.sdc). Without the exception they read pessimistic by the
   clock latency.
-- Setup at scan inputs. The writer's setup tables are exact at an input transition of 0 and
-  drift along the data transition axis. With every input at 0 ps both views agree on every setup
-  figure within 0.01 ps, at 40 ps on the clock alone as well, and at 40 ps on the data inputs
-  alone the model is optimistic by up to 2.73 ps (scan_in[11] at SS). The drift does not follow
-  the wire delay on the path (scan_in[12], 64 ps of wire, reads +0.59 ps, and scan_in[0], 5 ps,
-  reads +1.50 ps), so it is not the missing late net derate first suspected. The writer derates
-  the data nets: with the late net derate of the data paths at 1.0 in the writing session
-  scan_in[11] read 2.5 ps further off, and at 1.10 scan_in[12] read -2.45 ps. Its command has no
-  option for the slew sweep. Six scan inputs exceed the tolerance (scan_in[0], [7], [8], [11],
-  [13], and [14] at FF), each on its setup only, and their hold figures agree within 0.01 ps.
-- Hold of wgt_ready at SS. The model misses the fastest path, through the full adder
-  u_out._5938_ from B to CON and on from CON to SN into u_out.reserved[2]. The writer does not
-  follow the cell's CON to SN arc: with that arc disabled in the flat timing, the flat figure is
-  that of the model (-279.39 ps, into u_out.reserved[1]) exactly. The model is optimistic by
-  3.91 ps at SS, 0.65 ps at TT and 0.01 ps at FF, where hold binds.
-
-The parent should therefore time the setup of scan_in[0] to [14] and the hold of wgt_ready with
-the block's netlist and SPEF where it has less margin than these differences.
 
 The check was seen to fail on a bad model: the FF model of the functional mode, timed in place of
 the SS one against the flat SS timing, failed at 1,228 of 1,256 figures (the hold of csi_data[0]
@@ -296,8 +320,12 @@ What was not checked
   A1's by two, the RTL against A1's synthesized netlist and that netlist against the routed one
   (`make equivalence-a1`, see the A1 change note). The sign-off command's equiv check proves the
   routed netlist against the synthesized one as well, with every point decided.
-- The timing model check fails on this build for the two causes in the model writer given
-  above. Pulse width, period and clock latency of the models were not compared.
+- The model check times each model at one point of its tables, 40 ps at every input and 4 fF
+  at every output; the calibration times the data axis at a clock transition of 20 ps. The
+  other rows of the setup and hold tables carry the corrections measured in the row at 20 ps,
+  which the check at 40 ps supports but does not show for the rows from 80 to 320 ps. The
+  clock-to-output tables are not corrected. Pulse width, period and clock latency of the models
+  were not compared.
 - In A1, the sign-off command's frozen check counts each new V1 via as a change of M1; the
   project's layer check compared the merged GDS layers from the wells to M1 instead and found
   them equal. The item stands open in signoff/pending.

@@ -81,49 +81,75 @@ proc starts_inside {end} {
   expr {![is_port [get_property $end startpoint]]}
 }
 
-proc write_figure {kind port other delay edge end far} {
+proc write_figure {prefix kind port other delay edge end far} {
   global figures
   set slack [format %.3f [expr {[$end slack] * 1e12}]]
-  puts $figures [join [list $kind [get_full_name $port] $other $delay $edge $slack [get_full_name $far]] "\t"]
+  puts $figures $prefix[join [list $kind [get_full_name $port] $other $delay $edge $slack [get_full_name $far]] "\t"]
 }
 
-# Setup and hold at each input against each clock, and its paths to outputs
-foreach port [all_inputs] {
-  if {[lsearch -exact $clock_ports $port] >= 0} continue
-  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0} {
-    puts $figures [join [list unloaded [get_full_name $port] - - - - -] "\t"]
-    continue
-  }
-  foreach delay {max min} {
-    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-    foreach edge {rise fall} {
-      foreach clock [all_clocks] {
-        set end [worst_path [list -${edge}_from $port -to $clock -path_delay $delay] ends_inside]
-        if {$end ne ""} {
-          write_figure $kind $port [get_name $clock] $delay $edge $end [get_property $end endpoint]
+# Setup and hold at each input against each clock, and with THROUGH set its paths to outputs.
+# PREFIX starts each line.
+proc input_figures {prefix through} {
+  global figures clock_ports
+  foreach port [all_inputs] {
+    if {[lsearch -exact $clock_ports $port] >= 0} continue
+    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0} {
+      puts $figures $prefix[join [list unloaded [get_full_name $port] - - - - -] "\t"]
+      continue
+    }
+    foreach delay {max min} {
+      set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+      foreach edge {rise fall} {
+        foreach clock [all_clocks] {
+          set end [worst_path [list -${edge}_from $port -to $clock -path_delay $delay] ends_inside]
+          if {$end ne ""} {
+            write_figure $prefix $kind $port [get_name $clock] $delay $edge $end [get_property $end endpoint]
+          }
         }
-      }
-      foreach end [find_timing_paths -${edge}_from $port -to [all_outputs] -path_delay $delay \
-                     -group_path_count 1000 -endpoint_path_count 1] {
-        set output [get_property $end endpoint]
-        write_figure through $port [get_full_name $output] $delay $edge $end $output
+        if {!$through} continue
+        foreach end [find_timing_paths -${edge}_from $port -to [all_outputs] -path_delay $delay \
+                       -group_path_count 1000 -endpoint_path_count 1] {
+          set output [get_property $end endpoint]
+          write_figure $prefix through $port [get_full_name $output] $delay $edge $end $output
+        }
       }
     }
   }
 }
 
 # Clock to output, early and late, from each clock
-foreach port [all_outputs] {
-  foreach delay {max min} {
-    foreach edge {rise fall} {
-      foreach clock [all_clocks] {
-        set end [worst_path [list -from $clock -${edge}_to $port -path_delay $delay] starts_inside]
-        if {$end ne ""} {
-          write_figure output $port [get_name $clock] $delay $edge $end [get_property $end startpoint]
+proc output_figures {} {
+  foreach port [all_outputs] {
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        foreach clock [all_clocks] {
+          set end [worst_path [list -from $clock -${edge}_to $port -path_delay $delay] starts_inside]
+          if {$end ne ""} {
+            write_figure "" output $port [get_name $clock] $delay $edge $end [get_property $end startpoint]
+          }
         }
       }
     }
   }
+}
+
+# CALIBRATION
+# With HANDOFF_DATA_TRANSITIONS set, the session writes only the setup and hold figures of the
+# inputs, once for each transition given to every input but the clocks, each line headed by
+# that transition. The clocks keep the transition above.
+set data_transitions [expr {[info exists ::env(HANDOFF_DATA_TRANSITIONS)] ? $::env(HANDOFF_DATA_TRANSITIONS) : ""}]
+if {$data_transitions ne ""} {
+  set data_inputs [lmap port [all_inputs] {
+    if {[lsearch -exact $clock_ports $port] >= 0} continue
+    set port
+  }]
+  foreach transition $data_transitions {
+    set_input_transition $transition $data_inputs
+    input_figures "$transition\t" 0
+  }
+} else {
+  input_figures "" 1
+  output_figures
 }
 
 close $figures

@@ -90,8 +90,26 @@ set channel [open $::env(HANDOFF_OUTPUT)]
 set model [read $channel]
 close $channel
 
+# The tables of the ideal model name templates of that model, which the first one numbers
+# differently: each template that they use is copied under the name ideal_<name>.
+proc template_group {text name} {
+  set start [string first "lu_table_template($name)" $text]
+  if {$start < 0} {
+    error "model has no template $name"
+  }
+  string range $text $start [group_end $text $start]
+}
+
+set templates {}
 foreach port $reset_ports {
-  set new [lmap group [check_groups $ideal $port] { lindex $group 2 }]
+  set new {}
+  foreach group [check_groups $ideal $port] {
+    set body [lindex $group 2]
+    foreach {match name} [regexp -all -inline {_constraint\((\w+)\)} $body] {
+      dict set templates $name 1
+    }
+    lappend new [regsub -all {_constraint\((\w+)\)} $body {_constraint(ideal_\1)}]
+  }
   set old [check_groups $model $port]
   if {[llength $new] == 0 || [llength $new] != [llength $old]} {
     error "reset $port: [llength $old] checks in the model, [llength $new] with ideal clocks"
@@ -101,6 +119,21 @@ foreach port $reset_ports {
     set model [string replace $model $start $end $body]
   }
 }
+
+set copies {}
+foreach name [dict keys $templates] {
+  if {[string first "lu_table_template(ideal_$name)" $model] >= 0} {
+    error "model already has a template ideal_$name"
+  }
+  append copies "  [regsub {^lu_table_template\(} [template_group $ideal $name] {lu_table_template(ideal_}]\n"
+}
+set last [string last "lu_table_template(" $model]
+if {$last < 0} {
+  error "model has no table template"
+}
+set after [expr {[group_end $model $last] + 1}]
+set model [string replace $model $after $after "[string index $model $after]$copies"]
+puts "reset checks spliced with templates: [dict keys $templates]"
 
 set channel [open $::env(HANDOFF_OUTPUT).tmp w]
 puts -nonewline $channel $model
