@@ -122,7 +122,7 @@ First review
      - Row segments of 10 um between macro halos get no taps, so the 30 um
        tap rule fails for some 900 port flops.
      - serious
-     - Our own tap script puts a tap in every channel row segment.
+     - The project's tap script puts a tap in every channel row segment.
      - signoff run --early, the CI floorplan check
    * - R12
      - With 300 ps of slack in the pivot input stage, the A1 floor (about

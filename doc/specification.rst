@@ -49,7 +49,7 @@ Units
 -----
 
 The lane count is the sizing parameter (``LANES`` in ``bfwc_pkg``). The
-requirements accept 3 to 5 and the architecture planned 4. We build 3. The
+requirements accept 3 to 5 and the architecture planned 4. The block has 3. The
 first full-size synthesis gave 74,636 cells with four lanes (synth-01) and
 62,109 with three (synth-02), and three lanes still meet the throughput
 target with 22% to spare (section `Schedule`_).
@@ -363,7 +363,7 @@ Column exponents
 ~~~~~~~~~~~~~~~~
 
 The diagonal pass computes every A_ii in frame 10 before any column is
-written. From its accumulator value acc (LSB 2^-20) we take
+written. From its accumulator value acc (LSB 2^-20) the pass takes
 
 - ``b_i = bitlen(acc_re) + 10 - 30``, or -20 when acc_re <= 0, so that
   A_ii < 2^b_i,
@@ -770,7 +770,7 @@ precoding block (south).
   a read takes three cycles from address to lane and no path crosses the
   strip in one cycle.
 - The stock tap script leaves row segments under 14 um beside a macro without
-  taps. Our own tap script puts a tap in every row segment of the channels.
+  taps. The project's tap script puts a tap in every row segment of the channels.
 - Signals route on M2 to M7. Pins are placed as listed in the integration
   notes.
 
@@ -823,7 +823,7 @@ Power grid
   DRC deck rejects.
 
 The pitches are set for the static IR drop target of section `Targets`_,
-which is 18.9 mV per rail at 0.63 V. We take the logic at about 6.4 uA/um2
+which is 18.9 mV per rail at 0.63 V. The logic is taken at about 6.4 uA/um2
 and each SRAM at its target power (about 18 uA/um2). All twelve SRAMs at once
 bound the case of eight active.
 
@@ -994,7 +994,7 @@ and the port's own. Two rules follow:
   ``LOADING >> (eA_j + 3)``, so a field at or below that value leaves every
   pivot that is at least delta.
 
-We recommend a field of 1. It is the smallest value that also replaces a zero
+The recommended field is 1. It is the smallest value that also replaces a zero
 pivot, since a field of 0 replaces negative pivots only and a zero pivot then
 still discards. It leaves uncorrelated ports alone up to an offset of 6, that
 is for diagonals within a ratio of 2^12 of each other, and leaves every pivot

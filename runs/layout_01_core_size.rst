@@ -15,7 +15,7 @@ placed design measured::
 
     FAIL  utilization 52 +- 1 % after swap and spares: 53.49 % (cells, taps and SRAMs 16320.3 um2, core 376.7 x 81.0 um)
 
-We kept the height of 300 rows, which leaves 37 um of logic under the SRAM row
+The height stayed at 300 rows, which leaves 37 um of logic under the SRAM row
 and puts the SRAMs' top edge on the core's edge with their M4 pins on track,
 and widened the core to 16,320 / 0.52 / 81.0 = 387.5 um (7176 sites). The
 aspect ratio is then 4.78.
@@ -53,7 +53,7 @@ so the top rail of the rows below had no via within two strap pitches. The
 SRAM grid's halo is 1 um on its bottom side since then.
 
 The next synthesized netlist (73,557 cells, 13,426 registers, 10,487 um2)
-came to 52.69% on that core. We widened it again by the same rule, to
+came to 52.69% on that core. It was widened again by the same rule, to
 392.688 um (7272 sites), which measured 52.00% after the swap and spares. On
 this netlist the placed design has 32.5 ps of setup slack at SS with no
 failing endpoint, and 874 ps into the pivot input stage.

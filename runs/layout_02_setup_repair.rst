@@ -9,7 +9,7 @@ still missed setup by 11.5 ps at SS in the lane multipliers::
       u_lane[1]     -11.5 ps  u_lane[1].u_mac.a_re[9]$_DFF_P_/QN -> u_lane[1].u_mac.prod_ri[30]$_DFF_P_/D
 
 The stock placement stage repairs only slew, capacitance and fanout after
-global placement, and leaves setup to the clock tree stage. We added one setup
+global placement, and leaves setup to the clock tree stage. This run adds one setup
 repair on the legal placement, with the flow's constraints, followed by
 detailed placement, in the hook after detailed placement. It took 15 s on four
 threads and lowered the cell area by 46 um2, since it also downsizes where

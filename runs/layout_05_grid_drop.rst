@@ -12,7 +12,7 @@ logic at about 6.4 uA/um2 and the SRAMs at 18 uA/um2 (4 mW each): about 0.4 mV
 along the rails between M5 straps, 0.9 mV in the M2-M5 via stack, 0.5 mV on
 M5, 0.7 mV on M6 (1.9 mV over an SRAM) and about 1 mV in the upper vias.
 
-We then estimated the drop on the placed design at SS, with every SRAM at
+The drop was then estimated on the placed design at SS, with every SRAM at
 4 mW, a switching activity of 0.2 on all other nets and the sources on the M7
 straps. This is an estimate: there is no clock tree and no extraction yet.
 

@@ -2,7 +2,7 @@ Placement of the three-lane netlist
 ===================================
 
 With LANES = 3 the synthesized cell area fell from 10,606 to 8,829 um2, so the core
-was sized again by the 52% rule. We kept the 300 rows (81.0 um) and took the growth
+was sized again by the 52% rule. It kept the 300 rows (81.0 um) and took the growth
 factor measured on the four-lane netlist (synthesized area to placed area with
 SDFHx1 flops, sizing, port buffers, taps and spares: 1.175) to get about 10,360 um2
 of standard cells. With the SRAMs at their LEF size this gives a 346.0 um wide core

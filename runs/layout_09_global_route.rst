@@ -16,7 +16,7 @@ run horizontally over the SRAMs on M6 alone, between the grid's straps. The
 placement density in the channels plays no part, so soft blockages over the
 channel mouths would not help.
 
-We tried the reserve on the horizontal layers at global route only (the
+The reserve on the horizontal layers was tried at global route only (the
 placement keeps its settings). Each trial below is one global route with its
 repair on the same tree; "DR fill" is the router's own estimate of the tightest
 area against what detailed routing can fill.

@@ -1,14 +1,14 @@
 First whole sign-off of A0
 ==========================
 
-We ran `signoff run signoff/bfwc.toml` on the routed layout-13 (netlist of the RTL
+`signoff run signoff/bfwc.toml` ran on the routed layout-13 (netlist of the RTL
 at commit 1ea215c, synthesized with three lanes), with six cores. The first run
 passed every check but one::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for bfwc: run once with --record, and commit it
 
-The project had no recorded figures yet, so we ran it again with `--record`, which
+The project had no recorded figures yet, so it ran again with `--record`, which
 wrote runs/signoff.csv from that run's figures. Nothing else changed between the two
 runs, and both read the same figures. The second run ended::
 

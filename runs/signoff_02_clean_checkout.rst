@@ -2,9 +2,9 @@ Sign-off of A0 from a clean checkout
 ====================================
 
 signoff-01 was run on a layout that make had built stage by stage on one machine. For
-signoff-02 we cloned main at commit ea9161d (the locked limits with the outline goal, and
-`make signoff` pinned to six cores) into a fresh folder, made build/ a link to an empty folder
-under /var/cache, and ran `make signoff` once, start to end, with the default THREADS=4 and no
+signoff-02, main was cloned at commit ea9161d (the locked limits with the outline goal, and
+`make signoff` pinned to six cores) into a fresh folder, build/ was made a link to an empty folder
+under /var/cache, and `make signoff` ran once, start to end, with the default THREADS=4 and no
 stage run by hand. It took 31 min 15 s of wall time: synthesis 12 s, the layout to GDS 2 min 10 s,
 the whole sign-off 28 min and the project's own checks 34 s. The run ended::
 

@@ -1,13 +1,13 @@
 Release build of A0 and A1
 ==========================
 
-For release 1.0 we cloned main at commit df486ec into a fresh folder, made build/ a link to an
-empty folder under /var/cache, and ran `make signoff` once, start to end, at the pinned
+For release 1.0, main was cloned at commit df486ec into a fresh folder, build/ was made a link to an
+empty folder under /var/cache, and `make signoff` ran once, start to end, at the pinned
 THREADS=4 and six cores for each sign-off. It built A0 to GDS, signed it off (signoff-03) and
 ran A0's own checks, then built A1 from A0's routed database, counted its spares, timed its
 pivot stage and ran A1's whole sign-off with those figures as goals, which stopped on its record
 check (below). That took 57 min: A0 to GDS in 2.5 min, A0's whole sign-off in 26 min, A1's change
-in 1 min and its sign-off in 26 min. On the same build we then ran A1's sign-off again with
+in 1 min and its sign-off in 26 min. On the same build, A1's sign-off then ran again with
 `--record` (signoff-04), A1's own checks, `make handoff` for both revisions, and
 `signoff run --release` on both configurations.
 
@@ -47,7 +47,7 @@ A1 (signoff-04)
     SIGNOFF FAIL bfwc_a1 (not signed off): 28 passed; failed: record; open: frozen; ...
 
 A1 had no recorded figures yet, so this first run failed its record check and make stopped
-there, before A1's own checks. We ran A1's whole sign-off again on the same build with
+there, before A1's own checks. A1's whole sign-off ran again on the same build with
 `--record`, which wrote its 21 figures to runs/signoff.csv (committed with this record) and
 ended::
 

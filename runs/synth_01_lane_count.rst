@@ -1,8 +1,8 @@
 Lane count from the first full-size synthesis
 =============================================
 
-The lane count is the block's sizing parameter, allowed from 3 to 5. We synthesized
-the complete RTL at four lanes first, then at three, at the slow corner with RVT and LVT
+The lane count is the block's sizing parameter, allowed from 3 to 5. The complete RTL was synthesized
+at four lanes first, then at three, at the slow corner with RVT and LVT
 cells and before scan, clock tree and repair. Placement adds the SDFHx1 swap, taps,
 spares and repair buffers on top of the synthesized count.
 
