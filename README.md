@@ -19,11 +19,13 @@ the integration notes are [doc/integration.rst](doc/integration.rst), the A1 cha
 
 ## Status
 
-Release 1.1 was built by one `make signoff` from a clean checkout of commit 08abe8a, and every
-figure below comes from that build unless it names another run
+Release 1.1 was built by one `make signoff` from a clean checkout of commit cdaab83, followed
+by `make handoff` and `make timing-model-check` for both revisions, and every figure below comes
+from that build unless it names another run
 ([runs/signoff_05_release_1_1.rst](runs/signoff_05_release_1_1.rst); runs signoff-05 for A0 and
-signoff-06 for A1). The layout and its figures are those of release 1.0; what changed is the
-testbench, the equivalence of A1 and the check of the hand-off timing models.
+signoff-06 for A1). The layout and its figures are those of release 1.0, but for one mutant;
+what changed is the testbench, the equivalence of A1 and of A0 in the own checks, and the
+hand-off timing models, now corrected against flat timing and checked at every port.
 
 - **A0 is signed off**: `signoff run signoff/bfwc.toml` and `--release` gave SIGNOFF PASS, and
   the project's own checks (`make own-checks`, now with the equivalence of the routed netlist
@@ -42,35 +44,36 @@ testbench, the equivalence of A1 and the check of the hand-off timing models.
   RTL register's name, found from the change's edit record. The sign-off command's equiv check
   proves the routed netlist against the synthesized one too. Only its rtl check rests in part
   (964 of 35,030 points) on random runs.
-- The hand-off timing models were compared with the block timed flat at every port
-  (`make timing-model-check`). The check fails at 10 to 12 of about 1,257 figures in each mode
-  and corner, for two limits of the model writer (setup at six scan inputs, up to 2.8 ps
-  optimistic, and the hold of wgt_ready at SS, 3.9 ps). It stands in signoff/pending and
-  [doc/handoff.rst](doc/handoff.rst) gives the figures.
+- The hand-off timing models agree with the block timed flat at every port within 1.5 ps
+  (`make timing-model-check`, every mode at SS, TT and FF, both revisions). As written they
+  missed it at 10 to 12 figures in each case, for two limits of the model writer; `make
+  handoff` now corrects their setup and hold tables along the data transition axis against flat
+  timing, and the check times them at a clock transition that the correction did not use
+  ([doc/handoff.rst](doc/handoff.rst), section Timing model check).
 - The RTL of A0 is frozen at commit 1ea215c; A1's RTL is that RTL with the patches of eco/.
 
 | target (specification) | limit | A0 | A1 |
 |---|---|---|---|
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-03 | 51,273, signoff-04 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-05 | 51,273, signoff-06 |
 | lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,200 placed (taps and fill not counted), signoff-03 | 62,126 synthesized from A1's RTL, the same 74,200 placed cells, signoff-04 |
-| setup, every mode and corner | no negative slack | +66.4 ps (func, SS), signoff-03 | +66.4 ps (func, SS), signoff-04 |
-| hold, every mode and corner | no negative slack | +11.2 ps (FF), signoff-03 | +10.8 ps (FF), signoff-04 |
-| clock skew, port skew | the sign-off command's clock check | 26.0 ps, 14.1 ps, signoff-03 | 25.6 ps, 14.0 ps, signoff-04 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0; no negative slack in A1 (A1's goal) | 795.0 ps, signoff-03 own checks | 261.6 ps, signoff-04 goal and own checks |
-| static IR drop per rail at SS | at most 3% | 0.98% (6.2 mV), signoff-03 | 0.98% (6.2 mV), signoff-04 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-03 | clean, signoff-04 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal) | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-03 | unchanged (frozen outline), signoff-04 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,200 placed (taps and fill not counted), signoff-05 | 62,126 synthesized from A1's RTL, the same 74,200 placed cells, signoff-06 |
+| setup, every mode and corner | no negative slack | +66.4 ps (func, SS), signoff-05 | +66.4 ps (func, SS), signoff-06 |
+| hold, every mode and corner | no negative slack | +11.2 ps (FF), signoff-05 | +10.8 ps (FF), signoff-06 |
+| clock skew, port skew | the sign-off command's clock check | 26.0 ps, 14.1 ps, signoff-05 | 25.6 ps, 14.0 ps, signoff-06 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0; no negative slack in A1 (A1's goal) | 795.0 ps, signoff-05 own checks | 261.6 ps, signoff-06 goal and own checks |
+| static IR drop per rail at SS | at most 3% | 0.98% (6.2 mV), signoff-05 | 0.98% (6.2 mV), signoff-06 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-05 | clean, signoff-06 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal) | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-05 | unchanged (frozen outline), signoff-06 |
 | starting utilization | 52% | 51.91% after scan swap and spares, floorplan check of the release build | unchanged |
-| SLVT share | at most 28% of cells | 0.00% of 74,200, signoff-03 own checks | 0.00%, signoff-04 own checks |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.47% in 33 clusters; 25.4 um and 22.0 um worst, floorplan check of the release build | 2,611 spare cells left, signoff-04 own checks |
-| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-04 goals |
-| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-04 own checks (the frozen check's M1 item is open, see Status) |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-03 | 98.7%, 97.7%, signoff-04 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-03 | 29 of 30, 17 of 20, signoff-04 |
-| power on the workload at SS |  | 94.3 mW (estimate), signoff-03 | 94.3 mW (estimate), signoff-04 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-03 own checks | two proofs, RTL to synthesized to routed, signoff-04 own checks |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | 10 to 12 of about 1,257 figures per mode and corner over, up to +3.91 ps, release 1.1 build | the same, release 1.1 build |
+| SLVT share | at most 28% of cells | 0.00% of 74,200, signoff-05 own checks | 0.00%, signoff-06 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.47% in 33 clusters; 25.4 um and 22.0 um worst, floorplan check of the release build | 2,611 spare cells left, signoff-06 own checks |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-06 goals |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-06 own checks (the frozen check's M1 item is open, see Status) |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-05 | 98.7%, 97.7%, signoff-06 |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 16 of 20, signoff-05 (a draw, see below) | 29 of 30, 17 of 20, signoff-06 |
+| power on the workload at SS |  | 94.3 mW (estimate), signoff-05 | 94.3 mW (estimate), signoff-06 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-05 own checks | two proofs, RTL to synthesized to routed, signoff-06 own checks |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 1.08 ps (early clock to output), setup and hold within 0.02 ps, release 1.1 build | the same, within 0.01 ps, release 1.1 build |
 
 Some of these figures rest on samples or estimates:
 
@@ -86,13 +89,13 @@ Some of these figures rest on samples or estimates:
   all modules and 20 in control logic. A mutant that no run catches counts as caught where the
   command's bounded proof shows that it changes nothing, and that proof is limited in processor
   time, so the count can differ by one or two between machines. Mutant 20, for one, was proved
-  equivalent on this machine and can end undecided, as a survivor, where the proof runs out of
-  time; [tb/README.rst](tb/README.rst) argues each survivor.
+  equivalent in the release 1.0 build and ended undecided, as a survivor, in the release 1.1
+  build (A0 28 of 30, against 29); [tb/README.rst](tb/README.rst) argues each survivor.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
   power and IR drop figures above. The drop assumes supply at every M7 strap
   ([doc/integration.rst](doc/integration.rst)).
 
-Open: the A1 frozen item and the timing model check above, both in signoff/pending.
+Open: the A1 frozen item above, in signoff/pending.
 
 ## Test command
 
