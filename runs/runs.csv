@@ -24,3 +24,5 @@ eco-a1-05,A1 change with the field's reset gates at its driver,0.054,0.000,0.013
 eco-a1-06,A1 change with repeaters every 70 um,0.054,0.000,0.013,,0,15153,eco_a1.rst
 signoff-03,release build sign-off of A0 (commit df486ec),0.066,0.000,0.011,0,0,15153,signoff_03_release.rst
 signoff-04,release build sign-off of A1 (commit df486ec),0.066,0.000,0.011,0,0,15153,signoff_03_release.rst
+signoff-05,release 1.1 build sign-off of A0 (commit cdaab83),0.066,0.000,0.011,0,0,15153,signoff_05_release_1_1.rst
+signoff-06,release 1.1 build sign-off of A1 (commit cdaab83),0.066,0.000,0.011,0,0,15153,signoff_05_release_1_1.rst
