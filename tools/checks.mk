@@ -5,7 +5,7 @@
 # and named with -f).
 ifndef CHECKS_MAKEFILE
 CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
-.PHONY: own-checks scan-check reset-check slvt-check clock-check pivot-check hold-report \
+.PHONY: own-checks scan-check reset-check slvt-check clock-check pivot-check hold-report setup-classes \
   own-checks-a1 spare-check layer-check route-check
 
 CHECKS_DIR := $(BUILD)/checks
@@ -156,6 +156,17 @@ hold-report:
 	@$(call time_design,scripts/hold_endpoints.tcl,$(CHECK_OUT)/hold_endpoints.txt,$(CHECK_OUT)/hold.log,HOLD ENDPOINTS,\
 	  HOLD_COUNT=$(HOLD_COUNT) CHECK_LIBS='$(call handoff_libs,FF)')
 	@cat $(CHECK_OUT)/hold_endpoints.txt
+
+# SETUP ENDPOINTS BY CLASS
+# Every setup endpoint at SS within SETUP_CLASS_MARGIN_PS of failing, grouped by unit and path
+# kind, for the closure records; a report, not a check.
+SETUP_CLASS_MARGIN_PS ?= 20
+
+setup-classes:
+	@mkdir -p $(CHECK_OUT)
+	@echo "setup endpoints by class: $(CHECK_DB)"
+	@$(call time_design,scripts/setup_classes.tcl,$(CHECK_OUT)/setup_classes.txt,$(CHECK_OUT)/setup_classes.log,SETUP CLASSES,\
+	  SETUP_CLASS_MARGIN_PS=$(SETUP_CLASS_MARGIN_PS))
 
 # RESPIN A1
 # The same checks on A1's routed layout, with the floor in the pivot stage and a slack target

@@ -6,7 +6,7 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= $(or $(THREADS),4)
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -1)
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_WORK ?= $(CURDIR)/build/flow
+LAYOUT_WORK ?= $(CURDIR)/$(BUILD)/flow
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/bfwc/base
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \

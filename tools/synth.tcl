@@ -36,7 +36,12 @@ set_layout_estimate -figures {derate 0.05}
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages
+# The build's effort, where SYNTH_EFFORT names one; otherwise the tool's default (medium).
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+} else {
+  synthesize -stages $out/stages
+}
 write_netlist -flat -paths $out/$top.v
 
 # REPORTS

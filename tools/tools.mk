@@ -24,12 +24,15 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* \
 	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_SCRIPTS := tools/synth.tcl tools/synth_timing.tcl
-SYNTH_SETTINGS = $(SYNTH_VERSION) vt=$(SYNTH_VTS) dont_use=$(SYNTH_DONT_USE)
+# The default effort is the tool's own; a grade may name another.
+SYNTH_EFFORT ?=
+SYNTH_SETTINGS = $(SYNTH_VERSION) vt=$(SYNTH_VTS) dont_use=$(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort=$(SYNTH_EFFORT))
 
 # $(call synthesize,DIR,SDC[,RTL FILES])
-synthesize = mkdir -p $(1); SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(2) \
+synthesize = mkdir -p $(1); SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(2) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_RTL='$(or $(3),$(RTL_FILES))' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' gatesyn tools/synth.tcl 2>&1 | tee $(1)/synth.log
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' gatesyn tools/synth.tcl 2>&1 | tee $(1)/synth.log; \
+	if grep -q 'SDC-002' $(1)/synth.log; then echo "synthesis: a constraint was not applied (SDC-002 in $(1)/synth.log)"; exit 1; fi
 
 # Timing of the synthesized netlist at the slow corner, before placement (no wires).
 synth_timing = TIMING_TOP=$(TOP) TIMING_NETLIST=$(1) TIMING_SDC=$(2) TIMING_OUT=$(3) \
