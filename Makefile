@@ -1,14 +1,38 @@
 TOP := bfwc
 THREADS ?= 4
-BUILD := build
-SIGNOFF_CONFIG := signoff/bfwc.toml
+
+# SPEED GRADES
+# GRADE picks the clk period, the build folder and the sign-off configuration. The default, 900m,
+# builds A0 and its respin A1 at 900 MHz in build/. GRADE=1g builds the 1 GHz grade bfwc_1g from
+# the same RTL, floorplan and pins in build/1g; the top-level targets signoff-1g, handoff-1g and
+# ci run it as a make of its own. The period reaches the constraints through BFWC_CLK_PERIOD_PS
+# in every session that make starts; each sign-off configuration sets it for its modes.
+GRADE ?= 900m
+grade_period.900m := 1111
+grade_period.1g := 1000
+grade_build.900m := build
+grade_build.1g := build/1g
+grade_signoff.900m := signoff/bfwc.toml
+grade_signoff.1g := signoff/bfwc_1g.toml
+# The grade's synthesis runs at high effort, which met the period with 2.6% fewer cells than the
+# default and routed 4 ps better (runs/grade_1g_02_closure.rst); A0 keeps the default.
+grade_synth_effort.1g := high
+ifeq ($(grade_period.$(GRADE)),)
+$(error GRADE is 900m or 1g, not $(GRADE))
+endif
+export BFWC_GRADE := $(GRADE)
+export BFWC_CLK_PERIOD_PS := $(grade_period.$(GRADE))
+BUILD := $(grade_build.$(GRADE))
+SIGNOFF_CONFIG := $(grade_signoff.$(GRADE))
+SYNTH_EFFORT := $(grade_synth_effort.$(GRADE))
+GRADE_1G = $(MAKE) --no-print-directory GRADE=1g
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all synth equivalence equivalence-synth equivalence-final model-check floorplan place cts route gds \
-	early sim signoff signoff-a0 signoff-a1 ci clean tools-check a1-sources synth-a1 a1 equivalence-a1 FORCE
+	early sim signoff signoff-a0 signoff-a1 signoff-1g signoff-grade ci clean tools-check a1-sources synth-a1 a1 equivalence-a1 FORCE
 
 all: synth
 
@@ -43,13 +67,16 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
+# The layout flow reads the grade's netlist.
+export SYNTH_NETLIST_FILES := $(CURDIR)/$(SYNTH_NETLIST)
+
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	rm -rf $(SYNTH_DIR)/stages
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC))
 	$(call synth_timing,$@,$(FUNC_SDC),$(SYNTH_DIR))
 
 $(SYNTH_NETLIST).inputs: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(FUNC_CONSTRAINTS) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(SYNTH_SETTINGS))
+	$(call stamp,$@,$(RTL_FILES) $(FUNC_CONSTRAINTS) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(SYNTH_SETTINGS) period=$(BFWC_CLK_PERIOD_PS))
 
 # LAYOUT
 # The layout's own make include gives each stage STAGE_OUTPUT, STAGE_INPUTS, STAGE_SETTINGS and
@@ -63,7 +90,7 @@ $$($(2)_OUTPUT): $$($(2)_OUTPUT).inputs
 	$$($(2)_COMMAND)
 
 $$($(2)_OUTPUT).inputs: $(3) FORCE
-	$$(call stamp,$$@,$(3) $$($(2)_INPUTS),$$($(2)_SETTINGS) threads=$$(THREADS))
+	$$(call stamp,$$@,$(3) $$($(2)_INPUTS),$$($(2)_SETTINGS) threads=$$(THREADS) period=$$(BFWC_CLK_PERIOD_PS))
 endif
 endef
 
@@ -145,7 +172,7 @@ $(A1_SYNTH_NETLIST): $(A1_SYNTH_NETLIST).inputs
 	$(call synth_timing,$@,$(FUNC_SDC),$(A1_SYNTH_DIR))
 
 $(A1_SYNTH_NETLIST).inputs: $(A1_SOURCES) FORCE
-	$(call stamp,$@,$(A1_RTL_FILES) $(FUNC_CONSTRAINTS) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(SYNTH_SETTINGS))
+	$(call stamp,$@,$(A1_RTL_FILES) $(FUNC_CONSTRAINTS) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(SYNTH_SETTINGS) period=$(BFWC_CLK_PERIOD_PS))
 
 # A1's routed netlist against A1's RTL, in two proofs: the RTL against A1's synthesized netlist,
 # then that netlist against the routed one. The second job reads a copy of the routed netlist in
@@ -195,14 +222,27 @@ SIGNOFF_A1_CONFIG := signoff/bfwc_a1.toml
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# Both revisions, one whole sign-off at a time, each followed by the project's own checks. A1's
-# spare counts and its slack into the pivot input stage come from its own checks and stand as
-# goals in its configuration.
-signoff: signoff-a0 signoff-a1
+# Both revisions and the 1 GHz grade, one whole sign-off at a time, each followed by the
+# project's own checks. A1's spare counts and its slack into the pivot input stage come from its
+# own checks and stand as goals in its configuration. The grade's [frozen] table compares it with
+# A0's routed layout, so A0 is built first.
+signoff: signoff-a0 signoff-a1 signoff-1g
 
-signoff-a0: gds
+signoff-a0: signoff-grade
+
+signoff-grade: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
+
+signoff-1g: gds
+	$(GRADE_1G) signoff-grade
+
+# The grade's baseline: A0's routed layout and parasitics timed with the grade's constraints,
+# setup endpoints at SS by unit and path kind (scripts/setup_classes.tcl).
+.PHONY: baseline-1g
+baseline-1g: gds
+	$(GRADE_1G) setup-classes CHECK_STAGE=routed CHECK_DB=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) \
+	  CHECK_CLOCK_TREE=1 CHECK_OUT=$(CURDIR)/build/1g/baseline
 
 signoff-a1: a1 synth-a1 a1-sources
 	$(MAKE) spare-check
@@ -219,22 +259,31 @@ model-check:
 # left to make signoff.
 CI_A1_CHECKS ?= lock,design,bench
 
+# The 1 GHz grade runs A0's RTL and bench, which the first run covers at A0's clock; CI holds
+# its lock, design file, floorplan and constraints, the last on its placed layout.
+CI_1G_CHECKS ?= lock,design
+
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --out $(BUILD)/signoff/ci --only $(CI_CHECKS)
 	$(MAKE) a1-sources
 	signoff run $(SIGNOFF_A1_CONFIG) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-a1 --only $(CI_A1_CHECKS)
 	$(MAKE) model-check
 	$(MAKE) place layout-check equivalence early
-	@echo 'ci: 7 passed, 0 failed'
+	signoff run signoff/bfwc_1g.toml -j $(CI_JOBS) --out $(BUILD)/signoff/ci-1g --only $(CI_1G_CHECKS)
+	$(GRADE_1G) place layout-check early
+	@echo 'ci: 10 passed, 0 failed'
 
 # HAND-OFF
 # The views of one revision's routed layout for chip integration. The revision's folder holds
-# bfwc.def, .v, .spef and .gds: for A0 the layout flow's final folder, for a later revision
-# build/NAME/final.
-.PHONY: handoff pin-order
+# bfwc.def, .v, .spef and .gds: for A0, and for the 1 GHz grade in its own make (revision 1g), the
+# layout flow's final folder; for a later revision build/NAME/final. handoff-1g runs the grade's.
+.PHONY: handoff handoff-1g pin-order
 
-HANDOFF_REVISION ?= a0
-HANDOFF_SOURCE ?= $(if $(filter a0,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
+handoff-1g:
+	$(GRADE_1G) handoff
+
+HANDOFF_REVISION ?= $(if $(filter 1g,$(GRADE)),1g,a0)
+HANDOFF_SOURCE ?= $(if $(filter a0 1g,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
 HANDOFF_DIR ?= $(BUILD)/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK ?= $(BUILD)/handoff/work/$(HANDOFF_REVISION)
 HANDOFF_CORNERS ?= SS TT FF

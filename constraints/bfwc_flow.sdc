@@ -1,5 +1,11 @@
 # CLOCKS
-set clk_period 1111
+# The clk period of the speed grade, in ps: 1111 (900 MHz) for A0 and A1, and 1000 for the 1 GHz
+# grade bfwc_1g. The Makefile sets BFWC_CLK_PERIOD_PS for each grade, and each sign-off
+# configuration sets it for its modes; a session without it stops here.
+if {![info exists ::env(BFWC_CLK_PERIOD_PS)]} {
+  error "BFWC_CLK_PERIOD_PS is not set: the clk period of the speed grade, in ps"
+}
+set clk_period $::env(BFWC_CLK_PERIOD_PS)
 set reg_clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]

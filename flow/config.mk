@@ -11,6 +11,9 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bfwc.v
 # The flow's SDC leaves scan_en and test_mode free; the placed timing report
 # reads the functional one.
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/bfwc_flow.sdc
+# The constraints take clk's period from BFWC_CLK_PERIOD_PS (the speed grade's), which the flow
+# would otherwise look for as a number in the SDC.
+export ABC_CLOCK_PERIOD_IN_PS = $(BFWC_CLK_PERIOD_PS)
 export LAYOUT_SDC_FILE := $(SDC_FILE)
 export FUNC_SDC_FILE ?= $(PROJECT_DIR)/constraints/bfwc_func.sdc
 export CHECKED_SDC_FILES = $(LAYOUT_SDC_FILE) $(FUNC_SDC_FILE) $(PROJECT_DIR)/constraints/bfwc_shift.sdc
@@ -71,6 +74,17 @@ export PIVOT_FLOOR_FIELD = u_pivot.floor_q*
 
 export SKIP_REPORT_METRICS = 1
 
+# SPEED GRADE
+# BFWC_GRADE comes from the Makefile: 900m for A0, 1g for the 1 GHz grade. At 1 GHz the pivot
+# input stage no longer keeps the specification's 700 ps of setup slack at SS unaided (675 ps in
+# the first run), so from the clock tree on the flow holds it there (flow/cts_post.tcl).
+ifeq ($(BFWC_GRADE),1g)
+export PIVOT_STAGE_RESERVE_PS = 700
+GRADE_SETUP_SLACK_MARGIN = 40
+else
+GRADE_SETUP_SLACK_MARGIN = 20
+endif
+
 # CORNERS FROM THE CLOCK TREE ON
 # Floorplan and placement stay at SS alone. From the clock tree on, each repair
 # sees SS and FF together, with the SRAM's only view in both, so that hold is
@@ -85,7 +99,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # top. Without the setup margin a routed run read +17.8 ps. The SRAM's hold
 # time of about 50 ps is part of its view, and its inputs take the buffers.
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = $(GRADE_SETUP_SLACK_MARGIN)
 endif
 
 # CLOCK TREE

@@ -111,6 +111,24 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 estimate_parasitics -placement
 
+# PIVOT INPUT STAGE RESERVE
+# Where PIVOT_STAGE_RESERVE_PS is set (the 1 GHz grade), paths into the data pins of the pivot
+# input stage are bounded to clk's period less the reserve, clock latencies and uncertainty
+# counted as in a setup check, so that every repair from here on holds the stage's setup slack
+# at the reserve, with the flow's margin on top. The respin's pivot floor is built from spares
+# into this stage. The bound leaves the stage's scan inputs and hold checks as they were. Each
+# stage's written constraints carry it to the next stage; the sign-off constraints do not have it.
+if {[info exists ::env(PIVOT_STAGE_RESERVE_PS)] && $::env(PIVOT_STAGE_RESERVE_PS) ne ""} {
+  set stage_data_pins [get_pins -of_objects [get_cells $::env(PIVOT_STAGE_PATTERN)] -filter "name == D"]
+  if {[llength $stage_data_pins] == 0} {
+    utl::error FLW 974 "no data pin in the pivot input stage $::env(PIVOT_STAGE_PATTERN)"
+  }
+  set stage_bound [expr {[get_property [get_clocks clk] period] - $::env(PIVOT_STAGE_RESERVE_PS)}]
+  set_max_delay $stage_bound -to $stage_data_pins
+  utl::info FLW 975 [format "pivot input stage: %d data pins bounded to %.0f ps, a reserve of %s ps" \
+    [llength $stage_data_pins] $stage_bound $::env(PIVOT_STAGE_RESERVE_PS)]
+}
+
 # TIMING REPAIR AT SS AND FF
 repair_timing_helper
 detailed_placement

@@ -6,6 +6,17 @@ synth = "build/a1/synth/bfwc.v"
 def = "build/a1/final/bfwc.def"
 gds = "build/a1/final/bfwc.gds"
 
+# MODES
+# The functional constraints take clk's period from BFWC_CLK_PERIOD_PS, in ps: A1 keeps A0's 900 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/bfwc_func.sdc"]
+vars = { BFWC_CLK_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfwc_shift.sdc"]
+
 # RESPIN
 # A1 is A0's routed layout changed from V1 up. The spares are A0's placed cells, so no cell is
 # excepted.

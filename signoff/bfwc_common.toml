@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/bfwc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bfwc_shift.sdc"]
-
 # TEST PORT BUDGETS
 # The scan ports are the project's own. In func they carry the budgets of the interface
 # whose clock they share (the reg_clk chain is index 15). Shift runs at 10 ns with 2 ns
