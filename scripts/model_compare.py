@@ -128,6 +128,8 @@ def compare(arguments):
     model, _ = read_figures(arguments.model)
     _, pins = model_cell(arguments.liberty)
     label = f"{arguments.mode} {arguments.corner}"
+    if arguments.transition:
+        label += f" at {arguments.transition} ps"
     failures = []
     rows = []
     worst = {}
@@ -209,6 +211,7 @@ def main():
     check.add_argument("--liberty", required=True)
     check.add_argument("--mode", required=True)
     check.add_argument("--corner", required=True)
+    check.add_argument("--transition", help="input transition of both views in ps, clocks included")
     check.add_argument("--derate", required=True, help="early and late derate of the model cell, as timed")
     check.add_argument("--output", required=True)
     check.add_argument("--show", type=int, default=20)
