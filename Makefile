@@ -277,10 +277,21 @@ ci:
 # The views of one revision's routed layout for chip integration. The revision's folder holds
 # bfwc.def, .v, .spef and .gds: for A0, and for the 1 GHz grade in its own make (revision 1g), the
 # layout flow's final folder; for a later revision build/NAME/final. handoff-1g runs the grade's.
-.PHONY: handoff handoff-1g pin-order
+.PHONY: handoff handoff-1g handoff-compare pin-order
 
 handoff-1g:
 	$(GRADE_1G) handoff
+
+# The grade is a drop-in for A0 when its abstract has A0's size and pins, shape for shape, and
+# its pin order is A0's.
+HANDOFF_A0_DIR := $(grade_build.900m)/handoff/a0
+HANDOFF_1G_DIR := $(grade_build.1g)/handoff/1g
+
+handoff-compare:
+	$(MAKE) --no-print-directory GRADE=900m HANDOFF_REVISION=a0 handoff
+	$(GRADE_1G) HANDOFF_REVISION=1g handoff
+	python3 scripts/lef_pin_compare.py --lef $(HANDOFF_A0_DIR)/$(TOP).lef $(HANDOFF_1G_DIR)/$(TOP).lef \
+	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_1G_DIR)/$(TOP)_pin_order.rst
 
 HANDOFF_REVISION ?= $(if $(filter 1g,$(GRADE)),1g,a0)
 HANDOFF_SOURCE ?= $(if $(filter a0 1g,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
