@@ -131,7 +131,9 @@ timing models with the block timed flat from the handed-over bfwc.v and bfwc.spe
 timed at SS, TT and FF, and each view, mode and corner in a session of its own. The model is
 timed in a wrapper netlist that holds one instance of it. Both views read the constraints that
 the models were written from (the committed ones less set_driving_cell) with propagated clocks,
-the same 4 fF loads and a 40 ps transition at every input, clocks included. The port budgets
+the same 4 fF loads and one transition at every input, clocks included. Each case is timed
+twice, at 40 ps and at 160 ps, two rows of the clock axis that the calibration of the models
+(20 ps) did not time, and the check passes only when both rows pass. The port budgets
 count from the clock port in both views, because the reference register of the signed-off
 budgets exists only in the flat netlist.
 
@@ -147,7 +149,8 @@ in both views fails unless a rule of scripts/model_compare.py explains it. On th
 rules cover clk and reg_clk (period and pulse width only), scan_en and test_mode (held by case
 analysis), the hold of rst_n and reg_rst_n (false path) and reg_wdata[31:15], which drive no
 cell because the registers take 15 bits of write data. The results stand in
-build/handoff/check/<revision>/<mode>_<corner>/compare.tsv.
+build/handoff/check/<revision>/<transition>ps/<mode>_<corner>/compare.tsv, for example
+build/handoff/check/a0/160ps/func_SS/compare.tsv.
 
 Tolerance
 ~~~~~~~~~
@@ -156,8 +159,9 @@ A difference of model slack less flat slack beyond 1.5 ps fails. It is derived a
 
 - 40 ps is a point of every slew axis of the models, but for the clock axis of a few
   clock-to-output tables (0 and 80 ps), so the setup, hold and input to output figures are read
-  on table points. The model then repeats the flat figure to the 0.01 ps to which its tables are
-  written.
+  on table points. 160 ps is a point of every slew axis of the models of A0, A1 and the 1 GHz
+  grade, those tables included. The model then repeats the flat figure to the 0.01 ps to which
+  its tables are written.
 - The output load, 4 fF and the port's own wire and pin, lies between the first two load points
   of the clock-to-output tables (0.86 and 5.76 fF, or 2.88 and 5.76 fF), so the timer
   interpolates. Bounded by the tables' own second differences, the chord error is at most 1.3 ps
@@ -209,8 +213,8 @@ correction. The script stops on a table whose axes are not the clock and data tr
 column outside the timed transitions, a figure that one view has and the other lacks, and two
 checks against one clock that a single figure cannot tell apart.
 
-The calibration times the row of the clock axis at 20 ps; the model check times the row at
-40 ps, which the calibration did not time, so it tests that the corrections hold along the
+The calibration times the row of the clock axis at 20 ps; the model check times the rows at
+40 and 160 ps, which the calibration did not time, so it tests that the corrections hold along the
 clock axis too, as both causes above predicted (each lies on the data side of the check).
 
 The first calibration stopped at reg_rst_n, whose setup tables named a template of another
@@ -223,64 +227,81 @@ the templates copied it agrees within 0.01 ps.
 Results
 ~~~~~~~
 
-Worst difference of model slack less flat slack for each kind of figure, from the A0 hand-off
-views of the release 1.1 build (signoff-05); a positive figure means that the model is
-optimistic. Every mode and corner passes. The A1 views of the same build (signoff-06) pass too,
-with every worst figure within 0.02 ps of A0's.
+The tables give the worst difference of model slack less flat slack for each kind of figure, in
+each mode and corner and at each clock transition. A positive figure means that the model is
+optimistic. They come from a build of commit 45337fb in a fresh clone on four threads: `make
+gds`, `make a1` and `make GRADE=1g gds`, then `make handoff` and `make timing-model-check` for
+A0, A1 and the 1 GHz grade (revision 1g). Every case passes in both rows, in each of the three.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+A0:
 
-   * - Figure
-     - func SS
-     - func TT
-     - func FF
-     - shift SS
-     - shift TT
-     - shift FF
-   * - setup, rst_n and reg_rst_n
-     - +0.00
-     - -0.00
-     - -0.00
-     - -0.01
-     - +0.01
-     - +0.00
-   * - setup, other inputs
-     - +0.01
-     - +0.01
-     - +0.01
-     - +0.01
-     - +0.02
-     - +0.01
-   * - hold
-     - +0.01
-     - +0.01
-     - -0.01
-     - +0.01
-     - +0.01
-     - -0.01
-   * - clock to output, late
-     - -0.54
-     - -0.56
-     - -0.23
-     - -0.54
-     - -0.56
-     - -0.23
-   * - clock to output, early
-     - -1.08
-     - -0.39
-     - -0.34
-     - -1.08
-     - -0.39
-     - -0.34
-   * - input to output, late
-     - -0.17
-     - -0.20
-     - -0.07
-     - -0.17
-     - -0.20
-     - -0.07
+======  ==========================  =======  =======  =======  ========  ========  ========
+Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
+======  ==========================  =======  =======  =======  ========  ========  ========
+40 ps   setup, rst_n and reg_rst_n  +0.00    -0.00    -0.00    -0.01     +0.01     +0.00
+40 ps   setup, other inputs         +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+40 ps   hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+40 ps   clock to output, late       -0.54    -0.56    -0.23    -0.54     -0.56     -0.23
+40 ps   clock to output, early      -1.08    -0.39    -0.34    -1.08     -0.39     -0.34
+40 ps   input to output, late       -0.17    -0.20    -0.07    -0.17     -0.20     -0.07
+
+160 ps  setup, rst_n and reg_rst_n  -0.03    -0.00    -0.01    -0.04     +0.01     -0.01
+160 ps  setup, other inputs         +0.01    -0.01    -0.01    +0.01     -0.01     +0.01
+160 ps  hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+160 ps  clock to output, late       -1.14    -0.56    -0.23    -1.14     -0.56     -0.23
+160 ps  clock to output, early      -0.81    -0.39    -0.34    -0.81     -0.39     -0.34
+160 ps  input to output, late       -0.18    -0.20    -0.07    -0.18     -0.20     -0.07
+======  ==========================  =======  =======  =======  ========  ========  ========
+
+A1:
+
+======  ==========================  =======  =======  =======  ========  ========  ========
+Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
+======  ==========================  =======  =======  =======  ========  ========  ========
+40 ps   setup, rst_n and reg_rst_n  -0.01    -0.00    +0.00    +0.00     -0.01     -0.01
+40 ps   setup, other inputs         +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+40 ps   hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+40 ps   clock to output, late       -0.54    -0.56    -0.23    -0.54     -0.56     -0.23
+40 ps   clock to output, early      -1.08    -0.39    -0.34    -1.08     -0.39     -0.34
+40 ps   input to output, late       -0.17    -0.19    -0.07    -0.17     -0.19     -0.07
+
+160 ps  setup, rst_n and reg_rst_n  -0.04    -0.00    -0.01    -0.04     +0.00     -0.01
+160 ps  setup, other inputs         -0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+160 ps  hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+160 ps  clock to output, late       -1.15    -0.56    -0.23    -1.15     -0.56     -0.23
+160 ps  clock to output, early      -0.81    -0.39    -0.33    -0.81     -0.39     -0.33
+160 ps  input to output, late       -0.18    -0.19    -0.07    -0.18     -0.19     -0.07
+======  ==========================  =======  =======  =======  ========  ========  ========
+
+The 1 GHz grade, whose layout flow was still being tuned at that commit:
+
+======  ==========================  =======  =======  =======  ========  ========  ========
+Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
+======  ==========================  =======  =======  =======  ========  ========  ========
+40 ps   setup, rst_n and reg_rst_n  +0.01    -0.00    -0.01    -0.00     -0.01     +0.00
+40 ps   setup, other inputs         +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+40 ps   hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+40 ps   clock to output, late       -0.91    -0.53    -0.55    -0.91     -0.53     -0.55
+40 ps   clock to output, early      -0.68    -0.26    -0.24    -0.68     -0.26     -0.24
+40 ps   input to output, late       -0.29    -0.17    -0.07    -0.29     -0.17     -0.07
+
+160 ps  setup, rst_n and reg_rst_n  -0.03    -0.01    -0.02    -0.04     -0.01     -0.01
+160 ps  setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+160 ps  hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+160 ps  clock to output, late       -0.90    -0.54    -0.55    -0.90     -0.54     -0.55
+160 ps  clock to output, early      -0.68    -0.26    -0.23    -0.68     -0.26     -0.23
+160 ps  input to output, late       -0.30    -0.17    -0.07    -0.30     -0.17     -0.07
+======  ==========================  =======  =======  =======  ========  ========  ========
+
+The release 1.1 build (signoff-05 and signoff-06) timed the 40 ps row only. Its A0 figures are
+those of the first table, but for the setup of other inputs in shift mode at TT (+0.02 ps), and
+its A1 figures were within 0.02 ps of A0's. At 160 ps the setup and hold figures stay within
+0.04 ps, so the corrections measured at a clock transition of 20 ps hold at 160 ps too. The
+figure nearest the tolerance is the late clock-to-output figure at SS in the 160 ps row,
+-1.14 ps at scan_out[13] in A0 and -1.15 ps at scan_out[10] in A1, where the model is
+pessimistic. The same arc of scan_out[13] reads -0.35 ps at 40 ps, so this difference grows
+with the clock transition. The clock-to-output tables are not corrected, and the cause of that
+growth was not analysed.
 
 All figures are in ps. The resets are handled where the models are written:
 
@@ -298,6 +319,64 @@ All figures are in ps. The resets are handled where the models are written:
 The check was seen to fail on a bad model: the FF model of the functional mode, timed in place of
 the SS one against the flat SS timing, failed at 1,228 of 1,256 figures (the hold of csi_data[0]
 by 118.85 ps, for one). The tools' notes give the commands and the output.
+
+The check was also seen to fail in the 160 ps row alone. In A0's build above, the figures of
+the functional FF model at 160 ps were copied over those of the SS model at 160 ps
+(160ps/func_FF/model.txt over 160ps/func_SS/model.txt), and `make timing-model-check
+HANDOFF_REVISION=a0` compared them with the flat SS figures. The comparison listed 1,235
+failures among 1,256 figures, and the target ended with::
+
+    MODEL CHECK FAIL: func SS at 160 ps: hold csi_data[0] clk min fall: model slack -168.58 ps, flat -294.89 ps, difference +126.31 ps over 1.5 ps (flat path at u_csi.beat[0]$_DFFE_PP_/D)
+    timing model check of a0, clocks at 40 ps: 6 of 6 cases passed
+    timing model check of a0, clocks at 160 ps: 5 of 6 cases passed
+    timing model check of a0 failed in: 160ps/func_SS
+
+and make exited 2. With the copied figures and that case's comparison removed, the same target
+timed the case again and passed all 12 cases.
+
+The 1 GHz grade as a drop-in
+----------------------------
+
+The 1 GHz grade is meant to fit A0's slot in the parent unchanged. `make handoff-compare`
+builds the hand-off views of A0 and of the grade (revision 1g, in build/1g/handoff/1g/) and
+runs scripts/lef_pin_compare.py on the two abstracts and the two pin order tables. It compares
+the macro's class, origin and size, the name, direction and use of every pin with the layer
+and coordinates of each of its shapes, and every row of the pin order (edge, order, pin,
+direction, layer and position). It prints one PASS line, or a FAIL line with the count of
+differences and the first five, and then exits 1. A file that cannot be read, a statement or
+table row that the script does not parse, and a file that ends inside a block are failures too.
+
+In the build of commit 45337fb (section Timing model check), A1 passes against A0::
+
+    LEF PIN COMPARE PASS: build/handoff/a1/bfwc.lef and build/handoff/a1/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: macro bfwc 348.192 by 83.16 um, 337 pins and 335 rows of pin order equal
+
+The grade, as its layout flow stood at that commit, is not a drop-in. The size, the pin names,
+directions, uses and layers, and the VDD and VSS straps are A0's, but 299 of the 335 signal pins
+lie elsewhere along the same edge, by up to 26.0 um (6.9 um at the median), and 300 rows of the
+pin order differ (67 north, 145 south and 88 west)::
+
+    LEF PIN COMPARE FAIL: build/1g/handoff/1g/bfwc.lef and build/1g/handoff/1g/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: 599 differences: pin clk shape M4 RECT 0 38.016 0.084 38.04 against M4 RECT 0 37.728 0.084 37.752 | pin csi_data[0] shape M5 RECT 25.824 83.076 25.848 83.16 against M5 RECT 18.528 83.076 18.552 83.16 | pin csi_data[10] shape M5 RECT 33.6 83.076 33.624 83.16 against M5 RECT 25.056 83.076 25.08 83.16 | pin csi_data[11] shape M5 RECT 33.792 83.076 33.816 83.16 against M5 RECT 22.656 83.076 22.68 83.16 | pin csi_data[12] shape M5 RECT 28.032 83.076 28.056 83.16 against M5 RECT 29.856 83.076 29.88 83.16, and 594 more
+
+The floorplan's pin script fixes only the edge and the range of each group of pins and leaves
+the order within it to the pin placer, which follows the netlist. The grade's netlist is
+synthesized at another effort, so its pins come out in another order. The grade fails the
+check until its pins are placed where A0's are, and so would its sign-off, whose frozen table
+keeps A0's pins and pin order.
+
+The check was seen to fail on a bad input. A copy of the grade's abstract with one shape of
+csi_data[0] moved by 0.096 um (build/1g/handoff/bad/bfwc.lef) was compared with the grade's own
+abstract::
+
+    python3 scripts/lef_pin_compare.py --lef build/1g/handoff/1g/bfwc.lef build/1g/handoff/bad/bfwc.lef \
+      --pin-order build/1g/handoff/1g/bfwc_pin_order.rst build/1g/handoff/1g/bfwc_pin_order.rst
+
+It exited 1 with::
+
+    LEF PIN COMPARE FAIL: build/1g/handoff/bad/bfwc.lef and build/1g/handoff/1g/bfwc_pin_order.rst against build/1g/handoff/1g/bfwc.lef and build/1g/handoff/1g/bfwc_pin_order.rst: 1 difference: pin csi_data[0] shape M5 RECT 18.528 83.076 18.552 83.16 against M5 RECT 18.624 83.076 18.648 83.16
+
+With wgt_ready renamed to wgt_rdy in another copy, it named both pins, each missing from one
+file. A copy cut off after its first 150 lines gave ``LEF PIN COMPARE FAIL:
+build/1g/handoff/bad/bfwc_cut.lef:150: unexpected end of file``.
 
 What rests on estimates
 -----------------------
@@ -321,12 +400,13 @@ What was not checked
   A1's by two, the RTL against A1's synthesized netlist and that netlist against the routed one
   (`make equivalence-a1`, see the A1 change note). The sign-off command's equiv check proves the
   routed netlist against the synthesized one as well, with every point decided.
-- The model check times each model at one point of its tables, 40 ps at every input and 4 fF
-  at every output; the calibration times the data axis at a clock transition of 20 ps. The
-  other rows of the setup and hold tables carry the corrections measured in the row at 20 ps,
-  which the check at 40 ps supports but does not show for the rows from 80 to 320 ps. The
-  clock-to-output tables are not corrected. Pulse width, period and clock latency of the models
-  were not compared.
+- The model check times each model at two points of its tables, 40 and 160 ps at every input
+  and 4 fF at every output; the calibration times the data axis at a clock transition of 20 ps.
+  The other rows of the setup and hold tables carry the corrections measured in the row at
+  20 ps, which the checks at 40 and 160 ps support but do not show for the rows at 0, 5, 10, 80
+  and 320 ps. Data and clock transitions that differ from each other were timed by the
+  calibration only. The clock-to-output tables are not corrected. Pulse width, period and clock
+  latency of the models were not compared.
 - In A1, the sign-off command's frozen check counts each new V1 via as a change of M1; the
   project's layer check compared the merged GDS layers from the wells to M1 instead and found
   them equal. The item stands open in signoff/pending.
