@@ -75,7 +75,7 @@ LAYOUT_CLEAN_COMMAND = rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOU
   $(LAYOUT_WORK)/objects $(LAYOUT_FINAL)
 
 .PHONY: layout-floorplan layout-place layout-cts layout-route layout-gds layout-check \
-  layout-picture layout-routed-picture
+  layout-picture layout-routed-picture layout-vt-picture
 
 layout-floorplan:
 	$(FLOORPLAN_COMMAND)
@@ -102,6 +102,14 @@ layout-picture:
 	mkdir -p doc
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(CURDIR)/doc/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui $(CURDIR)/flow/picture.tcl
+
+# The routed layout coloured by threshold voltage, one picture for each grade.
+VT_PICTURE ?= doc/routed_vt_$(if $(filter 1g,$(GRADE)),1g,a0).png
+
+layout-vt-picture:
+	mkdir -p doc
+	LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PICTURE=$(CURDIR)/$(VT_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui $(CURDIR)/flow/vt_picture.tcl
 
 layout-routed-picture:
 	mkdir -p doc
