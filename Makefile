@@ -25,6 +25,9 @@ export BFWC_CLK_PERIOD_PS := $(grade_period.$(GRADE))
 BUILD := $(grade_build.$(GRADE))
 SIGNOFF_CONFIG := $(grade_signoff.$(GRADE))
 SYNTH_EFFORT := $(grade_synth_effort.$(GRADE))
+# The grade's pins are A0's, read from A0's placed layout, which is built first.
+grade_pin_source.1g := build/flow/results/asap7/bfwc/base/3_5_place_dp.def
+export PIN_SOURCE_DEF := $(if $(grade_pin_source.$(GRADE)),$(CURDIR)/$(grade_pin_source.$(GRADE)))
 GRADE_1G = $(MAKE) --no-print-directory GRADE=1g
 
 SHELL := /bin/bash
@@ -60,6 +63,13 @@ endef
 FORCE:
 
 include tools/tools.mk
+
+ifneq ($(PIN_SOURCE_DEF),)
+FLOORPLAN_INPUTS += $(PIN_SOURCE_DEF)
+
+$(PIN_SOURCE_DEF):
+	@echo "A0's placed layout $@ does not exist: run make place first"; exit 1
+endif
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -279,7 +289,7 @@ ci:
 # layout flow's final folder; for a later revision build/NAME/final. handoff-1g runs the grade's.
 .PHONY: handoff handoff-1g handoff-compare pin-order
 
-handoff-1g:
+handoff-1g: place
 	$(GRADE_1G) handoff
 
 # The grade is a drop-in for A0 when its abstract has A0's size and pins, shape for shape, and

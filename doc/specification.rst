@@ -696,7 +696,7 @@ Clocks, resets and modes
      - reg_clk
      - Held by case analysis
    * - func
-     - 1.111 ns
+     - 1.111 ns (1.000 ns in grade bfwc_1g)
      - 10 ns, asynchronous to clk
      - scan_en = 0, test_mode = 0
    * - shift
@@ -1003,6 +1003,81 @@ up to 5 at the reset loading). A larger field raises the threshold of every
 column in proportion, and at an offset of 5 a field of 3 can already replace
 the pivot of a weak, uncorrelated port.
 
+Speed grade bfwc_1g
+-------------------
+
+With three lanes the block takes 17,091 clk cycles per 16-layer precoder
+(signoff-05), 18,990 ns at 900 MHz. The requirements name 16,384 cycles at
+900 MHz, which is 18,204 ns, for the planned four lanes. The grade bfwc_1g
+is A0's RTL, testbench and floorplan at a clk period of 1.000 ns, so that the
+same precoder takes 17,091 ns. It is a drop-in for A0. It has the same
+outline, ports, pin shapes and pin order, so that either grade fits the same
+slot on the chip. A0 and A1 stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - bfwc_1g
+     - A0 and A1
+   * - clk period in func
+     - 1.000 ns
+     - 1.111 ns
+   * - clk uncertainty, setup and hold
+     - 35 ps and 8 ps
+     - 35 ps and 8 ps
+   * - reg_clk period and setup uncertainty, func and shift
+     - 10 ns, 300 ps
+     - 10 ns, 300 ps
+   * - CSI ports, weight ports, register port
+     - 400 ps, 450 ps, 4.0 ns
+     - 400 ps, 450 ps, 4.0 ns
+   * - each active SRAM
+     - 4.45 mW
+     - 4 mW
+   * - precoder time (cycles x clk period)
+     - at most 18,204 ns
+     - not a limit
+   * - lane cycles per precoder
+     - at most 65,536
+     - at most 65,536
+   * - die area
+     - at most 28,956 um2
+     - at most 28,956 um2
+
+The figures follow from A0's:
+
+- The period is the largest round figure that meets the precoder time. The
+  bound itself is 18,204 / 17,091 = 1.065 ns, so 1.000 ns leaves 6% for a
+  schedule that grows by up to 1,100 cycles.
+- The port budgets keep A0's absolute values. At the shorter period they
+  leave less of the cycle inside the block (CSI 60% against 64%, weights 55%
+  against 59.5%), because the neighbours' delays do not shrink with the clock.
+- An SRAM's power scales with the access rate, so 4 mW at 900 MHz is
+  4.44 mW at 1 GHz, rounded up to 4.45 mW. Eight SRAMs are active at once, and
+  the static IR drop stays within 3% per rail (18.9 mV at 0.63 V).
+- The outline is A0's: die 348.192 x 83.16 um, which is 28,956 um2.
+- The precoder time is the bench's cycle count times the main mode's clk
+  period as the sign-off timing check reads it, so a grade built with the
+  wrong period fails the goal.
+
+Everything else is as in A0. SLVT cells are at most 28% of the cells. Spares
+make up 2 to 3% of the cell area, with gates and two flops within 30 um of
+every cell. Hold is signed off at FF, with SS and TT timed too. Signals route
+on M2 to M7. The floorplan, the SRAM row, the scan chains and the 52%
+starting utilization are A0's, in the same outline.
+
+The pivot input stage keeps at least 700 ps of setup slack at SS, as in A0.
+A1's floor landed on u_pivot.input_d* and took 605 ps of it there (866.8 ps
+before the change and 261.6 ps after, eco-a1). A grade with 600 ps at those
+pins would leave the same change at about -5 ps, so the 700 ps are a reserve
+for a metal-only floor on this grade too. The rest of the stage
+(u_pivot.input_*) is held to the same 700 ps. At 1 GHz the stage's two-cell
+paths no longer keep it unaided (675.2 ps in the first layout), so from the
+clock tree on the grade's flow bounds every path into the stage's data pins
+to the period less 700 ps. The project's pivot check times the routed layout.
+
 Targets
 -------
 
@@ -1046,7 +1121,11 @@ Targets
    * - starting utilization
      - 52%, aspect ratio at least 4
 
-signoff/bfwc.limits.toml holds the targets that the sign-off command judges.
+These are A0's and A1's targets. The 1 GHz grade's differ as section
+`Speed grade bfwc_1g`_ gives.
+
+signoff/bfwc.limits.toml and signoff/bfwc_1g.limits.toml hold the targets that
+the sign-off command judges.
 Project scripts measure the rest. Timing figures that involve the SRAMs rest
 on a typical-only SRAM model and are estimates.
 
