@@ -38,7 +38,7 @@ CTS_COMMAND = $(LAYOUT_FLOW) do-cts
 # Global route, detailed route with antenna repair, and fill cells.
 ROUTE_OUTPUT = $(LAYOUT_RESULTS)/5_route.odb
 ROUTE_INPUTS = flow/config.mk flow/route_global_pre.tcl flow/route_global_post.tcl \
-  flow/route_detail_post.tcl flow/fill_post.tcl \
+  flow/route_detail_post.tcl flow/hold_eco.tcl flow/fill_post.tcl \
   flow/stage_report.tcl $(wildcard constraints/*.sdc) tools/pnr.mk
 ROUTE_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
 ROUTE_COMMAND = $(LAYOUT_FLOW) do-route
