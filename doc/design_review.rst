@@ -321,3 +321,66 @@ The A1 RTL patch and the floor's rule were reviewed in the same way.
      - the model's A1 case pivot_floor_weak_port (that example at a field of
        1, no pivot replaced, A0's weights), run by +test=floor of the A1
        bench
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan for the 1 GHz grade bfwc_1g was reviewed against the requirements,
+its locked limits and A0's documents and records in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G-1
+     - A grade with 600 ps of setup slack at u_pivot.input_d would leave A1's
+       floor, which took 605 ps there in A0 (eco-a1), at about -5 ps.
+     - serious
+     - The grade keeps the specification's 700 ps at the whole pivot input
+       stage. Its flow bounds paths into the stage's data pins to the period
+       less 700 ps from the clock tree on.
+     - the project's pivot check at 700 ps on the grade's routed layout
+   * - G-2
+     - A grade configuration that reused design.json would run the bench and
+       the workload at 1.111 ns, and the power check fails on a workload more
+       than 1% slower than the SDC's clock.
+     - serious
+     - The grade has its own design file (design_1g.json) with clk at
+       1.000 ns, from which the bench takes its period.
+     - the grade's whole sign-off (bench, power, IR drop, precoder_time_ns)
+   * - G-3
+     - A throughput goal with a typed period would pass a grade built at the
+       wrong clock.
+     - moderate
+     - precoder_time_ns is the bench's cycle count times the main mode's
+       clk period as the timing check reads it.
+     - the goals check of the grade's sign-off
+   * - G-4
+     - The flow repairs to a 20 ps margin, so endpoints that sign-off passes
+       can still be repair targets, and a budget read in sign-off's terms
+       alone understates the work.
+     - moderate
+     - The baseline lists the endpoints by unit and path kind against 0 ps
+       and against the flow's margin.
+     - the baseline record (grade-00)
+   * - G-5
+     - reg_clk's 300 ps setup uncertainty was held in func only. The shift
+       constraints already set it, so a grade that dropped it would not be
+       seen.
+     - minor
+     - The grade's limits hold reg_clk at 300 ps in shift too.
+     - the grade's timing check in shift mode
+   * - G-6
+     - The pin placer orders the pins by the netlist, so the grade's own
+       netlist moved 299 of 335 pins along their edges (grade-05 and the
+       hand-off comparison). The grade would not fit A0's slot.
+     - serious
+     - The grade's floorplan places every signal pin as in A0's placed
+       layout.
+     - the [frozen] pins and pin_order items of the grade's sign-off, and
+       the hand-off LEF and pin order comparison

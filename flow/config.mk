@@ -81,6 +81,11 @@ export SKIP_REPORT_METRICS = 1
 ifeq ($(BFWC_GRADE),1g)
 export PIVOT_STAGE_RESERVE_PS = 700
 GRADE_SETUP_SLACK_MARGIN = 40
+# A few scan inputs end under the hold margin after routing (0.1 ps at FF in one run), so the
+# grade's route stage ends with a hold ECO on the extracted design (flow/hold_eco.tcl).
+export HOLD_ECO_MARGIN_PS = 20
+export HOLD_ECO_ROUNDS = 2
+export HOLD_ECO_BUFFER = BUFx2_ASAP7_75t_R
 else
 GRADE_SETUP_SLACK_MARGIN = 20
 endif
