@@ -350,18 +350,21 @@ In the build of commit 45337fb (section Timing model check), A1 passes against A
 
     LEF PIN COMPARE PASS: build/handoff/a1/bfwc.lef and build/handoff/a1/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: macro bfwc 348.192 by 83.16 um, 337 pins and 335 rows of pin order equal
 
-The grade, as its layout flow stood at that commit, is not a drop-in. The size, the pin names,
-directions, uses and layers, and the VDD and VSS straps are A0's, but 299 of the 335 signal pins
-lie elsewhere along the same edge, by up to 26.0 um (6.9 um at the median), and 300 rows of the
-pin order differ (67 north, 145 south and 88 west)::
+The grade's first layouts were not drop-ins. The size, the pin names, directions, uses and
+layers, and the VDD and VSS straps were A0's, but 299 of the 335 signal pins lay elsewhere
+along the same edge, by up to 26.0 um (6.9 um at the median), and 300 rows of the pin order
+differed (67 north, 145 south and 88 west)::
 
     LEF PIN COMPARE FAIL: build/1g/handoff/1g/bfwc.lef and build/1g/handoff/1g/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: 599 differences: pin clk shape M4 RECT 0 38.016 0.084 38.04 against M4 RECT 0 37.728 0.084 37.752 | pin csi_data[0] shape M5 RECT 25.824 83.076 25.848 83.16 against M5 RECT 18.528 83.076 18.552 83.16 | pin csi_data[10] shape M5 RECT 33.6 83.076 33.624 83.16 against M5 RECT 25.056 83.076 25.08 83.16 | pin csi_data[11] shape M5 RECT 33.792 83.076 33.816 83.16 against M5 RECT 22.656 83.076 22.68 83.16 | pin csi_data[12] shape M5 RECT 28.032 83.076 28.056 83.16 against M5 RECT 29.856 83.076 29.88 83.16, and 594 more
 
-The floorplan's pin script fixes only the edge and the range of each group of pins and leaves
-the order within it to the pin placer, which follows the netlist. The grade's netlist is
-synthesized at another effort, so its pins come out in another order. The grade fails the
-check until its pins are placed where A0's are, and so would its sign-off, whose frozen table
-keeps A0's pins and pin order.
+The floorplan's pin script fixed only the edge and the range of each group of pins and left the
+order within it to the pin placer, which follows the netlist, and the grade's netlist is its
+own. The grade's floorplan now places every signal pin with the layer, shape and place that it
+has in A0's placed layout (flow/pins.tcl). The grade's sign-off found the same fault in its
+frozen table (signoff-07) and passes it since (run grade-07 on). With that layout the check
+passes::
+
+    LEF PIN COMPARE PASS: build/1g/handoff/1g/bfwc.lef and build/1g/handoff/1g/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: macro bfwc 348.192 by 83.16 um, 337 pins and 335 rows of pin order equal
 
 The check was seen to fail on a bad input. A copy of the grade's abstract with one shape of
 csi_data[0] moved by 0.096 um (build/1g/handoff/bad/bfwc.lef) was compared with the grade's own

@@ -117,3 +117,35 @@ The router left no violation. Setup and the pivot stage did not move.
 Cell area counts taps and the SRAMs. No run used an SLVT cell, so the SLVT cap of the plan
 was not needed. grade-07's final global route reported no overflow on any layer (GRT-0096);
 the earlier runs' congestion was not read, since their logs were overwritten by the next run.
+
+Sign-off
+--------
+
+signoff-08 ran the whole sign-off on grade-07 (commit 59777f7, with --record, which wrote the
+grade's rows of runs/signoff.csv) and gave::
+
+    SIGNOFF PASS bfwc_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-07 (grade-05)
+     - signoff-08 (grade-07)
+   * - setup, func, SS
+     - +50.0 ps
+     - +29.6 ps
+   * - hold, FF
+     - +9.9 ps
+     - +18.4 ps
+   * - frozen pins, pin order
+     - 299 and 292 changes
+     - equal to A0's
+   * - power on the workload, SS
+     - 104.7 mW
+     - 104.8 mW
+
+Sign-off read setup 8 ps better than the flow's routed timing of grade-07 (+21.5 ps) and hold
+0.5 ps better (17.9 ps). The project's own checks passed on grade-07 (scan shift through all 16
+chains, the four-state reset on both netlists, SLVT 0.00%, the clock window, the pivot stage at
+754.7 ps, and equivalence of the routed netlist with the RTL).

@@ -26,3 +26,13 @@ signoff-03,release build sign-off of A0 (commit df486ec),0.066,0.000,0.011,0,0,1
 signoff-04,release build sign-off of A1 (commit df486ec),0.066,0.000,0.011,0,0,15153,signoff_03_release.rst
 signoff-05,release 1.1 build sign-off of A0 (commit cdaab83),0.066,0.000,0.011,0,0,15153,signoff_05_release_1_1.rst
 signoff-06,release 1.1 build sign-off of A1 (commit cdaab83),0.066,0.000,0.011,0,0,15153,signoff_05_release_1_1.rst
+grade-00,A0's routed layout timed at 1 GHz (baseline),-0.057,-3.294,,,,15153,grade_1g_01_baseline.rst
+grade-01,1 GHz routed and extracted (A0's flow at 1000 ps),0.019,0.000,0.015,,0,15479,grade_1g_02_closure.rst
+grade-02,1 GHz routed and extracted (pivot stage reserve as uncertainty),-0.012,-0.059,0.002,,0,15425,grade_1g_02_closure.rst
+grade-03,1 GHz routed and extracted (pivot stage reserve as a bound),-0.004,-0.009,0.017,,0,15481,grade_1g_02_closure.rst
+grade-04,1 GHz routed and extracted (setup margin 40 ps),0.037,0.000,0.017,,0,15485,grade_1g_02_closure.rst
+grade-05,1 GHz routed and extracted (synthesis at high effort),0.042,0.000,0.010,,0,15224,grade_1g_02_closure.rst
+grade-06,1 GHz routed and extracted (A0's pins),0.022,0.000,0.000,,0,15347,grade_1g_02_closure.rst
+grade-07,1 GHz routed and extracted (hold ECO after routing),0.022,0.000,0.018,0,0,15353,grade_1g_02_closure.rst
+signoff-07,sign-off of the 1 GHz grade on grade-05 (frozen pins and pin order failed),0.050,0.000,0.010,,0,15224,grade_1g_02_closure.rst
+signoff-08,sign-off of the 1 GHz grade on grade-07 (commit 59777f7),0.030,0.000,0.018,0,0,15353,grade_1g_02_closure.rst
