@@ -1,9 +1,10 @@
-Hand-off of BFWC, revisions A0 and A1
-=====================================
+Hand-off of BFWC, revisions A0 and A1 and the 1 GHz grade
+=========================================================
 
 BFWC is handed to chip integration as two revisions of one block: A0, signed off, and A1, the
 next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
-change of A0 from V1 up. Both come from one build of this repository. This note says what is
+change of A0 from V1 up. The 1 GHz grade bfwc_1g is A0's design at a shorter clock period, laid
+out to fit A0's slot. All three come from one build of this repository. This note says what is
 handed over, how it is built, which spares A1 used and which are left, and the margin that
 each corner keeps. The figures are those of the release 1.1 build (run records signoff-05 and
 signoff-06, and eco-a1 for the change itself), unless a line names another run.
@@ -122,6 +123,68 @@ inputs (16.2 to 16.8 ps) and two are register port flops fed from reg_wdata and 
 (20.2 and 20.4 ps); the run record signoff-02 lists them. With so little margin, the parent
 should time these endpoints flat with the block's netlist and SPEF. Routing closed with the stock reserve of a quarter of the tracks on M2 to
 M7, except a tenth on M6, and detailed routing left no violation.
+
+The 1 GHz grade
+---------------
+
+The grade bfwc_1g is A0's RTL at a clk period of 1.000 ns, laid out on its own in A0's outline
+with A0's pins (section The 1 GHz grade as a drop-in). `make handoff-1g` writes the same views
+as for A0 into build/1g/handoff/1g/. Its figures come from its sign-off (signoff-08) and its
+own checks on the same layout (run grade-07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - bfwc_1g
+     - A0
+     - Bound
+   * - setup, func, SS / TT / FF
+     - 29.6 / 206.7 / 280.4 ps
+     - 66.4 / 309.7 / 385.3 ps
+     - 0
+   * - hold, func, FF / TT / SS
+     - 18.4 / 27.6 / 36.5 ps
+     - 11.2 / 21.7 / 42.3 ps
+     - 0
+   * - setup into the pivot input stage, SS
+     - 754.7 ps
+     - 795.0 ps
+     - 700 ps
+   * - static IR drop, worst rail, SS
+     - 1.04% (6.5 mV)
+     - 0.98% (6.2 mV)
+     - 3%
+   * - power on the workload, SS (SRAMs)
+     - 104.8 mW (87.3 mW)
+     - 94.3 mW (78.6 mW)
+     -
+   * - leakage, SS
+     - 1.87 mW
+     -
+     -
+   * - LVT and SLVT share of placed cells
+     - 27.9% and 0.0%
+     - 22.4% and 0.0%
+     - SLVT at most 28%
+   * - spares, all unused
+     - 2.46% of cell area, 33 clusters
+     - 2.47%, 33 clusters
+     - 2 to 3%
+   * - router violations, overflow
+     - 0, 0
+     - 0, 0
+     - 0
+
+The grade's thinnest margin is setup at SS, in the pivot unit's square root and the lanes'
+products, and its hold at FF is 7 ps better than A0's, because its route stage ends with a hold
+ECO (runs/grade_1g_02_closure.rst). Its spares follow A0's rule, 33 clusters of the same mix on
+the same grid, with the pivot cluster beside the pivot input stage, so a metal-only change such
+as A1's finds the same kinds of cells, and the stage keeps the specification's 700 ps of
+reserve for it. At the chip level the grade differs from A0 in
+its clock period, its power and the SRAM power that the drop assumes; the integration notes
+list what the parent must provide.
 
 Timing model check
 ------------------

@@ -145,7 +145,8 @@ What the chip must provide
 Hand-off views
 --------------
 
-For each revision (A0 and A1) the hand-off holds, from one clean build:
+For each revision (A0 and A1) and for the 1 GHz grade the hand-off holds,
+from one clean build:
 
 - GDS and LEF of the block,
 - Liberty of the block at each corner it is timed at,
@@ -171,6 +172,26 @@ field should be written while STATUS.BUSY is 0, because it is not held per
 subband. The LEF abstracts of the two revisions are identical, and their timing models
 differ by at most 0.92 ps at SS and 0.42 ps at FF in any arc (release build,
 signoff-04), from the changed wiring's parasitics.
+
+Speed grade bfwc_1g
+-------------------
+
+The 1 GHz grade has A0's outline, ports, pin shapes, pin order and supply
+straps, and its LEF abstract equals A0's (`make handoff-compare`), so it takes
+A0's place in the chip unchanged. It has its own cells, placement, clock
+trees and wiring, and its own hand-off views (`make handoff-1g`, in
+build/1g/handoff/1g/). At the chip level it differs from A0 in these ways:
+
+- clk runs at 1.000 ns instead of 1.111 ns. reg_clk and the shift clocks
+  are unchanged.
+- The port budgets are A0's absolute figures (CSI 400 ps, weights 450 ps,
+  register port 4.0 ns), so the neighbours keep their share of the cycle and
+  the block has 111 ps less.
+- The block takes about 11% more power on the workload, most of it in the
+  SRAMs, which the specification takes at 4.45 mW each when active, against
+  4 mW at 900 MHz. The hand-off note gives the figures.
+- Software sees no difference. A precoder takes 17,091 clk cycles in both
+  grades, 17.1 us at 1 GHz.
 
 Figures that involve the SRAMs rest on a typical-only SRAM model and are
 estimates.

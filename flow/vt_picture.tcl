@@ -19,7 +19,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # The selection filter takes whole master names, so each master in use is selected on its own.
 # Taps, fill and the SRAMs stay black.
 set flavors {
-  RVT  _ASAP7_75t_R   7 blue
+  RVT  _ASAP7_75t_R   2 cyan
   LVT  _ASAP7_75t_L   1 yellow
   SLVT _ASAP7_75t_SL  4 red
 }
