@@ -292,9 +292,10 @@ Results
 
 The tables give the worst difference of model slack less flat slack for each kind of figure, in
 each mode and corner and at each clock transition. A positive figure means that the model is
-optimistic. They come from a build of commit 45337fb in a fresh clone on four threads: `make
-gds`, `make a1` and `make GRADE=1g gds`, then `make handoff` and `make timing-model-check` for
-A0, A1 and the 1 GHz grade (revision 1g). Every case passes in both rows, in each of the three.
+optimistic. They come from the release 1.2 build (commit 4e80cb3, runs signoff-09 to
+signoff-11): `make handoff` and `make timing-model-check` for A0 and A1, and `make handoff-1g`
+and `make GRADE=1g timing-model-check` for the 1 GHz grade. Every case passes in both rows, in
+each of the three. A0's and A1's tables equal those of an earlier build of commit 45337fb.
 
 A0:
 
@@ -336,24 +337,24 @@ Clocks  Figure                      func SS  func TT  func FF  shift SS  shift T
 160 ps  input to output, late       -0.18    -0.19    -0.07    -0.18     -0.19     -0.07
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
-The 1 GHz grade, whose layout flow was still being tuned at that commit:
+The 1 GHz grade:
 
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  +0.01    -0.00    -0.01    -0.00     -0.01     +0.00
-40 ps   setup, other inputs         +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
-40 ps   hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-40 ps   clock to output, late       -0.91    -0.53    -0.55    -0.91     -0.53     -0.55
-40 ps   clock to output, early      -0.68    -0.26    -0.24    -0.68     -0.26     -0.24
-40 ps   input to output, late       -0.29    -0.17    -0.07    -0.29     -0.17     -0.07
+40 ps   setup, rst_n and reg_rst_n  +0.00    +0.00    +0.00    +0.01     +0.01     -0.01
+40 ps   setup, other inputs         -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
+40 ps   hold                        -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
+40 ps   clock to output, late       -0.49    -0.54    -0.41    -0.49     -0.54     -0.41
+40 ps   clock to output, early      -1.18    -0.34    -0.26    -1.18     -0.34     -0.26
+40 ps   input to output, late       -0.24    -0.17    -0.07    -0.24     -0.17     -0.07
 
-160 ps  setup, rst_n and reg_rst_n  -0.03    -0.01    -0.02    -0.04     -0.01     -0.01
-160 ps  setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-160 ps  hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-160 ps  clock to output, late       -0.90    -0.54    -0.55    -0.90     -0.54     -0.55
-160 ps  clock to output, early      -0.68    -0.26    -0.23    -0.68     -0.26     -0.23
-160 ps  input to output, late       -0.30    -0.17    -0.07    -0.30     -0.17     -0.07
+160 ps  setup, rst_n and reg_rst_n  -0.05    +0.00    -0.01    -0.04     +0.01     -0.01
+160 ps  setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+160 ps  hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+160 ps  clock to output, late       -1.06    -0.54    -0.41    -1.06     -0.54     -0.40
+160 ps  clock to output, early      -0.65    -0.34    -0.26    -0.65     -0.34     -0.26
+160 ps  input to output, late       -0.25    -0.17    -0.08    -0.25     -0.17     -0.08
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 The release 1.1 build (signoff-05 and signoff-06) timed the 40 ps row only. Its A0 figures are
@@ -364,7 +365,8 @@ figure nearest the tolerance is the late clock-to-output figure at SS in the 160
 -1.14 ps at scan_out[13] in A0 and -1.15 ps at scan_out[10] in A1, where the model is
 pessimistic. The same arc of scan_out[13] reads -0.35 ps at 40 ps, so this difference grows
 with the clock transition. The clock-to-output tables are not corrected, and the cause of that
-growth was not analysed.
+growth was not analysed. The grade's worst figure is the early clock-to-output at SS in the
+40 ps row, -1.18 ps, also pessimistic.
 
 All figures are in ps. The resets are handled where the models are written:
 
@@ -383,8 +385,8 @@ The check was seen to fail on a bad model: the FF model of the functional mode, 
 the SS one against the flat SS timing, failed at 1,228 of 1,256 figures (the hold of csi_data[0]
 by 118.85 ps, for one). The tools' notes give the commands and the output.
 
-The check was also seen to fail in the 160 ps row alone. In A0's build above, the figures of
-the functional FF model at 160 ps were copied over those of the SS model at 160 ps
+The check was also seen to fail in the 160 ps row alone. In A0's build of commit 45337fb, the
+figures of the functional FF model at 160 ps were copied over those of the SS model at 160 ps
 (160ps/func_FF/model.txt over 160ps/func_SS/model.txt), and `make timing-model-check
 HANDOFF_REVISION=a0` compared them with the flat SS figures. The comparison listed 1,235
 failures among 1,256 figures, and the target ended with::

@@ -36,3 +36,6 @@ grade-06,1 GHz routed and extracted (A0's pins),0.022,0.000,0.000,,0,15347,grade
 grade-07,1 GHz routed and extracted (hold ECO after routing),0.022,0.000,0.018,0,0,15353,grade_1g_02_closure.rst
 signoff-07,sign-off of the 1 GHz grade on grade-05 (frozen pins and pin order failed),0.050,0.000,0.010,,0,15224,grade_1g_02_closure.rst
 signoff-08,sign-off of the 1 GHz grade on grade-07 (commit 59777f7),0.030,0.000,0.018,0,0,15353,grade_1g_02_closure.rst
+signoff-09,release 1.2 build sign-off of A0 (commit 4e80cb3),0.066,0.000,0.011,0,0,15153,signoff_09_release_1_2.rst
+signoff-10,release 1.2 build sign-off of A1 (commit 4e80cb3),0.066,0.000,0.011,0,0,15153,signoff_09_release_1_2.rst
+signoff-11,release 1.2 build sign-off of the 1 GHz grade (commit 4e80cb3),0.030,0.000,0.018,0,0,15353,signoff_09_release_1_2.rst
