@@ -108,3 +108,40 @@ again here, counted the same 82 vias. A1's mutants gave 29 of 30 and 17 of 20, a
 
 The grade's bench ran at its own clock (+period_ns=1.000 from its design file), with the same
 cycle counts as A0. Its survivors are A0's (31, 97, 99, 108 and 110).
+
+Release bars
+------------
+
+`signoff run --release` ran on the same build, one configuration after the other, each into a
+folder of its own:
+
+::
+
+    SIGNOFF PASS bfwc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL bfwc_a1 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bfwc_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 21 min 13 s, 21 min 2 s and 20 min 53 s. A1 fails on the frozen check's layer/M1 item
+alone, as expected, since under the release bars a pending item fails the run. The figures,
+mutant counts included, equal those of the runs above.
+
+Hand-off and CI
+---------------
+
+`make handoff` and `make timing-model-check` passed for A0, A1 and the grade, every case in the
+40 ps and 160 ps rows (worst 1.14, 1.15 and 1.18 ps against the 1.5 ps tolerance, all
+pessimistic clock-to-output figures; doc/handoff.rst has the tables), and `make
+handoff-compare` printed::
+
+    LEF PIN COMPARE PASS: build/1g/handoff/1g/bfwc.lef and build/1g/handoff/1g/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: macro bfwc 348.192 by 83.16 um, 337 pins and 335 rows of pin order equal
+
+The CI test (`.ci/run` on a clean clone of commit 53307ee with an empty HOME) passed in
+11 min 5 s, beside A0's release run: ``ci: 10 passed, 0 failed``.
+
+Not run or not checked
+----------------------
+
+- DRC ran on 63 of the die's 315 windows in each configuration, the command's sample.
+- SRAM timing and power rest on the typical-only SRAM view; power and IR drop are estimates.
+- The floorplan check (utilization, spares, chains) runs in CI, not in `make signoff`; its
+  figures in the README come from the CI test above.
