@@ -43,8 +43,8 @@ set_output_delay {*}$outside -max 450 $wgt_outputs
 set_output_delay {*}$outside -min 0 $wgt_outputs
 
 # SCAN PORTS ON CLK
-# Chains 0 to 14 run on clk and are held here to the CSI budget, as is scan_en, so that it gets
-# a buffer tree.
+# Chains 0 to 14 run on clk and are held here to the CSI budget, as is scan_en at the clk
+# registers, so that it gets a buffer tree.
 set clk_scan_inputs [get_ports {
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
@@ -69,3 +69,14 @@ set_input_delay {*}$outside -max 4000 $reg_inputs
 set_input_delay {*}$outside -min 0 $reg_inputs
 set_output_delay {*}$outside -max 4000 $reg_outputs
 set_output_delay {*}$outside -min 0 $reg_outputs
+
+# SCAN ENABLE AT THE REGISTER PORT
+# scan_en reaches chain 15's reg_clk registers too, where it is held to the register port's
+# budget. Its clk budget would otherwise be timed into them through the clk to reg_clk bound
+# (about -50 ps at 1 GHz), and its reg_clk budget into the clk registers through the reverse one:
+# paths of neither mode, since func holds scan_en at 0 and shift times every register against
+# its own clock at 10 ns. Both are cut, each between scan_en and the other clock's registers only.
+set_input_delay {*}$outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
