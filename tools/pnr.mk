@@ -13,31 +13,34 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
 # STAGES
+# A configuration's own settings file, where it has one, is an input of every stage.
+LAYOUT_CONFIG_FILES = flow/config.mk $(wildcard flow/config_$(GRADE).mk)
+
 # Each stage's command redoes it unconditionally; the top-level Makefile
 # decides when from the stage's inputs and settings. The flow copies the SDC
 # into its results folder, where the files that it sources must lie beside it.
 FLOORPLAN_OUTPUT = $(LAYOUT_RESULTS)/2_floorplan.odb
-FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(LAYOUT_CONFIG_FILES) flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
   flow/tapcell.tcl flow/pdn.tcl $(wildcard constraints/*.sdc) tools/pnr.mk
 FLOORPLAN_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
 FLOORPLAN_COMMAND = mkdir -p $(LAYOUT_RESULTS) && cp constraints/*.sdc $(LAYOUT_RESULTS)/ && \
   $(LAYOUT_FLOW) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 
 PLACE_OUTPUT = $(LAYOUT_RESULTS)/3_5_place_dp.def
-PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(LAYOUT_CONFIG_FILES) flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
   flow/post_place.tcl $(wildcard constraints/*.sdc) tools/pnr.mk
 PLACE_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
 PLACE_COMMAND = $(LAYOUT_FLOW) do-place
 
 CTS_OUTPUT = $(LAYOUT_RESULTS)/4_cts.odb
-CTS_INPUTS = flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl \
+CTS_INPUTS = $(LAYOUT_CONFIG_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl \
   $(wildcard constraints/*.sdc) tools/pnr.mk
 CTS_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
 CTS_COMMAND = $(LAYOUT_FLOW) do-cts
 
 # Global route, detailed route with antenna repair, and fill cells.
 ROUTE_OUTPUT = $(LAYOUT_RESULTS)/5_route.odb
-ROUTE_INPUTS = flow/config.mk flow/route_global_pre.tcl flow/route_global_post.tcl \
+ROUTE_INPUTS = $(LAYOUT_CONFIG_FILES) flow/route_global_pre.tcl flow/route_global_post.tcl \
   flow/route_detail_post.tcl flow/hold_eco.tcl flow/fill_post.tcl \
   flow/stage_report.tcl $(wildcard constraints/*.sdc) tools/pnr.mk
 ROUTE_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
@@ -51,7 +54,7 @@ ROUTED_GDS = $(LAYOUT_FINAL)/bfwc.gds
 ROUTED_NETLIST = $(LAYOUT_FINAL)/bfwc.v
 ROUTED_SPEF = $(LAYOUT_FINAL)/bfwc.spef
 GDS_OUTPUT = $(ROUTED_GDS)
-GDS_INPUTS = flow/config.mk flow/final_post.tcl flow/routed_timing.tcl flow/stage_report.tcl \
+GDS_INPUTS = $(LAYOUT_CONFIG_FILES) flow/final_post.tcl flow/routed_timing.tcl flow/stage_report.tcl \
   $(wildcard constraints/*.sdc) tools/pnr.mk
 GDS_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
 GDS_COMMAND = $(LAYOUT_FLOW) do-finish do-gds && mkdir -p $(LAYOUT_FINAL) && \
@@ -95,7 +98,7 @@ layout-gds:
 # CHECKS AND PICTURE
 layout-check:
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_START_DEF=$(LAYOUT_RESULTS)/3_3_place_gp.def \
-	  LAYOUT_CONFIG=$(CURDIR)/flow/config.mk \
+	  LAYOUT_CONFIG='$(addprefix $(CURDIR)/,$(LAYOUT_CONFIG_FILES))' \
 	  openroad -no_splash -no_init -threads $(PNR_THREADS) -exit $(CURDIR)/flow/check_floorplan.tcl
 
 layout-picture:
