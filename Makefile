@@ -1,34 +1,45 @@
 TOP := bfwc
 THREADS ?= 4
 
-# SPEED GRADES
-# GRADE picks the clk period, the build folder and the sign-off configuration. The default, 900m,
-# builds A0 and its respin A1 at 900 MHz in build/. GRADE=1g builds the 1 GHz grade bfwc_1g from
-# the same RTL, floorplan and pins in build/1g; the top-level targets signoff-1g, handoff-1g and
-# ci run it as a make of its own. The period reaches the constraints through BFWC_CLK_PERIOD_PS
-# in every session that make starts; each sign-off configuration sets it for its modes.
+# CONFIGURATIONS
+# GRADE picks the configuration: the clk period, the build folder, the synthesized netlist, the
+# floorplan settings and the sign-off configuration. The default, 900m, builds A0 and its respin
+# A1 at 900 MHz in build/. GRADE=1g builds the 1 GHz speed grade bfwc_1g from the same RTL,
+# floorplan and pins in build/1g. GRADE=compact lays out A0's synthesized netlist again in the
+# smaller outline of the compact derivative bfwc_compact in build/compact. The top-level targets
+# signoff-1g, signoff-compact, handoff-1g, handoff-compact and ci run the others as makes of their
+# own. The period reaches the constraints through BFWC_CLK_PERIOD_PS in every session that make
+# starts; each sign-off configuration sets it for its modes.
 GRADE ?= 900m
 grade_period.900m := 1111
 grade_period.1g := 1000
+grade_period.compact := 1111
 grade_build.900m := build
 grade_build.1g := build/1g
+grade_build.compact := build/compact
 grade_signoff.900m := signoff/bfwc.toml
 grade_signoff.1g := signoff/bfwc_1g.toml
+grade_signoff.compact := signoff/bfwc_compact.toml
 # The grade's synthesis runs at high effort, which met the period with 2.6% fewer cells than the
 # default and routed 4 ps better (runs/grade_1g_02_closure.rst); A0 keeps the default.
 grade_synth_effort.1g := high
+# The compact derivative takes A0's synthesized netlist as it is.
+grade_synth_dir.compact := build/synth
 ifeq ($(grade_period.$(GRADE)),)
-$(error GRADE is 900m or 1g, not $(GRADE))
+$(error GRADE is 900m, 1g or compact, not $(GRADE))
 endif
 export BFWC_GRADE := $(GRADE)
 export BFWC_CLK_PERIOD_PS := $(grade_period.$(GRADE))
 BUILD := $(grade_build.$(GRADE))
 SIGNOFF_CONFIG := $(grade_signoff.$(GRADE))
 SYNTH_EFFORT := $(grade_synth_effort.$(GRADE))
-# The grade's pins are A0's, read from A0's placed layout, which is built first.
+# The grade's pins are A0's, read from A0's placed layout, which is built first. The compact
+# derivative keeps each pin's edge, layer and order from A0's routed layout.
 grade_pin_source.1g := build/flow/results/asap7/bfwc/base/3_5_place_dp.def
+grade_pin_source.compact := build/flow/final/bfwc.def
 export PIN_SOURCE_DEF := $(if $(grade_pin_source.$(GRADE)),$(CURDIR)/$(grade_pin_source.$(GRADE)))
 GRADE_1G = $(MAKE) --no-print-directory GRADE=1g
+GRADE_COMPACT = $(MAKE) --no-print-directory GRADE=compact
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -68,11 +79,11 @@ ifneq ($(PIN_SOURCE_DEF),)
 FLOORPLAN_INPUTS += $(PIN_SOURCE_DEF)
 
 $(PIN_SOURCE_DEF):
-	@echo "A0's placed layout $@ does not exist: run make place first"; exit 1
+	@echo "A0's layout $@ does not exist: build A0 first (make place, or make gds)"; exit 1
 endif
 
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(or $(grade_synth_dir.$(GRADE)),$(BUILD)/synth)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
@@ -232,20 +243,26 @@ SIGNOFF_A1_CONFIG := signoff/bfwc_a1.toml
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# Both revisions and the 1 GHz grade, one whole sign-off at a time, each followed by the
-# project's own checks. A1's spare counts and its slack into the pivot input stage come from its
-# own checks and stand as goals in its configuration. The grade's [frozen] table compares it with
-# A0's routed layout, so A0 is built first.
-signoff: signoff-a0 signoff-a1 signoff-1g
+# Both revisions, the 1 GHz grade and the compact derivative, one whole sign-off at a time, each
+# followed by the project's own checks. A1's spare counts and its slack into the pivot input stage
+# come from its own checks and stand as goals in its configuration. The grade's and the
+# derivative's [frozen] tables compare them with A0's routed layout, so A0 is built first.
+# SIGNOFF_ARGS adds options to each configuration's run but A1's (--record, --release).
+SIGNOFF_ARGS ?=
+
+signoff: signoff-a0 signoff-a1 signoff-1g signoff-compact
 
 signoff-a0: signoff-grade
 
 signoff-grade: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 signoff-1g: gds
 	$(GRADE_1G) signoff-grade
+
+signoff-compact: gds
+	$(GRADE_COMPACT) signoff-grade
 
 # The grade's baseline: A0's routed layout and parasitics timed with the grade's constraints,
 # setup endpoints at SS by unit and path kind (scripts/setup_classes.tcl).
@@ -265,46 +282,93 @@ signoff-a1: a1 synth-a1 a1-sources
 model-check:
 	$(PYTHON) model/bfwc_model.py --selftest
 
-# A1's design and testbench run on its patched sources; its layout needs A0's routed one and is
-# left to make signoff.
+# CONTINUOUS INTEGRATION
+# Each step runs whatever the ones before it gave, and the last line counts the steps that passed
+# and failed. A1's design and testbench run on its patched sources; its layout needs A0's routed
+# one and is left to make signoff. The 1 GHz grade and the compact derivative run A0's RTL and
+# bench, which the first step covers at A0's clock, so CI holds their lock, design file,
+# floorplan and constraints, the last on their placed layouts. CI builds A0 only to placement, so
+# the derivative takes A0's pins from A0's placed layout there, whose signal pins are the routed
+# layout's.
 CI_A1_CHECKS ?= lock,design,bench
-
-# The 1 GHz grade runs A0's RTL and bench, which the first run covers at A0's clock; CI holds
-# its lock, design file, floorplan and constraints, the last on its placed layout.
-CI_1G_CHECKS ?= lock,design
+CI_GRADE_CHECKS ?= lock,design
+CI_PIN_SOURCE = PIN_SOURCE_DEF=$(CURDIR)/$(PLACED_DEF)
+CI_STEPS = ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
+  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
+.PHONY: ci $(CI_STEPS)
 
 ci:
+	@passed=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$$failed"; \
+	test -z "$$failed"
+
+ci-signoff-a0:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --out $(BUILD)/signoff/ci --only $(CI_CHECKS)
-	$(MAKE) a1-sources
+
+ci-signoff-a1: a1-sources
 	signoff run $(SIGNOFF_A1_CONFIG) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-a1 --only $(CI_A1_CHECKS)
-	$(MAKE) model-check
-	$(MAKE) place layout-check equivalence early
-	signoff run signoff/bfwc_1g.toml -j $(CI_JOBS) --out $(BUILD)/signoff/ci-1g --only $(CI_1G_CHECKS)
-	$(GRADE_1G) place layout-check early
-	@echo 'ci: 10 passed, 0 failed'
+
+ci-model: model-check
+
+ci-place-a0: place
+	$(MAKE) --no-print-directory layout-check
+
+ci-equivalence-a0: equivalence
+
+ci-early-a0: early
+
+ci-signoff-1g:
+	signoff run $(grade_signoff.1g) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-1g --only $(CI_GRADE_CHECKS)
+
+ci-place-1g:
+	$(GRADE_1G) place layout-check
+
+ci-early-1g:
+	$(GRADE_1G) early
+
+ci-signoff-compact:
+	signoff run $(grade_signoff.compact) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-compact --only $(CI_GRADE_CHECKS)
+
+ci-place-compact:
+	$(GRADE_COMPACT) $(CI_PIN_SOURCE) place layout-check
+
+ci-early-compact:
+	$(GRADE_COMPACT) $(CI_PIN_SOURCE) early
 
 # HAND-OFF
 # The views of one revision's routed layout for chip integration. The revision's folder holds
 # bfwc.def, .v, .spef and .gds: for A0, and for the 1 GHz grade in its own make (revision 1g), the
 # layout flow's final folder; for a later revision build/NAME/final. handoff-1g runs the grade's.
-.PHONY: handoff handoff-1g handoff-compare pin-order
+.PHONY: handoff handoff-1g handoff-compact handoff-compare pin-order
 
 handoff-1g: place
 	$(GRADE_1G) handoff
 
+handoff-compact: gds
+	$(GRADE_COMPACT) handoff
+
 # The grade is a drop-in for A0 when its abstract has A0's size and pins, shape for shape, and
-# its pin order is A0's.
+# its pin order is A0's. The compact derivative keeps A0's pin order, edge by edge and layer by
+# layer, in its own outline, so only the order is compared.
 HANDOFF_A0_DIR := $(grade_build.900m)/handoff/a0
 HANDOFF_1G_DIR := $(grade_build.1g)/handoff/1g
+HANDOFF_COMPACT_DIR := $(grade_build.compact)/handoff/compact
 
 handoff-compare:
 	$(MAKE) --no-print-directory GRADE=900m HANDOFF_REVISION=a0 handoff
 	$(GRADE_1G) HANDOFF_REVISION=1g handoff
+	$(GRADE_COMPACT) HANDOFF_REVISION=compact handoff
 	python3 scripts/lef_pin_compare.py --lef $(HANDOFF_A0_DIR)/$(TOP).lef $(HANDOFF_1G_DIR)/$(TOP).lef \
 	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_1G_DIR)/$(TOP)_pin_order.rst
+	python3 scripts/lef_pin_compare.py --order-only \
+	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_COMPACT_DIR)/$(TOP)_pin_order.rst
 
-HANDOFF_REVISION ?= $(if $(filter 1g,$(GRADE)),1g,a0)
-HANDOFF_SOURCE ?= $(if $(filter a0 1g,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
+HANDOFF_REVISION ?= $(if $(filter 1g compact,$(GRADE)),$(GRADE),a0)
+HANDOFF_SOURCE ?= $(if $(filter a0 1g compact,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
 HANDOFF_DIR ?= $(BUILD)/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK ?= $(BUILD)/handoff/work/$(HANDOFF_REVISION)
 HANDOFF_CORNERS ?= SS TT FF

@@ -25,14 +25,23 @@ proc microns {value} {
 }
 
 # SETTINGS
+# LAYOUT_CONFIG lists the flow's settings file and the configuration's own, which overrides it.
 set settings [dict create]
-set channel [open $::env(LAYOUT_CONFIG)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(LAYOUT_CONFIG) {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $channel
+}
+foreach name {START_UTILIZATION_PCT PLACE_DENSITY} {
+  if {![dict exists $settings $name] || ![string is double -strict [dict get $settings $name]]} {
+    result 0 "setting $name" "not set as a number in $::env(LAYOUT_CONFIG)"
+    dict set settings $name 0
   }
 }
-close $channel
 foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
   result [expr {$value eq $expected}] "routing layer $name" $value
@@ -59,13 +68,16 @@ foreach inst [$block getInsts] {
   }
 }
 set master_areas [dict create]
+set master_fixed [dict create]
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
     dict set master_areas [$master getName] \
       [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict set master_fixed [$master getName] [expr {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"}]
   }
 }
 set start_area 0.0
+set start_movable 0.0
 set inside 0
 set channel [open $::env(LAYOUT_START_DEF)]
 while {[gets $channel line] >= 0} {
@@ -75,18 +87,50 @@ while {[gets $channel line] >= 0} {
     break
   } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
     set start_area [expr {$start_area + [dict get $master_areas $master]}]
+    if {![dict get $master_fixed $master]} {
+      set start_movable [expr {$start_movable + [dict get $master_areas $master]}]
+    }
   }
 }
 close $channel
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {100.0 * $start_area / $core_area}]
-result [expr {abs($utilization - 52.0) <= 1.0}] "utilization 52 +- 1 % after swap and spares" \
+set planned [dict get $settings START_UTILIZATION_PCT]
+result [expr {abs($utilization - $planned) <= 1.0}] "utilization $planned +- 1 % after swap and spares" \
   [format "%.2f %% (cells, taps and SRAMs %.1f um2, core %.1f x %.1f um)" \
     $utilization $start_area $core_width $core_height]
 puts [format "info  utilization as placed: %.2f %% (cells and taps %.1f um2, SRAMs %.1f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
 set aspect [expr {$core_width / $core_height}]
 result [expr {$aspect >= 4.0}] "aspect ratio >= 4" [format "%.2f" $aspect]
+
+# PLACEMENT DENSITY
+# Global placement stops where the cells at the start need more of the free area (the core less
+# the SRAMs with their halos and the taps) than PLACE_DENSITY allows.
+set blocked_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set sides [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
+    lassign $sides left bottom right top
+    set x0 [expr {max([$box xMin] - $left, [$core xMin])}]
+    set y0 [expr {max([$box yMin] - $bottom, [$core yMin])}]
+    set x1 [expr {min([$box xMax] + $right, [$core xMax])}]
+    set y1 [expr {min([$box yMax] + $top, [$core yMax])}]
+    set blocked_area [expr {$blocked_area + [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + [dict get $master_areas [$master getName]]}]
+  }
+}
+set free_area [expr {$core_area - $blocked_area - $tap_area}]
+set density [dict get $settings PLACE_DENSITY]
+set needed [expr {$start_movable / $free_area}]
+result [expr {$needed < $density}] "cells at the start below PLACE_DENSITY $density of the free area" \
+  [format "%.3f (cells %.1f um2, free %.1f um2 = core %.1f - SRAMs with halos %.1f - taps %.1f)" \
+    $needed $start_movable $free_area $core_area $blocked_area $tap_area]
 
 # SRAM ROW
 # Twelve SRAMs on the north edge in six facing pairs, west to east: CH banks

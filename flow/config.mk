@@ -36,6 +36,8 @@ export ASAP7_USE_VT ?= RVT LVT
 # top edge meets the core's with their M4 pins on track.
 export CORE_AREA = 1.08 1.08 347.112 82.08
 export DIE_AREA = 0 0 348.192 83.16
+# The floorplan check holds the placed start to this figure within 1%.
+export START_UTILIZATION_PCT = 52
 
 # MACROS AND PINS
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -128,3 +130,8 @@ override export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_A
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_post.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/fill_post.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
+
+# CONFIGURATION
+# A configuration with a floorplan of its own (the compact derivative) overrides the settings
+# above in flow/config_GRADE.mk.
+-include $(FLOW_DIR)/config_$(BFWC_GRADE).mk

@@ -232,7 +232,11 @@ def compare_lefs(reference, candidate, paths):
     return differences
 
 
-def compare_orders(ours, theirs):
+def compare_orders(ours, theirs, order_only=False):
+    # Edge, order, pin, direction and layer; the place only where the shapes must match too
+    if order_only:
+        ours = [row[:5] for row in ours]
+        theirs = [row[:5] for row in theirs]
     differences = []
     if len(ours) != len(theirs):
         differences.append(f"pin order lists {len(ours)} pins against {len(theirs)}")
@@ -244,16 +248,33 @@ def compare_orders(ours, theirs):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that two hand-off abstracts and pin orders are interchangeable.")
-    parser.add_argument("--lef", nargs=2, required=True, metavar=("REFERENCE", "CANDIDATE"))
+    parser.add_argument("--lef", nargs=2, metavar=("REFERENCE", "CANDIDATE"))
     parser.add_argument("--pin-order", nargs=2, required=True, metavar=("REFERENCE", "CANDIDATE"))
+    parser.add_argument("--order-only", action="store_true",
+                        help="compare each pin's edge, order, direction and layer, not its place or shapes")
     arguments = parser.parse_args()
+    if arguments.order_only == bool(arguments.lef):
+        parser.error("give either --lef or --order-only")
 
     try:
-        lefs = [read_lef(path) for path in arguments.lef]
+        lefs = [read_lef(path) for path in arguments.lef or []]
         orders = [read_pin_order(path) for path in arguments.pin_order]
     except ReadError as error:
         print(f"LEF PIN COMPARE FAIL: {error}")
         return 1
+
+    if arguments.order_only:
+        differences = compare_orders(*orders, order_only=True)
+        pair = f"{arguments.pin_order[1]} against {arguments.pin_order[0]}"
+        if differences:
+            count = f"{len(differences)} difference{'s' if len(differences) > 1 else ''}"
+            more = f", and {len(differences) - SHOWN} more" if len(differences) > SHOWN else ""
+            print(f"PIN ORDER COMPARE FAIL: {pair}: {count}: {' | '.join(differences[:SHOWN])}{more}")
+            return 1
+        edges = sorted({row[0] for row in orders[0]})
+        print(f"PIN ORDER COMPARE PASS: {pair}: {len(orders[0])} pins in the same order, edge, direction "
+              f"and layer on the {', '.join(edges)} edges")
+        return 0
 
     differences = compare_lefs(*lefs, arguments.lef) + compare_orders(*orders)
     pair = f"{arguments.lef[1]} and {arguments.pin_order[1]} against {arguments.lef[0]} and {arguments.pin_order[0]}"
