@@ -101,13 +101,16 @@ layout-check:
 	  LAYOUT_CONFIG='$(addprefix $(CURDIR)/,$(LAYOUT_CONFIG_FILES))' \
 	  openroad -no_splash -no_init -threads $(PNR_THREADS) -exit $(CURDIR)/flow/check_floorplan.tcl
 
+# The compact derivative's pictures carry its name; A0's and the grade's keep theirs.
+PICTURE_SUFFIX = $(if $(filter compact,$(GRADE)),_compact)
+
 layout-picture:
 	mkdir -p doc
-	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(CURDIR)/doc/placed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(CURDIR)/doc/placed$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui $(CURDIR)/flow/picture.tcl
 
 # The routed layout coloured by threshold voltage, one picture for each grade.
-VT_PICTURE ?= doc/routed_vt_$(if $(filter 1g,$(GRADE)),1g,a0).png
+VT_PICTURE ?= doc/routed_vt_$(if $(filter 1g compact,$(GRADE)),$(GRADE),a0).png
 
 layout-vt-picture:
 	mkdir -p doc
@@ -116,5 +119,5 @@ layout-vt-picture:
 
 layout-routed-picture:
 	mkdir -p doc
-	LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PICTURE=$(CURDIR)/doc/routed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PICTURE=$(CURDIR)/doc/routed$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui $(CURDIR)/flow/routed_picture.tcl
