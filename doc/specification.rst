@@ -1078,6 +1078,95 @@ paths no longer keep it unaided (675.2 ps in the first layout), so from the
 clock tree on the grade's flow bounds every path into the stage's data pins
 to the period less 700 ps. The project's pivot check times the routed layout.
 
+Compact derivative bfwc_compact
+-------------------------------
+
+bfwc_compact is A0 at 900 MHz in a smaller outline, for a chip whose strip
+between the uplink decoder and the downlink precoding block leaves the block
+at most 80% of A0's die area, 23,164 um2 against 28,956 um2. It runs A0's
+RTL, testbench, design file and constraints, and lays out A0's synthesized
+netlist again. Every target of section `Targets`_ holds as in A0, with
+reg_clk's 300 ps setup uncertainty in shift as well. Its ports and the order
+of its pins along each edge are A0's, so that the neighbours' wiring keeps its
+order. The pin places, the placement and the wiring are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - bfwc_compact
+     - A0
+   * - core, rows by sites
+     - 308.664 x 72.36 um, 268 by 5716
+     - 346.032 x 81.0 um, 300 by 6408
+   * - die, area, aspect ratio
+     - 310.824 x 74.52 um, 23,162.6 um2, 4.17
+     - 348.192 x 83.16 um, 28,955.6 um2, 4.19
+   * - starting utilization (A0's counting rule)
+     - 65.1%
+     - 52%
+   * - placement density
+     - 0.70
+     - 0.60
+   * - logic band below the SRAM row, logic east of it
+     - 28.4 um, 58.5 um
+     - 37.0 um, 95.9 um
+
+The outline comes from one setting, CORE_GRID (sites by rows), with A0's core
+margin of 1.08 um on each side:
+
+- The SRAMs' top edge meets the core's, and their M4 pins stay on the M4
+  tracks (0.048 um) only if the SRAM origin, 1.08 + 0.27 n - 42 um for n rows,
+  is a whole number of M4 pitches. That holds where n is 4 mod 8. At 270 rows
+  the origin falls a quarter pitch off the track.
+- 268 rows is the tallest such count that fits the area with a ratio of at
+  least 4. At 276 rows the die is 76.68 um tall, and a 4 to 1 die would take
+  23,519 um2.
+- At 268 rows, 5716 sites is the widest core within 23,164 um2. One more site
+  gives 23,166.6 um2.
+
+Starting utilization follows from the outline. The placed start of A0, after
+the scan swap, the spares and the taps, holds 14,549 um2 of cells, taps and
+SRAMs, which is 65.1% of the derivative's core. A0's 52% rule sized A0's
+outline and stays A0's. The CI floorplan check holds the derivative to its
+own planned figure within 1%, read from the derivative's settings.
+
+The placement density is set from the free area. The core less the SRAMs with
+their halos and the taps leaves about 15,720 um2, against about 10,210 um2 of
+cells at the placed start, which is 0.65 and above A0's 0.60. A density of
+0.70 leaves the placer about 5% of the free area beyond the start for sizing
+and buffering. The CI floorplan check fails a start that needs more of the
+free area than the setting allows.
+
+The floorplan is A0's, by query and on the new outline. Each part was judged
+on A0's congestion map and placed timing and on the derivative's first layout
+(runs/compact_02_closure.rst):
+
+- SRAM row. One row of six facing pairs stays on the north edge, with the same
+  order, mirroring, 14.04 um channels and 4.1 um gaps, starting 44.064 um from
+  the west edge. Two rows of 42 um SRAMs do not fit 72.36 um, and the row
+  keeps the CSI unit at its west end under the north pins. The row ends
+  58.5 um short of the east edge, where A0 had 95.9 um.
+- Channels and lanes. A0's tightest global-route areas lie over the SRAMs,
+  where only M5 to M7 pass, and not in the channels or the logic band, so the
+  channels keep their width. The lanes are placed by the placer without
+  fences, as in A0.
+- Spare grid. The grid of about 36 x 28 um is refined by the spare script
+  until every cell is within reach, and gives 21 clusters on the smaller core
+  at 2.5% of the cell area.
+- Power grid. The strap pitches stay. The path from a cell to the M7 pins does
+  not grow with the outline, and the same current in about 80% of the area
+  raises A0's drop of 0.98% to about 1.2% by estimate, within 3%.
+
+Pins keep A0's edge, layer and order, read from A0's routed DEF. The west end
+of the floorplan does not move, so the 67 north pins keep their x on M5 at the
+new north edge and the 147 south pins keep their x and y. The 121 west pins
+on M4 are spread again over the shorter edge, in A0's order, from 2.124 um to
+72.492 um, no closer than A0's 0.096 um. Copying A0's coordinates would put
+the north pins and the upper west pins outside the die, and the pin placer
+alone orders the pins by the netlist and the placement.
+
 Targets
 -------
 
