@@ -293,9 +293,10 @@ model-check:
 CI_A1_CHECKS ?= lock,design,bench
 CI_GRADE_CHECKS ?= lock,design
 CI_PIN_SOURCE = PIN_SOURCE_DEF=$(CURDIR)/$(PLACED_DEF)
-CI_STEPS = ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
+CI_STEPS ?= ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
   ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
+  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
 
 ci:
 	@passed=0; failed=""; \
@@ -303,7 +304,7 @@ ci:
 	  echo "ci step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$$failed"; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$${failed:+:$$failed}"; \
 	test -z "$$failed"
 
 ci-signoff-a0:

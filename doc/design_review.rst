@@ -385,3 +385,103 @@ its locked limits and A0's documents and records in the same way.
        layout.
      - the [frozen] pins and pin_order items of the grade's sign-off, and
        the hand-off LEF and pin order comparison
+
+Review of the compact derivative
+--------------------------------
+
+The plan for the compact derivative bfwc_compact was reviewed against the
+requirements, its locked limits and A0's documents and records in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R22
+     - 270 rows put the core top at 73.98 um and the SRAM origin at
+       31.98 um, 666.25 M4 pitches. Rounded down, every SRAM stops 12 nm
+       short of the north edge; placed flush, every pin is a quarter pitch
+       off track. A 306.4 um core also rounds to a die of 23,164.3 um2.
+     - serious
+     - The row count is 4 mod 8 with A0's core margin. 268 rows and 5716
+       sites give a die of 310.824 x 74.52 um (23,162.6 um2, 4.17 to 1).
+     - the CI floorplan check of the derivative's placed layout (SRAMs on
+       the north edge, on the grid), the goals check of its sign-off
+       (die_area_um2)
+   * - R23
+     - The derivative measures 65.1% by A0's rule, and a check held to
+       52 +- 1% fails it. No outline under 23,164 um2 reaches 52%.
+     - serious
+     - A0's 52% rule stays A0's. The derivative's planned figure (65.1%)
+       stands in its own settings, and the check reads it from there.
+     - the CI floorplan check of the derivative (64.94% at compact-01)
+   * - R24
+     - A0's cells at the start need 0.62 to 0.65 of the derivative's free
+       area, above A0's placement density of 0.60, and global placement
+       stops.
+     - serious
+     - The derivative sets a placement density of 0.70 with its outline.
+       The CI floorplan check fails a start that needs more.
+     - the derivative's placement and floorplan check in CI (0.649 of the
+       free area)
+   * - R25
+     - The pin placer orders the pins by the netlist and placement, and
+       A0's coordinates put the north pins and the upper west pins outside
+       the smaller die.
+     - serious
+     - Each pin keeps A0's edge, layer and order, read from A0's routed
+       DEF. North and south pins keep their x, and the west pins are spread
+       again over the shorter edge.
+     - the [frozen] ports and pin_order items of the derivative's sign-off,
+       the hand-off pin order comparison with A0 (seen to fail on a swapped
+       pair)
+   * - R26
+     - The platform's adjustment of 0.25 on M2 to M7 might be applied after
+       the flow's M6 setting of 0.10 and overwrite it. Not confirmed.
+     - minor
+     - None to the plan. The derivative's global-route record quotes the
+       adjustment applied on each layer.
+     - the global-route lines in runs/compact_02_closure.rst (M6 10%, the
+       others 25%)
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The flow's constraints timed scan_en's clk budget into chain 15's
+       reg_clk registers through the clk to reg_clk bound, about -50 ps in
+       every 1 GHz run, a path that neither mode has.
+     - moderate
+     - scan_en is held to the register port's budget at the reg_clk
+       registers, and each budget is cut from the other clock's registers.
+       Every layout changed with it.
+     - runs/layout_12_scan_enable.rst (worst flow path of each
+       configuration, and each layout rebuilt with the old constraints)
+   * - F2
+     - make ci ended with a typed line, "ci: 10 passed, 0 failed", which
+       counted nothing.
+     - minor
+     - make ci runs its steps one by one and counts those that passed and
+       failed.
+     - the CI run's last line, and a run with a failing step
+   * - F3
+     - The grade's closure record could not give the congestion of its
+       earlier runs, because each run overwrote the last one's logs.
+     - minor
+     - Each layout run's record keeps its global-route congestion lines and
+       layer adjustments.
+     - runs/compact_02_closure.rst
