@@ -260,7 +260,8 @@ def main():
         lefs = [read_lef(path) for path in arguments.lef or []]
         orders = [read_pin_order(path) for path in arguments.pin_order]
     except ReadError as error:
-        print(f"LEF PIN COMPARE FAIL: {error}")
+        verdict = "PIN ORDER COMPARE" if arguments.order_only else "LEF PIN COMPARE"
+        print(f"{verdict} FAIL: {error}")
         return 1
 
     if arguments.order_only:
