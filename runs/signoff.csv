@@ -3,20 +3,20 @@ bfwc,bench_lanes,3
 bfwc,bench_precoder_cycles,17091
 bfwc,bench_steady_end_ns,118250
 bfwc,bench_steady_start_ns,61286
-bfwc,cell_area_um2,10837.7
+bfwc,cell_area_um2,10789.9
 bfwc,core_area_um2,28028.6
 bfwc,die_area_um2,28955.6
 bfwc,excepted_endpoints,3324
 bfwc,exceptions,11
-bfwc,hold_slack_ns,0.011218
+bfwc,hold_slack_ns,0.015328
 bfwc,lane_cycles_per_precoder,51273
 bfwc,max_delays_ns,11.111
 bfwc,period_ns,1.111
-bfwc,power_mw,94.2893
-bfwc,setup_slack_ns,0.066402
+bfwc,power_mw,94.0946
+bfwc,setup_slack_ns,0.045858
 bfwc,synth_cells,62021
 bfwc,timed_endpoints,47223
-bfwc,wire_length_um,443110
+bfwc,wire_length_um,442615
 bfwc_1g,bench_lanes,3
 bfwc_1g,bench_precoder_cycles,17091
 bfwc_1g,bench_steady_end_ns,106518
