@@ -294,7 +294,7 @@ model-check:
 # layout's.
 CI_A1_CHECKS ?= lock,design,bench
 CI_GRADE_CHECKS ?= lock,design
-CI_PIN_SOURCE = PIN_SOURCE_DEF=$(CURDIR)/$(PLACED_DEF)
+CI_PIN_SOURCE = PIN_SOURCE_DEF=$(PLACED_DEF)
 CI_STEPS ?= ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
   ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
 .PHONY: ci ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
