@@ -40,20 +40,20 @@ bfwc_a1,bench_lanes,3
 bfwc_a1,bench_precoder_cycles,17091
 bfwc_a1,bench_steady_end_ns,118250
 bfwc_a1,bench_steady_start_ns,61286
-bfwc_a1,cell_area_um2,10837.7
+bfwc_a1,cell_area_um2,10789.9
 bfwc_a1,core_area_um2,28028.6
 bfwc_a1,die_area_um2,28955.6
 bfwc_a1,excepted_endpoints,3326
 bfwc_a1,exceptions,11
 bfwc_a1,floor_spare_gates,24
-bfwc_a1,hold_slack_ns,0.010773
+bfwc_a1,hold_slack_ns,0.015328
 bfwc_a1,lane_cycles_per_precoder,51273
 bfwc_a1,max_delays_ns,11.111
 bfwc_a1,period_ns,1.111
-bfwc_a1,pivot_stage_slack_ps,261.6
-bfwc_a1,power_mw,94.2904
-bfwc_a1,setup_slack_ns,0.066402
+bfwc_a1,pivot_stage_slack_ps,279.6
+bfwc_a1,power_mw,94.0953
+bfwc_a1,setup_slack_ns,0.045852
 bfwc_a1,status_spare_gates,12
 bfwc_a1,synth_cells,62126
 bfwc_a1,timed_endpoints,47225
-bfwc_a1,wire_length_um,444717
+bfwc_a1,wire_length_um,444248
