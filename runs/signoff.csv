@@ -57,3 +57,21 @@ bfwc_a1,status_spare_gates,12
 bfwc_a1,synth_cells,62126
 bfwc_a1,timed_endpoints,47225
 bfwc_a1,wire_length_um,444248
+bfwc_compact,bench_lanes,3
+bfwc_compact,bench_precoder_cycles,17091
+bfwc_compact,bench_steady_end_ns,118250
+bfwc_compact,bench_steady_start_ns,61286
+bfwc_compact,cell_area_um2,10854.4
+bfwc_compact,core_area_um2,22334.9
+bfwc_compact,die_area_um2,23162.6
+bfwc_compact,excepted_endpoints,3324
+bfwc_compact,exceptions,11
+bfwc_compact,hold_slack_ns,0.014641
+bfwc_compact,lane_cycles_per_precoder,51273
+bfwc_compact,max_delays_ns,11.111
+bfwc_compact,period_ns,1.111
+bfwc_compact,power_mw,94.3201
+bfwc_compact,setup_slack_ns,0.049144
+bfwc_compact,synth_cells,62021
+bfwc_compact,timed_endpoints,47175
+bfwc_compact,wire_length_um,453400
