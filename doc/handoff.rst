@@ -1,20 +1,23 @@
-Hand-off of BFWC, revisions A0 and A1 and the 1 GHz grade
-=========================================================
+Hand-off of BFWC: A0, A1, the 1 GHz grade and the compact derivative
+=====================================================================
 
 BFWC is handed to chip integration as two revisions of one block: A0, signed off, and A1, the
 next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
 change of A0 from V1 up. The 1 GHz grade bfwc_1g is A0's design at a shorter clock period, laid
-out to fit A0's slot. All three come from one build of this repository. This note says what is
-handed over, how it is built, which spares A1 used and which are left, and the margin that
-each corner keeps. The figures are those of the release 1.1 build (run records signoff-05 and
-signoff-06, and eco-a1 for the change itself), unless a line names another run.
+out to fit A0's slot. The compact derivative bfwc_compact is A0's design at 900 MHz laid out
+again in 80% of A0's die area, with A0's pin order. All four come from one build of this
+repository. This note says what is handed over, how it is built, which spares A1 used and which
+are left, and the margin that each corner keeps. The figures are those of the release 1.3 build
+(run records signoff-16 to signoff-20, runs/signoff_16_release_1_3.rst), unless a line names
+another run.
 
 Views
 -----
 
 `make handoff HANDOFF_REVISION=a0` and `make handoff HANDOFF_REVISION=a1` write the views of
 each revision into build/handoff/a0/ and build/handoff/a1/, from the routed layout that
-`make signoff` built. They are build outputs and are not committed; SHA256SUMS in each folder
+`make signoff` built, and `make handoff-1g` and `make handoff-compact` those of the grade and
+the derivative into build/1g/handoff/1g/ and build/compact/handoff/compact/. They are build outputs and are not committed; SHA256SUMS in each folder
 lists them.
 
 .. list-table::
@@ -97,32 +100,33 @@ Margin left
      - A1
      - Bound
    * - setup, func, SS / TT / FF
-     - 66.4 / 309.7 / 385.3 ps
-     - 66.4 / 310.1 / 384.9 ps
+     - 45.9 / 286.8 / 376.5 ps
+     - 45.9 / 286.9 / 376.3 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 11.2 / 21.7 / 42.3 ps
-     - 10.8 / 22.1 / 42.3 ps
+     - 15.3 / 27.1 / 42.5 ps
+     - 15.3 / 27.2 / 42.6 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 795.0 ps
-     - 261.6 ps
+     - 892.9 ps
+     - 279.6 ps
      - 700 ps in A0, 0 in A1
    * - static IR drop, worst rail, SS
-     - 0.98% (6.2 mV)
-     - 0.98% (6.2 mV)
+     - 0.93% (5.9 mV)
+     - 0.93% (5.9 mV)
      - 3%
    * - router violations, overflow
      - 0, 0
      - 0
      - 0
 
-The thinnest margin is hold at FF. Of the ten worst hold endpoints at FF, six are scan shift
-paths (the worst, 11.2 ps in A0, from scan_in[0] into u_out.next_data[55]), three are SRAM
-inputs (16.2 to 16.8 ps) and two are register port flops fed from reg_wdata and reg_addr
-(20.2 and 20.4 ps); the run record signoff-02 lists them. With so little margin, the parent
-should time these endpoints flat with the block's netlist and SPEF. Routing closed with the stock reserve of a quarter of the tracks on M2 to
-M7, except a tenth on M6, and detailed routing left no violation.
+The thinnest margin is hold at FF. Of the ten worst hold endpoints at FF in A0, as the
+project's timer reads them (`make hold-report`, 17.1 ps at the worst where sign-off reads
+15.3 ps), six are SRAM write data inputs fed from the crossbar's bank registers (17.1 to
+18.6 ps) and four are scan shift paths (18.4 to 18.6 ps). The register port's inputs follow at
+20.2 ps. With so little margin, the parent should time these endpoints flat with the block's
+netlist and SPEF. Routing closed with the stock reserve of a quarter of the tracks on M2 to M7,
+except a tenth on M6, and detailed routing left no violation.
 
 The 1 GHz grade
 ---------------
@@ -185,6 +189,72 @@ as A1's finds the same kinds of cells, and the stage keeps the specification's 7
 reserve for it. At the chip level the grade differs from A0 in
 its clock period, its power and the SRAM power that the drop assumes; the integration notes
 list what the parent must provide.
+
+The compact derivative
+----------------------
+
+The derivative bfwc_compact is A0's synthesized netlist laid out again in a die of
+310.824 x 74.52 um, with A0's pin order (section The compact derivative's pin order). `make
+handoff-compact` writes the same views as for A0 into build/compact/handoff/compact/. Its
+figures come from its sign-off (signoff-19) and its own checks on the same layout (run
+compact-01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - bfwc_compact
+     - A0
+     - Bound
+   * - die, area
+     - 310.824 x 74.52 um, 23,162.6 um2
+     - 348.192 x 83.16 um, 28,955.6 um2
+     - 23,164 um2 for the derivative
+   * - setup, func, SS / TT / FF
+     - 49.1 / 312.6 / 388.8 ps
+     - 45.9 / 286.8 / 376.5 ps
+     - 0
+   * - hold, func, FF / TT / SS
+     - 14.6 / 26.5 / 42.4 ps
+     - 15.3 / 27.1 / 42.5 ps
+     - 0
+   * - setup into the pivot input stage, SS
+     - 838.9 ps
+     - 892.9 ps
+     - 700 ps
+   * - static IR drop, worst rail, SS
+     - 1.07% (6.7 mV)
+     - 0.93% (5.9 mV)
+     - 3%
+   * - power on the workload, SS (SRAMs)
+     - 94.3 mW (78.6 mW)
+     - 94.1 mW (78.6 mW)
+     -
+   * - leakage, SS
+     - 1.77 mW
+     - 1.80 mW
+     -
+   * - LVT and SLVT share of placed cells
+     - 17.2% and 0.0%
+     - 22.4% and 0.0%
+     - SLVT at most 28%
+   * - spares, all unused
+     - 2.51% of cell area, 21 clusters
+     - 2.48% of cell area, 33 clusters
+     - 2 to 3%
+   * - router violations, overflow
+     - 0, 0
+     - 0, 0
+     - 0
+
+The derivative's thinnest margin is hold at FF, on scan shift paths into the lanes' register
+files (12.8 ps at the worst by `make hold-report`, where sign-off reads 14.6 ps). Its spares
+follow A0's rule on the smaller core: 21 clusters of A0's mix with gates within 27.5 um and two
+flops within 24.3 um of every cell, and the pivot cluster beside the pivot input stage, which
+keeps 838.9 ps for a metal-only floor such as A1's. At the chip level the derivative differs
+from A0 in its outline, the places of its north and west pins, its 29 supply straps of each net
+and its IR drop; the integration notes list them.
 
 Timing model check
 ------------------
@@ -445,6 +515,29 @@ It exited 1 with::
 With wgt_ready renamed to wgt_rdy in another copy, it named both pins, each missing from one
 file. A copy cut off after its first 150 lines gave ``LEF PIN COMPARE FAIL:
 build/1g/handoff/bad/bfwc_cut.lef:150: unexpected end of file``.
+
+The compact derivative's pin order
+----------------------------------
+
+The compact derivative keeps A0's pin order in a smaller outline, so its abstract differs from
+A0's in size and in the place of the north and west pins, by design. `make handoff-compare`
+builds its hand-off views too (revision compact, in build/compact/handoff/compact/) and runs
+scripts/lef_pin_compare.py --order-only on A0's pin order table and the derivative's. It
+compares, row by row, each pin's edge, order, name, direction and layer, and leaves out the
+positions. It prints one PASS line, or a FAIL line with the count of differences and the first
+five and exits 1, and it fails on a file that it cannot read or a row that it does not parse.
+
+On the derivative's layout of run compact-01, in a build of commit febb6ed::
+
+    PIN ORDER COMPARE PASS: build/compact/handoff/compact/bfwc_pin_order.rst against build/handoff/a0/bfwc_pin_order.rst: 335 pins in the same order, edge, direction and layer on the north, south, west edges
+
+The check was seen to fail on a bad input. In a copy of the derivative's table with the names
+of north rows 5 and 6 swapped, and everything else unchanged, it exited 1 with::
+
+    PIN ORDER COMPARE FAIL: build/compact/handoff/bad/bfwc_pin_order_swapped.rst against build/handoff/a0/bfwc_pin_order.rst: 2 differences: pin order row north 5 csi_data[4] input M5 against north 5 csi_data[13] input M5 | pin order row north 6 csi_data[13] input M5 against north 6 csi_data[4] input M5
+
+A copy cut off after its first 150 lines, inside the table, failed with ``the pin table has 2
+rules, expected 3``.
 
 What rests on estimates
 -----------------------

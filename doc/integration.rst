@@ -195,3 +195,28 @@ build/1g/handoff/1g/). At the chip level it differs from A0 in these ways:
 
 Figures that involve the SRAMs rest on a typical-only SRAM model and are
 estimates.
+
+Compact derivative bfwc_compact
+-------------------------------
+
+The compact derivative is A0's design at 900 MHz in a smaller outline, for a
+strip that leaves the block at most 80% of A0's die area. It has A0's ports,
+clocks, port budgets, registers and behaviour, and its own cells, placement,
+clock trees, wiring and hand-off views (`make handoff-compact`, in
+build/compact/handoff/compact/). At the chip level it differs from A0 in
+these ways:
+
+- The die is 310.824 x 74.52 um (23,162.6 um2) instead of 348.192 x 83.16 um,
+  with the core 1.08 um inside it on every side as in A0.
+- Every pin keeps A0's edge, layer and order. The 67 north pins keep their x
+  on M5, at the new north edge, and the 147 south pins keep their place. The
+  121 west pins on M4 are spread again over the shorter edge, in A0's order,
+  from 2.124 um to 72.492 um, at least 0.096 um apart. The derivative's own
+  pin order lists every place (build/compact/handoff/compact/bfwc_pin_order.rst),
+  and `make handoff-compare` checks its order, edges, directions and layers
+  against A0's.
+- VDD and VSS have 29 M7 straps each instead of 32, at A0's width, pitch and
+  first place, from 1.071 um to 73.449 um in y. The first VSS strap lies at
+  x = 2.808 to 3.352 um and the last at 305.208 to 305.752 um, and each VDD
+  strap lies 0.128 um east of a VSS strap. The chip grid must connect to all
+  58.

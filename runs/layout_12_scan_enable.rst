@@ -69,5 +69,67 @@ The flow's own routed timing with the sign-off constraints, func, setup at SS an
 The routed worst paths afterwards are u_out.scale to u_out.m1_upper (A0), a lane's product
 alignment (u_lane[0].u_unit.product_re to aligned_re, the grade) and the pivot's square
 (u_pivot.square_x to partial_high, the derivative). A0's setup margin fell by 17 ps, within
-its flow's 20 ps repair margin, and the grade's rose by 17 ps. The new figures and sign-offs
-are recorded with release 1.3.
+its flow's 20 ps repair margin, and the grade's rose by 17 ps.
+
+Sign-off
+--------
+
+A0 and A1 were signed off again on the new layouts, with --record (signoff-12 and signoff-13),
+and the grade on its own (signoff-15):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A0, signoff-09
+     - A0, signoff-12
+     - A1, signoff-13
+   * - verdict
+     - PASS
+     - PASS
+     - OPEN (frozen layer/M1, 81 vias)
+   * - setup, func, SS / TT / FF
+     - +66.4 / +309.7 / +385.3 ps
+     - +45.9 / +286.8 / +376.5 ps
+     - +45.9 / +286.9 / +376.3 ps
+   * - hold, func, FF / TT / SS
+     - +11.2 / +21.7 / +42.3 ps
+     - +15.3 / +27.1 / +42.5 ps
+     - +15.3 / +27.2 / +42.6 ps
+   * - clock skew, port skew
+     - 26.0 ps, 14.1 ps
+     - 49.2 ps, 33.8 ps
+     - 49.2 ps, 33.8 ps
+   * - static IR drop, worst rail
+     - 0.98%
+     - 0.93% (5.9 mV)
+     - 0.93% (5.9 mV)
+   * - power on the workload, SS
+     - 94.3 mW
+     - 94.1 mW
+     - 94.1 mW
+   * - setup into the pivot input stage, SS
+     - 795.0 ps
+     - 892.9 ps
+     - 279.6 ps (A1's goal: not negative)
+
+The grade was signed off again on grade-08 with --record (signoff-15): SIGNOFF PASS, setup
++52.1 ps at SS (release 1.2: +29.6 ps), hold +17.5 ps at FF (+18.4 ps), clock and port skew
+22.4 and 13.0 ps (28.1 and 16.5 ps), 104.7 mW, IR drop 1.03%, and 782.0 ps into the pivot input
+stage (754.7 ps). How much of the grade's 22.5 ps of setup came from repairs no longer
+spent on the scan_en path, and how much from the placement's own variation, was not separated.
+
+All three passed their own checks. A1's change used the same spares by kind as before (24 gates
+for the floor, 12 gates and spare_30's flop for the FLOOR bit, 2,611 spare cells left in 33
+clusters), and its frozen check's layer/M1 item counted 81 new V1 vias instead of 82, which
+stays open with its 'tool:' reason.
+
+A0's clock skew grew from 26.0 to 49.2 ps and its port skew from 14.1 to 33.8 ps, both within
+the sign-off command's clock check. The tree builder placed the SRAMs' clock pins later on the
+new placement (434.7 to 467.9 ps at SS, against a mean register arrival of 424.8 ps, where
+release 1.2 had 412.3 to 433.7 ps against 402.8 ps), and a crossbar port register,
+u_xbar.private_bank_q[6], now lies 35.4 ps from the mean. The flow's -max_skew of 30 ps bounds
+the tree's own skew, which was 9.5 ps, and not the arrival spread that routing adds. This was
+not mended: every target holds, and the change of the layout was a side effect of the
+constraint.

@@ -39,3 +39,10 @@ signoff-08,sign-off of the 1 GHz grade on grade-07 (commit 59777f7),0.030,0.000,
 signoff-09,release 1.2 build sign-off of A0 (commit 4e80cb3),0.066,0.000,0.011,0,0,15153,signoff_09_release_1_2.rst
 signoff-10,release 1.2 build sign-off of A1 (commit 4e80cb3),0.066,0.000,0.011,0,0,15153,signoff_09_release_1_2.rst
 signoff-11,release 1.2 build sign-off of the 1 GHz grade (commit 4e80cb3),0.030,0.000,0.018,0,0,15353,signoff_09_release_1_2.rst
+layout-14,routed and extracted (scan_en held to each clock's budget in the flow),0.038,0.000,0.017,0,0,15105,layout_12_scan_enable.rst
+grade-08,1 GHz routed and extracted (scan_en held to each clock's budget in the flow),0.038,0.000,0.020,0,0,15318,layout_12_scan_enable.rst
+compact-01,compact derivative routed and extracted (A0's floorplan in 310.824 x 74.52 um),0.042,0.000,0.013,0,0,15152,compact_02_closure.rst
+signoff-12,sign-off of A0 on layout-14,0.046,0.000,0.015,0,0,15105,layout_12_scan_enable.rst
+signoff-13,sign-off of A1 made from layout-14 (frozen layer/M1 open),0.046,0.000,0.015,0,0,15105,layout_12_scan_enable.rst
+signoff-14,sign-off of the compact derivative on compact-01,0.049,0.000,0.015,0,0,15152,compact_02_closure.rst
+signoff-15,sign-off of the 1 GHz grade on grade-08,0.052,0.000,0.018,0,0,15318,layout_12_scan_enable.rst

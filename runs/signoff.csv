@@ -21,21 +21,21 @@ bfwc_1g,bench_lanes,3
 bfwc_1g,bench_precoder_cycles,17091
 bfwc_1g,bench_steady_end_ns,106518
 bfwc_1g,bench_steady_start_ns,55244
-bfwc_1g,cell_area_um2,11037.7
+bfwc_1g,cell_area_um2,11002.7
 bfwc_1g,core_area_um2,28028.6
 bfwc_1g,die_area_um2,28955.6
 bfwc_1g,excepted_endpoints,3322
 bfwc_1g,exceptions,11
-bfwc_1g,hold_slack_ns,0.018407
+bfwc_1g,hold_slack_ns,0.017549
 bfwc_1g,lane_cycles_per_precoder,51273
 bfwc_1g,max_delays_ns,11
 bfwc_1g,period_ns,1
-bfwc_1g,power_mw,104.834
+bfwc_1g,power_mw,104.697
 bfwc_1g,precoder_time_ns,17091
-bfwc_1g,setup_slack_ns,0.02963
+bfwc_1g,setup_slack_ns,0.052055
 bfwc_1g,synth_cells,62643
 bfwc_1g,timed_endpoints,47222
-bfwc_1g,wire_length_um,454839
+bfwc_1g,wire_length_um,463376
 bfwc_a1,bench_lanes,3
 bfwc_a1,bench_precoder_cycles,17091
 bfwc_a1,bench_steady_end_ns,118250
