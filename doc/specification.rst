@@ -1211,10 +1211,13 @@ Targets
      - 52%, aspect ratio at least 4
 
 These are A0's and A1's targets. The 1 GHz grade's differ as section
-`Speed grade bfwc_1g`_ gives.
+`Speed grade bfwc_1g`_ gives. The compact derivative keeps them all but the
+outline: its die is at most 23,164 um2, and its starting utilization is its
+own planned figure, as section `Compact derivative bfwc_compact`_ gives.
 
-signoff/bfwc.limits.toml and signoff/bfwc_1g.limits.toml hold the targets that
-the sign-off command judges.
+signoff/bfwc.limits.toml, signoff/bfwc_1g.limits.toml and
+signoff/bfwc_compact.limits.toml hold the targets that the sign-off command
+judges.
 Project scripts measure the rest. Timing figures that involve the SRAMs rest
 on a typical-only SRAM model and are estimates.
 
