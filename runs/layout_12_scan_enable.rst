@@ -71,6 +71,23 @@ alignment (u_lane[0].u_unit.product_re to aligned_re, the grade) and the pivot's
 (u_pivot.square_x to partial_high, the derivative). A0's setup margin fell by 17 ps, within
 its flow's 20 ps repair margin, and the grade's rose by 17 ps.
 
+Global route
+------------
+
+Both layouts applied the same layer adjustments, and their last global routes, after the
+repairs, ended with no edge short of tracks (5_1_grt logs of layout-14 and grade-08)::
+
+    layout-14  [INFO LPN-0155] Adjustments of layers: M2 25%, M3 25%, M4 25%, M5 25%, M6 10%, M7 25%.
+    layout-14  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    layout-14  Total          3819695        769345           20.14%             1 /  0 /  1
+    layout-14  [INFO GRT-9011] Tightest area (117.4, 73.0) (119.7, 75.2) um: 121% of what detailed routing can fill; 2.7% of the die is above 100%.
+    grade-08   [INFO LPN-0155] Adjustments of layers: M2 25%, M3 25%, M4 25%, M5 25%, M6 10%, M7 25%.
+    grade-08   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+    grade-08   Total          3819491        804055           21.05%             0 /  0 /  0
+    grade-08   [INFO GRT-9011] Tightest area (107.2, 75.2) (109.4, 77.5) um: 120% of what detailed routing can fill; 2.6% of the die is above 100%.
+
+Detailed routing left no violation in either.
+
 Sign-off
 --------
 
