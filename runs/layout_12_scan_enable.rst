@@ -28,8 +28,9 @@ scan_en path crosses between the clocks any more. The worst scan_en paths are::
 Effect on the layouts
 ---------------------
 
-The change moves every layout, because the placer and the repairs weigh nets by their
-slack. Each configuration was built again from the same commit with the old constraints
+The synthesized netlists of A0, A1 and the grade are release 1.2's, byte for byte, because
+synthesis reads the functional constraints and not the flow's. The change moves every layout,
+because the placer and the repairs weigh nets by their slack. Each configuration was built again from the same commit with the old constraints
 restored: A0's routed DEF then equals release 1.2's byte for byte (SHA-256 3ad4c472…), and so
 does the grade's (a8508524…), so the new constraints alone made the difference. A1 is made
 again from A0's new layout by its script (make a1), which found and used the spares it needs
