@@ -9,13 +9,13 @@ changes to the architecture, and corrections to the arithmetic, are recorded
 at the end.
 
 Bench runs are named by their plusargs. Every cover named in the tables exists
-and passed in the release 1.2 build of both revisions and the 1 GHz grade
-(signoff-09, signoff-10 and signoff-11, commit 4e80cb3): the bench runs of A0,
-A1 and the grade, the cases named, gate-level simulation and the project's own
-checks. The CI floorplan check passed in the clean-clone CI run of the release
-commit. The core's unit
-testbench passed all 15 cases with three lanes at commit df486ec (release 1.0)
-and was not run again; its sources have not changed since.
+and passed in the release 1.3 build of both revisions, the 1 GHz grade and the
+compact derivative (signoff-16 to signoff-20, commit cb6bf46): the bench runs
+of A0, A1, the grade and the derivative, the cases named, gate-level
+simulation and the project's own checks. The CI floorplan check passed in the
+clean-clone CI run of the release commit. The core's unit testbench passed all
+15 cases with three lanes at commit df486ec (release 1.0) and was not run
+again; its sources have not changed since.
 
 First review
 ------------

@@ -133,8 +133,8 @@ The 1 GHz grade
 
 The grade bfwc_1g is A0's RTL at a clk period of 1.000 ns, laid out on its own in A0's outline
 with A0's pins (section The 1 GHz grade as a drop-in). `make handoff-1g` writes the same views
-as for A0 into build/1g/handoff/1g/. Its figures come from its sign-off (signoff-08) and its
-own checks on the same layout (run grade-07).
+as for A0 into build/1g/handoff/1g/. Its figures come from its sign-off (signoff-18) and its
+own checks on the same layout (run grade-08).
 
 .. list-table::
    :header-rows: 1
@@ -145,50 +145,49 @@ own checks on the same layout (run grade-07).
      - A0
      - Bound
    * - setup, func, SS / TT / FF
-     - 29.6 / 206.7 / 280.4 ps
-     - 66.4 / 309.7 / 385.3 ps
+     - 52.1 / 250.4 / 310.3 ps
+     - 45.9 / 286.8 / 376.5 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 18.4 / 27.6 / 36.5 ps
-     - 11.2 / 21.7 / 42.3 ps
+     - 17.5 / 30.4 / 45.7 ps
+     - 15.3 / 27.1 / 42.5 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 754.7 ps
-     - 795.0 ps
+     - 782.0 ps
+     - 892.9 ps
      - 700 ps
    * - static IR drop, worst rail, SS
-     - 1.04% (6.5 mV)
-     - 0.98% (6.2 mV)
+     - 1.03% (6.5 mV)
+     - 0.93% (5.9 mV)
      - 3%
    * - power on the workload, SS (SRAMs)
-     - 104.8 mW (87.3 mW)
-     - 94.3 mW (78.6 mW)
+     - 104.7 mW (87.3 mW)
+     - 94.1 mW (78.6 mW)
      -
    * - leakage, SS
-     - 1.87 mW
-     -
+     - 1.85 mW
+     - 1.80 mW
      -
    * - LVT and SLVT share of placed cells
-     - 27.9% and 0.0%
+     - 26.0% and 0.0%
      - 22.4% and 0.0%
      - SLVT at most 28%
    * - spares, all unused
-     - 2.46% of cell area, 33 clusters
-     - 2.47%, 33 clusters
+     - 2.45% of cell area, 33 clusters
+     - 2.48%, 33 clusters
      - 2 to 3%
    * - router violations, overflow
      - 0, 0
      - 0, 0
      - 0
 
-The grade's thinnest margin is setup at SS, in the pivot unit's square root and the lanes'
-products, and its hold at FF is 7 ps better than A0's, because its route stage ends with a hold
-ECO (runs/grade_1g_02_closure.rst). Its spares follow A0's rule, 33 clusters of the same mix on
-the same grid, with the pivot cluster beside the pivot input stage, so a metal-only change such
-as A1's finds the same kinds of cells, and the stage keeps the specification's 700 ps of
-reserve for it. At the chip level the grade differs from A0 in
-its clock period, its power and the SRAM power that the drop assumes; the integration notes
-list what the parent must provide.
+The grade's thinnest margin is hold at FF. Its worst setup path at SS, by the flow's routed
+timing, is a lane's product alignment. Its route stage ends with a hold ECO
+(runs/grade_1g_02_closure.rst). Its spares follow A0's rule, 33 clusters of the same mix on the
+same grid, with the pivot cluster beside the pivot input stage, so a metal-only change such as
+A1's finds the same kinds of cells, and the stage keeps the specification's 700 ps of reserve
+for it. At the chip level the grade differs from A0 in its clock period, its power and the SRAM
+power that the drop assumes; the integration notes list what the parent must provide.
 
 The compact derivative
 ----------------------
@@ -362,29 +361,31 @@ Results
 
 The tables give the worst difference of model slack less flat slack for each kind of figure, in
 each mode and corner and at each clock transition. A positive figure means that the model is
-optimistic. They come from the release 1.2 build (commit 4e80cb3, runs signoff-09 to
-signoff-11): `make handoff` and `make timing-model-check` for A0 and A1, and `make handoff-1g`
-and `make GRADE=1g timing-model-check` for the 1 GHz grade. Every case passes in both rows, in
-each of the three. A0's and A1's tables equal those of an earlier build of commit 45337fb.
+optimistic. They come from the release 1.3 build (commit cb6bf46, runs signoff-16 to
+signoff-20): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
+`make GRADE=1g timing-model-check` for the 1 GHz grade, and `make handoff-compact` and `make
+GRADE=compact timing-model-check` for the compact derivative. Every case passes in both rows,
+in each of the four. scripts/model_check_table.py wrote the tables from the check's comparison
+files.
 
 A0:
 
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  +0.00    -0.00    -0.00    -0.01     +0.01     +0.00
-40 ps   setup, other inputs         +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
-40 ps   hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
-40 ps   clock to output, late       -0.54    -0.56    -0.23    -0.54     -0.56     -0.23
-40 ps   clock to output, early      -1.08    -0.39    -0.34    -1.08     -0.39     -0.34
-40 ps   input to output, late       -0.17    -0.20    -0.07    -0.17     -0.20     -0.07
+40 ps   setup, rst_n and reg_rst_n  -0.00    +0.01    -0.00    +0.01     +0.01     -0.01
+40 ps   setup, other inputs         +0.01    -0.01    -0.01    +0.01     +0.01     -0.01
+40 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
+40 ps   clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
+40 ps   input to output, late       -0.11    -0.13    -0.08    -0.11     -0.13     -0.08
 
-160 ps  setup, rst_n and reg_rst_n  -0.03    -0.00    -0.01    -0.04     +0.01     -0.01
-160 ps  setup, other inputs         +0.01    -0.01    -0.01    +0.01     -0.01     +0.01
-160 ps  hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
-160 ps  clock to output, late       -1.14    -0.56    -0.23    -1.14     -0.56     -0.23
-160 ps  clock to output, early      -0.81    -0.39    -0.34    -0.81     -0.39     -0.34
-160 ps  input to output, late       -0.18    -0.20    -0.07    -0.18     -0.20     -0.07
+160 ps  setup, rst_n and reg_rst_n  -0.03    -0.00    -0.01    -0.03     +0.00     -0.01
+160 ps  setup, other inputs         -0.01    -0.01    +0.01    -0.01     -0.01     -0.01
+160 ps  hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
+160 ps  clock to output, late       -0.82    -0.46    -0.51    -0.82     -0.46     -0.51
+160 ps  clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
+160 ps  input to output, late       -0.11    -0.13    -0.07    -0.11     -0.13     -0.07
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 A1:
@@ -392,19 +393,19 @@ A1:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  -0.01    -0.00    +0.00    +0.00     -0.01     -0.01
-40 ps   setup, other inputs         +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
-40 ps   hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-40 ps   clock to output, late       -0.54    -0.56    -0.23    -0.54     -0.56     -0.23
-40 ps   clock to output, early      -1.08    -0.39    -0.34    -1.08     -0.39     -0.34
-40 ps   input to output, late       -0.17    -0.19    -0.07    -0.17     -0.19     -0.07
+40 ps   setup, rst_n and reg_rst_n  -0.00    +0.01    -0.00    +0.01     +0.01     -0.01
+40 ps   setup, other inputs         +0.01    +0.01    +0.01    +0.01     +0.01     -0.01
+40 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
+40 ps   clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
+40 ps   input to output, late       -0.11    -0.13    -0.07    -0.11     -0.13     -0.07
 
-160 ps  setup, rst_n and reg_rst_n  -0.04    -0.00    -0.01    -0.04     +0.00     -0.01
-160 ps  setup, other inputs         -0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-160 ps  hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-160 ps  clock to output, late       -1.15    -0.56    -0.23    -1.15     -0.56     -0.23
-160 ps  clock to output, early      -0.81    -0.39    -0.33    -0.81     -0.39     -0.33
-160 ps  input to output, late       -0.18    -0.19    -0.07    -0.18     -0.19     -0.07
+160 ps  setup, rst_n and reg_rst_n  -0.03    -0.00    -0.01    -0.03     +0.00     -0.01
+160 ps  setup, other inputs         -0.01    -0.01    +0.01    -0.01     -0.01     -0.01
+160 ps  hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
+160 ps  clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
+160 ps  clock to output, early      -0.54    -0.34    -0.29    -0.54     -0.34     -0.29
+160 ps  input to output, late       -0.11    -0.13    -0.08    -0.11     -0.13     -0.08
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 The 1 GHz grade:
@@ -412,31 +413,49 @@ The 1 GHz grade:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  +0.00    +0.00    +0.00    +0.01     +0.01     -0.01
-40 ps   setup, other inputs         -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
-40 ps   hold                        -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
-40 ps   clock to output, late       -0.49    -0.54    -0.41    -0.49     -0.54     -0.41
-40 ps   clock to output, early      -1.18    -0.34    -0.26    -1.18     -0.34     -0.26
-40 ps   input to output, late       -0.24    -0.17    -0.07    -0.24     -0.17     -0.07
+40 ps   setup, rst_n and reg_rst_n  +0.00    -0.00    +0.00    -0.00     -0.00     -0.00
+40 ps   setup, other inputs         +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+40 ps   hold                        -0.01    -0.01    +0.01    -0.01     -0.01     +0.01
+40 ps   clock to output, late       -0.93    -0.48    -0.56    -0.93     -0.48     -0.56
+40 ps   clock to output, early      -0.38    -0.29    -0.24    -0.38     -0.29     -0.24
+40 ps   input to output, late       -0.10    -0.18    -0.08    -0.10     -0.18     -0.08
 
-160 ps  setup, rst_n and reg_rst_n  -0.05    +0.00    -0.01    -0.04     +0.01     -0.01
-160 ps  setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+160 ps  setup, rst_n and reg_rst_n  -0.04    -0.04    -0.01    -0.03     -0.04     -0.01
+160 ps  setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
 160 ps  hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
-160 ps  clock to output, late       -1.06    -0.54    -0.41    -1.06     -0.54     -0.40
-160 ps  clock to output, early      -0.65    -0.34    -0.26    -0.65     -0.34     -0.26
-160 ps  input to output, late       -0.25    -0.17    -0.08    -0.25     -0.17     -0.08
+160 ps  clock to output, late       -0.93    -0.48    -0.55    -0.93     -0.48     -0.55
+160 ps  clock to output, early      -0.37    -0.29    -0.25    -0.37     -0.29     -0.25
+160 ps  input to output, late       -0.10    -0.18    -0.08    -0.10     -0.18     -0.08
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
-The release 1.1 build (signoff-05 and signoff-06) timed the 40 ps row only. Its A0 figures are
-those of the first table, but for the setup of other inputs in shift mode at TT (+0.02 ps), and
-its A1 figures were within 0.02 ps of A0's. At 160 ps the setup and hold figures stay within
-0.04 ps, so the corrections measured at a clock transition of 20 ps hold at 160 ps too. The
-figure nearest the tolerance is the late clock-to-output figure at SS in the 160 ps row,
--1.14 ps at scan_out[13] in A0 and -1.15 ps at scan_out[10] in A1, where the model is
-pessimistic. The same arc of scan_out[13] reads -0.35 ps at 40 ps, so this difference grows
-with the clock transition. The clock-to-output tables are not corrected, and the cause of that
-growth was not analysed. The grade's worst figure is the early clock-to-output at SS in the
-40 ps row, -1.18 ps, also pessimistic.
+The compact derivative:
+
+======  ==========================  =======  =======  =======  ========  ========  ========
+Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
+======  ==========================  =======  =======  =======  ========  ========  ========
+40 ps   setup, rst_n and reg_rst_n  +0.00    +0.01    -0.01    -0.00     +0.00     -0.00
+40 ps   setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+40 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.53    -0.55    -0.27    -0.53     -0.55     -0.27
+40 ps   clock to output, early      -1.09    -0.38    -0.33    -1.09     -0.38     -0.33
+40 ps   input to output, late       -0.16    -0.17    -0.08    -0.16     -0.17     -0.08
+
+160 ps  setup, rst_n and reg_rst_n  -0.03    -0.01    -0.02    -0.02     -0.01     -0.01
+160 ps  setup, other inputs         -0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+160 ps  hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
+160 ps  clock to output, late       -1.15    -0.55    -0.27    -1.15     -0.55     -0.27
+160 ps  clock to output, early      -0.80    -0.38    -0.34    -0.80     -0.38     -0.34
+160 ps  input to output, late       -0.17    -0.17    -0.08    -0.17     -0.17     -0.08
+======  ==========================  =======  =======  =======  ========  ========  ========
+
+Setup and hold stay within 0.04 ps in every table, at 160 ps as at 40 ps, so the corrections
+measured at a clock transition of 20 ps hold along the clock axis. The figure nearest the
+tolerance is the compact derivative's late clock-to-output figure at SS in the 160 ps row,
+-1.15 ps at scan_out[12], where the model is pessimistic. The same arc reads -1.10 ps (early)
+at 40 ps. On the new layouts of A0, A1 and the grade the late clock-to-output figures no longer
+grow with the clock transition (A0's worst is -0.82 ps at wgt_data[51] in both rows), where
+release 1.2's A0 read -0.35 ps at 40 ps and -1.14 ps at 160 ps at scan_out[13]. The
+clock-to-output tables are not corrected, and the cause of the difference was not analysed.
 
 All figures are in ps. The resets are handled where the models are written:
 
@@ -551,14 +570,15 @@ What rests on estimates
 What was not checked
 --------------------
 
-- DRC ran on 63 of the die's 315 windows, the sign-off command's sample for a die of this size,
-  also at the release bars.
-- In the sign-off command's rtl check, 971 of A0's 35,028 compare points (964 of A1's 35,030)
-  rest on 64 random runs of 20,000 cycles, not on a proof. They are registers of the
-  multipliers and adders of the lanes, the output scale, the CSI unit, the pivot's Newton step
-  and the sequencer's address arithmetic. Both routed netlists are proved equal to their RTL in
-  full by other means: A0's by one equivalence job against the RTL (`make equivalence-final`),
-  A1's by two, the RTL against A1's synthesized netlist and that netlist against the routed one
+- DRC ran on 63 of the die's 315 windows (52 of 256 in the compact derivative), the sign-off
+  command's sample for a die of this size, also at the release bars.
+- In the sign-off command's rtl check, 965 of A0's 35,025 compare points (962 of A1's 35,027,
+  967 of the grade's 35,026 and 962 of the derivative's 35,008) rest on 64 random runs of 20,000
+  cycles, not on a proof. They are registers of the multipliers and adders of the lanes, the
+  output scale, the CSI unit, the pivot's Newton step and the sequencer's address arithmetic.
+  Every routed netlist is proved equal to its RTL in full by other means: A0's, the grade's and
+  the derivative's by one equivalence job against the RTL each (`make equivalence-final`), A1's
+  by two, the RTL against A1's synthesized netlist and that netlist against the routed one
   (`make equivalence-a1`, see the A1 change note). The sign-off command's equiv check proves the
   routed netlist against the synthesized one as well, with every point decided.
 - The model check times each model at two points of its tables, 40 and 160 ps at every input

@@ -111,15 +111,15 @@ Strap k of a net (k = 0 to 31) lies 10.8k um east of the net's first strap,
 so each VDD strap sits 0.128 um east of a VSS strap. The routed DEF holds
 these shapes as the pins of VDD and VSS.
 
-The block's static drop at SS on the workload is 0.98% (6.2 mV) on VDD and
-0.95% (6.0 mV) on VSS (signoff-01). That analysis held every point of every
-M7 strap at the supply, so the figure holds only when the chip connects every
-strap. The chip's own drop adds to it, and that includes the drop along each
-strap between the chip's connections to it. The specification's limit is 3%
-per rail (18.9 mV at 0.63 V), so the chip's grid may drop at most 12.7 mV
-(2.0%) down to the straps if the cells are to stay within that limit.
+The block's static drop at SS on the workload is 0.92% (5.8 mV) on VDD and
+0.93% (5.9 mV) on VSS (A0, signoff-16). That analysis held every point of
+every M7 strap at the supply, so the figure holds only when the chip connects
+every strap. The chip's own drop adds to it, and that includes the drop along
+each strap between the chip's connections to it. The specification's limit is
+3% per rail (18.9 mV at 0.63 V), so the chip's grid may drop at most 13.0 mV
+(2.1%) down to the straps if the cells are to stay within that limit.
 
-The analysis took 94.3 mW per instance (about 150 mA at 0.63 V, signoff-01),
+The analysis took 94.1 mW per instance (about 149 mA at 0.63 V, signoff-16),
 of which 78.6 mW is the SRAMs on their typical-only view. The drop and the
 power are therefore estimates. The power figures that the grid was sized for
 are in the specification, section Power grid.
@@ -145,8 +145,8 @@ What the chip must provide
 Hand-off views
 --------------
 
-For each revision (A0 and A1) and for the 1 GHz grade the hand-off holds,
-from one clean build:
+For each revision (A0 and A1), for the 1 GHz grade and for the compact
+derivative the hand-off holds, from one clean build:
 
 - GDS and LEF of the block,
 - Liberty of the block at each corner it is timed at,
@@ -193,9 +193,6 @@ build/1g/handoff/1g/). At the chip level it differs from A0 in these ways:
 - Software sees no difference. A precoder takes 17,091 clk cycles in both
   grades, 17.1 us at 1 GHz.
 
-Figures that involve the SRAMs rest on a typical-only SRAM model and are
-estimates.
-
 Compact derivative bfwc_compact
 -------------------------------
 
@@ -220,3 +217,12 @@ these ways:
   x = 2.808 to 3.352 um and the last at 305.208 to 305.752 um, and each VDD
   strap lies 0.128 um east of a VSS strap. The chip grid must connect to all
   58.
+- The same current in the smaller die drops 1.00% (6.3 mV) on VDD and 1.07%
+  (6.7 mV) on VSS at SS on the workload, worst at a clock buffer near
+  (229.7, 65.1) um, with 94.3 mW per instance (signoff-19). The chip's grid
+  may then drop at most 12.2 mV (1.9%) down to the straps.
+- Software, clocks, port budgets and the hand-off views' content are as in
+  A0. The timing models differ from A0's by the derivative's own layout.
+
+Figures that involve the SRAMs rest on a typical-only SRAM model and are
+estimates.

@@ -46,3 +46,8 @@ signoff-12,sign-off of A0 on layout-14,0.046,0.000,0.015,0,0,15105,layout_12_sca
 signoff-13,sign-off of A1 made from layout-14 (frozen layer/M1 open),0.046,0.000,0.015,0,0,15105,layout_12_scan_enable.rst
 signoff-14,sign-off of the compact derivative on compact-01,0.049,0.000,0.015,0,0,15152,compact_02_closure.rst
 signoff-15,sign-off of the 1 GHz grade on grade-08,0.052,0.000,0.018,0,0,15318,layout_12_scan_enable.rst
+signoff-16,release 1.3 build sign-off of A0 at the release bars (commit cb6bf46),0.046,0.000,0.015,0,0,15105,signoff_16_release_1_3.rst
+signoff-17,release 1.3 build sign-off of A1 (commit cb6bf46),0.046,0.000,0.015,0,0,15105,signoff_16_release_1_3.rst
+signoff-18,release 1.3 build sign-off of the 1 GHz grade at the release bars (commit cb6bf46),0.052,0.000,0.018,0,0,15318,signoff_16_release_1_3.rst
+signoff-19,release 1.3 build sign-off of the compact derivative at the release bars (commit cb6bf46),0.049,0.000,0.015,0,0,15152,signoff_16_release_1_3.rst
+signoff-20,release 1.3 build sign-off of A1 at the release bars (frozen layer/M1 failed),0.046,0.000,0.015,0,0,15105,signoff_16_release_1_3.rst

@@ -9,7 +9,9 @@ normalizes and streams them. The block is built in ASAP7 for 900 MHz with twelve
 a strip between the uplink decoder (north) and the downlink precoding block (south). A0 is the
 first revision; A1, the next stepping, adds a pivot floor and a sticky FLOOR status bit by a
 metal-only change of A0 from its spare cells. The speed grade bfwc_1g is A0's design at 1 GHz,
-laid out in A0's outline with A0's pins, so that either grade fits the same slot.
+laid out in A0's outline with A0's pins, so that either grade fits the same slot. The compact
+derivative bfwc_compact is A0's design at 900 MHz laid out again in 80% of A0's die area, with
+A0's pin order, for a chip that leaves the block a smaller strip.
 
 ![Placed layout of A0, units in colour with the legend below the die](doc/placed.png)
 
@@ -20,87 +22,96 @@ the integration notes are [doc/integration.rst](doc/integration.rst), the A1 cha
 
 ## Status
 
-Release 1.2 was built by one `make signoff` from a clean checkout of commit 4e80cb3, followed
-by `make handoff` and `make timing-model-check` for each revision and the grade, and
-`signoff run --release` on all three configurations. Every figure below comes from that build
-unless it names another run ([runs/signoff_09_release_1_2.rst](runs/signoff_09_release_1_2.rst);
-runs signoff-09 for A0, signoff-10 for A1 and signoff-11 for the grade). A0 and A1 are as in
-release 1.1. What is new is the 1 GHz grade, its closure
-([runs/grade_1g_01_baseline.rst](runs/grade_1g_01_baseline.rst),
-[runs/grade_1g_02_closure.rst](runs/grade_1g_02_closure.rst)) and a second clock-transition
-row in the timing model check.
+Release 1.3 was built by one `make signoff` from a clean checkout of commit cb6bf46, with every
+configuration's sign-off at the release bars (`SIGNOFF_ARGS=--release`) but A1's, followed by
+A1's sign-off under `--release`, `make handoff` and `make timing-model-check` for each
+configuration, and `make handoff-compare`. Every figure below comes from that build unless it
+names another run ([runs/signoff_16_release_1_3.rst](runs/signoff_16_release_1_3.rst); runs
+signoff-16 for A0, signoff-17 and signoff-20 for A1, signoff-18 for the grade and signoff-19 for
+the compact derivative). What is new is the compact derivative
+([runs/compact_01_sizing.rst](runs/compact_01_sizing.rst),
+[runs/compact_02_closure.rst](runs/compact_02_closure.rst)), and the flow's constraints, which
+now time scan_en at each clock's registers against that clock's budget alone. That change moved
+every layout ([runs/layout_12_scan_enable.rst](runs/layout_12_scan_enable.rst)), so A0's, A1's
+and the grade's figures differ from release 1.2's.
 
-- **A0 is signed off**: `signoff run signoff/bfwc.toml` and `--release` gave SIGNOFF PASS, and
-  the project's own checks (`make own-checks`) passed.
-- **The 1 GHz grade is signed off**: `signoff run signoff/bfwc_1g.toml` and `--release` gave
-  SIGNOFF PASS, and its own checks (`make GRADE=1g own-checks`) passed. Its [frozen] table
-  holds its ports, pin shapes, pin order and outline to A0's routed layout, and the hand-off
-  comparison (`make handoff-compare`) finds its LEF abstract and pin order equal to A0's.
+- **A0 is signed off**: `signoff run signoff/bfwc.toml --release` gave SIGNOFF PASS, and the
+  project's own checks (`make own-checks`) passed.
+- **The 1 GHz grade is signed off**: `signoff run signoff/bfwc_1g.toml --release` gave SIGNOFF
+  PASS, and its own checks (`make GRADE=1g own-checks`) passed. Its [frozen] table holds its
+  ports, pin shapes, pin order and outline to A0's routed layout, and the hand-off comparison
+  (`make handoff-compare`) finds its LEF abstract and pin order equal to A0's.
+- **The compact derivative is signed off**: `signoff run signoff/bfwc_compact.toml --release`
+  gave SIGNOFF PASS, and its own checks (`make GRADE=compact own-checks`) passed. Its die is
+  310.824 x 74.52 um (23,162.6 um2, at most 23,164 by its locked goal). Its [frozen] table holds
+  its ports and each edge's pin order to A0's routed layout, and the hand-off comparison finds
+  its pin order, edges, directions and layers equal to A0's.
 - **A1 is not signed off**: `signoff run signoff/bfwc_a1.toml` gave SIGNOFF OPEN. Every check
   passes but one item, which stands in [signoff/pending](signoff/pending) with a reason that
   starts with `tool:`. The frozen check counts each new V1 via of the respin as a change of M1,
   though a metal change from V1 up cannot connect a spare output without one; the project's
   layer check (`make layer-check`) compared the merged GDS layers from the wells to M1 with A0's
-  instead and found them equal. Sign-off 1.6d gave the same result again in this build. Under
+  instead and found them equal. Sign-off 1.6d counted 81 such vias in this build. Under
   `--release`, where nothing may be open, the item makes the run SIGNOFF FAIL. A1's own checks
   (`make own-checks-a1`) passed.
 - A1's routed netlist is proved equal to A1's RTL by two equivalence jobs that both end in a
   proof (`make equivalence-a1`): the RTL against A1's synthesized netlist, then that netlist
   against the routed one, in a copy where the spare flop that holds the FLOOR bit carries the
-  RTL register's name, found from the change's edit record. A0's and the grade's routed
-  netlists are proved against the RTL in one job each.
+  RTL register's name, found from the change's edit record. A0's, the grade's and the
+  derivative's routed netlists are proved against the RTL in one job each.
 - The hand-off timing models agree with the block timed flat at every port within 1.5 ps
   (`make timing-model-check`, every mode at SS, TT and FF), with the clocks at 40 ps and at
   160 ps, two rows that the models' calibration did not use
   ([doc/handoff.rst](doc/handoff.rst), section Timing model check).
 - The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, and the
-  grade runs it unchanged.
+  grade and the derivative run it unchanged. The derivative also takes A0's synthesized netlist.
 
-| target (specification) | limit | A0 | A1 | bfwc_1g |
-|---|---|---|---|---|
-| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-09 | 1.111 ns, signoff-10 | 1.000 ns, signoff-11 |
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-09 | 51,273, signoff-10 | 51,273, signoff-11 |
-| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-11 |
-| lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,200 placed (taps and fill not counted), signoff-09 | 62,126 synthesized from A1's RTL, the same 74,200 placed cells, signoff-10 | 62,643 synthesized, 76,616 placed, signoff-11 |
-| setup, every mode and corner | no negative slack | +66.4 ps (func, SS), signoff-09 | +66.4 ps (func, SS), signoff-10 | +29.6 ps (func, SS), signoff-11 |
-| hold, every mode and corner | no negative slack | +11.2 ps (FF), signoff-09 | +10.8 ps (FF), signoff-10 | +18.4 ps (FF), signoff-11 |
-| clock skew, port skew | the sign-off command's clock check | 26.0 ps, 14.1 ps, signoff-09 | 25.6 ps, 14.0 ps, signoff-10 | 28.1 ps, 16.5 ps, signoff-11 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0 and the grade; no negative slack in A1 (A1's goal) | 795.0 ps, signoff-09 own checks | 261.6 ps, signoff-10 goal and own checks | 754.7 ps, signoff-11 own checks |
-| static IR drop per rail at SS | at most 3% | 0.98% (6.2 mV), signoff-09 | 0.98% (6.2 mV), signoff-10 | 1.04% (6.5 mV), SRAMs at 4.45 mW, signoff-11 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-09 | clean, signoff-10 | clean, signoff-11 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal) | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-09 | unchanged (frozen outline), signoff-10 | A0's (frozen outline, ports, pins and pin order), signoff-11 |
-| starting utilization | 52% | 51.91% after scan swap and spares, floorplan check of the release commit's CI run | unchanged | 52.26%, floorplan check of the release commit's CI run |
-| SLVT share | at most 28% of cells | 0.00% of 74,200, signoff-09 own checks | 0.00%, signoff-10 own checks | 0.00% of 76,616 (LVT 27.9%), signoff-11 own checks |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.47% in 33 clusters; 25.4 um and 22.0 um worst, floorplan check of the release commit's CI run | 2,611 spare cells left, signoff-10 own checks | 2.46% in 33 clusters; 25.6 um and 21.7 um worst, floorplan check of the release commit's CI run |
-| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-10 goals |  |
-| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-10 own checks (the frozen check's M1 item is open, see Status) |  |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-09 | 98.7%, 97.7%, signoff-10 | 98.7%, 97.7%, signoff-11 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-09 (a draw, see below) | 29 of 30, 17 of 20, signoff-10 | 29 of 30, 16 of 20, signoff-11 |
-| power on the workload at SS |  | 94.3 mW (estimate), signoff-09 | 94.3 mW (estimate), signoff-10 | 104.8 mW (estimate), signoff-11 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-09 own checks | two proofs, RTL to synthesized to routed, signoff-10 own checks | one proof against the RTL, signoff-11 own checks |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 1.14 ps (late clock to output, clocks at 160 ps), setup and hold within 0.04 ps, release 1.2 build | worst 1.15 ps, release 1.2 build | worst 1.18 ps (early clock to output, clocks at 40 ps), release 1.2 build |
+| target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact |
+|---|---|---|---|---|---|
+| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-16 | 1.111 ns, signoff-17 | 1.000 ns, signoff-18 | 1.111 ns, signoff-19 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-16 | 51,273, signoff-17 | 51,273, signoff-18 | 51,273, signoff-19 |
+| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-18 |  |
+| lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-16 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-17 | 62,643 synthesized, 76,653 placed, signoff-18 | A0's 62,021 synthesized, 74,828 placed, signoff-19 |
+| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-16 | +45.9 ps (func, SS), signoff-17 | +52.1 ps (func, SS), signoff-18 | +49.1 ps (func, SS), signoff-19 |
+| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-16 | +15.3 ps (FF), signoff-17 | +17.5 ps (FF), signoff-18 | +14.6 ps (FF), signoff-19 |
+| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-16 | 49.2 ps, 33.8 ps, signoff-17 | 22.4 ps, 13.0 ps, signoff-18 | 26.9 ps, 13.4 ps, signoff-19 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-16 own checks | 279.6 ps, signoff-17 goal and own checks | 782.0 ps, signoff-18 own checks | 838.9 ps, signoff-19 own checks |
+| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-16 | 0.93% (5.9 mV), signoff-17 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-18 | 1.07% (6.7 mV), signoff-19 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-16 | clean, signoff-17 | clean, signoff-18 | clean, signoff-19 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-16 | unchanged (frozen outline), signoff-17 | A0's (frozen outline, ports, pins and pin order), signoff-18 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-19 |
+| starting utilization | 52% in A0; the derivative's own planned figure | 51.94% after scan swap and spares, floorplan check of the release commit's CI run | unchanged | 52.18%, floorplan check of the release commit's CI run | 64.94% against the planned 65.1%, floorplan check of the release commit's CI run |
+| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-16 own checks | 0.00%, signoff-17 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-18 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-19 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the release commit's CI run | 2,611 spare cells left, signoff-17 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the release commit's CI run | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the release commit's CI run |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-17 goals |  |  |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-17 own checks (the frozen check's M1 item is open, see Status) |  |  |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-16 | 98.7%, 97.7%, signoff-17 | 98.7%, 97.7%, signoff-18 | 98.7%, 97.7%, signoff-19 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-16 (a draw, see below) | 29 of 30, 17 of 20, signoff-17 | 29 of 30, 16 of 20, signoff-18 | 29 of 30, 16 of 20, signoff-19 |
+| power on the workload at SS |  | 94.1 mW (estimate), signoff-16 | 94.1 mW (estimate), signoff-17 | 104.7 mW (estimate), signoff-18 | 94.3 mW (estimate), signoff-19 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-16 own checks | two proofs, RTL to synthesized to routed, signoff-17 own checks | one proof against the RTL, signoff-18 own checks | one proof against the RTL, signoff-19 own checks |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.3 build | worst 0.83 ps, release 1.3 build | worst 0.93 ps, release 1.3 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.3 build |
 
-Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png) and
-[bfwc_1g](doc/routed_vt_1g.png) (RVT cyan, LVT yellow, no SLVT cell in either).
+Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png)
+and [bfwc_compact](doc/routed_vt_compact.png) (RVT cyan, LVT yellow, no SLVT cell in any). The
+derivative's placed layout by unit is [doc/placed_compact.png](doc/placed_compact.png), with the
+legend of A0's above.
 
 Some of these figures rest on samples or estimates:
 
-- DRC ran on 63 of the die's 315 windows of 10 um, the sign-off command's sample for a die of
-  more than 36 windows (36 of them or a fifth, whichever is more), also at the release bars.
-- The RTL check proved all but 971 of A0's 35,028 compare points (964 of A1's 35,030). Those
-  rest on 64 random runs of 20,000 cycles, which found no difference. They are registers of
-  arithmetic datapaths, most of them at a multiplier's inputs or outputs: 608 in the lanes'
-  complex multipliers, 111 in the output scale multiplier, 92 in the CSI unit's beam products
-  and sums, 81 in the pivot unit's Newton step and 79 in the sequencer's computed bank
-  addresses and output power sum (signoff-01 record).
+- DRC ran on a sample of the die's windows of 10 um, the sign-off command's draw for a die of
+  more than 36 windows (36 of them or a fifth, whichever is more): 63 of 315 for A0, A1 and the
+  grade, 52 of 256 for the derivative, also at the release bars.
+- The RTL check proved all but 965 of A0's 35,025 compare points (962 of A1's 35,027, 967 of
+  the grade's 35,026 and 962 of the derivative's 35,008). Those rest on 64 random runs of
+  20,000 cycles, which found no difference. They are registers of arithmetic datapaths, most of
+  them at a multiplier's inputs or outputs (signoff-01 record).
 - The mutant figures are a draw of the sign-off command at its default seed: 30 mutants over
   all modules and 20 in control logic. A mutant that no run catches counts as caught where the
   command's bounded proof shows that it changes nothing, and that proof is limited in processor
   time, so the count can differ by one or two between machines and runs. Mutant 20, for one,
-  was proved equivalent in the release 1.0 and 1.2 builds and ended undecided, as a survivor,
-  in the release 1.1 build (A0 28 of 30, against 29); [tb/README.rst](tb/README.rst) argues each
-  survivor.
+  was proved equivalent in the release 1.0, 1.2 and 1.3 builds and ended undecided, as a
+  survivor, in the release 1.1 build (A0 28 of 30, against 29); [tb/README.rst](tb/README.rst)
+  argues each survivor.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
   power and IR drop figures above. The drop assumes supply at every M7 strap
   ([doc/integration.rst](doc/integration.rst)).
@@ -113,22 +124,28 @@ Open: the A1 frozen item above, in signoff/pending.
 make ci
 ```
 
-It runs `signoff run signoff/bfwc.toml --only lock,design,bench,coverage,mutants`, A1's design
-and testbench (`signoff run signoff/bfwc_a1.toml --only lock,design,bench` on the patched
-sources), the reference model's self-test, synthesis, the floorplan and placement with their
-checks, the CI floorplan check, equivalence of the placed netlist with the RTL, and
-`signoff run --early` on the placed DEF. For the 1 GHz grade it runs the lock and design
-checks, the grade's synthesis, floorplan and placement with the CI floorplan check, and
-`signoff run signoff/bfwc_1g.toml --early` on its placed DEF; the grade's bench is A0's, run at
-its own clock in the grade's whole sign-off. `.ci/run` installs what these use and calls it.
+It runs its steps one after the other and ends with a line that counts the steps that passed
+and failed. For A0 it runs `signoff run signoff/bfwc.toml --only lock,design,bench,coverage,mutants`,
+the reference model's self-test, synthesis, the floorplan and placement with the CI floorplan
+check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed
+DEF. For A1 it runs the design and testbench checks (`signoff run signoff/bfwc_a1.toml --only
+lock,design,bench`) on the patched sources. For the 1 GHz grade and the compact derivative it
+runs the lock and design checks, the floorplan and placement with the CI floorplan check, and
+`signoff run --early` on each placed DEF; both run A0's bench, the grade at its own clock, in
+their whole sign-offs. `.ci/run` installs what these use and calls it. On a clean clone of
+commit cb6bf46 with an empty HOME, run beside the release build, it took 18 min 14 s and printed
+`ci: 12 passed, 0 failed`.
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
-grade in build/1g (`make GRADE=1g`). `make handoff HANDOFF_REVISION=a0` (or `a1`) and
-`make handoff-1g` then write the hand-off views, `make timing-model-check HANDOFF_REVISION=a0`
-(or `a1`, or `make GRADE=1g timing-model-check`) compares their timing models with the block
-timed flat, and `make handoff-compare` compares the grade's abstract and pin order with A0's.
-`make baseline-1g` times A0's routed layout with the grade's constraints.
+grade in build/1g (`make GRADE=1g`) and the compact derivative in build/compact
+(`make GRADE=compact`). `SIGNOFF_ARGS=--release` runs A0's, the grade's and the derivative's
+sign-offs at the release bars. `make handoff HANDOFF_REVISION=a0` (or `a1`), `make handoff-1g`
+and `make handoff-compact` then write the hand-off views, `make timing-model-check
+HANDOFF_REVISION=a0` (or `a1`, or `make GRADE=1g timing-model-check`, or `make GRADE=compact
+timing-model-check`) compares their timing models with the block timed flat, and `make
+handoff-compare` compares the grade's abstract and pin order, and the derivative's pin order,
+with A0's. `make baseline-1g` times A0's routed layout with the grade's constraints.
 
 ## Layout of the repository
 
@@ -139,10 +156,10 @@ timed flat, and `make handoff-compare` compares the grade's abstract and pin ord
 | tb/ | the top-level testbench, the SRAM and clock-gate simulation models, unit benches |
 | model/ | the bit-exact reference model, the accuracy study and the case generator |
 | tests/cases/ | stimulus and expected weights written by the model's generator |
-| constraints/ | SDC by mode: func, shift, and the flow's own; clk's period comes from the speed grade |
-| flow/ | floorplan, pins, macros, taps, power grid, scan, spares, placement hooks, the A1 change script, hand-off scripts |
+| constraints/ | SDC by mode: func, shift, and the flow's own; clk's period comes from the configuration |
+| flow/ | floorplan, pins, macros, taps, power grid, scan, spares, placement hooks, the A1 change script, hand-off scripts; config.mk holds the settings, and config_compact.mk the compact derivative's own |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of both revisions and of the 1 GHz grade, their shared settings, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both revisions, the 1 GHz grade and the compact derivative, their shared settings, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, A1 change, hand-off, pin order, pictures |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | the tools' make includes, the synthesis script and their versions (see tools/README.rst) |
