@@ -171,7 +171,8 @@ Continuous integration
 ----------------------
 
 A clean clone of cb6bf46 with an empty HOME ran `.ci/run` beside this build and printed
-``ci: 12 passed, 0 failed`` after 18 min 14 s. The CI floorplan check read 51.94% for A0,
+``ci: 12 passed, 0 failed`` after 18 min 14 s. A clean clone of the release commit c7e0a60, run
+alone after the build, printed the same line after 12 min 3 s. The CI floorplan check read 51.94% for A0,
 52.18% for the grade and 64.94% for the derivative against its planned 65.1%. Before the
 derivative's CI steps were given A0's placed layout by its own path, a clean-clone run of
 ae5960f counted them as failed (``ci: 10 passed, 2 failed: ci-place-compact ci-early-compact``),
