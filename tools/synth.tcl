@@ -35,6 +35,12 @@ set_layout_estimate -figures {derate 0.05}
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# CLOCK GATES
+# Inferred gates tie their test enable low; the layout joins it to scan_en after the scan swap.
+if {[info exists env(SYNTH_CLOCK_GATE_MIN_BITS)] && $env(SYNTH_CLOCK_GATE_MIN_BITS) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $env(SYNTH_CLOCK_GATE_MIN_BITS)
+}
+
 # BUILD
 # The build's effort, where SYNTH_EFFORT names one; otherwise the tool's default (medium).
 if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {

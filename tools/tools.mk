@@ -26,10 +26,14 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_SCRIPTS := tools/synth.tcl tools/synth_timing.tcl
 # The default effort is the tool's own; a grade may name another.
 SYNTH_EFFORT ?=
-SYNTH_SETTINGS = $(SYNTH_VERSION) vt=$(SYNTH_VTS) dont_use=$(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort=$(SYNTH_EFFORT))
+# CLOCK_GATE_MIN_BITS, where a configuration sets it, turns register enables of at least so many
+# bits into ICGx1 clock gates; left empty, synthesis gates nothing beyond the RTL's own gates.
+CLOCK_GATE_MIN_BITS ?=
+SYNTH_SETTINGS = $(SYNTH_VERSION) vt=$(SYNTH_VTS) dont_use=$(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort=$(SYNTH_EFFORT))$(if $(CLOCK_GATE_MIN_BITS), gating=$(CLOCK_GATE_MIN_BITS))
 
 # $(call synthesize,DIR,SDC[,RTL FILES])
 synthesize = mkdir -p $(1); SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(2) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	SYNTH_RTL='$(or $(3),$(RTL_FILES))' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' gatesyn tools/synth.tcl 2>&1 | tee $(1)/synth.log; \
 	if grep -q 'SDC-002' $(1)/synth.log; then echo "synthesis: a constraint was not applied (SDC-002 in $(1)/synth.log)"; exit 1; fi
