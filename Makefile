@@ -6,40 +6,50 @@ THREADS ?= 4
 # floorplan settings and the sign-off configuration. The default, 900m, builds A0 and its respin
 # A1 at 900 MHz in build/. GRADE=1g builds the 1 GHz speed grade bfwc_1g from the same RTL,
 # floorplan and pins in build/1g. GRADE=compact lays out A0's synthesized netlist again in the
-# smaller outline of the compact derivative bfwc_compact in build/compact. The top-level targets
-# signoff-1g, signoff-compact, handoff-1g, handoff-compact and ci run the others as makes of their
-# own. The period reaches the constraints through BFWC_CLK_PERIOD_PS in every session that make
+# smaller outline of the compact derivative bfwc_compact in build/compact. GRADE=lp builds the
+# low-power revision bfwc_lp from its own design file (A0's RTL with rtl/lp/ in place of the files
+# that it replaces) in A0's outline and pins in build/lp. The top-level targets signoff-1g,
+# signoff-compact, signoff-lp, the hand-off targets and ci run the others as makes of their own. The period reaches the constraints through BFWC_CLK_PERIOD_PS in every session that make
 # starts; each sign-off configuration sets it for its modes.
 GRADE ?= 900m
 grade_period.900m := 1111
 grade_period.1g := 1000
 grade_period.compact := 1111
+grade_period.lp := 1111
 grade_build.900m := build
 grade_build.1g := build/1g
 grade_build.compact := build/compact
+grade_build.lp := build/lp
 grade_signoff.900m := signoff/bfwc.toml
 grade_signoff.1g := signoff/bfwc_1g.toml
 grade_signoff.compact := signoff/bfwc_compact.toml
+grade_signoff.lp := signoff/bfwc_lp.toml
+grade_design.lp := design_lp.json
+# The revision gates registers whose enables hold 16 bits or more (runs/lp_02_gating.rst).
+grade_clock_gate_bits.lp := 16
 # The grade's synthesis runs at high effort, which met the period with 2.6% fewer cells than the
 # default and routed 4 ps better (runs/grade_1g_02_closure.rst); A0 keeps the default.
 grade_synth_effort.1g := high
 # The compact derivative takes A0's synthesized netlist as it is.
 grade_synth_dir.compact := build/synth
 ifeq ($(grade_period.$(GRADE)),)
-$(error GRADE is 900m, 1g or compact, not $(GRADE))
+$(error GRADE is 900m, 1g, compact or lp, not $(GRADE))
 endif
 export BFWC_GRADE := $(GRADE)
 export BFWC_CLK_PERIOD_PS := $(grade_period.$(GRADE))
 BUILD := $(grade_build.$(GRADE))
 SIGNOFF_CONFIG := $(grade_signoff.$(GRADE))
 SYNTH_EFFORT := $(grade_synth_effort.$(GRADE))
+CLOCK_GATE_MIN_BITS := $(grade_clock_gate_bits.$(GRADE))
 # The grade's pins are A0's, read from A0's placed layout, which is built first. The compact
 # derivative keeps each pin's edge, layer and order from A0's routed layout.
 grade_pin_source.1g := build/flow/results/asap7/bfwc/base/3_5_place_dp.def
 grade_pin_source.compact := build/flow/final/bfwc.def
+grade_pin_source.lp := build/flow/results/asap7/bfwc/base/3_5_place_dp.def
 export PIN_SOURCE_DEF := $(if $(grade_pin_source.$(GRADE)),$(CURDIR)/$(grade_pin_source.$(GRADE)))
 GRADE_1G = $(MAKE) --no-print-directory GRADE=1g
 GRADE_COMPACT = $(MAKE) --no-print-directory GRADE=compact
+GRADE_LP = $(MAKE) --no-print-directory GRADE=lp
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -51,8 +61,10 @@ SHELL := /bin/bash
 all: synth
 
 # SOURCES
-# The file list of design.json, package first; the folder's files until that exists.
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The file list of the configuration's design file, package first; the folder's files until that
+# exists.
+DESIGN_FILE := $(or $(grade_design.$(GRADE)),design.json)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/bfwc_pkg.sv $(filter-out rtl/bfwc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
