@@ -3,7 +3,10 @@
 # the ungated leaf buffer nearest to the pin and driven from that buffer's
 # input net, so the SRAM is clocked at the level of its port registers. A
 # clock pin of an SRAM loads 25 fF, which on a leaf net of its own registers
-# slowed their clock edges past the sign-off limit.
+# slowed their clock edges past the sign-off limit. Where a clock gate stands
+# in front of the SRAM, the gate takes the leaf's input net and drives the
+# buffer, which keeps the pin: a 1x gate on the pin alone would give several
+# times the sign-off's clock slew.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $::env(SRAM_HALO)]
 
@@ -12,7 +15,7 @@ set halo [ord::microns_to_dbu $::env(SRAM_HALO)]
 # it carries the clock's own polarity.
 set leaves {}
 foreach pin_and_net $::sram_clock_pins {
-  lassign $pin_and_net iterm net_name
+  lassign $pin_and_net iterm net_name gate
   if {[dict exists $leaves $net_name]} {
     continue
   }
@@ -55,7 +58,7 @@ foreach pin_and_net $::sram_clock_pins {
 }
 
 foreach pin_and_net $::sram_clock_pins {
-  lassign $pin_and_net iterm net_name
+  lassign $pin_and_net iterm net_name gate
   set sram [$iterm getInst]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -92,16 +95,35 @@ foreach pin_and_net $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clknet_sram_$bank"]
   $net setSigType CLOCK
+  set buffer_input $parent
+  if {$gate ne ""} {
+    # The gate stands beside the buffer, on the side away from the SRAM.
+    set gate_width [[$gate getMaster] getWidth]
+    if {[$sram getOrient] eq "MY"} {
+      $gate setLocation [expr {$x + [$master getWidth]}] $pin_y
+    } else {
+      $gate setLocation [expr {$x - $gate_width}] $pin_y
+    }
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $parent
+    set buffer_input [[$gate findITerm GCLK] getNet]
+    $buffer_input setSigType CLOCK
+  }
   foreach buffer_pin [$buffer getITerms] {
     if {[$buffer_pin isInputSignal]} {
-      $buffer_pin connect $parent
+      $buffer_pin connect $buffer_input
     } elseif {[$buffer_pin isOutputSignal]} {
       $buffer_pin connect $net
     }
   }
   $iterm connect $net
-  utl::info FLW 973 [format "%s clocked by %s (%s) from %s, beside leaf %s" [$sram getName] \
-    [$buffer getName] [$master getName] [$parent getName] [$best getName]]
+  if {$gate eq ""} {
+    utl::info FLW 973 [format "%s clocked by %s (%s) from %s, beside leaf %s" [$sram getName] \
+      [$buffer getName] [$master getName] [$parent getName] [$best getName]]
+  } else {
+    utl::info FLW 995 [format "%s clocked by %s (%s) behind gate %s from %s, beside leaf %s" \
+      [$sram getName] [$buffer getName] [$master getName] [$gate getName] [$parent getName] [$best getName]]
+  }
 }
 global_connect
 

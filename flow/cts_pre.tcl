@@ -17,7 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$net eq "NULL"} {
     utl::error FLW 970 "SRAM [$inst getName] has no clock net"
   }
-  lappend ::sram_clock_pins [list $iterm [$net getName]]
+  # A clock gate in front of the SRAM (the low-power revision) leaves the net as well, so the
+  # tree sees neither; both are joined to the register tree once it is built.
+  set gate ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    set net [$gate_clock getNet]
+    $gate_clock disconnect
+  }
+  lappend ::sram_clock_pins [list $iterm [$net getName] $gate]
   $iterm disconnect
 }
 utl::info FLW 971 "[llength $::sram_clock_pins] SRAM clock pins taken off their nets for the tree"

@@ -74,3 +74,33 @@ foreach inst $flops {
 }
 
 utl::info FLW 912 "scan swap: $swapped flops to SDFHx1, $inverted with a Q inverter, $kept synchronizer stages kept"
+
+# CLOCK GATES IN SHIFT
+# A clock gate that synthesis put in front of registers comes with its test
+# enable tied low. It is joined to scan_en here, so that every chain shifts
+# through gated registers. A gate in front of an SRAM keeps its tie, since no
+# SRAM sits in a chain.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie [[$test_enable getNet] getFirstOutput]
+  if {$tie eq "NULL" || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} {
+    continue
+  }
+  set clocks_registers 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[regexp {^(SDFH|DFFH)} [[[$load getInst] getMaster] getName]]} {
+      set clocks_registers 1
+      break
+    }
+  }
+  if {$clocks_registers} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+  }
+}
+utl::info FLW 913 "scan swap: $opened clock gates opened by scan_en in shift"
