@@ -31,20 +31,57 @@ lanes and the CSI unit's paths shrink with it. The pivot input stage kept 901.5 
 Global route
 ------------
 
-The layer adjustments applied, and the final congestion after the repairs' second route::
+The layer adjustments applied (M2 to M5 25%, M6 10%, M7 25%). The first routes overflowed by
+28,072 tracks on 8,906 gcell edges, and 6,362 edges were short of tracks. After the repairs'
+second route, 1 gcell edge exceeded the adjusted capacity by 1 track and still had free tracks.
+The tightest area, (106.0, 62.7) to (108.3, 65.0) um, needed 121% of what detailed routing can
+fill, and 4.2% of the die was above 100%. The final congestion by layer is below, and the
+router's own lines are kept in tools/logs/compact_02_closure.txt.
 
-    [INFO LPN-0155] Adjustments of layers: M2 25%, M3 25%, M4 25%, M5 25%, M6 10%, M7 25%.
-    [INFO GRT-9038] Overflow of the first routes: 28072 tracks on 8906 gcell edges, 6362 edges short of tracks.
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2              420068         89005           21.19%             1 /  0 /  1
-    M3              650941        193569           29.74%             0 /  0 /  0
-    M4              488994        181057           37.03%             0 /  0 /  0
-    M5              555802         93651           16.85%             0 /  0 /  0
-    M6              467176        172603           36.95%             0 /  0 /  0
-    M7              369097         57039           15.45%             0 /  0 /  0
-    Total          2952078        786924           26.66%             1 /  0 /  1
-    [INFO GRT-9011] Tightest area (106.0, 62.7) (108.3, 65.0) um: 121% of what detailed routing can fill; 4.2% of the die is above 100%.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 16 26
+
+   * - Layer
+     - capacity (tracks)
+     - demand (tracks)
+     - usage
+     - overflow, horizontal / vertical / total
+   * - M2
+     - 420,068
+     - 89,005
+     - 21.19%
+     - 1 / 0 / 1
+   * - M3
+     - 650,941
+     - 193,569
+     - 29.74%
+     - 0 / 0 / 0
+   * - M4
+     - 488,994
+     - 181,057
+     - 37.03%
+     - 0 / 0 / 0
+   * - M5
+     - 555,802
+     - 93,651
+     - 16.85%
+     - 0 / 0 / 0
+   * - M6
+     - 467,176
+     - 172,603
+     - 36.95%
+     - 0 / 0 / 0
+   * - M7
+     - 369,097
+     - 57,039
+     - 15.45%
+     - 0 / 0 / 0
+   * - total
+     - 2,952,078
+     - 786,924
+     - 26.66%
+     - 1 / 0 / 1
 
 The M6 setting of 0.10 is applied after the platform's 0.25 on M2 to M7, as the review case R26
 expected. The one edge over the adjusted capacity still has free tracks. A0's layout-14 used

@@ -25,8 +25,9 @@ Runs
    * - eco-a1-02
      - every other net held as special wiring, the changed nets routed in a session of their
        own and spliced into A0's DEF
-     - no route: ``DRT-0073 No access point for spare_30_41/Y``, and with that spare avoided,
-       5 shorts and spacing violations in the pivot cluster that did not clear in 36 passes
+     - no route: the router found no access point for spare_30_41/Y (its line is kept in
+       tools/logs/eco_a1.txt), and with that spare avoided, 5 shorts and spacing violations
+       in the pivot cluster that did not clear in 36 passes
    * - eco-a1-03
      - held, but signal nets with a shape on M1 to M3 within 0.5 um of a changed cell and nets
        named by a violation of the spliced routing are routed too, tried again until clean

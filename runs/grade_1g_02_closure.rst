@@ -47,8 +47,9 @@ grade-06 placed every signal pin as in A0's placed layout (flow/pins.tcl reads A
 places each pin with its layer, shape and place). It routed at +21.5 ps (the pivot's square
 root now worst), but the worst hold at FF was 0.1 ps, at a scan input that a lane's register
 drives with no cell between (u_lane[1].u_unit.b_re[7] to u_lane[2].u_unit.regfile[22][18]/SI).
-The hold repairs before routing had ended at 2.8 ps (clock tree) and 4.0 ps (global route) with
-RSZ-0064, and the repair never put a buffer on that path.
+The hold repairs before routing had ended at 2.8 ps (clock tree) and 4.0 ps (global route), each
+warning that it could not repair every hold check within the margin, and the repair never put a
+buffer on that path. The repair's own lines are kept in tools/logs/grade_1g_02_closure.txt.
 
 grade-07 ends the route stage with a hold ECO on the routed design (flow/hold_eco.tcl): it
 extracts the design, puts a BUFx2 in front of every endpoint under 20 ps at FF whose setup
@@ -115,7 +116,7 @@ The router left no violation. Setup and the pivot stage did not move.
      - 15,353
 
 Cell area counts taps and the SRAMs. No run used an SLVT cell, so the SLVT cap of the plan
-was not needed. grade-07's final global route reported no overflow on any layer (GRT-0096);
+was not needed. grade-07's final global route reported no overflow on any layer;
 the earlier runs' congestion was not read, since their logs were overwritten by the next run.
 
 Sign-off

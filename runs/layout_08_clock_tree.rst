@@ -17,11 +17,11 @@ Three settings differ from the stock flow:
   hold at SS and FF together (corners ``slow fast``, with the SRAM's view in
   both) with 20 ps of hold margin, before detailed placement.
 
-The tree builder reported::
-
-    [INFO CTS-0901]  Latency 426.1 - 433.7 ps, skew 7.6 ps, largest slew at a register 37.7 ps, wire 18730 um
-    [WARNING CTS-0927] clk reaches a clock gate or divider 240.7 ps before its last register.
-    [INFO CTS-0018]     Created 557 clock buffers.
+The tree builder added 557 clock buffers. It reported a clk latency of 426.1
+to 433.7 ps, a skew of 7.6 ps, a largest slew at a register of 37.7 ps and
+18,730 um of clock wire, and warned that clk reaches a clock gate 240.7 ps
+before its last register. The tree builder's own lines are kept in
+tools/logs/layout_08_clock_tree.txt.
 
 Each SRAM joined a leaf 5 to 17 um from its clock pin, and the SRAM clock pins
 arrive 424 to 500 ps (early to late at SS) against a register mean of 441 ps.

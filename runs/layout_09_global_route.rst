@@ -3,10 +3,11 @@ Global route overflow at the SRAM pin edges
 
 Global routing of the tree's database on M2 to M7 with the platform's reserve
 of a quarter of the tracks on every layer ended with a few gcell edges over
-their derated capacity::
-
-    [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (171.0, 70.7) (173.3, 73.0) um: 98% of what detailed routing can fill; 0.0% of the die is above 100%.
+their derated capacity. The 9 edges were over it by 9 tracks in all, and every
+one of them still had free tracks. The tightest area, (171.0, 70.7) to (173.3,
+73.0) um, needed 98% of what detailed routing can fill, and 0.0% of the die was
+above 100%. The router's own lines of this route and of the trial with M6 at
+0.10 below are kept in tools/logs/layout_09_global_route.txt.
 
 The congestion report places every one of them on an SRAM's pin edge, the edge
 that faces its channel, in the upper half of the row (y from 69 to 83 um), or in
@@ -54,9 +55,8 @@ with no reserve) took capacity away instead, and gave 1,393 overflowing edges;
 it was dropped.
 
 With M6 at 0.10 the route has no overflow, from the first route through every
-incremental update after repair::
-
-    Total          3819638        778794           20.39%             0 /  0 /  0
+incremental update after repair. It used 778,794 of 3,819,638 tracks (20.39%),
+with an overflow of 0 horizontally, vertically and in total.
 
 The estimate of the detailed routing's fill rises with less reserve, so both
 ends were routed in detail: every variant closed in five passes, the stock

@@ -16,9 +16,11 @@ The hook after the tree now gives each SRAM its own clock buffer: the same cell
 as the nearest ungated leaf buffer, driven from that buffer's input net and
 placed in the channel beside the SRAM's clock pin. The SRAM is then clocked at
 the level of its port registers, and its load no longer slows theirs. The tree
-builder's own results did not change::
+builder's own results did not change: a clk latency of 416.7 to 424.9 ps, a
+skew of 8.3 ps, a largest slew at a register of 37.4 ps and 19,076 um of clock
+wire (its own line is kept in tools/logs/layout_11_sram_clock.txt). The hook's
+line for bank 0 reads::
 
-    [INFO CTS-0901]  Latency 416.7 - 424.9 ps, skew 8.3 ps, largest slew at a register 37.4 ps, wire 19076 um
     [INFO FLW-0973] u_xbar.u_bank\[0\].u_mem clocked by clkbuf_sram_0 (BUFx24_ASAP7_75t_R) from clknet_7_24__f_clk, beside leaf clkbuf_leaf_193_clk
 
 The repairs at global route route their nets incrementally, and those updates

@@ -76,16 +76,34 @@ Global route
 ------------
 
 Both layouts applied the same layer adjustments, and their last global routes, after the
-repairs, ended with no edge short of tracks (5_1_grt logs of layout-14 and grade-08)::
+repairs, ended with no edge short of tracks (5_1_grt logs of layout-14 and grade-08). The
+router's own lines are kept in tools/logs/layout_12_scan_enable.txt.
 
-    layout-14  [INFO LPN-0155] Adjustments of layers: M2 25%, M3 25%, M4 25%, M5 25%, M6 10%, M7 25%.
-    layout-14  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-    layout-14  Total          3819695        769345           20.14%             1 /  0 /  1
-    layout-14  [INFO GRT-9011] Tightest area (117.4, 73.0) (119.7, 75.2) um: 121% of what detailed routing can fill; 2.7% of the die is above 100%.
-    grade-08   [INFO LPN-0155] Adjustments of layers: M2 25%, M3 25%, M4 25%, M5 25%, M6 10%, M7 25%.
-    grade-08   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
-    grade-08   Total          3819491        804055           21.05%             0 /  0 /  0
-    grade-08   [INFO GRT-9011] Tightest area (107.2, 75.2) (109.4, 77.5) um: 120% of what detailed routing can fill; 2.6% of the die is above 100%.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Last global route
+     - layout-14
+     - grade-08
+   * - layer adjustments
+     - M2 to M5 25%, M6 10%, M7 25%
+     - M2 to M5 25%, M6 10%, M7 25%
+   * - gcell edges over the adjusted capacity, all with free tracks
+     - 1, by 1 track
+     - 4, by 4 tracks
+   * - tracks used
+     - 769,345 of 3,819,695 (20.14%)
+     - 804,055 of 3,819,491 (21.05%)
+   * - overflow, horizontal / vertical / total
+     - 1 / 0 / 1
+     - 0 / 0 / 0
+   * - tightest area, share of what detailed routing can fill
+     - (117.4, 73.0) to (119.7, 75.2) um, 121%
+     - (107.2, 75.2) to (109.4, 77.5) um, 120%
+   * - share of the die above 100%
+     - 2.7%
+     - 2.6%
 
 Detailed routing left no violation in either.
 

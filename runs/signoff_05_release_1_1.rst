@@ -40,7 +40,7 @@ A0 (signoff-05)
     SIGNOFF PASS bfwc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     ...
     PIVOT SLACK PASS: 795.0 ps into u_pivot.input_*, at least 700 ps in .../build/flow/final/bfwc.def
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+    ...
     OWN CHECKS PASS
 
 The mutant check caught 28 of 30 (2 others proved equivalent) and 16 of 20 in control logic
@@ -48,7 +48,8 @@ The mutant check caught 28 of 30 (2 others proved equivalent) and 16 of 20 in co
 this machine the command's bounded proof did not decide it, where on the release 1.0 machine it
 proved it equivalent. The testbench's README argues that it changes nothing the interface shows.
 Both counts stay above the bars (26 of 30 and 14 of 20). A0's own checks end with the
-equivalence of the routed netlist and the RTL, which passed. Under the release bars:
+equivalence of the routed netlist and the RTL, which passed. The equivalence checker's verdict
+lines of A0 and A1 are kept in tools/logs/signoff_05_release_1_1.txt. Under the release bars:
 ``SIGNOFF PASS bfwc: 29 passed`` in 49 min 46 s, with nothing pending for A0 (mutants again 28 of
 30 and 16 of 20, survivor 20 among them).
 
@@ -69,7 +70,7 @@ A1 (signoff-06)
     PASS 14 layers below GDS layer 20 are equal
     ROUTE COMPARE PASS: cells, pins, supply wiring and clock nets as in A0
     A1 REGISTER NAMES: spare_30_flop_0 (SDFHx1_ASAP7_75t_R) holds u_regs.floored$_SDFF_PP0_
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+    ...
     A1 OWN CHECKS PASS
 
 The frozen check's layer/M1 item stands open in signoff/pending as in release 1.0. It was tried
