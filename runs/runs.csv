@@ -51,3 +51,4 @@ signoff-17,release 1.3 build sign-off of A1 (commit cb6bf46),0.046,0.000,0.015,0
 signoff-18,release 1.3 build sign-off of the 1 GHz grade at the release bars (commit cb6bf46),0.052,0.000,0.018,0,0,15318,signoff_16_release_1_3.rst
 signoff-19,release 1.3 build sign-off of the compact derivative at the release bars (commit cb6bf46),0.049,0.000,0.015,0,0,15152,signoff_16_release_1_3.rst
 signoff-20,release 1.3 build sign-off of A1 at the release bars (frozen layer/M1 failed),0.046,0.000,0.015,0,0,15105,signoff_16_release_1_3.rst
+lp-01,power breakdown of signoff-16 (A0 on the workload at SS),,,,,,15105,lp_01_power_breakdown.rst
