@@ -7,8 +7,8 @@ THREADS ?= 4
 # A1 at 900 MHz in build/. GRADE=1g builds the 1 GHz speed grade bfwc_1g from the same RTL,
 # floorplan and pins in build/1g. GRADE=compact lays out A0's synthesized netlist again in the
 # smaller outline of the compact derivative bfwc_compact in build/compact. GRADE=lp builds the
-# low-power revision bfwc_lp from its own design file (A0's RTL with rtl/lp/ in place of the files
-# that it replaces) in A0's outline and pins in build/lp. The top-level targets signoff-1g,
+# low-power revision bfwc_lp from its own design file (A0's RTL with the patches of lp/ applied, in
+# a copy under build/lp/src) in A0's outline and pins in build/lp. The top-level targets signoff-1g,
 # signoff-compact, signoff-lp, the hand-off targets and ci run the others as makes of their own. The period reaches the constraints through BFWC_CLK_PERIOD_PS in every session that make
 # starts; each sign-off configuration sets it for its modes.
 GRADE ?= 900m
@@ -110,6 +110,29 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 
 $(SYNTH_NETLIST).inputs: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(FUNC_CONSTRAINTS) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(SYNTH_SETTINGS) period=$(BFWC_CLK_PERIOD_PS))
+
+# LOW-POWER REVISION SOURCES
+# The revision's sources are A0's with the patches of lp/ applied, in a copy under its build
+# folder, so that rtl/ still builds A0 byte for byte.
+LP_SRC := $(grade_build.lp)/src
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_SOURCES := $(LP_SRC)/applied
+.PHONY: lp-sources
+lp-sources: $(LP_SOURCES)
+
+$(LP_SOURCES): $(LP_SOURCES).inputs
+	rm -rf $(LP_SRC)/rtl
+	mkdir -p $(LP_SRC)
+	cp -r rtl $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(LP_SOURCES).inputs: FORCE
+	$(call stamp,$@,$(shell find rtl -type f) $(LP_PATCHES),)
+
+ifeq ($(GRADE),lp)
+$(SYNTH_NETLIST).inputs: $(LP_SOURCES)
+endif
 
 # LAYOUT
 # The layout's own make include gives each stage STAGE_OUTPUT, STAGE_INPUTS, STAGE_SETTINGS and
