@@ -25,8 +25,9 @@ grade_signoff.1g := signoff/bfwc_1g.toml
 grade_signoff.compact := signoff/bfwc_compact.toml
 grade_signoff.lp := signoff/bfwc_lp.toml
 grade_design.lp := design_lp.json
-# The revision gates registers whose enables hold 16 bits or more (runs/lp_02_gating.rst).
-grade_clock_gate_bits.lp := 16
+# The revision gates registers whose enables hold 7 bits or more, the least that takes in the
+# column exponents of the sequencer (runs/lp_02_closure.rst).
+grade_clock_gate_bits.lp := 7
 # The grade's synthesis runs at high effort, which met the period with 2.6% fewer cells than the
 # default and routed 4 ps better (runs/grade_1g_02_closure.rst); A0 keeps the default.
 grade_synth_effort.1g := high
@@ -287,7 +288,7 @@ early: $(EARLY_INPUT)
 SIGNOFF_ARGS ?=
 SIGNOFF_A1_ARGS ?=
 
-signoff: signoff-a0 signoff-a1 signoff-1g signoff-compact
+signoff: signoff-a0 signoff-a1 signoff-1g signoff-compact signoff-lp
 
 signoff-a0: signoff-grade
 
@@ -300,6 +301,9 @@ signoff-1g: gds
 
 signoff-compact: gds
 	$(GRADE_COMPACT) signoff-grade
+
+signoff-lp: gds
+	$(GRADE_LP) signoff-grade
 
 # The grade's baseline: A0's routed layout and parasitics timed with the grade's constraints,
 # setup endpoints at SS by unit and path kind (scripts/setup_classes.tcl).
@@ -326,14 +330,17 @@ model-check:
 # bench, which the first step covers at A0's clock, so CI holds their lock, design file,
 # floorplan and constraints, the last on their placed layouts. CI builds A0 only to placement, so
 # the derivative takes A0's pins from A0's placed layout there, whose signal pins are the routed
-# layout's.
+# layout's. The low-power revision has RTL of its own, so CI runs its testbench, synthesis,
+# placement with the floorplan check and the equivalence of its placed netlist as well.
 CI_A1_CHECKS ?= lock,design,bench
 CI_GRADE_CHECKS ?= lock,design
 CI_PIN_SOURCE = PIN_SOURCE_DEF=$(PLACED_DEF)
 CI_STEPS ?= ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
-  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
+  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
+  ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
 .PHONY: ci ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
-  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
+  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
+  ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
 
 ci:
 	@passed=0; failed=""; \
@@ -377,11 +384,24 @@ ci-place-compact:
 ci-early-compact:
 	$(GRADE_COMPACT) $(CI_PIN_SOURCE) early
 
+ci-signoff-lp:
+	$(GRADE_LP) lp-sources
+	signoff run $(grade_signoff.lp) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-lp --only $(CI_A1_CHECKS)
+
+ci-place-lp:
+	$(GRADE_LP) place layout-check
+
+ci-equivalence-lp:
+	$(GRADE_LP) equivalence
+
+ci-early-lp:
+	$(GRADE_LP) early
+
 # HAND-OFF
 # The views of one revision's routed layout for chip integration. The revision's folder holds
 # bfwc.def, .v, .spef and .gds: for A0, and for the 1 GHz grade in its own make (revision 1g), the
 # layout flow's final folder; for a later revision build/NAME/final. handoff-1g runs the grade's.
-.PHONY: handoff handoff-1g handoff-compact handoff-compare pin-order
+.PHONY: handoff handoff-1g handoff-compact handoff-lp handoff-compare pin-order
 
 handoff-1g: place
 	$(GRADE_1G) handoff
@@ -389,24 +409,32 @@ handoff-1g: place
 handoff-compact: gds
 	$(GRADE_COMPACT) handoff
 
+handoff-lp: gds
+	$(GRADE_LP) handoff
+
 # The grade is a drop-in for A0 when its abstract has A0's size and pins, shape for shape, and
 # its pin order is A0's. The compact derivative keeps A0's pin order, edge by edge and layer by
-# layer, in its own outline, so only the order is compared.
+# layer, in its own outline, so only the order is compared. The low-power revision is a drop-in
+# as the grade is.
 HANDOFF_A0_DIR := $(grade_build.900m)/handoff/a0
 HANDOFF_1G_DIR := $(grade_build.1g)/handoff/1g
 HANDOFF_COMPACT_DIR := $(grade_build.compact)/handoff/compact
+HANDOFF_LP_DIR := $(grade_build.lp)/handoff/lp
 
 handoff-compare:
 	$(MAKE) --no-print-directory GRADE=900m HANDOFF_REVISION=a0 handoff
 	$(GRADE_1G) HANDOFF_REVISION=1g handoff
 	$(GRADE_COMPACT) HANDOFF_REVISION=compact handoff
+	$(GRADE_LP) HANDOFF_REVISION=lp handoff
 	python3 scripts/lef_pin_compare.py --lef $(HANDOFF_A0_DIR)/$(TOP).lef $(HANDOFF_1G_DIR)/$(TOP).lef \
 	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_1G_DIR)/$(TOP)_pin_order.rst
+	python3 scripts/lef_pin_compare.py --lef $(HANDOFF_A0_DIR)/$(TOP).lef $(HANDOFF_LP_DIR)/$(TOP).lef \
+	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_LP_DIR)/$(TOP)_pin_order.rst
 	python3 scripts/lef_pin_compare.py --order-only \
 	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_COMPACT_DIR)/$(TOP)_pin_order.rst
 
-HANDOFF_REVISION ?= $(if $(filter 1g compact,$(GRADE)),$(GRADE),a0)
-HANDOFF_SOURCE ?= $(if $(filter a0 1g compact,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
+HANDOFF_REVISION ?= $(if $(filter 1g compact lp,$(GRADE)),$(GRADE),a0)
+HANDOFF_SOURCE ?= $(if $(filter a0 1g compact lp,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
 HANDOFF_DIR ?= $(BUILD)/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK ?= $(BUILD)/handoff/work/$(HANDOFF_REVISION)
 HANDOFF_CORNERS ?= SS TT FF

@@ -485,3 +485,45 @@ Review of release 1.2
      - Each layout run's record keeps its global-route congestion lines and
        layer adjustments.
      - runs/compact_02_closure.rst
+
+Review of the low-power revision
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R27
+     - An ICGx1 driving an SRAM clock pin (about 27 fF with wire) gives
+       about 240 ps of slew at TT against the 60 ps limit, and about 190 ps
+       of delay at SS after the port registers. The SRAM clock steps would
+       also find no load on the gated net.
+     - serious
+     - The gate stands in front of the per-SRAM clock buffer and takes the
+       leaf's input net, and the buffer keeps the pin. The SRAM clock steps
+       take the gate off the net with the pin and join both after the tree.
+       A0's tree database comes out unchanged.
+     - the revision's sign-off clocks and slack items, the SRAM clock lines
+       of runs/lp_02_closure.rst (slew, arrival against the port
+       registers), A0's routed DEF hash
+   * - R28
+     - With the SRAMs as boxes, a proof against A0 cannot see that a bank
+       without a clock edge keeps its words and rd_out, for example in the
+       first idle cycle after reset.
+     - minor
+     - The revision's RTL is proved against A0's with the testbench's SRAM
+       and clock gate models in place of the boxes.
+     - make equivalence-lp-a0 (doc/lp_equivalence.rst)
+   * - R29
+     - The plan named 17,091 lane_cycles_per_precoder. That figure is
+       bench_precoder_cycles, and lane_cycles_per_precoder is 51,273 with
+       three lanes.
+     - minor
+     - Both are named with their values in the specification.
+     - the revision's sign-off goals (lane_cycles_per_precoder at most
+       65,536) and bench figures
