@@ -77,6 +77,11 @@ foreach pin_and_net $::sram_clock_pins {
     utl::error FLW 972 "no ungated leaf of $net_name for [$sram getName]"
   }
   set master [$best getMaster]
+  # Behind a gate the nearest leaf can be a small buffer, since gated registers
+  # leave the ungated clusters small, so the SRAM gets the strongest clock buffer.
+  if {$gate ne ""} {
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+  }
   foreach leaf_pin [$best getITerms] {
     if {[$leaf_pin isInputSignal]} {
       set parent [$leaf_pin getNet]
