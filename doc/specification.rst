@@ -1167,6 +1167,131 @@ on M4 are spread again over the shorter edge, in A0's order, from 2.124 um to
 the north pins and the upper west pins outside the die, and the pin placer
 alone orders the pins by the netlist and the placement.
 
+Low-power revision bfwc_lp
+--------------------------
+
+bfwc_lp is A0's function at 900 MHz with less power on the same workload, for
+the chip's next full-mask stepping. It is a drop-in for A0, with the same
+outline, ports, pin shapes and pin order, held to A0's routed layout by the
+[frozen] table of its sign-off configuration. Its cells, placement, clock
+trees and wiring are its own. Every target of section `Targets`_ holds as in
+A0, with reg_clk's 300 ps setup uncertainty in shift as well, and two power
+goals are added on the sustained workload at SS: power_mw at most 80.0 mW,
+and logic_power_mw (power_mw less macro_power_mw, the cells and the clock
+tree) at most 14.0 mW. Its function is A0's cycle for cycle. The testbench
+passes unchanged with bench_precoder_cycles of 17,091 and
+lane_cycles_per_precoder of 51,273 with three lanes.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+A0 draws 94.1 mW on the workload at SS (signoff-16, runs/lp_01_power_breakdown.rst).
+The sign-off adds 4.0 mW to each SRAM whatever its activity, 48 mW for the
+twelve. The SRAM view charges 1.345 pJ on each clock edge whether ce_in is
+high or not, and every SRAM clock pin sits on an ungated leaf, so the twelve
+clock pins draw 29.05 mW. The banks are selected in only 8.4% to 11.4% of the
+workload's cycles. The cells and the clock tree draw 15.46 mW: 6.99 mW in the
+flops, 3.14 mW in the clock tree, and the rest in logic, repair and hold
+buffers. Of the flops, 4,542 in ungated register groups whose data changes in
+under a tenth of the cycles draw 3.90 mW.
+
+Every power figure here is an estimate. The SRAM view is typical only and its
+clock energy ignores ce_in, and 4 mW is added to each SRAM.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Each bank's clock passes an ICGx1 enabled by the bank's ce_in, which comes
+straight from the bank's ce_in register in the crossbar (bank_ce). That
+register is launched one clock ahead of the edge at which the bank samples
+ce_in, so the gate's latch holds the value that the bank samples, and the gate
+needs no earlier copy of it. A bank without ce_in neither writes nor changes
+rd_out, so the gate changes nothing at any port or register. Scan does not
+open the gate, since no bank sits in a chain.
+
+An ICGx1 driving the pin would give several times the sign-off's 60 ps clock
+slew. The gate therefore stands in front of the per-SRAM clock buffer that A0
+places beside each pin. Before the tree is built, the flow takes the gate's
+clock pin off the net together with the SRAM's. After it, the gate takes the
+input net of the ungated leaf buffer nearest to the pin and drives the buffer,
+which keeps the pin. A0's layouts do not change with these steps, and A0's
+routed DEF stays 6310464485fcf277.
+
+Cells and clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The recovery works on the register groups that the per-instance report shows
+clocked without new data:
+
+- Synthesis turns every register enable of 7 bits or more into an ICGx1,
+  1,185 gates for 7,709 bits, with the test enable tied low. The scan swap
+  joins the test enable of every gate in front of registers to scan_en, so
+  that every chain shifts through them. Seven bits is the least that takes in
+  the sequencer's column exponents, whose entries load a few times in each
+  subband.
+- The bank address and write data, the issue register, the store delay line
+  behind it and the write queue's addresses were loaded in every cycle, mostly
+  with zeros. They now load only where they or the stage before them may hold
+  a value, which a flag per stage tracks, and synthesis gates their clocks.
+  Each register still holds A0's value in every cycle after reset. The reset
+  reaches these registers through their data only, because the reset input's
+  exception would keep their enables as multiplexers.
+- The clock tree keeps A0's settings. A tree with clustered sinks drew
+  0.21 mW more (lp-06).
+
+The reset synchronizer's bypass keeps the pin's term as a net of its own
+(rst_n_async AND test_mode), which test_mode low holds at zero in func. With
+the bypass written as a multiplexer, synthesis merged it into the gated
+registers' enables, and the sign-off's crossings check found the raw rst_n
+reaching the core's registers and gates in func (lp-07).
+
+The revision's RTL is A0's with the patch lp/bfwc_lp_rtl.patch, which make
+applies to a copy in build/lp/src. A0's sources in rtl/ do not change and
+still build A0's netlist and layouts byte for byte.
+
+Expected and measured figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (mW, estimates)
+     - A0, signoff-16
+     - expected
+     - bfwc_lp, lp-05
+   * - power_mw
+     - 94.10
+     - 66.55
+     - 66.44
+   * - macro_power_mw
+     - 78.63
+     - 52.55
+     - 52.55
+   * - logic_power_mw
+     - 15.46
+     - 14.0 (goal)
+     - 13.89
+   * - clock tree and gates (clock_power_mw)
+     - 3.30
+     -
+     - 3.48
+   * - flops (sequential_power_mw)
+     - 6.99
+     -
+     - 5.21
+
+The revision is not yet signed off. Its first whole sign-off (lp-07, on
+lp-05's settings with a BUFx24 behind each bank gate) passed every check but
+crossings, including the power goals, the slack, the clocks and the bench.
+The layout with the kept bypass passed the crossings check alone and has not
+had a whole sign-off.
+
+The saving of 27.66 mW splits into 26.08 mW at the SRAM clocks and 1.58 mW in
+the cells and the clock tree. The expected figures come from A0's duties and
+report, before the first layout (runs/lp_01_power_breakdown.rst), and the
+runs that led to the measured ones are in runs/lp_02_closure.rst.
+
 Targets
 -------
 
@@ -1214,9 +1339,11 @@ These are A0's and A1's targets. The 1 GHz grade's differ as section
 `Speed grade bfwc_1g`_ gives. The compact derivative keeps them all but the
 outline: its die is at most 23,164 um2, and its starting utilization is its
 own planned figure, as section `Compact derivative bfwc_compact`_ gives.
+The low-power revision keeps them all and adds two power goals, as section
+`Low-power revision bfwc_lp`_ gives.
 
-signoff/bfwc.limits.toml, signoff/bfwc_1g.limits.toml and
-signoff/bfwc_compact.limits.toml hold the targets that the sign-off command
+signoff/bfwc.limits.toml, signoff/bfwc_1g.limits.toml,
+signoff/bfwc_compact.limits.toml and signoff/bfwc_lp.limits.toml hold the targets that the sign-off command
 judges.
 Project scripts measure the rest. Timing figures that involve the SRAMs rest
 on a typical-only SRAM model and are estimates.

@@ -52,3 +52,9 @@ signoff-18,release 1.3 build sign-off of the 1 GHz grade at the release bars (co
 signoff-19,release 1.3 build sign-off of the compact derivative at the release bars (commit cb6bf46),0.049,0.000,0.015,0,0,15152,signoff_16_release_1_3.rst
 signoff-20,release 1.3 build sign-off of A1 at the release bars (frozen layer/M1 failed),0.046,0.000,0.015,0,0,15105,signoff_16_release_1_3.rst
 lp-01,power breakdown of signoff-16 (A0 on the workload at SS),,,,,,15105,lp_01_power_breakdown.rst
+lp-02,bank clock gates and synthesis gates of 16 bits and more; power 67.53 mW and logic 14.98 mW on the workload at SS (estimates),0.055,0.000,0.016,,,,lp_02_closure.rst
+lp-03,synthesis gates of 8 bits and more; power 66.93 mW and logic 14.38 mW (estimates),,,,,,,lp_02_closure.rst
+lp-04,lp-03 with the RTL patch's conditional loads; power 66.74 mW and logic 14.20 mW (estimates),0.042,0.000,0.013,,,,lp_02_closure.rst
+lp-05,synthesis gates of 7 bits and more; power 66.44 mW and logic 13.89 mW (estimates); 99.9 ps clock slew at bank 3,,,,,,,lp_02_closure.rst
+lp-06,lp-05 with a clock tree of clustered sinks; power 66.73 mW and logic 14.18 mW (estimates),,,,,,,lp_02_closure.rst
+lp-07,whole sign-off of lp-05's settings with a BUFx24 behind each bank gate: every check passed but crossings (rst_n reached the core through the merged reset bypass); power 66.4 mW and logic below 14.0 mW (goals passed; estimates),,,,0,0,,lp_02_closure.rst

@@ -1,0 +1,135 @@
+Low-power revision: layouts and power closure
+=============================================
+
+Each run laid out the revision from its own synthesis with A0's floorplan, settings and pins
+(read from A0's placed DEF by shape), in about two minutes from the floorplan to GDS with four
+threads, and was judged by the sign-off's power check on the workload at SS (`signoff run
+--only power`) and by its slack, clocks, electrical and frozen checks. Every power figure is an
+estimate: the SRAM view is typical only, its clock energy ignores ce_in, and 4 mW is added to
+each SRAM. logic_power_mw is power_mw less macro_power_mw.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 41 10 10 10 10 10
+
+   * - Run
+     - Change
+     - clock gates
+     - power_mw
+     - macro_power_mw
+     - logic_power_mw
+     - flops mW
+   * - signoff-16
+     - A0
+     - 8
+     - 94.10
+     - 78.63
+     - 15.46
+     - 6.99
+   * - lp-02
+     - a gate per SRAM bank, synthesis gates enables of 16 bits and more
+     - 368
+     - 67.53
+     - 52.55
+     - 14.98
+     - 6.42
+   * - lp-03
+     - enables of 8 bits and more
+     - 788
+     - 66.93
+     - 52.55
+     - 14.38
+     - 5.86
+   * - lp-04
+     - lp-03 with the RTL patch's loads of the bank address and data, the issue register, the
+       store delay line and the write queue's addresses
+     - 989
+     - 66.74
+     - 52.55
+     - 14.20
+     - 5.41
+   * - lp-05
+     - enables of 7 bits and more
+     - 1,205
+     - 66.44
+     - 52.55
+     - 13.89
+     - 5.21
+   * - lp-06
+     - lp-05 with a clock tree of clustered sinks (24 sinks, 40 um)
+     - 1,205
+     - 66.73
+     - 52.55
+     - 14.18
+     - 5.22
+
+The gate counts include the eight gates of A0's RTL and the twelve bank gates.
+
+The bank gates
+--------------
+
+lp-02 put an ICGx1 in front of each bank's clock buffer and brought macro_power_mw from 78.63
+to 52.55 mW, 26.08 mW less, as the duties of runs/lp_01_power_breakdown.rst predicted
+(8.4% to 11.4% of the cycles). The SRAM clock lines of the flow's report of lp-02, at SS:
+
+.. code-block:: text
+
+   clk slow: 11429 registers, latency min 433.3 mean 444.3 max 495.1 ps, spread 61.8 ps
+     SRAM clock pins: 12, latency 478.5 to 495.1 ps
+
+With the tree built, the gate adds its delay to the bank clock, so the banks are clocked 34 to
+51 ps after the mean register instead of A0's 0 to 43 ps. The sign-off's slack check passed on
+lp-02 (setup +55.3 ps, hold +15.9 ps), and its clocks check passed.
+
+Cells and clock tree
+--------------------
+
+The cells and the clock tree fell only 0.48 mW in lp-02. The per-instance report still showed
+3.15 mW in 3,643 ungated flops whose data changes in under a tenth of the cycles. The largest were
+the write queue's addresses (432 flops), the bank write data (384), the issue register and its
+store delay line (629) and the sequencer's column exponents (672). Their enables were either
+narrower than 16 bits or absent, because these registers loaded zeros in every idle cycle.
+
+- lp-03 lowered the gating threshold to 8 bits, which took in the column exponents' paired
+  entries and the diagonal bits: 0.60 mW less.
+- lp-04 added the RTL patch's loads. Each of those registers now loads only where it or the
+  stage before it may hold a value, so synthesis could gate it. It gained only 0.19 mW, because
+  issues come often: the write queue's addresses still take 91% of the edges, the store delay
+  line 89% and the issue register 89%. The bank address and data take the bank's duty and fell
+  from 0.43 to about 0.05 mW. A first version held the reset in the enables, and synthesis gated
+  none of them, because the reset input's exception reaches every enable that reads the reset.
+  The reset now reaches them through their data only.
+- lp-05 lowered the threshold to 7 bits, which takes in exp_r, whose 32 entries of 7 bits each
+  load about once a subband: 0.31 mW less, and the goal of 14.0 mW is met with 0.11 mW to spare.
+- lp-06 tried a clock tree with clustered sinks, for less buffer and wire. It drew 0.21 mW more
+  in the tree and was dropped.
+
+In lp-05 the flow's report showed 99.9 ps of clock slew at bank 3's clock pin. Behind the gates
+the nearest ungated leaf to banks 3 and 7 was a BUFx3, because gated registers leave the ungated
+clusters small, and the flow gives each SRAM's buffer the leaf's cell. A gated SRAM now gets a
+BUFx24, and the worst clock pin slew is 46.1 ps, at a register (lp-07, the layout of the
+revision's sign-off).
+
+Unchecked here
+--------------
+
+- The power of lp-02 to lp-06 is the sign-off's estimate on each layout. No other corner or
+  workload was run.
+- lp-03's and lp-04's timing was read from the flow's reports only. lp-04's own checks passed.
+
+First sign-off and the reset bypass
+-----------------------------------
+
+lp-07 is lp-05's settings with a BUFx24 behind each bank gate, signed off whole (`make GRADE=lp
+signoff-grade SIGNOFF_ARGS=--record`). Every check passed but crossings, the power goals among
+them. The crossings check found the raw rst_n reaching the core's registers and clock gates in
+func, 1,297 endpoints, where A0 shows only the synchronizer stages. Synthesis had merged the
+synchronizer's bypass multiplexer (test_mode ? rst_n_async : stage2) into the gated registers'
+enables, where the case analysis on test_mode no longer cuts the pin's term. The patch now keeps
+the pin's term as a net of its own (rst_n_async AND test_mode), which test_mode low holds at
+zero. A layout with it passed the crossings check alone. It has not had a whole sign-off, and its
+power, slack and clock figures are not measured yet; lp-07's figures were not kept in
+runs/signoff.csv.
