@@ -489,6 +489,10 @@ Review of release 1.2
 Review of the low-power revision
 --------------------------------
 
+The covers of this table have not run in a release build. The revision's
+first whole sign-off (lp-07) passed its clocks and slack items, and its
+routed netlist was proved against its own RTL in its own checks (lp-04).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 8 31 25
@@ -518,7 +522,8 @@ Review of the low-power revision
      - minor
      - The revision's RTL is proved against A0's with the testbench's SRAM
        and clock gate models in place of the boxes.
-     - make equivalence-lp-a0 (doc/lp_equivalence.rst)
+     - the equivalence job of the revision's RTL against A0's, not yet in
+       the project (open)
    * - R29
      - The plan named 17,091 lane_cycles_per_precoder. That figure is
        bench_precoder_cycles, and lane_cycles_per_precoder is 51,273 with

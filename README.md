@@ -63,6 +63,13 @@ and the grade's figures differ from release 1.2's.
   (`make timing-model-check`, every mode at SS, TT and FF), with the clocks at 40 ps and at
   160 ps, two rows that the models' calibration did not use
   ([doc/handoff.rst](doc/handoff.rst), section Timing model check).
+- **The low-power revision bfwc_lp is in progress and not signed off** (`make GRADE=lp`,
+  [runs/lp_01_power_breakdown.rst](runs/lp_01_power_breakdown.rst),
+  [runs/lp_02_closure.rst](runs/lp_02_closure.rst), specification section Low-power revision
+  bfwc_lp). Its first whole sign-off (lp-07) passed every check but crossings, with 66.4 mW on
+  the workload at SS and the cells and clock tree under 14.0 mW (estimates). The reset bypass
+  that crossings failed on is changed in the RTL patch and has not had a whole sign-off. Its CI
+  steps are not in the default list yet, and it has no hand-off views in a release.
 - The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, and the
   grade and the derivative run it unchanged. The derivative also takes A0's synthesized netlist.
 
