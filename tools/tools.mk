@@ -61,6 +61,17 @@ equivalent = EQ_TOP=$(TOP) EQ_LIBS='$(EQUIVALENCE_LIBS)' EQ_THREADS=$(THREADS) E
 # The verdict line of a passed proof, kept beside the stamp.
 equivalence_verdict = grep -h Verdict $(1)/eqcheck.log
 
+# RTL against RTL with simulation models in place of boxes. The candidate is read as generic gates,
+# which synthesis needs a library of some inverter, NAND and flip-flop for.
+RTL_EQUIVALENCE_LIBS := $(foreach group,INVBUF SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
+RTL_EQUIVALENCE_SCRIPTS := tools/eqcheck_rtl.sh tools/rtl_gates.tcl
+
+# $(call rtl_equivalent,WORKDIR,GOLDEN FILES,CANDIDATE FILES,MODEL FILES)
+rtl_equivalent = EQ_TOP=$(TOP) EQ_LIBS='$(RTL_EQUIVALENCE_LIBS)' EQ_THREADS=$(THREADS) EQ_WALL_S=$(EQUIVALENCE_WALL_S) \
+	EQ_GOLDEN_RTL='$(2)' EQ_CANDIDATE_RTL='$(3)' EQ_MODELS='$(4)' tools/eqcheck_rtl.sh $(1) 2>&1 | tee $(1).log
+
+rtl_equivalence_verdict = grep -h Verdict $(1)/translation/eqcheck.log $(1)/revision/eqcheck.log
+
 # LAYOUT
 -include tools/pnr.mk
 -include tools/a1.mk
