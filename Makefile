@@ -258,6 +258,24 @@ $(EQUIVALENCE_DIR)/a1.inputs: $(A1_ECO_OUTPUT) $(A1_SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(A1_SYNTH_NETLIST) $(A1_EQUIVALENCE_NETLIST) $(A1_ECO_DIR)/edits.json \
 	  scripts/a1_register_names.py $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS) scan=1)
 
+# LOW-POWER REVISION AGAINST A0
+# The revision's RTL against A0's, with the testbench's SRAM and clock gate models in place of the
+# boxes, since a box does not show that a bank without a clock edge keeps its words and rd_out.
+.PHONY: equivalence-lp-a0
+LP_EQUIVALENCE_DIR ?= $(grade_build.lp)/equivalence
+LP_EQUIVALENCE_MODELS ?= tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+A0_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LP_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(grade_design.lp)"))["files"]))')
+
+equivalence-lp-a0: $(LP_EQUIVALENCE_DIR)/lp_a0.pass
+
+$(LP_EQUIVALENCE_DIR)/lp_a0.pass: $(LP_EQUIVALENCE_DIR)/lp_a0.inputs
+	$(call rtl_equivalent,$(LP_EQUIVALENCE_DIR)/lp_a0,$(A0_RTL_FILES),$(LP_RTL_FILES),$(LP_EQUIVALENCE_MODELS))
+	$(call rtl_equivalence_verdict,$(LP_EQUIVALENCE_DIR)/lp_a0) > $@
+
+$(LP_EQUIVALENCE_DIR)/lp_a0.inputs: $(LP_SOURCES) FORCE
+	$(call stamp,$@,$(A0_RTL_FILES) $(LP_RTL_FILES) $(LP_EQUIVALENCE_MODELS) $(RTL_EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
+
 # SIMULATION
 # The testbench's own command.
 SIM_COMMAND ?=

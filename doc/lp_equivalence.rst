@@ -1,0 +1,141 @@
+Low-power revision against A0
+=============================
+
+The low-power revision bfwc_lp is A0's RTL with the patch of ``lp/`` applied. Each of the twelve
+banks gets a clock gate (``bfwc_icg``, SE tied low) enabled by its ce_in, which comes straight
+from the register ``u_xbar.bank_ce[k]``. The bank address and write data registers, the issue
+register, its store delay line and the write queue's addresses load only where they or the
+stage before may hold a value. The revision must behave as A0 at every port, clock for clock.
+
+Why the models are needed
+-------------------------
+
+With the SRAMs as boxes a proof cannot see that a bank without a clock edge keeps its words and
+rd_out. In the first idle cycle after reset, with bank_ce low, A0's bank gets an edge and the
+revision's does not. The proof therefore reads the testbench's SRAM model
+(``tb/models/fakeram7_256x32.sv``, which holds rd_out while ce_in is low) and its clock gate
+model (``tb/models/ICGx1_ASAP7_75t_R.sv``, a latch open while the clock is low) in both designs.
+The files are read where they lie and are not copied.
+
+What the check runs
+-------------------
+
+``make equivalence-lp-a0`` writes each design flat with the models in place, the revision's also
+as generic gates from the first bit-level stage of synthesis, and runs two proofs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Job
+     - Golden
+     - Candidate
+   * - translation
+     - the revision's RTL
+     - the revision's RTL in generic gates
+   * - revision
+     - A0's RTL
+     - the revision's RTL in generic gates
+
+The gate form is needed because the checker takes no word-level candidate. Both jobs start from
+rst_n and reg_rst_n held low for four ticks, with clk and reg_clk as clocks, registers free (not
+paired by name), and the one-way claim that every power-up of the candidate acts as some
+power-up of the golden. Glitches on clocks and resets are not looked for. The job files,
+reports and logs stay in ``build/lp/equivalence/lp_a0/``, and the verdict lines of a pass in
+``build/lp/equivalence/lp_a0.pass``. The target fails unless both jobs end equivalent.
+``LP_RTL_FILES``, ``LP_EQUIVALENCE_MODELS`` and ``LP_EQUIVALENCE_DIR`` take other inputs for a
+trial. The tools and their settings are described in the README of ``tools/``.
+
+Verdicts
+--------
+
+All runs are on four threads unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 12 28
+
+   * - Run
+     - Revision
+     - Time
+     - Result
+   * - whole top, translation
+     - c18b7e2 (gates only)
+     - 79 s
+     - equivalent
+   * - whole top, revision
+     - c18b7e2 (gates only)
+     - 182 s
+     - equivalent
+   * - whole top, translation
+     - ec2f02f
+     - 124 s
+     - equivalent
+   * - whole top, revision, budget 3600 s
+     - ec2f02f
+     - 2445 s
+     - no answer
+   * - unit bfwc_xbar, revision, two threads, budget 1200 s
+     - ec2f02f
+     - 961 s
+     - no answer
+   * - unit bfwc_seq, revision, two threads, budget 1200 s
+     - ec2f02f
+     - 1100 s
+     - no answer
+   * - unit bfwc_sram (bank wrapper), revision, two threads
+     - ec2f02f
+     - 20 s
+     - equivalent
+
+The revision with the bank clock gates alone (commit c18b7e2) is proved equal to A0 over the
+whole top in about 4.5 minutes. The current revision (commit ec2f02f), which also holds the
+bank address, write data and sequencer registers where they cannot matter, gives no answer. The
+checker found no relation between the registers within the budget, since a held bank address
+equals A0's only while its bank is selected. ``make equivalence-lp-a0`` therefore fails on the
+current revision, and the revision is not proved equal to A0. This is a miss, not a pass.
+
+With the gates alone, a proof with both designs started by the reset (instead of the one-way
+claim) and one that looks for glitches on clocks each gave no answer within 30 minutes on two
+threads.
+
+Bad inputs
+----------
+
+Each check was run once on an input that must fail. The bad files were written into the build
+folder, not the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Bad input
+     - Time
+     - Result
+   * - bank wrapper whose gate takes the inverse of ce_in
+     - 5 s
+     - not equivalent at rd_out[0]
+   * - SRAM model that loads rd_out at every edge, in both designs
+     - 6 s
+     - not equivalent at rd_out[10]
+
+The bank wrapper runs use the target's own script with the top ``bfwc_sram``, no reset, and the
+revision's file list with the wrapper or the model replaced. The commands are given in the
+README of ``tools/``, section "Low-power revision against A0".
+
+The whole-top target was not run on a bad input. A first try with the inverted gate on the
+revision with gates alone was stopped after 8 minutes without a verdict, when the revision
+changed.
+
+What is not proved
+------------------
+
+* The current revision's RTL against A0's, over the whole top or by units. The bank wrapper
+  alone is proved, but the changed bank address and data registers (``bfwc_xbar``) and the
+  sequencer's issue register, store delay line and write queue (``bfwc_seq``) are not.
+* That every gate's enable is its bank's ce_in register and its clock is clk, by a structural
+  check of the revision's RTL or netlist. This check was not written.
+* Glitch freedom of the gated bank clocks. The sign-off's clock gating check covers each gate's
+  enable timing.
+* The bad-input runs cover the bank wrapper only, and an enable taken from another bank was not
+  tried on the current revision.
