@@ -1224,18 +1224,26 @@ The recovery works on the register groups that the per-instance report shows
 clocked without new data:
 
 - Synthesis turns every register enable of 7 bits or more into an ICGx1,
-  1,185 gates for 7,709 bits, with the test enable tied low. The scan swap
+  1,110 gates for 7,167 bits, with the test enable tied low. The scan swap
   joins the test enable of every gate in front of registers to scan_en, so
   that every chain shifts through them. Seven bits is the least that takes in
   the sequencer's column exponents, whose entries load a few times in each
-  subband.
-- The bank address and write data, the issue register, the store delay line
-  behind it and the write queue's addresses were loaded in every cycle, mostly
-  with zeros. They now load only where they or the stage before them may hold
-  a value, which a flag per stage tracks, and synthesis gates their clocks.
-  Each register still holds A0's value in every cycle after reset. The reset
-  reaches these registers through their data only, because the reset input's
-  exception would keep their enables as multiplexers.
+  subband. Lower thresholds split the same registers among more and smaller
+  gates, whose clock tree drew more than the registers saved (lp-09, lp-10).
+- The bank address and write data of each bank, and each stage of the
+  sequencer's store and pivot delay lines, were loaded in every cycle, mostly
+  with the value that they already held. Each now loads only at the edges at
+  which its next value differs from the held one, and synthesis gates its
+  clock. Where the enable is low the next value is the held one, so every
+  register holds A0's value in every cycle, and the proof of the revision
+  against A0 needs no relation between registers. These registers have no
+  reset, so the reset input's exception does not reach their enables.
+- The write queue's addresses, the issue register, the variance registers
+  and the output word still take a clock edge in most cycles. Each has a
+  synchronous reset, whose input's exception keeps its enable a multiplexer.
+  Loads that held them only where they may hold a value (lp-04) kept each
+  register equal to A0's only through a relation between registers, which
+  the equivalence checker did not find, and were taken out.
 - The clock tree keeps A0's settings. A tree with clustered sinks drew
   0.21 mW more (lp-06).
 
@@ -1259,11 +1267,11 @@ Expected and measured figures
    * - Figure (mW, estimates)
      - A0, signoff-16
      - expected
-     - bfwc_lp, lp-05
+     - bfwc_lp, lp-11
    * - power_mw
      - 94.10
      - 66.55
-     - 66.44
+     - 66.12
    * - macro_power_mw
      - 78.63
      - 52.55
@@ -1271,23 +1279,20 @@ Expected and measured figures
    * - logic_power_mw
      - 15.46
      - 14.0 (goal)
-     - 13.89
+     - 13.57
    * - clock tree and gates (clock_power_mw)
      - 3.30
      -
-     - 3.48
+     - 3.27
    * - flops (sequential_power_mw)
      - 6.99
      -
-     - 5.21
+     - 4.92
 
-The revision is not yet signed off. Its first whole sign-off (lp-07, on
-lp-05's settings with a BUFx24 behind each bank gate) passed every check but
-crossings, including the power goals, the slack, the clocks and the bench.
-The layout with the kept bypass passed the crossings check alone and has not
-had a whole sign-off.
+The figures of lp-11 come from the sign-off's power check on that layout
+alone. The revision's whole sign-off is recorded in runs/lp_02_closure.rst.
 
-The saving of 27.66 mW splits into 26.08 mW at the SRAM clocks and 1.58 mW in
+The saving of 27.98 mW splits into 26.08 mW at the SRAM clocks and 1.89 mW in
 the cells and the clock tree. The expected figures come from A0's duties and
 report, before the first layout (runs/lp_01_power_breakdown.rst), and the
 runs that led to the measured ones are in runs/lp_02_closure.rst.

@@ -65,7 +65,36 @@ Runs
      - 52.55
      - 14.18
      - 5.22
-
+   * - lp-08
+     - the bank gates and the kept reset bypass alone (the conditional loads of lp-04 taken out),
+       enables of 7 bits and more
+     - 968
+     - 66.83
+     - 52.55
+     - 14.28
+     - 5.67
+   * - lp-09
+     - lp-08 with enables of 6 bits and more
+     - 1,178
+     - 67.48
+     - 52.55
+     - 14.93
+     - 5.69
+   * - lp-10
+     - lp-08 with enables of 5 bits and more (4 bits gave the same netlist)
+     - 1,179
+     - 67.19
+     - 52.55
+     - 14.64
+     - 5.70
+   * - lp-11
+     - lp-08 with the bank address and data and the store and pivot delay lines loaded only at
+       the edges at which they change
+     - 1,130
+     - 66.12
+     - 52.55
+     - 13.57
+     - 4.92
 The gate counts include the eight gates of A0's RTL and the twelve bank gates.
 
 The bank gates
@@ -133,3 +162,64 @@ the pin's term as a net of its own (rst_n_async AND test_mode), which test_mode 
 zero. A layout with it passed the crossings check alone. It has not had a whole sign-off, and its
 power, slack and clock figures are not measured yet; lp-07's figures were not kept in
 runs/signoff.csv.
+
+Loads that a proof can follow
+-----------------------------
+
+The conditional loads of lp-04 keep every register equal to A0's after reset, but only through a
+relation between registers: a held bank address equals A0's only while its bank is selected.
+The equivalence checker found no such relation, and the revision's RTL against A0's gave no
+answer (doc/lp_equivalence.rst). The loads were therefore taken out, and lp-08 to lp-11 are
+laid out from a patch that keeps only the bank gates and the kept reset bypass, then adds loads
+that leave every register equal to A0's in every cycle.
+
+- lp-08 is the bank gates and the bypass alone, with enables of 7 bits and more: 14.28 mW, 0.28
+  over the goal. Against lp-05 it lacks the bank address and data's 0.33 mW and the sequencer's
+  delay lines.
+- lp-09 and lp-10 lowered the threshold to 6 and 5 bits. Synthesis then gave the same registers
+  (6,168 and 6,173 bits) more and smaller gates, and the clock tree to them drew 0.45 and 0.27 mW
+  more than lp-08's: 14.93 and 14.64 mW. A threshold of 4 bits gave lp-10's netlist byte for
+  byte.
+- lp-11 loads the bank address and write data of each bank, and each stage of the store and
+  pivot delay lines (the store banks and address, the pivot exponent and the capture index),
+  only at the edges at which the next value differs from the held one. Where such an enable is
+  low, the next value is the held one, so every register holds A0's value in every cycle, and
+  the proof needs no relation between registers. The per-instance report of lp-08 showed these
+  registers clocked in every cycle with data that changes in 0.2% to 3.6% of them, and they are
+  not reset, so the reset input's exception does not reach their enables. Synthesis gives them
+  162 more gates (1,110 inferred) for 999 more bits.
+
+.. list-table:: lp-08 against lp-11 by unit (mW, estimates)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - lp-08
+     - lp-11
+     - saving
+   * - u_xbar (bank address and data)
+     - 0.567
+     - 0.242
+     - 0.325
+   * - u_seq (store and pivot delay lines)
+     - 1.883
+     - 1.592
+     - 0.291
+   * - clock tree and SRAM clock drivers
+     - 3.191
+     - 3.013
+     - 0.178
+   * - logic_power_mw
+     - 14.279
+     - 13.567
+     - 0.712
+
+lp-11 meets the logic goal with 0.43 mW to spare (13.57 mW). Its flow report gives setup +53.2 ps
+at SS and hold +14.0 ps at FF, and the floorplan check finds 51.10% utilization at the placed
+start, against A0's 52%, which flow/config_lp.mk now holds. The layouts of lp-08 to lp-11 are
+deterministic at four threads: lp-10's two runs at 4 and 5 bits gave the same routed DEF.
+
+Left in the ungated flops of lp-11, by the same report: the write queue's addresses (0.385 mW),
+the issue register (0.196 mW), the variance registers (0.103 mW) and the output word (0.102 mW).
+Each has a synchronous reset, whose input's exception keeps its enable a multiplexer, and was
+not changed.

@@ -58,3 +58,7 @@ lp-04,lp-03 with the RTL patch's conditional loads; power 66.74 mW and logic 14.
 lp-05,synthesis gates of 7 bits and more; power 66.44 mW and logic 13.89 mW (estimates); 99.9 ps clock slew at bank 3,,,,,,,lp_02_closure.rst
 lp-06,lp-05 with a clock tree of clustered sinks; power 66.73 mW and logic 14.18 mW (estimates),,,,,,,lp_02_closure.rst
 lp-07,whole sign-off of lp-05's settings with a BUFx24 behind each bank gate: every check passed but crossings (rst_n reached the core through the merged reset bypass); power 66.4 mW and logic below 14.0 mW (goals passed; estimates),,,,0,0,,lp_02_closure.rst
+lp-08,the bank gates and the kept reset bypass alone (conditional loads taken out); power 66.83 mW and logic 14.28 mW (estimates),0.037,0.000,0.007,,,,lp_02_closure.rst
+lp-09,lp-08 with synthesis gates of 6 bits and more; power 67.48 mW and logic 14.93 mW (estimates),0.041,0.000,0.015,,,,lp_02_closure.rst
+lp-10,lp-08 with synthesis gates of 5 bits and more; power 67.19 mW and logic 14.64 mW (estimates),0.043,0.000,0.010,,,,lp_02_closure.rst
+lp-11,lp-08 with the bank address and data and the delay lines loaded only when they change; power 66.12 mW and logic 13.57 mW (estimates),0.053,0.000,0.014,,,,lp_02_closure.rst
