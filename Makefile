@@ -353,10 +353,10 @@ model-check:
 CI_A1_CHECKS ?= lock,design,bench
 CI_GRADE_CHECKS ?= lock,design
 CI_PIN_SOURCE = PIN_SOURCE_DEF=$(PLACED_DEF)
-# The low-power revision's steps are not yet in the default list: they have not run in CI.
-CI_STEPS ?= ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
-  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
 CI_LP_STEPS ?= ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
+CI_STEPS ?= ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
+  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
+  $(CI_LP_STEPS)
 .PHONY: ci ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
   ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
   ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
