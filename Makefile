@@ -320,8 +320,10 @@ signoff-1g: gds
 signoff-compact: gds
 	$(GRADE_COMPACT) signoff-grade
 
+# The revision's sign-off also proves its RTL equal to A0's (R28).
 signoff-lp: gds
 	$(GRADE_LP) signoff-grade
+	$(GRADE_LP) equivalence-lp-a0
 
 # The grade's baseline: A0's routed layout and parasitics timed with the grade's constraints,
 # setup endpoints at SS by unit and path kind (scripts/setup_classes.tcl).

@@ -490,8 +490,8 @@ Review of the low-power revision
 --------------------------------
 
 The covers of this table have not run in a release build. The revision's
-first whole sign-off (lp-07) passed its clocks and slack items, and its
-routed netlist was proved against its own RTL in its own checks (lp-04).
+whole sign-off and the proof of its RTL against A0's ran on the layout of
+lp-11 (runs/lp_02_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +522,9 @@ routed netlist was proved against its own RTL in its own checks (lp-04).
      - minor
      - The revision's RTL is proved against A0's with the testbench's SRAM
        and clock gate models in place of the boxes.
-     - the equivalence job of the revision's RTL against A0's, not yet in
-       the project (open)
+     - make GRADE=lp equivalence-lp-a0, part of make signoff-lp: the
+       revision's RTL proved equal to A0's over the whole top (lp-11,
+       doc/lp_equivalence.rst)
    * - R29
      - The plan named 17,091 lane_cycles_per_precoder. That figure is
        bench_precoder_cycles, and lane_cycles_per_precoder is 51,273 with

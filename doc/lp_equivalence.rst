@@ -3,9 +3,10 @@ Low-power revision against A0
 
 The low-power revision bfwc_lp is A0's RTL with the patch of ``lp/`` applied. Each of the twelve
 banks gets a clock gate (``bfwc_icg``, SE tied low) enabled by its ce_in, which comes straight
-from the register ``u_xbar.bank_ce[k]``. The bank address and write data registers, the issue
-register, its store delay line and the write queue's addresses load only where they or the
-stage before may hold a value. The revision must behave as A0 at every port, clock for clock.
+from the register ``u_xbar.bank_ce[k]``. The reset synchronizer keeps its bypass term as a net
+of its own. The bank address and write data registers and each stage of the sequencer's store
+and pivot delay lines load only at the edges at which their next value differs from the held
+one. The revision must behave as A0 at every port, clock for clock.
 
 Why the models are needed
 -------------------------
@@ -87,13 +88,31 @@ All runs are on four threads unless noted.
      - ec2f02f
      - 20 s
      - equivalent
+   * - whole top, translation
+     - lp-08 (gates and reset bypass)
+     - 88 s
+     - equivalent
+   * - whole top, revision
+     - lp-08 (gates and reset bypass)
+     - 218 s
+     - equivalent
+   * - whole top, translation
+     - lp-11 (the revision as signed off)
+     - 85 s
+     - equivalent
+   * - whole top, revision
+     - lp-11 (the revision as signed off)
+     - 194 s
+     - equivalent
 
 The revision with the bank clock gates alone (commit c18b7e2) is proved equal to A0 over the
-whole top in about 4.5 minutes. The current revision (commit ec2f02f), which also holds the
-bank address, write data and sequencer registers where they cannot matter, gives no answer. The
-checker found no relation between the registers within the budget, since a held bank address
-equals A0's only while its bank is selected. ``make equivalence-lp-a0`` therefore fails on the
-current revision, and the revision is not proved equal to A0. This is a miss, not a pass.
+whole top in about 4.5 minutes. Commit ec2f02f also held the bank address, write data and
+sequencer registers where they could not matter, and gave no answer: a held bank address
+equals A0's only while its bank is selected, and the checker found no such relation between
+the registers within the budget. Those loads were taken out. The revision as it stands (the
+layout of lp-11, runs/lp_02_closure.rst) loads its registers only where the next value differs
+from the held one, so every register equals A0's in every cycle, and its RTL is proved equal to
+A0's over the whole top in about 4.7 minutes: ``make GRADE=lp equivalence-lp-a0`` passes.
 
 With the gates alone, a proof with both designs started by the reset (instead of the one-way
 claim) and one that looks for glitches on clocks each gave no answer within 30 minutes on two

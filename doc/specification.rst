@@ -1289,8 +1289,10 @@ Expected and measured figures
      -
      - 4.92
 
-The figures of lp-11 come from the sign-off's power check on that layout
-alone. The revision's whole sign-off is recorded in runs/lp_02_closure.rst.
+The revision is signed off on lp-11's layout: its whole sign-off (lp-12)
+gave SIGNOFF PASS with the figures above, and its RTL is proved equal to
+A0's over the whole top with the testbench's SRAM and clock gate models in
+place of the boxes (`make GRADE=lp equivalence-lp-a0`, doc/lp_equivalence.rst).
 
 The saving of 27.98 mW splits into 26.08 mW at the SRAM clocks and 1.89 mW in
 the cells and the clock tree. The expected figures come from A0's duties and

@@ -223,3 +223,38 @@ Left in the ungated flops of lp-11, by the same report: the write queue's addres
 the issue register (0.196 mW), the variance registers (0.103 mW) and the output word (0.102 mW).
 Each has a synchronous reset, whose input's exception keeps its enable a multiplexer, and was
 not changed.
+
+Sign-off of lp-11 (lp-12)
+-------------------------
+
+lp-12 is the whole sign-off of lp-11's layout (`make GRADE=lp signoff-grade
+SIGNOFF_ARGS=--record`, with the routed DEF of lp-11 unchanged) and gave SIGNOFF PASS with 29
+checks passed. Its figures (runs/signoff.csv, rows bfwc_lp):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - lp-12
+   * - power_mw, logic_power_mw on the workload at SS (estimates)
+     - 66.12 mW, 13.57 mW
+   * - setup at SS, hold at FF (func; shift no worse)
+     - +61.0 ps, +13.3 ps
+   * - clock skew, port skew, clock-pin slew at TT
+     - 59.0 ps, 44.3 ps, 29.7 ps
+   * - static IR drop per rail
+     - 0.65% (4.1 mV)
+   * - mutants, control mutants
+     - 96.7%, 80.0% (29 of 30, 16 of 20)
+   * - lines, branches
+     - 98.7%, 97.8%
+   * - synthesized cells
+     - 57,849
+
+The slack check times every clock gate's enable at each corner along with setup and hold. The
+own checks then passed (scan shift through 16 chains, the four-state reset run on the
+synthesized and routed netlists, SLVT 0.00% of 76,535 cells, the clock window). The flow's
+clock report of lp-12 gives the twelve SRAM clock pins +54.4 to +91.6 ps after the mean
+register of clk, against A0's 0 to 43 ps; the gate adds its delay in front of each bank's
+buffer. The slack check covers the SRAM paths at that arrival.

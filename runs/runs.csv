@@ -62,3 +62,4 @@ lp-08,the bank gates and the kept reset bypass alone (conditional loads taken ou
 lp-09,lp-08 with synthesis gates of 6 bits and more; power 67.48 mW and logic 14.93 mW (estimates),0.041,0.000,0.015,,,,lp_02_closure.rst
 lp-10,lp-08 with synthesis gates of 5 bits and more; power 67.19 mW and logic 14.64 mW (estimates),0.043,0.000,0.010,,,,lp_02_closure.rst
 lp-11,lp-08 with the bank address and data and the delay lines loaded only when they change; power 66.12 mW and logic 13.57 mW (estimates),0.053,0.000,0.014,,,,lp_02_closure.rst
+lp-12,whole sign-off of lp-11's layout: SIGNOFF PASS; power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,10989,lp_02_closure.rst

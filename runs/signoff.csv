@@ -75,3 +75,22 @@ bfwc_compact,setup_slack_ns,0.049144
 bfwc_compact,synth_cells,62021
 bfwc_compact,timed_endpoints,47175
 bfwc_compact,wire_length_um,453400
+bfwc_lp,bench_lanes,3
+bfwc_lp,bench_precoder_cycles,17091
+bfwc_lp,bench_steady_end_ns,118250
+bfwc_lp,bench_steady_start_ns,61286
+bfwc_lp,cell_area_um2,10988.5
+bfwc_lp,core_area_um2,28028.6
+bfwc_lp,die_area_um2,28955.6
+bfwc_lp,excepted_endpoints,3322
+bfwc_lp,exceptions,11
+bfwc_lp,hold_slack_ns,0.013347
+bfwc_lp,lane_cycles_per_precoder,51273
+bfwc_lp,logic_power_mw,13.5674
+bfwc_lp,max_delays_ns,11.111
+bfwc_lp,period_ns,1.111
+bfwc_lp,power_mw,66.1168
+bfwc_lp,setup_slack_ns,0.060966
+bfwc_lp,synth_cells,57849
+bfwc_lp,timed_endpoints,49412
+bfwc_lp,wire_length_um,409130
