@@ -136,6 +136,36 @@ dict for {name registers} $sinks {
     puts [format "%s: %d SRAM clock pins, %+.1f to %+.1f ps from the register mean" $name \
       [llength $sram_middles] [expr {[tcl::mathfunc::min {*}$sram_middles] - $mean}] \
       [expr {[tcl::mathfunc::max {*}$sram_middles] - $mean}]]
+
+    # Each SRAM's clock pin against the registers that drive its other inputs (its bank's port
+    # registers), with the pin's slew at this corner. These lines are figures for the records; the
+    # sign-off's slack and clocks checks judge the SRAM paths and the pin's slew.
+    dict for {instance times} [dict get $srams $name] {
+      set drivers {}
+      foreach input [get_pins -of_objects [get_cells $instance] -filter "direction == input"] {
+        if {[get_property $input is_register_clock]} {
+          continue
+        }
+        foreach start [get_fanin -to $input -startpoints_only -flat] {
+          set driver [get_full_name [$start instance]]
+          if {[dict exists $registers $driver]} {
+            dict set drivers $driver [lindex [dict get $registers $driver] 0]
+          }
+        }
+      }
+      set clock_pin [lindex [get_pins -of_objects [get_cells $instance] -filter "is_clock == 1"] 0]
+      set slew [get_property $clock_pin slew_max]
+      if {[dict size $drivers] == 0} {
+        puts [format "%s: SRAM %s clock at %+.1f ps from the register mean, slew %.1f ps, no port register found" \
+          $name $instance [expr {[lindex $times 0] - $mean}] $slew]
+        continue
+      }
+      set bank_mean [expr {[tcl::mathop::+ {*}[dict values $drivers]] / [dict size $drivers]}]
+      puts [format "%s: SRAM %s clock %+.1f ps from its %d port registers' mean (%+.1f to %+.1f from each), slew %.1f ps" \
+        $name $instance [expr {[lindex $times 0] - $bank_mean}] [dict size $drivers] \
+        [expr {[lindex $times 0] - [tcl::mathfunc::max {*}[dict values $drivers]]}] \
+        [expr {[lindex $times 0] - [tcl::mathfunc::min {*}[dict values $drivers]]}] $slew]
+    }
   }
 }
 close $report
