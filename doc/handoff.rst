@@ -1,5 +1,5 @@
-Hand-off of BFWC: A0, A1, the 1 GHz grade and the compact derivative
-=====================================================================
+Hand-off of BFWC: A0, A1, the 1 GHz grade, the compact derivative and the low-power revision
+=============================================================================================
 
 BFWC is handed to chip integration as two revisions of one block: A0, signed off, and A1, the
 next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
@@ -254,6 +254,73 @@ flops within 24.3 um of every cell, and the pivot cluster beside the pivot input
 keeps 838.9 ps for a metal-only floor such as A1's. At the chip level the derivative differs
 from A0 in its outline, the places of its north and west pins, its 29 supply straps of each net
 and its IR drop; the integration notes list them.
+
+The low-power revision
+----------------------
+
+The low-power revision bfwc_lp is A0's function with a clock gate in front of each SRAM and
+gated or held registers in the cells, laid out in A0's outline with A0's pins, pin order and
+supply straps. `make handoff-lp` writes the same views as for A0 into build/lp/handoff/lp/.
+Its figures come from its sign-off (lp-12) and its own checks on the same layout
+(runs/lp_02_closure.rst). Power figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - bfwc_lp
+     - A0
+     - Bound
+   * - setup, func, SS / TT / FF
+     - 61.0 / 260.2 / 351.7 ps
+     - 45.9 / 286.8 / 376.5 ps
+     - 0
+   * - hold, func, FF / TT / SS
+     - 13.3 / 23.6 / 39.1 ps
+     - 15.3 / 27.1 / 42.5 ps
+     - 0
+   * - setup into the pivot input stage, SS
+     - 881.2 ps
+     - 892.9 ps
+     - 700 ps
+   * - static IR drop, worst rail, SS
+     - 0.65% (4.1 mV)
+     - 0.93% (5.9 mV)
+     - 3%
+   * - power on the workload, SS (SRAMs)
+     - 66.1 mW (52.5 mW)
+     - 94.1 mW (78.6 mW)
+     - 80.0 mW
+   * - cells and clock tree on the workload, SS
+     - 13.6 mW
+     - 15.5 mW
+     - 14.0 mW
+   * - leakage, SS
+     - 1.80 mW
+     - 1.80 mW
+     -
+   * - LVT and SLVT share of placed cells
+     - 19.5% and 0.0%
+     - 22.4% and 0.0%
+     - SLVT at most 28%
+   * - spares, all unused
+     - 2.52% of cell area, 33 clusters
+     - 2.48% of cell area, 33 clusters
+     - 2 to 3%
+   * - SRAM clock after its port registers' mean, SS
+     - 58.8 to 86.6 ps
+     - 6.7 to 24.1 ps
+     -
+   * - router violations, overflow
+     - 0, 0
+     - 0, 0
+     - 0
+
+The revision's thinnest margin is hold at FF (13.3 ps). Its spares follow A0's rule with A0's
+33 clusters, gates within 25.3 um and two flops within 22.1 um of every cell. `make
+handoff-compare` finds its LEF abstract and pin order equal to A0's, as for the 1 GHz grade
+(section The 1 GHz grade as a drop-in).
 
 Timing model check
 ------------------

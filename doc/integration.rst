@@ -145,8 +145,9 @@ What the chip must provide
 Hand-off views
 --------------
 
-For each revision (A0 and A1), for the 1 GHz grade and for the compact
-derivative the hand-off holds, from one clean build:
+For each revision (A0 and A1), for the 1 GHz grade, for the compact
+derivative and for the low-power revision the hand-off holds, from one clean
+build:
 
 - GDS and LEF of the block,
 - Liberty of the block at each corner it is timed at,
@@ -226,3 +227,36 @@ these ways:
 
 Figures that involve the SRAMs rest on a typical-only SRAM model and are
 estimates.
+
+Low-power revision bfwc_lp
+--------------------------
+
+The low-power revision is A0's function at 900 MHz with less power, for the
+chip's next full-mask stepping. It has A0's outline, ports, pin shapes, pin
+order and supply straps, and its LEF abstract equals A0's (`make
+handoff-compare`), so it takes A0's place in the chip unchanged. It has its
+own cells, placement, clock trees and wiring, and its own hand-off views
+(`make handoff-lp`, in build/lp/handoff/lp/). At the chip level it differs
+from A0 in these ways:
+
+- It draws 66.1 mW on the sustained workload at SS instead of 94.1 mW
+  (lp-12, estimates). The SRAMs take 52.5 mW instead of 78.6 mW, because
+  each SRAM's clock pin now takes an edge only in the cycles in which its
+  bank is selected, 8% to 11% of them on the workload. The cells and the
+  clock tree take 13.6 mW instead of 15.5 mW.
+- The power is drawn where the banks are selected, so it follows the work:
+  the SRAM clock power of a bank is nearly zero while the block waits for
+  reports, and returns when a subband starts. The chip's grid and decap see
+  that step; its size was not analysed. The static IR drop on the workload
+  is 0.65% (4.1 mV) at SS, against A0's 0.93%, with all twelve SRAMs at
+  4 mW.
+- Clocks, port budgets, registers, software and behaviour are A0's, cycle
+  for cycle. The timing models differ from A0's by the revision's own
+  layout.
+- Scan: every inferred clock gate opens in shift by scan_en, so every chain
+  shifts through the gated registers; the chains keep A0's scan ports. The
+  bank clock gates have no test enable: in shift a bank takes a clock edge
+  whenever its ce_in register, which shifts in its chain, holds 1.
+
+Every power figure of the revision is an estimate: the SRAM view is typical
+only, its clock energy ignores ce_in, and 4 mW is added to each SRAM.

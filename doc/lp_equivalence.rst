@@ -142,19 +142,31 @@ The bank wrapper runs use the target's own script with the top ``bfwc_sram``, no
 revision's file list with the wrapper or the model replaced. The commands are given in the
 README of ``tools/``, section "Low-power revision against A0".
 
-The whole-top target was not run on a bad input. A first try with the inverted gate on the
-revision with gates alone was stopped after 8 minutes without a verdict, when the revision
-changed.
+The whole-top target was run on two bad copies of the revision as signed off (lp-11), written
+outside the repository, with ``LP_RTL_FILES`` naming the copy and ``LP_EQUIVALENCE_DIR`` a
+folder of its own, on two threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Bad input
+     - Time
+     - Result
+   * - reset synchronizer whose bypass term is rst_n_async OR test_mode
+     - 11 s (translation 108 s)
+     - not equivalent at reg_rdata[10]; make fails
+   * - bank write data whose enable leaves out bit 31
+     - BAD2_TIME
+     - BAD2_RESULT
 
 What is not proved
 ------------------
 
-* The current revision's RTL against A0's, over the whole top or by units. The bank wrapper
-  alone is proved, but the changed bank address and data registers (``bfwc_xbar``) and the
-  sequencer's issue register, store delay line and write queue (``bfwc_seq``) are not.
+* Glitch freedom of the gated bank clocks: the jobs run with ``control_rule: off``. The
+  sign-off's slack check times each gate's enable against its clock (gating checks).
+* That the revision equals A0 from any power-up. The claim is one-way: every run of the
+  revision that starts with four ticks of reset acts as some run of A0.
 * That every gate's enable is its bank's ce_in register and its clock is clk, by a structural
-  check of the revision's RTL or netlist. This check was not written.
-* Glitch freedom of the gated bank clocks. The sign-off's clock gating check covers each gate's
-  enable timing.
-* The bad-input runs cover the bank wrapper only, and an enable taken from another bank was not
-  tried on the current revision.
+  check of the netlist. The whole-top proof covers it at the RTL, and the revision's routed
+  netlist is proved against its own RTL in its own checks.

@@ -258,3 +258,111 @@ synthesized and routed netlists, SLVT 0.00% of 76,535 cells, the clock window). 
 clock report of lp-12 gives the twelve SRAM clock pins +54.4 to +91.6 ps after the mean
 register of clk, against A0's 0 to 43 ps; the gate adds its delay in front of each bank's
 buffer. The slack check covers the SRAM paths at that arrival.
+
+SRAM clocks against their port registers
+----------------------------------------
+
+``make GRADE=lp clock-check`` on lp-11's layout (the routed DEF of lp-12) and ``make clock-check``
+on A0's (the routed DEF 6310464485fcf277) give each SRAM's clock arrival at SS against the 42
+registers that drive its other pins (ce_in, we_in, addr_in, wd_in), midway between early and
+late arrival, and the clock pin's slew at SS:
+
+.. list-table:: SRAM clock pins at SS (ps)
+   :header-rows: 1
+   :widths: 10 18 24 14 18 16
+
+   * - Bank
+     - bfwc_lp, after its registers' mean
+     - bfwc_lp, after each register
+     - bfwc_lp slew
+     - A0, after its registers' mean
+     - A0 slew
+   * - 0
+     - +71.5
+     - +28.1 to +74.9
+     - 24.5
+     - +17.5
+     - 34.1
+   * - 1
+     - +85.7
+     - +51.4 to +89.9
+     - 25.7
+     - +24.1
+     - 38.1
+   * - 2
+     - +74.7
+     - +51.4 to +79.8
+     - 25.6
+     - +10.8
+     - 44.7
+   * - 3
+     - +71.7
+     - +54.1 to +74.7
+     - 24.5
+     - +9.4
+     - 37.3
+   * - 4
+     - +86.6
+     - +43.1 to +90.1
+     - 24.2
+     - +17.0
+     - 33.8
+   * - 5
+     - +80.2
+     - +44.0 to +83.4
+     - 23.5
+     - +21.9
+     - 25.7
+   * - 6
+     - +69.6
+     - +46.7 to +73.5
+     - 23.7
+     - +7.7
+     - 33.0
+   * - 7
+     - +69.5
+     - +48.5 to +76.2
+     - 23.4
+     - +9.3
+     - 36.6
+   * - 8
+     - +59.5
+     - +41.4 to +63.2
+     - 25.1
+     - +9.3
+     - 33.4
+   * - 9
+     - +70.1
+     - +48.6 to +73.4
+     - 24.8
+     - +10.1
+     - 37.2
+   * - 10
+     - +58.8
+     - +40.4 to +61.1
+     - 23.5
+     - +10.0
+     - 37.5
+   * - 11
+     - +67.8
+     - +46.3 to +71.2
+     - 25.4
+     - +6.7
+     - 36.8
+
+Each bank is clocked 59 to 87 ps after its port registers, against A0's 7 to 24 ps, since the
+gate's delay comes in front of the bank's buffer. That shortens each SRAM input's setup window
+by the same and lengthens its hold window; the sign-off's slack check passed both at every
+corner (lp-12). The BUFx24 behind each gate gives 23 to 26 ps of slew at SS, less than A0's
+26 to 45 ps, whose pins sit on ordinary leaf buffers.
+
+Hold and repair buffers
+-----------------------
+
+By the per-instance power report, lp-11 holds 9,498 hold buffers (0.21 mW) against A0's 4,919
+(0.12 mW, signoff-16), and 3,767 repair buffers (0.80 mW) against A0's 4,283 (0.93 mW). The
+hold buffers almost doubled with the clock gates. The flow's worst hold paths of lp-08 to
+lp-11 are scan shift paths into the sequencer's gated registers (scan_in to u_seq.exp_r at FF),
+which suggests that the gates' delay sets gated and ungated registers apart on shift paths, but
+the endpoints of the added buffers were not counted by class, and the cause is not analysed.
+Their power is 0.09 mW more than A0's; the area they take is in the layout's 51.1% start.
