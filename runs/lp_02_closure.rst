@@ -366,3 +366,33 @@ lp-11 are scan shift paths into the sequencer's gated registers (scan_in to u_se
 which suggests that the gates' delay sets gated and ungated registers apart on shift paths, but
 the endpoints of the added buffers were not counted by class, and the cause is not analysed.
 Their power is 0.09 mW more than A0's; the area they take is in the layout's 51.1% start.
+
+lp-11 stage by stage
+--------------------
+
+The flow's summaries of lp-11 (the layout of lp-12), worst setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Stage
+     - setup
+     - hold
+     - notes
+   * - after the clock tree
+     - +31.3 ps
+     - +20.0 ps
+     - setup at wgt_ready into the output unit
+   * - global route
+     - +39.3 ps
+     - +15.4 ps
+     - no overflow left after five extra rounds (12,911 tracks short after the first routes);
+       18.7% of the tracks used, M4 the fullest at 28.4%
+   * - routed
+     - +53.2 ps
+     - +14.0 ps
+     - no router violation; sign-off reads +61.0 ps and +13.3 ps (lp-12)
+
+lp-08 and lp-10 reached global route the same way, with no overflow left (lp-09's log was not
+kept). The router's own lines of lp-11 are kept in tools/logs/lp_02_closure.txt.
