@@ -157,8 +157,14 @@ folder of its own, on two threads:
      - 11 s (translation 108 s)
      - not equivalent at reg_rdata[10]; make fails
    * - bank write data whose enable leaves out bit 31
-     - BAD2_TIME
-     - BAD2_RESULT
+     - 2,882 s (translation 110 s)
+     - no answer (exit 2), no relation between the registers found; make fails
+
+The target fails on both, but only the first is a difference found. In the second the
+write data's bit 31 stays at its old value while the others load, and the difference reaches a
+port only after a store, a read of that word and the computation behind it. The checker found
+neither that trace nor a proof within its budget, so a fault of this kind shows as no answer,
+which the target counts as a failure and never as a pass.
 
 What is not proved
 ------------------

@@ -11,14 +11,19 @@ first revision; A1, the next stepping, adds a pivot floor and a sticky FLOOR sta
 metal-only change of A0 from its spare cells. The speed grade bfwc_1g is A0's design at 1 GHz,
 laid out in A0's outline with A0's pins, so that either grade fits the same slot. The compact
 derivative bfwc_compact is A0's design at 900 MHz laid out again in 80% of A0's die area, with
-A0's pin order, for a chip that leaves the block a smaller strip.
+A0's pin order, for a chip that leaves the block a smaller strip. The low-power revision bfwc_lp
+is A0's function, cycle for cycle, with a clock gate in front of each SRAM and clock gates on
+registers that rarely change, laid out in A0's outline with A0's pins for the next full-mask
+stepping; it draws about 30% less on the workload (estimates).
 
 ![Placed layout of A0, units in colour with the legend below the die](doc/placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst),
 the integration notes are [doc/integration.rst](doc/integration.rst), the A1 change is
-[doc/a1_change.rst](doc/a1_change.rst) and the hand-off note is [doc/handoff.rst](doc/handoff.rst).
+[doc/a1_change.rst](doc/a1_change.rst), the hand-off note is [doc/handoff.rst](doc/handoff.rst)
+and the proof of the low-power revision against A0 is described in
+[doc/lp_equivalence.rst](doc/lp_equivalence.rst).
 
 ## Status
 
@@ -139,20 +144,24 @@ DEF. For A1 it runs the design and testbench checks (`signoff run signoff/bfwc_a
 lock,design,bench`) on the patched sources. For the 1 GHz grade and the compact derivative it
 runs the lock and design checks, the floorplan and placement with the CI floorplan check, and
 `signoff run --early` on each placed DEF; both run A0's bench, the grade at its own clock, in
-their whole sign-offs. `.ci/run` installs what these use and calls it. On a clean clone of
+their whole sign-offs. For the low-power revision, whose RTL is its own, it runs the lock,
+design and testbench checks (`signoff run signoff/bfwc_lp.toml --only lock,design,bench`),
+synthesis, the floorplan and placement with the CI floorplan check, equivalence of the placed
+netlist with the revision's RTL, and `signoff run --early` on its placed DEF. `.ci/run` installs what these use and calls it. On a clean clone of
 commit cb6bf46 with an empty HOME, run beside the release build, it took 18 min 14 s and printed
 `ci: 12 passed, 0 failed`.
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
-grade in build/1g (`make GRADE=1g`) and the compact derivative in build/compact
-(`make GRADE=compact`). `SIGNOFF_ARGS=--release` runs A0's, the grade's and the derivative's
-sign-offs at the release bars. `make handoff HANDOFF_REVISION=a0` (or `a1`), `make handoff-1g`
-and `make handoff-compact` then write the hand-off views, `make timing-model-check
-HANDOFF_REVISION=a0` (or `a1`, or `make GRADE=1g timing-model-check`, or `make GRADE=compact
-timing-model-check`) compares their timing models with the block timed flat, and `make
-handoff-compare` compares the grade's abstract and pin order, and the derivative's pin order,
-with A0's. `make baseline-1g` times A0's routed layout with the grade's constraints.
+grade in build/1g (`make GRADE=1g`), the compact derivative in build/compact
+(`make GRADE=compact`) and the low-power revision in build/lp (`make GRADE=lp`), whose
+sign-off also proves its RTL equal to A0's (`make equivalence-lp-a0`). `SIGNOFF_ARGS=--release` runs A0's, the grade's and the derivative's
+sign-offs at the release bars. `make handoff HANDOFF_REVISION=a0` (or `a1`), `make handoff-1g`,
+`make handoff-compact` and `make handoff-lp` then write the hand-off views, `make timing-model-check
+HANDOFF_REVISION=a0` (or `a1`, or `make GRADE=1g timing-model-check`, `make GRADE=compact
+timing-model-check`, `make GRADE=lp timing-model-check`) compares their timing models with the
+block timed flat, and `make handoff-compare` compares the grade's and the low-power revision's
+abstracts and pin orders, and the derivative's pin order, with A0's. `make baseline-1g` times A0's routed layout with the grade's constraints.
 
 ## Layout of the repository
 
@@ -160,13 +169,14 @@ with A0's. `make baseline-1g` times A0's routed layout with the grade's constrai
 |---|---|
 | rtl/ | SystemVerilog RTL of A0, one module per file; `bfwc` is the top |
 | eco/ | A1's RTL and testbench changes, as patches that make applies to a copy of rtl/ and tb/ |
+| lp/ | the low-power revision's RTL changes, as a patch that make applies to a copy of rtl/ |
 | tb/ | the top-level testbench, the SRAM and clock-gate simulation models, unit benches |
 | model/ | the bit-exact reference model, the accuracy study and the case generator |
 | tests/cases/ | stimulus and expected weights written by the model's generator |
 | constraints/ | SDC by mode: func, shift, and the flow's own; clk's period comes from the configuration |
-| flow/ | floorplan, pins, macros, taps, power grid, scan, spares, placement hooks, the A1 change script, hand-off scripts; config.mk holds the settings, and config_compact.mk the compact derivative's own |
+| flow/ | floorplan, pins, macros, taps, power grid, scan, spares, placement hooks, the A1 change script, hand-off scripts; config.mk holds the settings, config_compact.mk the compact derivative's own and config_lp.mk the low-power revision's |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of both revisions, the 1 GHz grade and the compact derivative, their shared settings, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both revisions, the 1 GHz grade, the compact derivative and the low-power revision, their shared settings, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, A1 change, hand-off, pin order, pictures |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | the tools' make includes, the synthesis script and their versions (see tools/README.rst) |
