@@ -396,3 +396,8 @@ The flow's summaries of lp-11 (the layout of lp-12), worst setup at SS and hold 
 
 lp-08 and lp-10 reached global route the same way, with no overflow left (lp-09's log was not
 kept). The router's own lines of lp-11 are kept in tools/logs/lp_02_closure.txt.
+
+The same check gives each bank clock gate's enable slack at SS on lp-11's layout: setup +536.6
+to +653.3 ps and hold +302.8 to +333.9 ps (bank 0 the least in setup, bank 8 in hold). Each
+enable comes straight from its bank's ce_in register. The sign-off's slack check times these
+enables with every other endpoint at each corner and mode (lp-12).

@@ -168,6 +168,18 @@ dict for {name registers} $sinks {
     }
   }
 }
+# Enable slack of every clock gate in front of an SRAM at this corner, for the records; the
+# sign-off's slack check times these enables at every corner.
+foreach gate [get_cells -quiet *u_bank*u_gate.u_cell] {
+  set enable [get_pins -of_objects $gate -filter "direction == input && is_clock == 0"]
+  foreach pin $enable {
+    if {[get_name [get_property $pin liberty_port]] ne "ENA"} {
+      continue
+    }
+    puts [format "bank clock gate %s: enable slack setup %+.1f ps, hold %+.1f ps" \
+      [get_full_name $gate] [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+}
 close $report
 
 if {$failures > 0} {
