@@ -489,9 +489,10 @@ Review of release 1.2
 Review of the low-power revision
 --------------------------------
 
-The covers of this table have not run in a release build. The revision's
-whole sign-off and the proof of its RTL against A0's ran on the layout of
-lp-11 (runs/lp_02_closure.rst).
+The covers of this table ran in the release 1.4 build: the revision's
+sign-off at the release bars (signoff-25), its own checks and the proof of
+its RTL against A0's, on the layout of lp-11 (runs/lp_02_closure.rst,
+runs/signoff_21_release_1_4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -512,9 +513,9 @@ lp-11 (runs/lp_02_closure.rst).
        leaf's input net, and the buffer keeps the pin. The SRAM clock steps
        take the gate off the net with the pin and join both after the tree.
        A0's tree database comes out unchanged.
-     - the revision's sign-off clocks and slack items, the SRAM clock lines
-       of runs/lp_02_closure.rst (slew, arrival against the port
-       registers), A0's routed DEF hash
+     - the revision's sign-off clocks and slack items (signoff-25), the
+       SRAM clock table of runs/lp_02_closure.rst (slew and arrival
+       against each bank's port registers), A0's routed DEF hash
    * - R28
      - With the SRAMs as boxes, a proof against A0 cannot see that a bank
        without a clock edge keeps its words and rd_out, for example in the

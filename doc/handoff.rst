@@ -5,19 +5,22 @@ BFWC is handed to chip integration as two revisions of one block: A0, signed off
 next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
 change of A0 from V1 up. The 1 GHz grade bfwc_1g is A0's design at a shorter clock period, laid
 out to fit A0's slot. The compact derivative bfwc_compact is A0's design at 900 MHz laid out
-again in 80% of A0's die area, with A0's pin order. All four come from one build of this
-repository. This note says what is handed over, how it is built, which spares A1 used and which
-are left, and the margin that each corner keeps. The figures are those of the release 1.3 build
-(run records signoff-16 to signoff-20, runs/signoff_16_release_1_3.rst), unless a line names
-another run.
+again in 80% of A0's die area, with A0's pin order. The low-power revision bfwc_lp is A0's
+function with clock gates in front of the SRAMs and on rarely changing registers, laid out in
+A0's outline with A0's pins. All five come from one build of this repository. This note says
+what is handed over, how it is built, which spares A1 used and which are left, and the margin
+that each corner keeps. The figures are those of the release 1.4 build (run records signoff-21
+to signoff-26, runs/signoff_21_release_1_4.rst), unless a line names another run. A0's, A1's,
+the grade's and the derivative's layouts, and their figures, are those of release 1.3.
 
 Views
 -----
 
 `make handoff HANDOFF_REVISION=a0` and `make handoff HANDOFF_REVISION=a1` write the views of
 each revision into build/handoff/a0/ and build/handoff/a1/, from the routed layout that
-`make signoff` built, and `make handoff-1g` and `make handoff-compact` those of the grade and
-the derivative into build/1g/handoff/1g/ and build/compact/handoff/compact/. They are build outputs and are not committed; SHA256SUMS in each folder
+`make signoff` built, and `make handoff-1g`, `make handoff-compact` and `make handoff-lp` those
+of the grade, the derivative and the low-power revision into build/1g/handoff/1g/,
+build/compact/handoff/compact/ and build/lp/handoff/lp/. They are build outputs and are not committed; SHA256SUMS in each folder
 lists them.
 
 .. list-table::
@@ -261,8 +264,9 @@ The low-power revision
 The low-power revision bfwc_lp is A0's function with a clock gate in front of each SRAM and
 gated or held registers in the cells, laid out in A0's outline with A0's pins, pin order and
 supply straps. `make handoff-lp` writes the same views as for A0 into build/lp/handoff/lp/.
-Its figures come from its sign-off (lp-12) and its own checks on the same layout
-(runs/lp_02_closure.rst). Power figures are estimates.
+Its figures come from its sign-off in the release build (signoff-25) and its own checks there,
+which equal those of lp-12 on the same layout (runs/lp_02_closure.rst). Power figures are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -428,11 +432,13 @@ Results
 
 The tables give the worst difference of model slack less flat slack for each kind of figure, in
 each mode and corner and at each clock transition. A positive figure means that the model is
-optimistic. They come from the release 1.3 build (commit cb6bf46, runs signoff-16 to
-signoff-20): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
+optimistic. They come from the release 1.4 build (commit 6610ced, runs signoff-21 to
+signoff-26): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
 `make GRADE=1g timing-model-check` for the 1 GHz grade, and `make handoff-compact` and `make
-GRADE=compact timing-model-check` for the compact derivative. Every case passes in both rows,
-in each of the four. scripts/model_check_table.py wrote the tables from the check's comparison
+GRADE=compact timing-model-check` for the compact derivative, and `make handoff-lp` and `make
+GRADE=lp timing-model-check` for the low-power revision. Every case passes in both rows, in
+each of the five. The tables of A0, A1, the grade and the derivative equal release 1.3's, whose
+layouts this build repeats byte for byte. scripts/model_check_table.py wrote the tables from the check's comparison
 files.
 
 A0:
@@ -513,6 +519,26 @@ Clocks  Figure                      func SS  func TT  func FF  shift SS  shift T
 160 ps  clock to output, late       -1.15    -0.55    -0.27    -1.15     -0.55     -0.27
 160 ps  clock to output, early      -0.80    -0.38    -0.34    -0.80     -0.38     -0.34
 160 ps  input to output, late       -0.17    -0.17    -0.08    -0.17     -0.17     -0.08
+======  ==========================  =======  =======  =======  ========  ========  ========
+
+The low-power revision:
+
+======  ==========================  =======  =======  =======  ========  ========  ========
+Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
+======  ==========================  =======  =======  =======  ========  ========  ========
+40 ps   setup, rst_n and reg_rst_n  -0.00    +0.01    -0.00    -0.00     -0.00     +0.00
+40 ps   setup, other inputs         -0.01    -0.01    +0.01    -0.01     -0.01     +0.01
+40 ps   hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
+40 ps   clock to output, late       -0.93    -0.56    -0.59    -0.93     -0.56     -0.59
+40 ps   clock to output, early      -0.51    -0.39    -0.29    -0.51     -0.39     -0.29
+40 ps   input to output, late       -0.16    -0.14    -0.09    -0.16     -0.14     -0.09
+
+160 ps  setup, rst_n and reg_rst_n  +0.00    -0.01    -0.00    -0.00     +0.01     +0.00
+160 ps  setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+160 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+160 ps  clock to output, late       -0.93    -0.56    -0.59    -0.93     -0.56     -0.59
+160 ps  clock to output, early      -0.51    -0.39    -0.29    -0.51     -0.39     -0.29
+160 ps  input to output, late       -0.16    -0.13    -0.10    -0.16     -0.13     -0.10
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 Setup and hold stay within 0.04 ps in every table, at 160 ps as at 40 ps, so the corrections

@@ -1290,7 +1290,8 @@ Expected and measured figures
      - 4.92
 
 The revision is signed off on lp-11's layout: its whole sign-off (lp-12)
-gave SIGNOFF PASS with the figures above, and its RTL is proved equal to
+gave SIGNOFF PASS with the figures above, and so did its sign-off at the
+release bars in the release 1.4 build (signoff-25), with the same figures, and its RTL is proved equal to
 A0's over the whole top with the testbench's SRAM and clock gate models in
 place of the boxes (`make GRADE=lp equivalence-lp-a0`, doc/lp_equivalence.rst).
 
