@@ -1295,7 +1295,7 @@ release bars in the release 1.4 build (signoff-25), with the same figures, and i
 A0's over the whole top with the testbench's SRAM and clock gate models in
 place of the boxes (`make GRADE=lp equivalence-lp-a0`, doc/lp_equivalence.rst).
 
-The saving of 27.98 mW splits into 26.08 mW at the SRAM clocks and 1.89 mW in
+The saving of 27.98 mW splits into 26.08 mW at the SRAM clocks and 1.90 mW in
 the cells and the clock tree. The expected figures come from A0's duties and
 report, before the first layout (runs/lp_01_power_breakdown.rst), and the
 runs that led to the measured ones are in runs/lp_02_closure.rst.

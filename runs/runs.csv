@@ -62,4 +62,10 @@ lp-08,the bank gates and the kept reset bypass alone (conditional loads taken ou
 lp-09,lp-08 with synthesis gates of 6 bits and more; power 67.48 mW and logic 14.93 mW (estimates),0.041,0.000,0.015,,,,lp_02_closure.rst
 lp-10,lp-08 with synthesis gates of 5 bits and more; power 67.19 mW and logic 14.64 mW (estimates),0.043,0.000,0.010,,,,lp_02_closure.rst
 lp-11,lp-08 with the bank address and data and the delay lines loaded only when they change; power 66.12 mW and logic 13.57 mW (estimates),0.053,0.000,0.014,,,,lp_02_closure.rst
-lp-12,whole sign-off of lp-11's layout: SIGNOFF PASS; power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,10989,lp_02_closure.rst
+lp-12,whole sign-off of lp-11's layout: SIGNOFF PASS; power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,15304,lp_02_closure.rst
+signoff-21,release 1.4 build sign-off of A0 at the release bars (commit 6610ced),0.046,0.000,0.015,0,0,15105,signoff_21_release_1_4.rst
+signoff-22,release 1.4 build sign-off of A1 (commit 6610ced),0.046,0.000,0.015,0,0,15105,signoff_21_release_1_4.rst
+signoff-23,release 1.4 build sign-off of the 1 GHz grade at the release bars (commit 6610ced),0.052,0.000,0.018,0,0,15318,signoff_21_release_1_4.rst
+signoff-24,release 1.4 build sign-off of the compact derivative at the release bars (commit 6610ced),0.049,0.000,0.015,0,0,15152,signoff_21_release_1_4.rst
+signoff-25,release 1.4 build sign-off of the low-power revision at the release bars (commit 6610ced); power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,15304,signoff_21_release_1_4.rst
+signoff-26,release 1.4 build sign-off of A1 at the release bars (frozen layer/M1 failed),0.046,0.000,0.015,0,0,15105,signoff_21_release_1_4.rst

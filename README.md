@@ -27,18 +27,18 @@ and the proof of the low-power revision against A0 is described in
 
 ## Status
 
-Release 1.3 was built by one `make signoff` from a clean checkout of commit cb6bf46, with every
+Release 1.4 was built by one `make signoff` from a clean checkout of commit 6610ced, with every
 configuration's sign-off at the release bars (`SIGNOFF_ARGS=--release`) but A1's, followed by
 A1's sign-off under `--release`, `make handoff` and `make timing-model-check` for each
 configuration, and `make handoff-compare`. Every figure below comes from that build unless it
-names another run ([runs/signoff_16_release_1_3.rst](runs/signoff_16_release_1_3.rst); runs
-signoff-16 for A0, signoff-17 and signoff-20 for A1, signoff-18 for the grade and signoff-19 for
-the compact derivative). What is new is the compact derivative
-([runs/compact_01_sizing.rst](runs/compact_01_sizing.rst),
-[runs/compact_02_closure.rst](runs/compact_02_closure.rst)), and the flow's constraints, which
-now time scan_en at each clock's registers against that clock's budget alone. That change moved
-every layout ([runs/layout_12_scan_enable.rst](runs/layout_12_scan_enable.rst)), so A0's, A1's
-and the grade's figures differ from release 1.2's.
+names another run ([runs/signoff_21_release_1_4.rst](runs/signoff_21_release_1_4.rst); runs
+signoff-21 for A0, signoff-22 and signoff-26 for A1, signoff-23 for the grade, signoff-24 for
+the compact derivative and signoff-25 for the low-power revision). What is new is the
+low-power revision bfwc_lp ([runs/lp_01_power_breakdown.rst](runs/lp_01_power_breakdown.rst),
+[runs/lp_02_closure.rst](runs/lp_02_closure.rst), specification section Low-power revision
+bfwc_lp). A0's, A1's, the grade's and the derivative's routed DEFs are byte for byte those of
+release 1.3 (SHA-256 6310464485fcf277…, ab1e2a6b86bfc156…, d7c8e217370fbad6… and
+4aadae7ec17c55de…), and so are their sign-off figures.
 
 - **A0 is signed off**: `signoff run signoff/bfwc.toml --release` gave SIGNOFF PASS, and the
   project's own checks (`make own-checks`) passed.
@@ -62,66 +62,75 @@ and the grade's figures differ from release 1.2's.
 - A1's routed netlist is proved equal to A1's RTL by two equivalence jobs that both end in a
   proof (`make equivalence-a1`): the RTL against A1's synthesized netlist, then that netlist
   against the routed one, in a copy where the spare flop that holds the FLOOR bit carries the
-  RTL register's name, found from the change's edit record. A0's, the grade's and the
-  derivative's routed netlists are proved against the RTL in one job each.
+  RTL register's name, found from the change's edit record. A0's, the grade's, the
+  derivative's and the low-power revision's routed netlists are proved against their RTL in one
+  job each.
 - The hand-off timing models agree with the block timed flat at every port within 1.5 ps
   (`make timing-model-check`, every mode at SS, TT and FF), with the clocks at 40 ps and at
   160 ps, two rows that the models' calibration did not use
   ([doc/handoff.rst](doc/handoff.rst), section Timing model check).
-- **The low-power revision bfwc_lp is in progress and not signed off** (`make GRADE=lp`,
-  [runs/lp_01_power_breakdown.rst](runs/lp_01_power_breakdown.rst),
-  [runs/lp_02_closure.rst](runs/lp_02_closure.rst), specification section Low-power revision
-  bfwc_lp). Its first whole sign-off (lp-07) passed every check but crossings, with 66.4 mW on
-  the workload at SS and the cells and clock tree under 14.0 mW (estimates). The reset bypass
-  that crossings failed on is changed in the RTL patch and has not had a whole sign-off. Its CI
-  steps are not in the default list yet, and it has no hand-off views in a release.
-- The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, and the
-  grade and the derivative run it unchanged. The derivative also takes A0's synthesized netlist.
+- **The low-power revision bfwc_lp is signed off**: `signoff run signoff/bfwc_lp.toml
+  --release` gave SIGNOFF PASS, with its two power goals: 66.1 mW on the workload at SS (at most
+  80.0) and 13.6 mW in the cells and clock tree (at most 14.0), against A0's 94.1 and 15.5 mW
+  (estimates: the SRAM view is typical only, its clock energy ignores ce_in, and 4 mW is added
+  to each SRAM). The 28.0 mW saved splits into 26.1 mW at the SRAM clocks and 1.9 mW in the cells
+  and clock tree. Its own checks (`make GRADE=lp own-checks`) passed, and its RTL is proved
+  equal to A0's over the whole top with the testbench's SRAM and clock gate models in place of
+  the boxes (`make equivalence-lp-a0`). Its [frozen] table holds its ports, pin shapes, pin
+  order and outline to A0's routed layout, and the hand-off comparison finds its LEF abstract
+  and pin order equal to A0's.
+- The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, the
+  low-power revision's is that RTL with the patch of lp/, and the grade and the derivative run
+  it unchanged. The derivative also takes A0's synthesized netlist.
 
-| target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact |
-|---|---|---|---|---|---|
-| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-16 | 1.111 ns, signoff-17 | 1.000 ns, signoff-18 | 1.111 ns, signoff-19 |
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-16 | 51,273, signoff-17 | 51,273, signoff-18 | 51,273, signoff-19 |
-| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-18 |  |
-| lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-16 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-17 | 62,643 synthesized, 76,653 placed, signoff-18 | A0's 62,021 synthesized, 74,828 placed, signoff-19 |
-| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-16 | +45.9 ps (func, SS), signoff-17 | +52.1 ps (func, SS), signoff-18 | +49.1 ps (func, SS), signoff-19 |
-| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-16 | +15.3 ps (FF), signoff-17 | +17.5 ps (FF), signoff-18 | +14.6 ps (FF), signoff-19 |
-| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-16 | 49.2 ps, 33.8 ps, signoff-17 | 22.4 ps, 13.0 ps, signoff-18 | 26.9 ps, 13.4 ps, signoff-19 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-16 own checks | 279.6 ps, signoff-17 goal and own checks | 782.0 ps, signoff-18 own checks | 838.9 ps, signoff-19 own checks |
-| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-16 | 0.93% (5.9 mV), signoff-17 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-18 | 1.07% (6.7 mV), signoff-19 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-16 | clean, signoff-17 | clean, signoff-18 | clean, signoff-19 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-16 | unchanged (frozen outline), signoff-17 | A0's (frozen outline, ports, pins and pin order), signoff-18 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-19 |
-| starting utilization | 52% in A0; the derivative's own planned figure | 51.94% after scan swap and spares, floorplan check of the release commit's CI run | unchanged | 52.18%, floorplan check of the release commit's CI run | 64.94% against the planned 65.1%, floorplan check of the release commit's CI run |
-| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-16 own checks | 0.00%, signoff-17 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-18 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-19 own checks |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the release commit's CI run | 2,611 spare cells left, signoff-17 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the release commit's CI run | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the release commit's CI run |
-| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-17 goals |  |  |
-| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-17 own checks (the frozen check's M1 item is open, see Status) |  |  |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-16 | 98.7%, 97.7%, signoff-17 | 98.7%, 97.7%, signoff-18 | 98.7%, 97.7%, signoff-19 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-16 (a draw, see below) | 29 of 30, 17 of 20, signoff-17 | 29 of 30, 16 of 20, signoff-18 | 29 of 30, 16 of 20, signoff-19 |
-| power on the workload at SS |  | 94.1 mW (estimate), signoff-16 | 94.1 mW (estimate), signoff-17 | 104.7 mW (estimate), signoff-18 | 94.3 mW (estimate), signoff-19 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-16 own checks | two proofs, RTL to synthesized to routed, signoff-17 own checks | one proof against the RTL, signoff-18 own checks | one proof against the RTL, signoff-19 own checks |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.3 build | worst 0.83 ps, release 1.3 build | worst 0.93 ps, release 1.3 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.3 build |
+| target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact | bfwc_lp |
+|---|---|---|---|---|---|---|
+| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-21 | 1.111 ns, signoff-22 | 1.000 ns, signoff-23 | 1.111 ns, signoff-24 | 1.111 ns, signoff-25 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-21 | 51,273, signoff-22 | 51,273, signoff-23 | 51,273, signoff-24 | 51,273, signoff-25 |
+| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-23 |  |  |
+| lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 | 3 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-21 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-22 | 62,643 synthesized, 76,653 placed, signoff-23 | A0's 62,021 synthesized, 74,828 placed, signoff-24 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-25 |
+| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-21 | +45.9 ps (func, SS), signoff-22 | +52.1 ps (func, SS), signoff-23 | +49.1 ps (func, SS), signoff-24 | +61.0 ps (func, SS), signoff-25 |
+| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-21 | +15.3 ps (FF), signoff-22 | +17.5 ps (FF), signoff-23 | +14.6 ps (FF), signoff-24 | +13.3 ps (FF), signoff-25 |
+| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-21 | 49.2 ps, 33.8 ps, signoff-22 | 22.4 ps, 13.0 ps, signoff-23 | 26.9 ps, 13.4 ps, signoff-24 | 59.0 ps, 44.3 ps, signoff-25 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-21 own checks | 279.6 ps, signoff-22 goal and own checks | 782.0 ps, signoff-23 own checks | 838.9 ps, signoff-24 own checks | 881.2 ps, signoff-25 own checks |
+| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-21 | 0.93% (5.9 mV), signoff-22 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-23 | 1.07% (6.7 mV), signoff-24 | 0.65% (4.1 mV), signoff-25 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-21 | clean, signoff-22 | clean, signoff-23 | clean, signoff-24 | clean, signoff-25 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-21 | unchanged (frozen outline), signoff-22 | A0's (frozen outline, ports, pins and pin order), signoff-23 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-24 | A0's (frozen outline, ports, pins and pin order), signoff-25 |
+| starting utilization | 52% in A0; the derivative's and the low-power revision's own planned figures | 51.94% after scan swap and spares, floorplan check of the CI run on 8be5aff | unchanged | 52.18%, floorplan check of the CI run on 8be5aff | 64.94% against the planned 65.1%, floorplan check of the CI run on 8be5aff | 51.10% against the planned 51.1%, floorplan check of the CI run on 8be5aff |
+| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-21 own checks | 0.00%, signoff-22 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-23 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-24 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-25 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-22 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-22 goals |  |  |  |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-22 own checks (the frozen check's M1 item is open, see Status) |  |  |  |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-21 | 98.7%, 97.7%, signoff-22 | 98.7%, 97.7%, signoff-23 | 98.7%, 97.7%, signoff-24 | 98.7%, 97.8%, signoff-25 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-21 (a draw, see below) | 29 of 30, 17 of 20, signoff-22 | 29 of 30, 16 of 20, signoff-23 | 29 of 30, 16 of 20, signoff-24 | 29 of 30, 16 of 20, signoff-25 |
+| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-21 | 94.1 mW (estimate), signoff-22 | 104.7 mW (estimate), signoff-23 | 94.3 mW (estimate), signoff-24 | 66.1 mW (estimate; goal met), signoff-25 |
+| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-21 | 15.5 mW (estimate), signoff-22 | 17.4 mW (estimate), signoff-23 | 15.7 mW (estimate), signoff-24 | 13.6 mW (estimate; goal met), signoff-25 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-21 own checks | two proofs, RTL to synthesized to routed, signoff-22 own checks | one proof against the RTL, signoff-23 own checks | one proof against the RTL, signoff-24 own checks | one proof against its own RTL, signoff-25 own checks; its RTL proved equal to A0's (equivalence-lp-a0) |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.4 build | worst 0.83 ps, release 1.4 build | worst 0.93 ps, release 1.4 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.4 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.4 build |
 
-Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png)
-and [bfwc_compact](doc/routed_vt_compact.png) (RVT cyan, LVT yellow, no SLVT cell in any). The
-derivative's placed layout by unit is [doc/placed_compact.png](doc/placed_compact.png), with the
-legend of A0's above.
+Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
+[bfwc_compact](doc/routed_vt_compact.png) and [bfwc_lp](doc/routed_vt_lp.png) (RVT cyan, LVT
+yellow, no SLVT cell in any). The derivative's and the low-power revision's placed layouts by
+unit are [doc/placed_compact.png](doc/placed_compact.png) and [doc/placed_lp.png](doc/placed_lp.png),
+with the legend of A0's above; the revision's pictures are of its release layout (routed DEF
+94dbae3c9d315c38…, the layout of lp-11).
 
 Some of these figures rest on samples or estimates:
 
 - DRC ran on a sample of the die's windows of 10 um, the sign-off command's draw for a die of
-  more than 36 windows (36 of them or a fifth, whichever is more): 63 of 315 for A0, A1 and the
-  grade, 52 of 256 for the derivative, also at the release bars.
+  more than 36 windows (36 of them or a fifth, whichever is more): 63 of 315 for A0, A1, the
+  grade and the low-power revision, 52 of 256 for the derivative, also at the release bars.
 - The RTL check proved all but 965 of A0's 35,025 compare points (962 of A1's 35,027, 967 of
-  the grade's 35,026 and 962 of the derivative's 35,008). Those rest on 64 random runs of
+  the grade's 35,026 and 962 of the derivative's 35,008), and all but 939 of the low-power
+  revision's 11,491 registers' next states. Those rest on 64 random runs of
   20,000 cycles, which found no difference. They are registers of arithmetic datapaths, most of
   them at a multiplier's inputs or outputs (signoff-01 record).
 - The mutant figures are a draw of the sign-off command at its default seed: 30 mutants over
   all modules and 20 in control logic. A mutant that no run catches counts as caught where the
   command's bounded proof shows that it changes nothing, and that proof is limited in processor
   time, so the count can differ by one or two between machines and runs. Mutant 20, for one,
-  was proved equivalent in the release 1.0, 1.2 and 1.3 builds and ended undecided, as a
+  was proved equivalent in the release 1.0, 1.2, 1.3 and 1.4 builds and ended undecided, as a
   survivor, in the release 1.1 build (A0 28 of 30, against 29); [tb/README.rst](tb/README.rst)
   argues each survivor.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
@@ -147,9 +156,9 @@ runs the lock and design checks, the floorplan and placement with the CI floorpl
 their whole sign-offs. For the low-power revision, whose RTL is its own, it runs the lock,
 design and testbench checks (`signoff run signoff/bfwc_lp.toml --only lock,design,bench`),
 synthesis, the floorplan and placement with the CI floorplan check, equivalence of the placed
-netlist with the revision's RTL, and `signoff run --early` on its placed DEF. `.ci/run` installs what these use and calls it. On a clean clone of
-commit cb6bf46 with an empty HOME, run beside the release build, it took 18 min 14 s and printed
-`ci: 12 passed, 0 failed`.
+netlist with the revision's RTL, and `signoff run --early` on its placed DEF. `.ci/run`
+installs what these use and calls it. On a clean clone of commit 8be5aff with an empty HOME,
+run beside the release build, it took 14 min 41 s and printed `ci: 16 passed, 0 failed`.
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
@@ -166,7 +175,7 @@ abstracts and pin orders, and the derivative's pin order, with A0's. `make basel
 ## Layout of the repository
 
 | folder | content |
-|---|---|
+|---|---|---|
 | rtl/ | SystemVerilog RTL of A0, one module per file; `bfwc` is the top |
 | eco/ | A1's RTL and testbench changes, as patches that make applies to a copy of rtl/ and tb/ |
 | lp/ | the low-power revision's RTL changes, as a patch that make applies to a copy of rtl/ |
