@@ -214,7 +214,8 @@ Continuous integration
 A clean clone of 8be5aff with an empty HOME ran `.ci/run` beside this build and printed
 ``ci: 16 passed, 0 failed`` after 881 s (14 min 41 s), with the revision's four steps in the
 default list. An earlier clean clone of the commit that added them, also run beside a sign-off,
-took 16 min 1 s. The CI floorplan check read 51.94% for A0, 52.18% for the grade, 64.94% for the
+took 16 min 1 s. A clean clone of the release commit fdcee6b, run alone after the build, printed
+the same line after 877 s (14 min 37 s). The CI floorplan check read 51.94% for A0, 52.18% for the grade, 64.94% for the
 derivative against its planned 65.1%, and 51.10% for the revision against its planned 51.1%.
 
 Not run
