@@ -175,7 +175,7 @@ abstracts and pin orders, and the derivative's pin order, with A0's. `make basel
 ## Layout of the repository
 
 | folder | content |
-|---|---|---|
+|---|---|
 | rtl/ | SystemVerilog RTL of A0, one module per file; `bfwc` is the top |
 | eco/ | A1's RTL and testbench changes, as patches that make applies to a copy of rtl/ and tb/ |
 | lp/ | the low-power revision's RTL changes, as a patch that make applies to a copy of rtl/ |
