@@ -5,7 +5,7 @@
 # and named with -f).
 ifndef CHECKS_MAKEFILE
 CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
-.PHONY: own-checks scan-check reset-check slvt-check clock-check pivot-check hold-report setup-classes \
+.PHONY: own-checks scan-check reset-check slvt-check clock-check pivot-check hold-report hold-classes setup-classes \
   own-checks-a1 spare-check layer-check route-check
 
 CHECKS_DIR := $(BUILD)/checks
@@ -156,6 +156,20 @@ hold-report:
 	@$(call time_design,scripts/hold_endpoints.tcl,$(CHECK_OUT)/hold_endpoints.txt,$(CHECK_OUT)/hold.log,HOLD ENDPOINTS,\
 	  HOLD_COUNT=$(HOLD_COUNT) CHECK_LIBS='$(call handoff_libs,FF)')
 	@cat $(CHECK_OUT)/hold_endpoints.txt
+
+# HOLD BUFFERS BY CLASS
+# The repair's hold buffers of the routed layout at FF, each with the endpoint that it serves, by
+# mode and by the clock gates of the launching and capturing registers, with every scan hop and
+# the clock arrival of gated and ungated sinks; a report, not a check. CHECK_SDC picks the mode.
+HOLD_BUFFER_PATTERN ?= ^hold[0-9]+$$
+HOLD_CLASS_MODE ?= $(patsubst bfwc_%.sdc,%,$(notdir $(CHECK_SDC)))
+
+hold-classes:
+	@mkdir -p $(CHECK_OUT)
+	@echo "hold buffers by class at FF ($(HOLD_CLASS_MODE)): $(CHECK_DB)"
+	@$(call time_design,scripts/hold_buffer_classes.tcl,$(CHECK_OUT)/hold_classes_$(HOLD_CLASS_MODE).txt,\
+	  $(CHECK_OUT)/hold_classes_$(HOLD_CLASS_MODE).log,HOLD BUFFER CLASSES,\
+	  HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' CHECK_LIBS='$(call handoff_libs,FF)')
 
 # SETUP ENDPOINTS BY CLASS
 # Every setup endpoint at SS within SETUP_CLASS_MARGIN_PS of failing, grouped by unit and path
