@@ -301,8 +301,8 @@ early: $(EARLY_INPUT)
 # followed by the project's own checks. A1's spare counts and its slack into the pivot input stage
 # come from its own checks and stand as goals in its configuration. The grade's and the
 # derivative's [frozen] tables compare them with A0's routed layout, so A0 is built first.
-# SIGNOFF_ARGS adds options to each configuration's run but A1's (--record, --release), and
-# SIGNOFF_A1_ARGS to A1's.
+# SIGNOFF_ARGS adds options to every configuration's run (--record, --release), A1's included,
+# and SIGNOFF_A1_ARGS to A1's alone.
 SIGNOFF_ARGS ?=
 SIGNOFF_A1_ARGS ?=
 
@@ -335,7 +335,7 @@ baseline-1g: gds
 signoff-a1: a1 synth-a1 a1-sources
 	$(MAKE) spare-check
 	$(MAKE) pivot-check $(A1_CHECK_VARIABLES)
-	signoff run $(SIGNOFF_A1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_A1_ARGS) \
+	signoff run $(SIGNOFF_A1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) \
 	  $$(cat $(A1_SPARE_FIGURES) $(CHECKS_DIR)/a1/pivot_figure.txt | sed 's/^/-D /')
 	$(MAKE) own-checks-a1
 

@@ -18,13 +18,23 @@ name = "shift"
 sdc = ["constraints/bfwc_shift.sdc"]
 
 # RESPIN
-# A1 is A0's routed layout changed from V1 up. The spares are A0's placed cells, so no cell is
-# excepted.
+# A1 is A0's routed layout changed from V1 up, with A0's cells, places and masters. The listed
+# nets are those whose V1 vias the change adds or removes, as the M1 item printed them in runs
+# with a shorter list (runs/eco_a1_frozen_except.rst). The change's own nets carry the prefix a1_.
 [frozen]
 start = "build/flow/final/bfwc.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["M1"]
-reason = "A1 is a metal-only change of A0: spares are rewired from V1 up"
+except = ["a1_*", "_0200_", "_0201_", "_0202_", "_0203_", "_0204_", "_0205_", "_0206_", "_0207_",
+  "net3807", "net4584", "net6140", "scan_chain_12_spare_30_flop_0", "spare_0_low_7",
+  "spare_2_low_7", "spare_30_low_0", "spare_30_low_1", "spare_30_low_2", "spare_30_low_3",
+  "spare_30_low_4", "spare_30_low_5", "spare_30_low_6", "spare_30_low_7", "spare_30_low_8",
+  "spare_4_low_1", "spare_4_low_2", "spare_4_low_7", "spare_8_low_3", "spare_9_low_3",
+  "u_csi._4176_", "u_pivot._0301_", "u_pivot._0302_", "u_pivot._0304_", "u_pivot._0305_",
+  "u_pivot._0306_", "u_pivot._0308_", "u_pivot._0321_", "u_pivot._1259_", "u_pivot._1260_",
+  "u_pivot._1263_", "u_pivot._1265_", "u_pivot._2510_", "u_regs._0021_", "u_regs._0042_",
+  "u_regs._0108_", "u_regs._0109_"]
+reason = "A1 rewires spares from V1 up. Its new and removed V1 vias land on M1 pins of unchanged cells: the change's own nets (a1_*), the nets of A0 that it taps or leaves, the tie nets of the spares that it uses, and nets beside its long routes that the router moved. M1 on these nets is held by make layer-check, which finds the merged GDS layers from the wells to M1 equal to A0's."
 
 # A1'S OWN TARGETS
 # Spare gates used by each change, as the project's spare count finds them on the routed
