@@ -534,3 +534,45 @@ runs/signoff_21_release_1_4.rst).
      - Both are named with their values in the specification.
      - the revision's sign-off goals (lane_cycles_per_precoder at most
        65,536) and bench figures
+
+Review of release 1.4
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - A1's frozen check failed its layer/M1 item on the respin's V1 vias,
+       which the specification's rule for A1 allows, and the pending row
+       called it a fault of the sign-off command. The [frozen] table takes
+       a list of excepted names with a reason, which had never been tried.
+     - serious
+     - signoff/bfwc_a1.toml excepts the 46 names that the item printed
+       (the change's own nets by their prefix ``a1_``, the rest by name), with
+       the reason, and the pending row is gone. The GDS layer check holds
+       M1 on those nets.
+     - A1's sign-off at the release bars, runs/eco_a1_frozen_except.rst
+   * - G2
+     - bfwc_lp holds 9,498 hold buffers against A0's 4,919, and the
+       closure record gave no cause.
+     - minor
+     - None in this release. The buffers were counted by the endpoints
+       they serve: the SRAMs behind their bank gates are clocked 40 ps
+       after the registers at FF (A0 12 ps), and scan hops between the
+       small gated clock nets see uncommon clock path. An earlier bank
+       clock and a stitch order that keeps each gate's flops together
+       would save about 0.09 mW at most, against 13.57 mW of logic.
+     - make GRADE=lp hold-classes (scripts/hold_buffer_classes.tcl),
+       runs/lp_02_closure.rst section Hold buffers by class
+   * - G3
+     - The separator row of the README's table of folders had three cells
+       for two columns.
+     - minor
+     - The row has two cells.
+     - README, section Layout of the repository

@@ -95,6 +95,7 @@ Runs
      - 52.55
      - 13.57
      - 4.92
+
 The gate counts include the eight gates of A0's RTL and the twelve bank gates.
 
 The bank gates
@@ -362,10 +363,272 @@ Hold and repair buffers
 By the per-instance power report, lp-11 holds 9,498 hold buffers (0.21 mW) against A0's 4,919
 (0.12 mW, signoff-16), and 3,767 repair buffers (0.80 mW) against A0's 4,283 (0.93 mW). The
 hold buffers almost doubled with the clock gates. The flow's worst hold paths of lp-08 to
-lp-11 are scan shift paths into the sequencer's gated registers (scan_in to u_seq.exp_r at FF),
-which suggests that the gates' delay sets gated and ungated registers apart on shift paths, but
-the endpoints of the added buffers were not counted by class, and the cause is not analysed.
-Their power is 0.09 mW more than A0's; the area they take is in the layout's 51.1% start.
+lp-11 are scan shift paths into the sequencer's gated registers (scan_in to u_seq.exp_r at FF).
+Their power is 0.09 mW more than A0's. The area they take is in the layout's 51.1% start. The
+next section counts them by class and gives the cause.
+
+Hold buffers by class
+---------------------
+
+The hold buffers of lp-11 were counted by the endpoints that they serve, on the routed DEF that
+signoff-25 read (SHA-256 94dbae3c9d315c38…, the release 1.4 build's build/lp/flow/final/bfwc.def,
+byte for byte the flow's 6_final.def) with the flow's SPEF, at FF. The same report ran on A0's
+routed DEF of signoff-21 (6310464485fcf277…). The commands were ``make GRADE=lp hold-classes`` and
+``make hold-classes`` with CHECK_STAGE=routed, once with the func SDC and once with the shift SDC
+(scripts/hold_buffer_classes.tcl). Both modes time the scan inputs and gave the same classes, so
+the figures below are the func run's.
+
+The repair names its hold buffers hold<N>. lp-11 holds 9,498 of them (8,194 placed after the
+clock tree, 1,304 after global route) and A0 holds 4,919 (4,051 and 868). Each buffer is traced
+forward through buffers and inverters to the pins that it feeds, and back to the register or
+port that drives its chain. Where a chain feeds logic, the buffer serves the endpoints whose worst
+hold path passes it. A buffer that serves several endpoints is counted once, with its endpoint of
+least hold slack. The clock term of an endpoint is the capture clock's late arrival less the
+launch clock's early arrival, less the reconvergence credit. It is the clock's share of the hold
+requirement, before the 8 ps of uncertainty and the library hold time.
+
+.. list-table:: Hold buffers at FF by endpoint and clock gates (func SDC, flow SPEF)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Endpoint, launching and capturing clock
+     - lp-11 buffers
+     - lp-11 endpoints
+     - A0 buffers
+     - A0 endpoints
+     - mean clock term lp-11 / A0 (ps)
+   * - SRAM input, from a gated register
+     - 3,178
+     - 480
+     - 0
+     - 0
+     - 51.0 / -
+   * - SRAM input, from an ungated register
+     - 110
+     - 24
+     - 1,470
+     - 503
+     - 34.2 / 13.7
+   * - SI, between two synthesis gates
+     - 2,855
+     - 2,775
+     - 0
+     - 0
+     - 9.1 / -
+   * - SI, between other gates or a gate and ungated registers
+     - 2,082
+     - 1,288
+     - 1,976
+     - 1,350
+     - 12 to 26 / 17 to 22
+   * - SI, between ungated registers
+     - 275
+     - 270
+     - 635
+     - 584
+     - 10.4 / 8.2
+   * - SI, within one gate
+     - 177
+     - 177
+     - 314
+     - 314
+     - 7.5 / 6.8
+   * - SI, from a scan_in port
+     - 23
+     - 10
+     - 20
+     - 9
+     - 
+   * - D and output ports
+     - 798
+     - 474
+     - 504
+     - 254
+     - 12 to 24 / 13 to 23
+   * - Total
+     - 9,498
+     - 5,498
+     - 4,919
+     - 3,014
+     - 
+
+Of the 4,579 buffers that lp-11 adds, 1,818 are at SRAM inputs, 2,467 at scan inputs and 294 at
+data pins. Two causes stand behind them, and neither is the one suspected.
+
+The suspected cause does not hold for registers. At FF the gated registers of lp-11 are clocked
+3.6 ps earlier than the ungated ones on average, not later, and the spread of each group is of
+the same size. Clock arrival at FF, midway between early and late:
+
+.. list-table:: Clock arrival at the sinks of clk at FF (ps)
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Sinks
+     - lp-11 count
+     - lp-11 mean
+     - lp-11 sd
+     - A0 count
+     - A0 mean
+     - A0 sd
+   * - ungated registers
+     - 1,742
+     - 253.5
+     - 3.8
+     - 4,480
+     - 234.7
+     - 3.9
+   * - registers behind synthesis gates
+     - 7,135
+     - 249.9
+     - 3.1
+     - 0
+     - 
+     - 
+   * - registers behind RTL gates
+     - 2,540
+     - 249.7
+     - 2.5
+     - 6,937
+     - 232.4
+     - 2.2
+   * - SRAMs
+     - 12
+     - 290.2
+     - 5.0
+     - 12
+     - 245.3
+     - 3.0
+
+The SRAMs are the exception. Behind its bank gate each SRAM is clocked 40 ps after the
+registers at FF, against A0's 12 ps, and the clock term of an SRAM input rose from 13.7 to
+50.2 ps on average. With the SRAM's 50 ps hold time that takes 6.5 buffers per SRAM pin against
+A0's 2.9.
+
+The scan inputs need buffers where a hop changes clock net. Of lp-11's 11,479 scan hops, 4,790
+stay on one clock net (the buffer behind one gate, or one leaf buffer), and 18 of those needed
+a hold buffer. All 2,521 hops within one synthesis gate have a clock term of 0.1 ps and none.
+The 6,673 hops that change net needed buffers in 4,623 cases. A0's chains, stitched the same
+way, keep 7,154 hops on one net (27 buffered) and change net in 4,309 (2,339 buffered). Each of
+the 1,110 synthesis gates drives its own net of six or seven flops, where A0's leaf buffers drive
+about 24, so the chains, stitched in snake order by location, leave a net far more often. A hop that changes net sees
+each side's leaf, gate and gate buffer as uncommon path, with the 5% derate on both and their
+own skew, which gives a clock term of 8 to 25 ps. With a clock-to-QN of about 37 ps at FF, 8 ps
+of uncertainty and the repair's 20 ps margin, a few ps more take most such hops under the margin.
+
+The paths below are from the same layout and SPEF at FF (func), in report_checks -path_delay
+min -format full_clock_expanded. The lines after the common clock point of two hops of the
+sequencer's exponents, the first across two gates under neighbouring leaves and the second
+within one gate:
+
+.. code-block:: text
+
+   u_seq.exp_r[4][1] -> u_seq.exp_r[6][1]/SI
+     24.8  202.1 ^ clkbuf_leaf_37_clk/Y (BUFx12f_ASAP7_75t_R)
+     12.1  214.1 ^ u_seq.clockgate$_17/GCLK (ICGx1_ASAP7_75t_R)
+     16.6  230.8 ^ clkbuf_0_u_seq__02593_/Y (BUFx2_ASAP7_75t_R)
+     14.6  282.1 v hold14127/Y (BUFx2_ASAP7_75t_R)
+     30.6  233.8 ^ clkbuf_leaf_39_clk/Y (BUFx12f_ASAP7_75t_R)
+     13.2  247.0 ^ u_seq.clockgate$_19/GCLK (ICGx1_ASAP7_75t_R)
+     18.9  265.9 ^ clkbuf_0_u_seq__02595_/Y (BUFx2_ASAP7_75t_R)
+    -25.9  248.3   clock reconvergence pessimism
+           25.1   slack (MET)
+
+   u_seq.exp_r[10][4] -> u_seq.exp_r[10][3]/SI
+     16.2  230.2 ^ clkbuf_0_u_seq__02599_/Y (BUFx2_ASAP7_75t_R)
+     38.1  268.6 v u_seq.exp_r[10][4]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+     19.4  268.2 ^ clkbuf_0_u_seq__02599_/Y (BUFx2_ASAP7_75t_R)
+    -37.9  238.6   clock reconvergence pessimism
+           23.4   slack (MET)
+
+.. list-table:: Hold paths at FF (ps)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Path
+     - launch clock (early)
+     - capture clock (late)
+     - clock term
+     - hold buffers
+     - slack
+   * - lp-11, exp_r[4][1] to exp_r[6][1] SI, two gates
+     - 231.0
+     - 266.2
+     - 9.3
+     - 1
+     - 25.1
+   * - lp-11, exp_r[10][4] to exp_r[10][3] SI, one gate
+     - 230.5
+     - 268.5
+     - 0.1
+     - 0
+     - 23.4
+   * - lp-11, bank_addr[8] to bank 1 addr_in[0]
+     - 234.3
+     - 316.3
+     - 54.4
+     - 9
+     - 49.7
+   * - A0, bank_addr[8] to bank 1 addr_in[0]
+     - 228.6
+     - 268.4
+     - 11.5
+     - 3
+     - 24.4
+   * - lp-11, scan_in[5] to exp_r[30][4] SI
+     - 231.0 (port)
+     - 269.5
+     - 
+     - 1
+     - 15.1
+
+The last is the flow's worst hold path. It starts at a port, whose input delay counts from the
+mean register arrival, and its class holds 23 buffers, so it does not stand for the increase.
+After the common point, lp-11's bank 1 clock passes two tree buffers (47.6 ps), the bank gate
+(24.6 ps) and clkbuf_sram_1 (25.9 ps), while the launching register's clock passes two leaf
+buffers and its gate (48.0 ps). In A0 the SRAM's buffer follows the common point directly.
+
+What the clock tree would need
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Registers. Gated and ungated registers lie within 3.6 ps of each other on average, about the
+  spread of either group, and the ungated ones are the later. Balancing them would take 3.6 ps
+  out of the ungated leaves, not add to them. That would help the scan hops from gated into
+  ungated registers (skew +3.9 ps, 446 buffers) and cost those the other way (-3.4 ps, 160
+  buffers), each by a third of a BUFx2's 11 ps, so the saving is a few tens of buffers at most.
+  The buffers of the cross-net hops come from uncommon path, which no setting of the tree builder
+  removes. A stitch order that keeps each clock gate's flops together in its chain would keep
+  most hops on one net. Today 4,646 hops enter a synthesis gate's flops from another net and carry
+  3,816 buffers. With one entering hop per gate (1,110) that is up to 2,900 fewer buffers, 0.057 mW
+  at 19.6 nW each. This changes the stitching, not the tree, and was not tried. Its effect on the
+  chains' wiring is unknown.
+- SRAMs. The bank clock would need to come about 28 ps earlier at FF (about 60 ps at SS, by the
+  SRAM clock pins at SS in "SRAM clocks against their port registers") to sit where A0's does,
+  12 ps after the registers. The tree builder never sees the SRAMs or their gates, which
+  flow/cts_pre.tcl takes off the clock net, so no CTS setting reaches them. In flow/cts_post.tcl
+  the gate could take the net one level above the leaf's input (20 to 30 ps per level at FF in
+  the paths above), or a stronger gate cell could drive the pin without the BUFx24 (25.9 ps).
+  Back at A0's clock term of 13.7 ps, the SRAM inputs would need 2.9 buffers per pin, not 6.5. At
+  about 11 ps per BUFx2 at FF, 28 ps of clock term is 2.5 buffers per pin. Over 504 pins that is
+  1,300 to 1,800 fewer buffers, 0.027 to 0.037 mW at the 20.5 nW that an SRAM input's hold buffer
+  draws in signoff-25's power report. The SRAM inputs' setup windows shrink by the same amount.
+
+By signoff-25's power report the hold buffers draw 0.209 mW (20.5 nW each at SRAM inputs,
+19.6 nW at scan inputs, 43.9 nW at data pins). The SRAM change would save about 0.03 mW and the
+stitch order up to about 0.06 mW more, against a logic_power_mw of 13.57 mW. These are estimates.
+No layout was made for either.
+
+Not checked in this analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The figures use the flow's SPEF. The sign-off extracts its own and read +13.3 ps of hold at FF
+  (lp-12 and signoff-25), on the scan_in path above, which reads +15.1 ps here.
+- 8,194 of the buffers were placed after the clock tree, on placement estimates and the flow's
+  SDC. The classes are taken on the routed layout. The SRAM path above keeps 49.7 ps of slack
+  against the 20 ps margin, and the over-repair at that stage was not traced.
+- The SRAM inputs' setup at SS with an earlier bank clock was not timed.
+- The 294 added buffers at data pins are mostly inputs into gated registers (376 buffers, 97
+  endpoints, against A0's 280 and 85 into ungated ones) and were not analysed further.
+
 
 lp-11 stage by stage
 --------------------
