@@ -203,3 +203,25 @@ Checks
   failed the second step at ``reg_rdata[4]``.
 - ``pivot-check`` on A1 reports the setup slack into the pivot input stage at SS, A1's own
   target, which must not be negative.
+
+Sign-off
+--------
+
+A1 is signed off at the release bars (``signoff run signoff/bfwc_a1.toml --release``, SIGNOFF
+PASS in signoff-27 and in the release 1.5 build). Its [frozen] table holds A1's placement, base
+layers, clock tree, pins, pin order, outline and ports to A0's routed layout, and compares M1
+with an except list. Each new or removed V1 via counts as an M1 change, because the via's lower
+enclosure lies on M1, so the respin's 81 vias are listed by the names that the check prints:
+
+- ``a1_*``, the change's own nets (36 vias),
+- the nets of A0 that the change taps or leaves, such as ``u_pivot._0301_``, ``_0200_``,
+  ``u_regs._0108_`` and the reset nets ``net3807``, ``net4584`` and ``net6140``,
+- the tie nets of the spares that it uses (``spare_30_low_0`` to ``_8``),
+- nets beside the change's long routes whose V1 via the router moved (tie nets of spare groups
+  0, 2, 4, 8 and 9, and ``u_csi._4176_``).
+
+The list was taken from the check's own output, and the run record eco-a1-frozen-except
+(runs/eco_a1_frozen_except.rst) gives each step. The check's ``listed`` item finds no listed
+name that matches no change. Every via lands on an M1 pin of a cell that does not change, and
+``layer-check`` holds M1 on these nets: the merged GDS layers from the wells to M1 equal A0's.
+A new change of A1 must run the frozen check without the list first and list what it prints.
