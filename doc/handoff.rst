@@ -681,6 +681,8 @@ What was not checked
   and 320 ps. Data and clock transitions that differ from each other were timed by the
   calibration only. The clock-to-output tables are not corrected. Pulse width, period and clock
   latency of the models were not compared.
-- In A1, the sign-off command's frozen check counts each new V1 via as a change of M1; the
-  project's layer check compared the merged GDS layers from the wells to M1 instead and found
-  them equal. The item stands open in signoff/pending.
+- In A1, the sign-off command's frozen check counts each new V1 via as a change of M1. The
+  81 vias of the respin are excepted by the names of their nets (signoff/bfwc_a1.toml, the A1
+  change note), and M1 on those nets rests on the project's layer check, which finds the merged
+  GDS layers from the wells to M1 equal to A0's. The frozen check itself does not compare M1
+  shapes on the excepted nets.
