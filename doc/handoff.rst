@@ -1,17 +1,17 @@
 Hand-off of BFWC: A0, A1, the 1 GHz grade, the compact derivative and the low-power revision
 =============================================================================================
 
-BFWC is handed to chip integration as two revisions of one block: A0, signed off, and A1, the
-next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
+BFWC is handed to chip integration as two revisions of one block, both signed off: A0, and A1,
+the next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
 change of A0 from V1 up. The 1 GHz grade bfwc_1g is A0's design at a shorter clock period, laid
 out to fit A0's slot. The compact derivative bfwc_compact is A0's design at 900 MHz laid out
 again in 80% of A0's die area, with A0's pin order. The low-power revision bfwc_lp is A0's
 function with clock gates in front of the SRAMs and on rarely changing registers, laid out in
 A0's outline with A0's pins. All five come from one build of this repository. This note says
 what is handed over, how it is built, which spares A1 used and which are left, and the margin
-that each corner keeps. The figures are those of the release 1.4 build (run records signoff-21
-to signoff-26, runs/signoff_21_release_1_4.rst), unless a line names another run. A0's, A1's,
-the grade's and the derivative's layouts, and their figures, are those of release 1.3.
+that each corner keeps. The figures are those of the release 1.5 build (run records signoff-28
+to signoff-32, runs/signoff_28_release_1_5.rst), unless a line names another run. Every layout,
+and its figures, is that of release 1.4.
 
 Views
 -----
@@ -264,7 +264,7 @@ The low-power revision
 The low-power revision bfwc_lp is A0's function with a clock gate in front of each SRAM and
 gated or held registers in the cells, laid out in A0's outline with A0's pins, pin order and
 supply straps. `make handoff-lp` writes the same views as for A0 into build/lp/handoff/lp/.
-Its figures come from its sign-off in the release build (signoff-25) and its own checks there,
+Its figures come from its sign-off in the release build (signoff-32) and its own checks there,
 which equal those of lp-12 on the same layout (runs/lp_02_closure.rst). Power figures are
 estimates.
 
@@ -432,13 +432,13 @@ Results
 
 The tables give the worst difference of model slack less flat slack for each kind of figure, in
 each mode and corner and at each clock transition. A positive figure means that the model is
-optimistic. They come from the release 1.4 build (commit 6610ced, runs signoff-21 to
-signoff-26): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
+optimistic. They come from the release 1.5 build (commit 4dcf2bc, runs signoff-28 to
+signoff-32): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
 `make GRADE=1g timing-model-check` for the 1 GHz grade, and `make handoff-compact` and `make
 GRADE=compact timing-model-check` for the compact derivative, and `make handoff-lp` and `make
 GRADE=lp timing-model-check` for the low-power revision. Every case passes in both rows, in
-each of the five. The tables of A0, A1, the grade and the derivative equal release 1.3's, whose
-layouts this build repeats byte for byte. scripts/model_check_table.py wrote the tables from the check's comparison
+each of the five. Every comparison file of this build equals release 1.4's byte for byte, so
+the tables are release 1.4's. scripts/model_check_table.py wrote them from the check's comparison
 files.
 
 A0:

@@ -1291,7 +1291,7 @@ Expected and measured figures
 
 The revision is signed off on lp-11's layout: its whole sign-off (lp-12)
 gave SIGNOFF PASS with the figures above, and so did its sign-off at the
-release bars in the release 1.4 build (signoff-25), with the same figures, and its RTL is proved equal to
+release bars in the release 1.4 and 1.5 builds (signoff-25 and signoff-32), with the same figures, and its RTL is proved equal to
 A0's over the whole top with the testbench's SRAM and clock gate models in
 place of the boxes (`make GRADE=lp equivalence-lp-a0`, doc/lp_equivalence.rst).
 

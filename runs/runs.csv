@@ -70,3 +70,8 @@ signoff-24,release 1.4 build sign-off of the compact derivative at the release b
 signoff-25,release 1.4 build sign-off of the low-power revision at the release bars (commit 6610ced); power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,15304,signoff_21_release_1_4.rst
 signoff-26,release 1.4 build sign-off of A1 at the release bars (frozen layer/M1 failed),0.046,0.000,0.015,0,0,15105,signoff_21_release_1_4.rst
 signoff-27,A1 at the release bars with the frozen table's except list (46 names; the release 1.4 build's layout): SIGNOFF PASS,0.046,0.000,0.015,0,0,15105,eco_a1_frozen_except.rst
+signoff-28,release 1.5 build sign-off of A0 at the release bars (commit 4dcf2bc),0.046,0.000,0.015,0,0,15105,signoff_28_release_1_5.rst
+signoff-29,release 1.5 build sign-off of A1 at the release bars with the frozen table's except list (commit 4dcf2bc),0.046,0.000,0.015,0,0,15105,signoff_28_release_1_5.rst
+signoff-30,release 1.5 build sign-off of the 1 GHz grade at the release bars (commit 4dcf2bc),0.052,0.000,0.018,0,0,15318,signoff_28_release_1_5.rst
+signoff-31,release 1.5 build sign-off of the compact derivative at the release bars (commit 4dcf2bc),0.049,0.000,0.015,0,0,15152,signoff_28_release_1_5.rst
+signoff-32,release 1.5 build sign-off of the low-power revision at the release bars (commit 4dcf2bc); power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,15304,signoff_28_release_1_5.rst

@@ -27,18 +27,18 @@ and the proof of the low-power revision against A0 is described in
 
 ## Status
 
-Release 1.4 was built by one `make signoff` from a clean checkout of commit 6610ced, with every
-configuration's sign-off at the release bars (`SIGNOFF_ARGS=--release`) but A1's, followed by
-A1's sign-off under `--release`, `make handoff` and `make timing-model-check` for each
-configuration, and `make handoff-compare`. Every figure below comes from that build unless it
-names another run ([runs/signoff_21_release_1_4.rst](runs/signoff_21_release_1_4.rst); runs
-signoff-21 for A0, signoff-22 and signoff-26 for A1, signoff-23 for the grade, signoff-24 for
-the compact derivative and signoff-25 for the low-power revision). What is new is the
-low-power revision bfwc_lp ([runs/lp_01_power_breakdown.rst](runs/lp_01_power_breakdown.rst),
-[runs/lp_02_closure.rst](runs/lp_02_closure.rst), specification section Low-power revision
-bfwc_lp). A0's, A1's, the grade's and the derivative's routed DEFs are byte for byte those of
-release 1.3 (SHA-256 6310464485fcf277…, ab1e2a6b86bfc156…, d7c8e217370fbad6… and
-4aadae7ec17c55de…), and so are their sign-off figures.
+Release 1.5 was built by one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit 4dcf2bc, with every configuration's sign-off at the release bars, A1's included, followed
+by `make handoff` and `make timing-model-check` for each configuration and `make
+handoff-compare`. Every figure below comes from that build unless it names another run
+([runs/signoff_28_release_1_5.rst](runs/signoff_28_release_1_5.rst); runs signoff-28 for A0,
+signoff-29 for A1, signoff-30 for the grade, signoff-31 for the compact derivative and
+signoff-32 for the low-power revision). What is new is A1's sign-off: its frozen table now
+excepts, by net name, the V1 vias that the respin adds or removes
+([runs/eco_a1_frozen_except.rst](runs/eco_a1_frozen_except.rst)). A0's, A1's, the grade's, the
+derivative's and the low-power revision's routed DEFs are byte for byte those of release 1.4
+(SHA-256 6310464485fcf277…, ab1e2a6b86bfc156…, d7c8e217370fbad6…, 4aadae7ec17c55de… and
+94dbae3c9d315c38…), and so are their sign-off figures.
 
 - **A0 is signed off**: `signoff run signoff/bfwc.toml --release` gave SIGNOFF PASS, and the
   project's own checks (`make own-checks`) passed.
@@ -51,14 +51,16 @@ release 1.3 (SHA-256 6310464485fcf277…, ab1e2a6b86bfc156…, d7c8e217370fbad6�
   310.824 x 74.52 um (23,162.6 um2, at most 23,164 by its locked goal). Its [frozen] table holds
   its ports and each edge's pin order to A0's routed layout, and the hand-off comparison finds
   its pin order, edges, directions and layers equal to A0's.
-- **A1 is not signed off**: `signoff run signoff/bfwc_a1.toml` gave SIGNOFF OPEN. Every check
-  passes but one item, which stands in [signoff/pending](signoff/pending) with a reason that
-  starts with `tool:`. The frozen check counts each new V1 via of the respin as a change of M1,
-  though a metal change from V1 up cannot connect a spare output without one; the project's
-  layer check (`make layer-check`) compared the merged GDS layers from the wells to M1 with A0's
-  instead and found them equal. Sign-off 1.6d counted 81 such vias in this build. Under
-  `--release`, where nothing may be open, the item makes the run SIGNOFF FAIL. A1's own checks
-  (`make own-checks-a1`) passed.
+- **A1 is signed off**: `signoff run signoff/bfwc_a1.toml --release` gave SIGNOFF PASS, with its
+  goals (24 and 12 spare gates, at most 30 each; 279.6 ps into the pivot input stage, at least
+  0), and its own checks (`make own-checks-a1`) passed. Its [frozen] table holds A1's
+  placement, base layers, clock tree, pins, pin order, outline and ports to A0's routed layout.
+  Its M1 item excepts 46 names, taken from the item's own output: the change's own nets
+  (`a1_*`), the nets of A0 that the change taps or leaves, the tie nets of the spares that it
+  uses, and nets beside its long routes whose V1 via the router moved. Every one of the 81
+  vias lands on an M1 pin of a cell that does not change, and the project's layer check (`make
+  layer-check`) finds the merged GDS layers from the wells to M1 equal to A0's, which holds M1 on
+  those nets ([doc/a1_change.rst](doc/a1_change.rst), section Sign-off).
 - A1's routed netlist is proved equal to A1's RTL by two equivalence jobs that both end in a
   proof (`make equivalence-a1`): the RTL against A1's synthesized netlist, then that netlist
   against the routed one, in a copy where the spare flop that holds the FLOOR bit carries the
@@ -85,29 +87,29 @@ release 1.3 (SHA-256 6310464485fcf277…, ab1e2a6b86bfc156…, d7c8e217370fbad6�
 
 | target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact | bfwc_lp |
 |---|---|---|---|---|---|---|
-| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-21 | 1.111 ns, signoff-22 | 1.000 ns, signoff-23 | 1.111 ns, signoff-24 | 1.111 ns, signoff-25 |
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-21 | 51,273, signoff-22 | 51,273, signoff-23 | 51,273, signoff-24 | 51,273, signoff-25 |
-| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-23 |  |  |
+| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-28 | 1.111 ns, signoff-29 | 1.000 ns, signoff-30 | 1.111 ns, signoff-31 | 1.111 ns, signoff-32 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-28 | 51,273, signoff-29 | 51,273, signoff-30 | 51,273, signoff-31 | 51,273, signoff-32 |
+| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-30 |  |  |
 | lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-21 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-22 | 62,643 synthesized, 76,653 placed, signoff-23 | A0's 62,021 synthesized, 74,828 placed, signoff-24 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-25 |
-| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-21 | +45.9 ps (func, SS), signoff-22 | +52.1 ps (func, SS), signoff-23 | +49.1 ps (func, SS), signoff-24 | +61.0 ps (func, SS), signoff-25 |
-| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-21 | +15.3 ps (FF), signoff-22 | +17.5 ps (FF), signoff-23 | +14.6 ps (FF), signoff-24 | +13.3 ps (FF), signoff-25 |
-| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-21 | 49.2 ps, 33.8 ps, signoff-22 | 22.4 ps, 13.0 ps, signoff-23 | 26.9 ps, 13.4 ps, signoff-24 | 59.0 ps, 44.3 ps, signoff-25 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-21 own checks | 279.6 ps, signoff-22 goal and own checks | 782.0 ps, signoff-23 own checks | 838.9 ps, signoff-24 own checks | 881.2 ps, signoff-25 own checks |
-| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-21 | 0.93% (5.9 mV), signoff-22 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-23 | 1.07% (6.7 mV), signoff-24 | 0.65% (4.1 mV), signoff-25 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-21 | clean, signoff-22 | clean, signoff-23 | clean, signoff-24 | clean, signoff-25 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-21 | unchanged (frozen outline), signoff-22 | A0's (frozen outline, ports, pins and pin order), signoff-23 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-24 | A0's (frozen outline, ports, pins and pin order), signoff-25 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-28 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-29 | 62,643 synthesized, 76,653 placed, signoff-30 | A0's 62,021 synthesized, 74,828 placed, signoff-31 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-32 |
+| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-28 | +45.9 ps (func, SS), signoff-29 | +52.1 ps (func, SS), signoff-30 | +49.1 ps (func, SS), signoff-31 | +61.0 ps (func, SS), signoff-32 |
+| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-28 | +15.3 ps (FF), signoff-29 | +17.5 ps (FF), signoff-30 | +14.6 ps (FF), signoff-31 | +13.3 ps (FF), signoff-32 |
+| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-28 | 49.2 ps, 33.8 ps, signoff-29 | 22.4 ps, 13.0 ps, signoff-30 | 26.9 ps, 13.4 ps, signoff-31 | 59.0 ps, 44.3 ps, signoff-32 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-28 own checks | 279.6 ps, signoff-29 goal and own checks | 782.0 ps, signoff-30 own checks | 838.9 ps, signoff-31 own checks | 881.2 ps, signoff-32 own checks |
+| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-28 | 0.93% (5.9 mV), signoff-29 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-30 | 1.07% (6.7 mV), signoff-31 | 0.65% (4.1 mV), signoff-32 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-28 | clean, signoff-29 | clean, signoff-30 | clean, signoff-31 | clean, signoff-32 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-28 | unchanged (frozen outline), signoff-29 | A0's (frozen outline, ports, pins and pin order), signoff-30 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-31 | A0's (frozen outline, ports, pins and pin order), signoff-32 |
 | starting utilization | 52% in A0; the derivative's and the low-power revision's own planned figures | 51.94% after scan swap and spares, floorplan check of the CI run on 8be5aff | unchanged | 52.18%, floorplan check of the CI run on 8be5aff | 64.94% against the planned 65.1%, floorplan check of the CI run on 8be5aff | 51.10% against the planned 51.1%, floorplan check of the CI run on 8be5aff |
-| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-21 own checks | 0.00%, signoff-22 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-23 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-24 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-25 own checks |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-22 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff |
-| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-22 goals |  |  |  |
-| A1 placement, masters and layers below V1 | as in A0 |  | cells and pins unchanged; GDS layers from the wells to M1 equal A0's, signoff-22 own checks (the frozen check's M1 item is open, see Status) |  |  |  |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-21 | 98.7%, 97.7%, signoff-22 | 98.7%, 97.7%, signoff-23 | 98.7%, 97.7%, signoff-24 | 98.7%, 97.8%, signoff-25 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-21 (a draw, see below) | 29 of 30, 17 of 20, signoff-22 | 29 of 30, 16 of 20, signoff-23 | 29 of 30, 16 of 20, signoff-24 | 29 of 30, 16 of 20, signoff-25 |
-| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-21 | 94.1 mW (estimate), signoff-22 | 104.7 mW (estimate), signoff-23 | 94.3 mW (estimate), signoff-24 | 66.1 mW (estimate; goal met), signoff-25 |
-| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-21 | 15.5 mW (estimate), signoff-22 | 17.4 mW (estimate), signoff-23 | 15.7 mW (estimate), signoff-24 | 13.6 mW (estimate; goal met), signoff-25 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-21 own checks | two proofs, RTL to synthesized to routed, signoff-22 own checks | one proof against the RTL, signoff-23 own checks | one proof against the RTL, signoff-24 own checks | one proof against its own RTL, signoff-25 own checks; its RTL proved equal to A0's (equivalence-lp-a0) |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.4 build | worst 0.83 ps, release 1.4 build | worst 0.93 ps, release 1.4 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.4 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.4 build |
+| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-28 own checks | 0.00%, signoff-29 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-30 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-31 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-32 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-29 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-29 goals |  |  |  |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-29; GDS layers from the wells to M1 equal A0's, signoff-29 own checks |  |  |  |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-28 | 98.7%, 97.7%, signoff-29 | 98.7%, 97.7%, signoff-30 | 98.7%, 97.7%, signoff-31 | 98.7%, 97.8%, signoff-32 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-28 (a draw, see below) | 29 of 30, 17 of 20, signoff-29 | 29 of 30, 16 of 20, signoff-30 | 29 of 30, 16 of 20, signoff-31 | 29 of 30, 16 of 20, signoff-32 |
+| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-28 | 94.1 mW (estimate), signoff-29 | 104.7 mW (estimate), signoff-30 | 94.3 mW (estimate), signoff-31 | 66.1 mW (estimate; goal met), signoff-32 |
+| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-28 | 15.5 mW (estimate), signoff-29 | 17.4 mW (estimate), signoff-30 | 15.7 mW (estimate), signoff-31 | 13.6 mW (estimate; goal met), signoff-32 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-28 own checks | two proofs, RTL to synthesized to routed, signoff-29 own checks | one proof against the RTL, signoff-30 own checks | one proof against the RTL, signoff-31 own checks | one proof against its own RTL, signoff-32 own checks; its RTL proved equal to A0's (equivalence-lp-a0) |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.5 build | worst 0.83 ps, release 1.5 build | worst 0.93 ps, release 1.5 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.5 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.5 build |
 
 Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
 [bfwc_compact](doc/routed_vt_compact.png) and [bfwc_lp](doc/routed_vt_lp.png) (RVT cyan, LVT
@@ -130,14 +132,17 @@ Some of these figures rest on samples or estimates:
   all modules and 20 in control logic. A mutant that no run catches counts as caught where the
   command's bounded proof shows that it changes nothing, and that proof is limited in processor
   time, so the count can differ by one or two between machines and runs. Mutant 20, for one,
-  was proved equivalent in the release 1.0, 1.2, 1.3 and 1.4 builds and ended undecided, as a
+  was proved equivalent in the release 1.0, 1.2, 1.3, 1.4 and 1.5 builds and ended undecided, as a
   survivor, in the release 1.1 build (A0 28 of 30, against 29); [tb/README.rst](tb/README.rst)
   argues each survivor.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
   power and IR drop figures above. The drop assumes supply at every M7 strap
   ([doc/integration.rst](doc/integration.rst)).
 
-Open: the A1 frozen item above, in signoff/pending.
+Nothing stands in signoff/pending. Open and not analysed: the 80 and 320 ps rows of the timing
+models' clock axis, and the late clock-to-output differences. The low-power revision's hold
+buffers were counted by class (runs/lp_02_closure.rst, section Hold buffers by class), and the
+two changes that would save about 0.09 mW were not made.
 
 ## Test command
 
@@ -164,8 +169,8 @@ run beside the release build, it took 14 min 41 s and printed `ci: 16 passed, 0 
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
 grade in build/1g (`make GRADE=1g`), the compact derivative in build/compact
 (`make GRADE=compact`) and the low-power revision in build/lp (`make GRADE=lp`), whose
-sign-off also proves its RTL equal to A0's (`make equivalence-lp-a0`). `SIGNOFF_ARGS=--release` runs A0's, the grade's and the derivative's
-sign-offs at the release bars. `make handoff HANDOFF_REVISION=a0` (or `a1`), `make handoff-1g`,
+sign-off also proves its RTL equal to A0's (`make equivalence-lp-a0`). `SIGNOFF_ARGS=--release` runs every
+configuration's sign-off at the release bars, A1's included. `make handoff HANDOFF_REVISION=a0` (or `a1`), `make handoff-1g`,
 `make handoff-compact` and `make handoff-lp` then write the hand-off views, `make timing-model-check
 HANDOFF_REVISION=a0` (or `a1`, or `make GRADE=1g timing-model-check`, `make GRADE=compact
 timing-model-check`, `make GRADE=lp timing-model-check`) compares their timing models with the
