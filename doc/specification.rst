@@ -1300,6 +1300,308 @@ the cells and the clock tree. The expected figures come from A0's duties and
 report, before the first layout (runs/lp_01_power_breakdown.rst), and the
 runs that led to the measured ones are in runs/lp_02_closure.rst.
 
+Parity derivative bfwc_parity
+-----------------------------
+
+bfwc_parity is A0 with an even-parity bit on each half of every SRAM word.
+A single-bit upset in a buffer is then caught when the word is read, and the
+subband that read it leaves flagged instead of as a wrong precoder. The
+derivative keeps A0's outline, ports, pin shapes and pin order, its clocks
+and modes, and A0's function and cycle counts whenever no error occurs.
+Status, count and test injection use free addresses of the register port.
+The weight stream gains one rule, the cut precoder below, which the
+receiving block must follow. The interface description, section "Parity
+derivative bfwc_parity", gives what is seen at the ports and registers.
+
+Word layout
+~~~~~~~~~~~
+
+All twelve banks become fakeram7_256x34: 256 words of 34 bits, one port,
+read data one cycle after the address, on the same pin edge and pin layer as
+fakeram7_256x32, with 79 signal pins against 75. The buffers, banks and
+addresses of section `Memories`_ are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 15:0
+     - re, as in A0
+   * - 31:16
+     - im, as in A0
+   * - 32
+     - even parity of bits 15:0 (the XOR of bits 15:0)
+   * - 33
+     - even parity of bits 31:16
+
+A half is checked as 17 bits (its 16 data bits and its parity bit), and it
+fails when their XOR is 1. One flipped bit in a half, data or parity, fails
+that half. Two flipped bits in one half cancel and are not seen, while one in
+each half fails both. Nothing is corrected. A discarded subband is recomputed
+from the user's next report, which is the system's own recovery.
+
+Write path
+~~~~~~~~~~
+
+Every write reaches a bank through the channel's bank registers
+(``bank_data``, ``bank_addr``, ``bank_ce``, ``bank_we`` in ``bfwc_xbar``).
+``bank_data`` takes the lanes' store (``result`` of each lane, written back
+by the lane's rounding) or the CSI unit's rebuild (``csi_wr_data``). The two
+parity bits are formed from ``bank_data`` between the register and the
+SRAM's wd_in pins, with one pair of 16-input XOR trees per bank in the
+channel. The injection of a test error then inverts one of the 34 bits on
+the same path, after the parity bits are formed, so that the stored word
+carries exactly one wrong bit.
+
+The choice comes from A0's routed timing at SS. The paths were timed again on
+the routed database, SS parasitics and constraints of the release 1.4 build
+(signoff-21), with 5% OCV and 35 ps uncertainty as signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Path (worst of the group)
+     - Setup slack (ps)
+     - Where
+   * - lane ``sum`` to ``result``, the rounding and write-back
+     - 172
+     - lane 2
+   * - lane ``result`` to ``bank_data``, the lanes' store
+     - 362
+     - lane 0 to bank 8
+   * - CSI rebuild to ``csi_wr_data``
+     - 355
+     - CSI unit
+   * - ``csi_wr_data`` to ``bank_data``
+     - 376
+     - to bank 3
+   * - any start point to ``bank_data`` (the buffer-state select)
+     - 193
+     - ``u_seq.buffer_state`` to bank 1
+   * - ``bank_data`` to wd_in
+     - 639
+     - bank 9 (banks 0, 4, 8, 10, 11: 673, 672, 768, 780, 665)
+   * - rd_out to the lanes' operand registers
+     - 372
+     - bank 10 to lane 0
+
+A tree of four XOR2 stages costs 160 to 200 ps at SS. At the source it would
+sit on the lane's write-back (172 ps) or in front of the crossbar's
+multiplexer, whose select path already has only 193 ps, and it would add two
+bits to every lane's store bus. Between ``bank_data`` and wd_in it leaves
+about 390 ps of the 639 ps after the tree and the injection's XOR2, and the
+data bits gain only that one XOR2. No register is added on the write path,
+so every write reaches its bank in the cycle that it does in A0.
+
+Read path
+~~~~~~~~~
+
+rd_out is checked where it leaves each SRAM, in the channel, in parallel with
+the read-return multiplexer, so no data path gains a cycle. Each bank has one
+flag flop. A read presents ``bank_ce`` high and ``bank_we`` low to the SRAM
+at edge E, its word appears on rd_out after E and reaches its first register
+at edge E + 1 (a lane's operand register, or ``out_rd_data`` for the output
+unit). The bank's flag is loaded at the same edge E + 1 with the failing
+check, qualified by the read's issue, that is ``bank_ce`` high and
+``bank_we`` low in the cycle before E + 1. The qualification is needed
+because rd_out also changes on a write and holds while the bank is not
+selected.
+
+The check tree (four or five XOR2 stages, 200 to 250 ps at SS) ends in a
+flop beside the bank, while the word itself goes on to the lanes on a path
+that had 372 ps of slack in signoff-21, so the check fits in the cycle. The
+pivot turnaround (14 of 18 cycles), READ_LATENCY, OUT_READ_LATENCY and every
+cycle count stay as A0's, so the workload run measures 17,091 cycles per
+precoder with three lanes, as A0.
+
+Which subband a failing read belongs to
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A subband owns its buffer pair b from the acceptance of its header until its
+precoder's final beat has been taken. Pair b is COV[b] and CH[b]:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Pair
+     - Banks
+     - Content
+   * - 0
+     - 0 to 3, 8 and 9
+     - COV0 (A, L in place, error descriptors, difference terms), CH0 (H,
+       then W in place)
+   * - 1
+     - 4 to 7, 10 and 11
+     - COV1, CH1 likewise
+
+W is held in the channel banks. The lanes keep conj(h), y and w of a group
+in their register files and store W over H at the group's end, so the output
+unit reads only CH banks, each W word exactly once, while the pair is
+DRAINING. The lanes read a pair only while it is COMPUTING, and nothing reads
+a pair that is FREE, FILLING or READY. A failing read of bank k therefore
+belongs to the subband that owns k's pair. Its pair cannot change state
+between the read and its flag: a pair leaves COMPUTING only when the lanes
+have drained, and it leaves DRAINING only after the final beat has been
+taken, at least four cycles after the last read's flag.
+
+In the RTL the pair's discard bit is bit 54 of ``buffer_info`` in
+``bfwc_seq``, set today by a rejected report. It is read only when the pair
+starts COMPUTING, where it loads the sequencer's ``discard_flag``. A flag
+raised while the pair is COMPUTING must therefore act on ``discard_flag``
+directly, as the pivot abort does, and a flag raised while it is DRAINING
+acts in the output unit.
+
+Discard and cut
+~~~~~~~~~~~~~~~
+
+A failing read by the lanes, in the difference terms, the diagonal pass, the
+Gram pass, the factorization, the solves or the power sum, discards the
+subband. The sequencer takes it as it takes a pivot <= 0 in the
+factorization: it issues nothing more for the subband, waits until nothing
+is in flight, and hands the pair to the output unit with the discard flag
+set. The subband leaves as a discard precoder (8 beats of zero data,
+``wgt_tag = {1, tag}``, wgt_last on the 8th beat) in its place in the report
+order. A pivot <= 0 still sets STATUS.DISCARDED, and a failing read sets
+STATUS.PARITY and not DISCARDED. A subband that meets both sets both. The
+cycle at which the discard precoder starts is not part of the interface, but
+it is never later than the subband's full computation would have ended.
+
+A failing read by the output unit cannot recall the beats already sent. The
+beat that holds the failing word, and every later beat of that precoder,
+leave with zero data and ``wgt_tag = {1, tag}``. Earlier beats leave as
+computed, with ``{0, tag}``. The precoder keeps its 8K beats, its wgt_last
+and its timing, and the output unit keeps reading W on A0's schedule, so
+each further failing read is counted as well. A beat enters the beat store
+only with the flags of its four words, and wgt_valid's hold rule is A0's.
+The receiving block decides on the final beat's flag. A discard precoder
+reads no bank.
+
+No word read before it is written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check must never fire on a word that was not written, because the SRAMs
+power up at random and rst_n does not clear them. The rule of section
+`Memories`_ covers this: every word that a subband reads has been written
+in the same subband, including reads whose data a lane does not use. The
+schedule gives it in three places. The CSI unit writes H and the error
+descriptors while the pair is FILLING, before it becomes READY. The lanes'
+loops run over the K layers of the header and read A, L, the difference
+terms and W only where an earlier phase of the same subband wrote them, and
+the sequencer holds a read back while a write to its address is in flight.
+The output unit reads only the 16K W words of each CH bank that the solves
+wrote.
+
+A word written by an earlier subband has good parity, so a stale read would
+not fire, but it would still be a fault of the schedule. With A0's RTL and a
+bank model that logs every access, the cases, random_data and malformed runs
+of the testbench (seeds 3, 11 and 4) read 503,087 words and read no word
+that had not been written since its pair last became FILLING. The
+derivative's bank model, fakeram7_256x34 in the testbench, carries an
+assertion that fails the run on every read (ce_in high, we_in low) of a word
+that has an unknown bit, so a read of a word never written since time zero
+stops the run.
+
+Registers
+~~~~~~~~~
+
+The derivative uses A0's free addresses 0x0006 and 0x0007 and free bits of
+STATUS and CAPABILITY. The interface description gives the fields and reset
+values. All parity state lives in the clk domain: the bank flags, the
+sequencer's and the output unit's discard flags, STATUS.PARITY,
+PARITY_COUNT and PARITY_INJECT with its write counter. rst_n clears all of
+it, and reg_rst_n clears none of it. The arm and the count need no crossing
+of their own, because the register file is in the clk domain and the
+register bridge already carries every access as a level handshake with the
+read data captured in one clk cycle and held.
+
+PARITY_COUNT counts failing reads, not discarded subbands. In a cycle with
+several bank flags the count rises by the number of flags and the bank field
+takes the highest bank number among them.
+
+PARITY_INJECT counts the selected bank's writes (``bank_ce`` and ``bank_we``
+high) from the first cycle after the edge at which the register write is
+performed. Write number WRITES, counted from 0, gets bit BIT inverted at
+wd_in, and ARM then clears. The injection flops select the write in its
+request cycle, one cycle ahead of wd_in, like ``bank_we``.
+
+What is not detected
+~~~~~~~~~~~~~~~~~~~~
+
+- two flipped bits in one half of a word,
+- an error in a word that is never read again, or that is overwritten before
+  it is read (it changes nothing),
+- an error in a flop or in logic, including the lanes' register files, the
+  pivot unit, the column exponents and the path from a lane or the CSI unit
+  to ``bank_data``, because the parity is formed after ``bank_data``,
+- an address fault (a word written or read at the wrong address keeps good
+  parity), and a write that does not happen,
+- an error in the parity trees themselves that makes a good word fail is
+  seen as a failing read and discards a good subband,
+- a failing read of an output word after the receiving block has already
+  applied the earlier beats, if the receiving block does not follow the
+  final-beat rule.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The logic adds about 1,300 cells, 2% over A0's 62,021 as synthesized, and
+about 160 um2: the check trees at the reads (about 400 XOR2 and the flags),
+the write trees (about 360 XOR2), the injection's 34 XOR2 per bank and its
+bit decoder (about 410 cells), 12 flag and 12 injection flops, the two
+registers and the output unit's cut flag.
+
+The macro's footprint comes from the kit's LEF files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - SIZE (um)
+     - Area (um2)
+   * - fakeram7_256x32
+     - 8.360 x 42.000
+     - 351.12
+   * - fakeram7_256x34
+     - 8.930 x 42.000
+     - 375.06
+
+Each macro grows by (8.93 - 8.36) x 42 = 0.57 x 42 = 23.94 um2, and twelve by
+287.28 um2. Section `Floorplan`_ gives A0's placed design as 14,549 um2 of
+cells, taps and SRAMs in its 346.032 x 81.0 um core (28,028.6 um2), 51.91%.
+The SRAMs take 12 x 351.12 = 4,213.44 um2 of that, so the cells and taps
+take 14,549 - 4,213.44 = 10,335.6 um2. The derivative starts at
+
+    14,549 + 287.28 + 160 = 14,996 um2, 14,996 / 28,028.6 = 53.5%
+
+by A0's rule, after the scan swap, the spares and the taps. 53.5% is the
+derivative's own planned starting utilization, held within 1% by the CI
+floorplan check. The CI floorplan check of the release 1.4 build read 51.94%
+for A0 (14,558.5 um2), as the run record "Release 1.4 build of A0, A1, the 1
+GHz grade, the compact derivative and the low-power revision" gives in its
+section "Continuous integration". That figure gives 15,006 um2 and 53.5% as
+well.
+
+- The macro row grows by 12 x 0.57 = 6.84 um, from about 205 um to about
+  212 um, and each facing pair by 1.14 um. Each pair keeps its channel of at
+  least 14 um with the taps in it, and the logic east of the row narrows by
+  6.84 um.
+- Each SRAM's channel takes four more signal pins (wd_in[33:32],
+  rd_out[33:32]) on the same pin edge, with the write trees, the check trees
+  and the flag flops beside the bank registers.
+- Every SRAM's M4 supply bars must still be reached by the M5 straps at
+  2.16 um pitch over the macro, now 8.93 um wide.
+- The lanes, the pivot unit, the sequencer and the pins stay where A0 has
+  them.
+- The released scripts name the SRAM master in the macro placement, the
+  power grid's cell list, the SRAM derate in the constraints and the
+  sign-off's macro model. The master becomes one setting whose default is
+  A0's, so A0's layouts and constraints stay as released.
+
 Targets
 -------
 
@@ -1349,6 +1651,8 @@ outline: its die is at most 23,164 um2, and its starting utilization is its
 own planned figure, as section `Compact derivative bfwc_compact`_ gives.
 The low-power revision keeps them all and adds two power goals, as section
 `Low-power revision bfwc_lp`_ gives.
+The parity derivative keeps them all, as section
+`Parity derivative bfwc_parity`_ gives.
 
 signoff/bfwc.limits.toml, signoff/bfwc_1g.limits.toml,
 signoff/bfwc_compact.limits.toml and signoff/bfwc_lp.limits.toml hold the targets that the sign-off command
