@@ -538,3 +538,215 @@ Test pins
 
 test_mode and scan_en must be 0 in function. Scan shift mode and the chains
 are described in the specification, section Scan and clock gating.
+
+Parity derivative bfwc_parity
+-----------------------------
+
+bfwc_parity has A0's ports, clocks, resets, CSI reports and register
+port. Its SRAM words carry a parity bit on each half, every read is checked,
+and a subband that read a failing word leaves flagged. With no error every
+precoder, register and cycle count is A0's. This section gives only what
+differs. The specification, section "Parity derivative bfwc_parity", gives
+the design.
+
+Weights
+~~~~~~~
+
+A failing read in the computation of a subband (any read by the lanes) makes
+its precoder a discard precoder as defined above: 8 beats of zero data,
+``wgt_tag = {1, tag}``, wgt_last on the 8th beat, in the subband's place in
+the report order.
+
+A failing read of a weight while the precoder is being sent cuts the
+precoder:
+
+- The beats before the one that holds the failing word leave as computed,
+  with ``wgt_tag = {0, tag}``.
+- That beat and every later beat of the precoder, through the final beat,
+  carry zero data and ``wgt_tag = {1, tag}``.
+- The precoder keeps its 8K beats, and wgt_last stays on the final beat.
+
+This changes A0's rule that the flag is the same on every beat. The
+receiving block must take a precoder's discard flag from its final beat, and
+must drop a precoder whose final beat carries the flag. A precoder whose
+final beat has the flag 0 equals A0's bit for bit. When an error hits the
+word of beat 0 all 8K beats are zero and flagged, which still differs from
+a discard precoder by its length. The cycle at which a discard precoder
+caused by a failing read starts is not specified, but precoders keep the
+report order. wgt_valid's hold rule is A0's.
+
+Registers
+~~~~~~~~~
+
+These rows add to the register table above. Every other row, and the rules
+for reserved bits and unlisted addresses, stay as A0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 10 42
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - CAPABILITY
+     - 8
+     - RO
+     - 1
+     - PARITY, the banks carry parity (0 in A0)
+   * - 0x0002
+     - STATUS
+     - 4
+     - reserved
+     - 0
+     - reads 0
+   * -
+     -
+     - 5
+     - W1C
+     - 0
+     - PARITY, a read failed its parity check
+   * - 0x0006
+     - PARITY_COUNT
+     - 15:0
+     - RO
+     - 0
+     - COUNT, failing reads since rst_n, wrapping at 2^16
+   * -
+     -
+     - 19:16
+     - RO
+     - 0
+     - BANK, bank (0 to 11) of the last failing read
+   * - 0x0007
+     - PARITY_INJECT
+     - 3:0
+     - RW
+     - 0
+     - BANK, bank whose write is corrupted (12 to 15 select none)
+   * -
+     -
+     - 13:8
+     - RW
+     - 0
+     - BIT, bit of the 34-bit stored word that is inverted (0 to 33)
+   * -
+     -
+     - 27:16
+     - RW
+     - 0
+     - WRITES, writes to BANK let through before the one corrupted
+   * -
+     -
+     - 31
+     - RW, self-clearing
+     - 0
+     - ARM, 1 while the injection waits for its write
+
+CAPABILITY reads ``{16'hBF0C, 7'h0, 1'b1, 8'd3}`` (0xBF0C0103) with three
+lanes. PARITY_COUNT bits 31:20 and PARITY_INJECT bits 7:4, 15:14 and 30:28
+are reserved. STATUS.PARITY follows A0's W1C rules and its set wins over a
+clear in the same cycle. A write to PARITY_COUNT is ignored.
+
+Stored word. Bits 31:0 hold ``{im, re}`` as in A0. Bit 32 is the even parity
+of bits 15:0 and bit 33 that of bits 31:16, so BIT 0 to 15 and 32 hit the
+lower half and BIT 16 to 31 and 33 the upper half.
+
+Counting. Every read whose word fails its check adds one to COUNT, sets
+STATUS.PARITY and puts its bank in BANK. Reads are counted whether or not
+their subband is already discarded. A corrupted word adds one for each time
+it is read: exactly one for a weight read while sending, and one or more for
+a word read by the lanes, because the lanes may read a word several times
+before the subband stops. PRECODER_COUNT counts discard and cut precoders
+like any other.
+
+Injection. Writing PARITY_INJECT with ARM = 1 arms an injection. From the
+next clk cycle after the write is performed, the block counts the writes
+to bank BANK. Write number WRITES (0 is the first) is stored with bit BIT
+inverted, after the parity bits have been formed, and ARM then reads 0. The
+other fields read back as written, before and after. Writing ARM = 0
+disarms a waiting injection, and a new write with ARM = 1 re-arms it with
+its own fields and starts the count again. With BANK 12 to 15 the injection
+never fires and ARM stays 1. With BIT 34 to 63 the selected write is stored
+unchanged and ARM clears.
+
+A corrupted word gives one of three outcomes:
+
+- it is read by the lanes, and the subband gives a discard precoder,
+- it is a weight read while sending, and the precoder is cut at the beat that
+  holds it,
+- it is overwritten, or never read, before its buffer is reused, and nothing
+  is seen (no flag, no count, exact precoders).
+
+Banks and writes. Pair 0 is banks 0 to 3 (covariance) and 8 and 9
+(channel), pair 1 is banks 4 to 7 and 10 and 11. Reports that give a
+precoder take the pairs in turn from rst_n, the first one pair 0, rejected
+reports included, so the n-th such report since rst_n uses pair (n - 1)
+mod 2. Beats dropped for a wrong marker take no pair, and a rejected report
+may have written some words before it was rejected, which count as writes.
+A report with K layers writes each of its two channel banks exactly
+32K times: first 16K words of H while the report is taken, then 16K words of
+W during the solves, where word l x 16 + i of a bank holds port 2i or
+2i + 1 (bank 8 + 2b or 9 + 2b) of layer l. With the block idle (BUSY 0) an
+injection into channel bank k with WRITES below 16K therefore hits H of the
+next report that uses k's pair and gives a discard precoder, and with WRITES
+from 16K to 32K - 1 it hits a weight and cuts that precoder. The number and
+order of the writes to a covariance bank depend on K, the layout and the
+beams, and are not part of the interface. A corrupted covariance word that is
+read gives a discard precoder.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - PARITY_INJECT armed while writes to its bank are under way
+     - The count starts at the clk cycle in which the register write is
+       performed, which the register port does not fix against the streams.
+       The corrupted write is one of those made from reg_req's rise to
+       WRITES + 1 writes after reg_ack's rise, and which one is free. To hit
+       a known word, arm while BUSY is 0 and before sending the report.
+   * - W1C write to STATUS.PARITY in the cycle of a new failing read
+     - the set wins and the bit stays 1, and COUNT counts the read
+   * - two failing reads in one cycle
+     - COUNT rises by 2 and BANK takes the higher bank number. Each read acts
+       on the subband that owns its bank.
+   * - failing read in the cycle a buffer is released
+     - The read belongs to the other buffer, because a buffer's last read is
+       flagged several cycles before its precoder's final beat is taken. It
+       acts on the subband that owns that buffer. A released buffer is never
+       read before its next report has written the word.
+   * - failing read in a subband already discarded (rejected, pivot <= 0 or
+       an earlier failing read)
+     - COUNT and STATUS.PARITY count it, and the precoder is the discard
+       precoder as before
+   * - pivot <= 0 and failing read in one subband
+     - one discard precoder, and both STATUS.DISCARDED and STATUS.PARITY
+       are set
+   * - rst_n with an injection armed
+     - ARM and every other field return to 0, and no later write is
+       corrupted. A corrupted word already stored stays in the SRAM, which
+       rst_n does not clear, but it is written again before it is next read.
+   * - rst_n alone
+     - As in A0, and also clears STATUS.PARITY, PARITY_COUNT, PARITY_INJECT
+       and every flag in flight. A precoder cut by the reset ends without
+       wgt_last as in A0.
+   * - reg_rst_n alone
+     - As in A0. STATUS.PARITY, PARITY_COUNT and an armed injection keep
+       their state, because they live in the clk domain. A write to
+       PARITY_INJECT cut by the reset is performed once or not at all, as
+       for every register.
+   * - PARITY_COUNT read while reads fail
+     - The value is taken in one clk cycle and held on reg_rdata, so it is
+       never a mix of two counts. A failing read in the cycle of the access
+       may be in the value or not.
+   * - PARITY_INJECT read while its write is made
+     - ARM reads 1 or 0. After the precoder that holds the selected write
+       has been sent, ARM reads 0.
