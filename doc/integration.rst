@@ -260,3 +260,38 @@ from A0 in these ways:
 
 Every power figure of the revision is an estimate: the SRAM view is typical
 only, its clock energy ignores ce_in, and 4 mW is added to each SRAM.
+
+Parity derivative bfwc_parity
+-----------------------------
+
+The parity derivative is A0 at 900 MHz with a parity bit on each half of
+every SRAM word, for a chip whose reliability target asks that a soft error
+in the block's buffers never reaches the downlink as an unflagged wrong
+precoder. It keeps A0's outline, ports, pin shapes and pin order, held
+against A0's routed layout, and is built with its own cells, placement,
+clock trees and wiring. Without errors its precoders, registers and cycle
+counts are A0's. At the chip level it differs from A0 in these ways:
+
+- The receiving block must take a precoder's discard flag
+  (``wgt_tag[15]``) from the precoder's final beat, the one with wgt_last,
+  and drop the precoder when that beat carries the flag. A read that fails
+  its parity check while a precoder is being sent sets the flag from the
+  beat that holds the failing word to the final beat, with zero data, while
+  the earlier beats have already left with the flag at 0. A block that
+  applies a new weight set only after the set's last beat meets this
+  without change. One that decides at the first beat does not. The
+  interface description, section "Parity derivative bfwc_parity", gives the
+  rule.
+- All twelve SRAMs are fakeram7_256x34 (8.93 x 42 um) instead of
+  fakeram7_256x32. They sit inside the block's outline, so the chip sees
+  them only in its SRAM count, power and the kit's memory views, and each
+  still counts at 4 mW in the IR analysis.
+- Software finds the derivative by CAPABILITY bit 8. STATUS bit 5 (PARITY),
+  PARITY_COUNT (0x0006) and PARITY_INJECT (0x0007) are new. Software that
+  writes all ones to unlisted addresses, as a probe, must leave 0x0007
+  alone on the derivative, because a write there can arm an injection that
+  corrupts a later word.
+- A discarded or cut subband is not sent again. It is recomputed from the
+  user's next report.
+- Clocks, resets, port budgets and the hand-off views' kinds are A0's. The
+  timing models differ from A0's by the derivative's own layout.
