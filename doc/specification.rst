@@ -1357,7 +1357,9 @@ carries exactly one wrong bit.
 
 The choice comes from A0's routed timing at SS. The paths were timed again on
 the routed database, SS parasitics and constraints of the release 1.4 build
-(signoff-21), with 5% OCV and 35 ps uncertainty as signed off:
+(signoff-21), with 5% OCV and 35 ps uncertainty as signed off. The worst
+slacks into ``bank_data`` (193 ps) and into wd_in (639 ps) equal those of the
+sign-off's own timing of that build.
 
 .. list-table::
    :header-rows: 1
