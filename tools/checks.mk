@@ -37,7 +37,7 @@ need = test -s $(1) || { echo "$(2) FAIL: $(1) does not exist"; exit 1; }
 # SIMULATION MODELS
 # The kit's RVT models, written again for LVT and SLVT, with the project's clock gate and SRAM.
 CELL_KIT := $(PLATFORM_DIR)/verilog/stdcell
-OWN_MODELS := tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+OWN_MODELS := tb/models/$(SRAM_MASTER).sv tb/models/ICGx1_ASAP7_75t_R.sv
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 SIM_MODELS = $(CELL_MODELS) $(OWN_MODELS)
 
@@ -107,8 +107,8 @@ slvt-check:
 CHECK_TIMER = laypnr -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-CHECK_LIBS = $(foreach vt,R L SL,$(call slow_libs,$(vt))) $(LIB_DIR)/fakeram7_256x32.lib
+  $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+CHECK_LIBS = $(foreach vt,R L SL,$(call slow_libs,$(vt))) $(LIB_DIR)/$(SRAM_MASTER).lib
 CHECK_SDC ?= $(FUNC_SDC)
 
 # $(call time_design,SCRIPT,REPORT,LOG,VERDICT PREFIX,SETTINGS)

@@ -5,7 +5,7 @@ HANDOFF_TOOL = laypnr -no_splash -threads $(THREADS) -exit
 HANDOFF_TOOL_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+  $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 HANDOFF_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # $(call handoff_libs,CORNER): every threshold voltage at SS, TT or FF, with the SRAM's only view.
@@ -13,7 +13,7 @@ HANDOFF_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 handoff_lib_names = AO_$(1)VT_$(2)_nldm_211120.lib.gz INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
   OA_$(1)VT_$(2)_nldm_211120.lib.gz SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz SEQ_$(1)VT_$(2)_nldm_220123.lib
 handoff_libs = $(foreach vt,R L SL,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call handoff_lib_names,$(vt),$(1)))) \
-  $(LIB_DIR)/fakeram7_256x32.lib
+  $(LIB_DIR)/$(SRAM_MASTER).lib
 
 # $(call handoff_session,SCRIPT,LOG,OUTPUT,CORNER,VARIABLES)
 # An empty CORNER reads no Liberty. A session that fails shows the end of its log.

@@ -9,12 +9,14 @@ tools-check:
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+# The SRAM master of every bank; a configuration may name another.
+SRAM_MASTER ?= fakeram7_256x32
 SYNTH_VTS ?= R L
 slow_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)VT_SS_nldm_*.lib*))
-SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(call slow_libs,$(vt))) $(LIB_DIR)/fakeram7_256x32.lib
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(call slow_libs,$(vt))) $(LIB_DIR)/$(SRAM_MASTER).lib
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+	$(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 
 # SYNTHESIS
 # Barred: the weak xp cells as the platform bars them, scan flops (swapped in after the
@@ -45,7 +47,7 @@ synth_timing = TIMING_TOP=$(TOP) TIMING_NETLIST=$(1) TIMING_SDC=$(2) TIMING_OUT=
 
 # EQUIVALENCE
 # Every threshold voltage, since the layout may swap cells to another one.
-EQUIVALENCE_LIBS := $(foreach vt,R L SL,$(call slow_libs,$(vt))) $(LIB_DIR)/fakeram7_256x32.lib
+EQUIVALENCE_LIBS := $(foreach vt,R L SL,$(call slow_libs,$(vt))) $(LIB_DIR)/$(SRAM_MASTER).lib
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 EQUIVALENCE_SCRIPTS := tools/eqcheck.sh
 EQUIVALENCE_SETTINGS = $(SYNTH_VERSION) $(EQUIVALENCE_VERSION) wall=$(EQUIVALENCE_WALL_S) x=$(EQUIVALENCE_GOLDEN_X)
