@@ -8,7 +8,9 @@ THREADS ?= 4
 # floorplan and pins in build/1g. GRADE=compact lays out A0's synthesized netlist again in the
 # smaller outline of the compact derivative bfwc_compact in build/compact. GRADE=lp builds the
 # low-power revision bfwc_lp from its own design file (A0's RTL with the patches of lp/ applied, in
-# a copy under build/lp/src) in A0's outline and pins in build/lp. The top-level targets signoff-1g,
+# a copy under build/lp/src) in A0's outline and pins in build/lp. GRADE=parity builds the parity
+# derivative bfwc_parity from its own design file (A0's RTL and bench with the patches of parity/
+# applied, in a copy under build/parity/src), with 256x34 SRAMs, in build/parity. The top-level targets signoff-1g,
 # signoff-compact, signoff-lp, the hand-off targets and ci run the others as makes of their own. The period reaches the constraints through BFWC_CLK_PERIOD_PS in every session that make
 # starts; each sign-off configuration sets it for its modes.
 GRADE ?= 900m
@@ -16,15 +18,21 @@ grade_period.900m := 1111
 grade_period.1g := 1000
 grade_period.compact := 1111
 grade_period.lp := 1111
+grade_period.parity := 1111
 grade_build.900m := build
 grade_build.1g := build/1g
 grade_build.compact := build/compact
 grade_build.lp := build/lp
+grade_build.parity := build/parity
 grade_signoff.900m := signoff/bfwc.toml
 grade_signoff.1g := signoff/bfwc_1g.toml
 grade_signoff.compact := signoff/bfwc_compact.toml
 grade_signoff.lp := signoff/bfwc_lp.toml
+grade_signoff.parity := signoff/bfwc_parity.toml
 grade_design.lp := design_lp.json
+grade_design.parity := design_parity.json
+# The SRAM master of every bank, which synthesis, equivalence and the checks read the views of.
+grade_sram.parity := fakeram7_256x34
 # The revision gates registers whose enables hold 7 bits or more, the least that takes in the
 # column exponents of the sequencer (runs/lp_02_closure.rst).
 grade_clock_gate_bits.lp := 7
@@ -34,7 +42,7 @@ grade_synth_effort.1g := high
 # The compact derivative takes A0's synthesized netlist as it is.
 grade_synth_dir.compact := build/synth
 ifeq ($(grade_period.$(GRADE)),)
-$(error GRADE is 900m, 1g, compact or lp, not $(GRADE))
+$(error GRADE is 900m, 1g, compact, lp or parity, not $(GRADE))
 endif
 export BFWC_GRADE := $(GRADE)
 export BFWC_CLK_PERIOD_PS := $(grade_period.$(GRADE))
@@ -42,15 +50,18 @@ BUILD := $(grade_build.$(GRADE))
 SIGNOFF_CONFIG := $(grade_signoff.$(GRADE))
 SYNTH_EFFORT := $(grade_synth_effort.$(GRADE))
 CLOCK_GATE_MIN_BITS := $(grade_clock_gate_bits.$(GRADE))
+export SRAM_MASTER := $(or $(grade_sram.$(GRADE)),fakeram7_256x32)
 # The grade's pins are A0's, read from A0's placed layout, which is built first. The compact
 # derivative keeps each pin's edge, layer and order from A0's routed layout.
 grade_pin_source.1g := build/flow/results/asap7/bfwc/base/3_5_place_dp.def
 grade_pin_source.compact := build/flow/final/bfwc.def
 grade_pin_source.lp := build/flow/results/asap7/bfwc/base/3_5_place_dp.def
+grade_pin_source.parity := build/flow/results/asap7/bfwc/base/3_5_place_dp.def
 export PIN_SOURCE_DEF := $(if $(grade_pin_source.$(GRADE)),$(CURDIR)/$(grade_pin_source.$(GRADE)))
 GRADE_1G = $(MAKE) --no-print-directory GRADE=1g
 GRADE_COMPACT = $(MAKE) --no-print-directory GRADE=compact
 GRADE_LP = $(MAKE) --no-print-directory GRADE=lp
+GRADE_PARITY = $(MAKE) --no-print-directory GRADE=parity
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -133,6 +144,30 @@ $(LP_SOURCES).inputs: FORCE
 
 ifeq ($(GRADE),lp)
 $(SYNTH_NETLIST).inputs: $(LP_SOURCES)
+endif
+
+# PARITY DERIVATIVE SOURCES
+# The derivative's RTL and bench are A0's with the patches of parity/ applied to a copy under its
+# build folder, the RTL's patches first, so that rtl/ and tb/ still build A0.
+PARITY_SRC := $(grade_build.parity)/src
+PARITY_RTL_PATCHES := $(sort $(wildcard parity/*_rtl.patch))
+PARITY_PATCHES := $(PARITY_RTL_PATCHES) $(sort $(filter-out $(PARITY_RTL_PATCHES),$(wildcard parity/*.patch)))
+PARITY_SOURCES := $(PARITY_SRC)/applied
+.PHONY: parity-sources
+parity-sources: $(PARITY_SOURCES)
+
+$(PARITY_SOURCES): $(PARITY_SOURCES).inputs
+	rm -rf $(PARITY_SRC)/rtl $(PARITY_SRC)/tb
+	mkdir -p $(PARITY_SRC)
+	cp -r rtl tb $(PARITY_SRC)/
+	for patch in $(PARITY_PATCHES); do patch -s -p1 -d $(PARITY_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(PARITY_SOURCES).inputs: FORCE
+	$(call stamp,$@,$(shell find rtl tb -type f) $(PARITY_PATCHES),)
+
+ifeq ($(GRADE),parity)
+$(SYNTH_NETLIST).inputs: $(PARITY_SOURCES)
 endif
 
 # LAYOUT
