@@ -1,4 +1,4 @@
-include = ["signoff/bfwc.limits.toml", "signoff/bfwc_common.toml"]
+include = ["signoff/bfwc.limits.toml", "signoff/bfwc_common.toml", "signoff/bfwc_a0_rtl.toml"]
 design = "design.json"
 
 [files]

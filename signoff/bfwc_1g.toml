@@ -1,4 +1,4 @@
-include = ["signoff/bfwc_1g.limits.toml", "signoff/bfwc_common.toml"]
+include = ["signoff/bfwc_1g.limits.toml", "signoff/bfwc_common.toml", "signoff/bfwc_a0_rtl.toml"]
 name = "bfwc_1g"
 # The 1 GHz speed grade of A0: A0's RTL and testbench, with clk at 1.000 ns in the grade's own
 # design file, so that the bench, the workload's activity and power run at the grade's clock.

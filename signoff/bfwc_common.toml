@@ -24,11 +24,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# MEMORIES
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -63,9 +58,3 @@ reason = "the captured request and the read data are held stable while the cross
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held constant in each mode by the tester"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register field is wider than 15 bits, so the upper write data bits are reserved and written nowhere"

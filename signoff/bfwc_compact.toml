@@ -1,4 +1,4 @@
-include = ["signoff/bfwc_compact.limits.toml", "signoff/bfwc_common.toml"]
+include = ["signoff/bfwc_compact.limits.toml", "signoff/bfwc_common.toml", "signoff/bfwc_a0_rtl.toml"]
 name = "bfwc_compact"
 # A0 at 900 MHz laid out again in a smaller outline: A0's RTL, testbench, design file, constraints
 # and synthesized netlist, with a floorplan, placement and wiring of its own.

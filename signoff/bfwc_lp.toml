@@ -1,4 +1,4 @@
-include = ["signoff/bfwc_lp.limits.toml", "signoff/bfwc_common.toml"]
+include = ["signoff/bfwc_lp.limits.toml", "signoff/bfwc_common.toml", "signoff/bfwc_a0_rtl.toml"]
 name = "bfwc_lp"
 # The low-power revision of A0: A0's function at 900 MHz with a clock gate in front of each SRAM
 # and gated register groups, from its own design file. The testbench is A0's.
