@@ -728,8 +728,10 @@ Where requests meet
      - COUNT and STATUS.PARITY count it, and the precoder is the discard
        precoder as before
    * - pivot <= 0 and failing read in one subband
-     - one discard precoder, and both STATUS.DISCARDED and STATUS.PARITY
-       are set
+     - one discard precoder and STATUS.PARITY set. STATUS.DISCARDED is set
+       as well when the pivot <= 0 is taken before the first failing read of
+       the subband is flagged, or in the same cycle. A failing read flagged
+       first ends the subband, and a pivot still being computed is not taken.
    * - rst_n with an injection armed
      - ARM and every other field return to 0, and no later write is
        corrupted. A corrupted word already stored stays in the SRAM, which

@@ -1408,9 +1408,11 @@ at edge E, its word appears on rd_out after E and reaches its first register
 at edge E + 1 (a lane's operand register, or ``out_rd_data`` for the output
 unit). The bank's flag is loaded at the same edge E + 1 with the failing
 check, qualified by the read's issue, that is ``bank_ce`` high and
-``bank_we`` low in the cycle before E + 1. The qualification is needed
-because rd_out also changes on a write and holds while the bank is not
-selected.
+``bank_we`` low as the SRAM sampled them at edge E. Because the bank
+registers may already hold the next access after E, the issue is kept for
+that one cycle in a flop of its own per bank (``read_issue``). The
+qualification is needed because rd_out also changes on a write and holds
+while the bank is not selected.
 
 The check tree (four or five XOR2 stages, 200 to 250 ps at SS) ends in a
 flop beside the bank, while the word itself goes on to the lanes on a path
@@ -1468,7 +1470,10 @@ is in flight, and hands the pair to the output unit with the discard flag
 set. The subband leaves as a discard precoder (8 beats of zero data,
 ``wgt_tag = {1, tag}``, wgt_last on the 8th beat) in its place in the report
 order. A pivot <= 0 still sets STATUS.DISCARDED, and a failing read sets
-STATUS.PARITY and not DISCARDED. A subband that meets both sets both. The
+STATUS.PARITY and not DISCARDED. A subband that meets both sets both,
+where a pivot <= 0 counts only when the sequencer takes it, before the first
+failing read of the subband or in the same cycle. A failing read flagged
+first ends the subband, and a pivot result still on its way is dropped. The
 cycle at which the discard precoder starts is not part of the interface, but
 it is never later than the subband's full computation would have ended.
 
@@ -1524,11 +1529,14 @@ PARITY_COUNT counts failing reads, not discarded subbands. In a cycle with
 several bank flags the count rises by the number of flags and the bank field
 takes the highest bank number among them.
 
-PARITY_INJECT counts the selected bank's writes (``bank_ce`` and ``bank_we``
-high) from the first cycle after the edge at which the register write is
-performed. Write number WRITES, counted from 0, gets bit BIT inverted at
-wd_in, and ARM then clears. The injection flops select the write in its
-request cycle, one cycle ahead of wd_in, like ``bank_we``.
+PARITY_INJECT counts the selected bank's write requests, from the first
+cycle after the edge at which the register write is performed. A request
+counted in a cycle loads ``bank_ce`` and ``bank_we`` high at the next edge,
+so a write whose bank registers were loaded at the edge of the register
+write itself is not counted. Write number WRITES, counted from 0, gets bit
+BIT inverted at wd_in, and ARM clears at the edge at which its injection
+flop is loaded. The injection flops select the write in its request cycle,
+one cycle ahead of wd_in, like ``bank_we``.
 
 What is not detected
 ~~~~~~~~~~~~~~~~~~~~
@@ -1553,8 +1561,9 @@ Size and floorplan
 The logic adds about 1,300 cells, 2% over A0's 62,021 as synthesized, and
 about 160 um2: the check trees at the reads (about 400 XOR2 and the flags),
 the write trees (about 360 XOR2), the injection's 34 XOR2 per bank and its
-bit decoder (about 410 cells), 12 flag and 12 injection flops, the two
-registers and the output unit's cut flag.
+bit decoder (about 410 cells), 12 flag, 12 read-issue and 12 injection
+flops, the 12-bit write counter, the two registers and the output unit's cut
+flag.
 
 The macro's footprint comes from the kit's LEF files:
 
