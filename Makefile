@@ -341,7 +341,7 @@ early: $(EARLY_INPUT)
 SIGNOFF_ARGS ?=
 SIGNOFF_A1_ARGS ?=
 
-signoff: signoff-a0 signoff-a1 signoff-1g signoff-compact signoff-lp
+signoff: signoff-a0 signoff-a1 signoff-1g signoff-compact signoff-lp signoff-parity
 
 signoff-a0: signoff-grade
 
@@ -359,6 +359,9 @@ signoff-compact: gds
 signoff-lp: gds
 	$(GRADE_LP) signoff-grade
 	$(GRADE_LP) equivalence-lp-a0
+
+signoff-parity: gds
+	$(GRADE_PARITY) signoff-grade
 
 # The grade's baseline: A0's routed layout and parasitics timed with the grade's constraints,
 # setup endpoints at SS by unit and path kind (scripts/setup_classes.tcl).
@@ -386,17 +389,20 @@ model-check:
 # floorplan and constraints, the last on their placed layouts. CI builds A0 only to placement, so
 # the derivative takes A0's pins from A0's placed layout there, whose signal pins are the routed
 # layout's. The low-power revision has RTL of its own, so CI runs its testbench, synthesis,
-# placement with the floorplan check and the equivalence of its placed netlist as well.
+# placement with the floorplan check and the equivalence of its placed netlist as well, and so
+# does the parity derivative.
 CI_A1_CHECKS ?= lock,design,bench
 CI_GRADE_CHECKS ?= lock,design
 CI_PIN_SOURCE = PIN_SOURCE_DEF=$(PLACED_DEF)
 CI_LP_STEPS ?= ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
+CI_PARITY_STEPS ?= ci-signoff-parity ci-place-parity ci-equivalence-parity ci-early-parity
 CI_STEPS ?= ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
   ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
-  $(CI_LP_STEPS)
+  $(CI_LP_STEPS) $(CI_PARITY_STEPS)
 .PHONY: ci ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
   ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
-  ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
+  ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp \
+  ci-signoff-parity ci-place-parity ci-equivalence-parity ci-early-parity
 
 ci:
 	@passed=0; failed=""; \
@@ -453,11 +459,24 @@ ci-equivalence-lp:
 ci-early-lp:
 	$(GRADE_LP) early
 
+ci-signoff-parity:
+	$(GRADE_PARITY) parity-sources
+	signoff run $(grade_signoff.parity) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-parity --only $(CI_A1_CHECKS)
+
+ci-place-parity:
+	$(GRADE_PARITY) place layout-check
+
+ci-equivalence-parity:
+	$(GRADE_PARITY) equivalence
+
+ci-early-parity:
+	$(GRADE_PARITY) early
+
 # HAND-OFF
 # The views of one revision's routed layout for chip integration. The revision's folder holds
 # bfwc.def, .v, .spef and .gds: for A0, and for the 1 GHz grade in its own make (revision 1g), the
 # layout flow's final folder; for a later revision build/NAME/final. handoff-1g runs the grade's.
-.PHONY: handoff handoff-1g handoff-compact handoff-lp handoff-compare pin-order
+.PHONY: handoff handoff-1g handoff-compact handoff-lp handoff-parity handoff-compare pin-order
 
 handoff-1g: place
 	$(GRADE_1G) handoff
@@ -468,29 +487,36 @@ handoff-compact: gds
 handoff-lp: gds
 	$(GRADE_LP) handoff
 
+handoff-parity: gds
+	$(GRADE_PARITY) handoff
+
 # The grade is a drop-in for A0 when its abstract has A0's size and pins, shape for shape, and
 # its pin order is A0's. The compact derivative keeps A0's pin order, edge by edge and layer by
-# layer, in its own outline, so only the order is compared. The low-power revision is a drop-in
-# as the grade is.
+# layer, in its own outline, so only the order is compared. The low-power revision and the parity
+# derivative are drop-ins as the grade is.
 HANDOFF_A0_DIR := $(grade_build.900m)/handoff/a0
 HANDOFF_1G_DIR := $(grade_build.1g)/handoff/1g
 HANDOFF_COMPACT_DIR := $(grade_build.compact)/handoff/compact
 HANDOFF_LP_DIR := $(grade_build.lp)/handoff/lp
+HANDOFF_PARITY_DIR := $(grade_build.parity)/handoff/parity
 
 handoff-compare:
 	$(MAKE) --no-print-directory GRADE=900m HANDOFF_REVISION=a0 handoff
 	$(GRADE_1G) HANDOFF_REVISION=1g handoff
 	$(GRADE_COMPACT) HANDOFF_REVISION=compact handoff
 	$(GRADE_LP) HANDOFF_REVISION=lp handoff
+	$(GRADE_PARITY) HANDOFF_REVISION=parity handoff
 	python3 scripts/lef_pin_compare.py --lef $(HANDOFF_A0_DIR)/$(TOP).lef $(HANDOFF_1G_DIR)/$(TOP).lef \
 	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_1G_DIR)/$(TOP)_pin_order.rst
 	python3 scripts/lef_pin_compare.py --lef $(HANDOFF_A0_DIR)/$(TOP).lef $(HANDOFF_LP_DIR)/$(TOP).lef \
 	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_LP_DIR)/$(TOP)_pin_order.rst
+	python3 scripts/lef_pin_compare.py --lef $(HANDOFF_A0_DIR)/$(TOP).lef $(HANDOFF_PARITY_DIR)/$(TOP).lef \
+	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_PARITY_DIR)/$(TOP)_pin_order.rst
 	python3 scripts/lef_pin_compare.py --order-only \
 	  --pin-order $(HANDOFF_A0_DIR)/$(TOP)_pin_order.rst $(HANDOFF_COMPACT_DIR)/$(TOP)_pin_order.rst
 
-HANDOFF_REVISION ?= $(if $(filter 1g compact lp,$(GRADE)),$(GRADE),a0)
-HANDOFF_SOURCE ?= $(if $(filter a0 1g compact lp,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
+HANDOFF_REVISION ?= $(if $(filter 1g compact lp parity,$(GRADE)),$(GRADE),a0)
+HANDOFF_SOURCE ?= $(if $(filter a0 1g compact lp parity,$(HANDOFF_REVISION)),$(BUILD)/flow/final,$(BUILD)/$(HANDOFF_REVISION)/final)
 HANDOFF_DIR ?= $(BUILD)/handoff/$(HANDOFF_REVISION)
 HANDOFF_WORK ?= $(BUILD)/handoff/work/$(HANDOFF_REVISION)
 HANDOFF_CORNERS ?= SS TT FF
