@@ -4,9 +4,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it carries a wider derate than the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+# The SRAM has a typical view only, so it carries a wider derate than the cells. The master is
+# SRAM_MASTER where a configuration names one, and A0's otherwise.
+set sram_master fakeram7_256x32
+if {[info exists ::env(SRAM_MASTER)]} {
+  set sram_master $::env(SRAM_MASTER)
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_master]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]

@@ -4,7 +4,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/$::env(SRAM_MASTER).lef
 read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]

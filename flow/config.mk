@@ -18,8 +18,12 @@ export LAYOUT_SDC_FILE := $(SDC_FILE)
 export FUNC_SDC_FILE ?= $(PROJECT_DIR)/constraints/bfwc_func.sdc
 export CHECKED_SDC_FILES = $(LAYOUT_SDC_FILE) $(FUNC_SDC_FILE) $(PROJECT_DIR)/constraints/bfwc_shift.sdc
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# SRAM MASTER
+# Every bank is one SRAM master. The Makefile names the configuration's, and A0's stands when the
+# flow runs without it.
+export SRAM_MASTER ?= fakeram7_256x32
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 
 # CORNERS
 # Placement and its timing run at the slow corner, which sets the clock.

@@ -12,7 +12,7 @@ set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double(
 
 set sram_by_bank [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
     continue
   }
   if {![regexp {bank\D{0,3}([0-9]+)} [$inst getName] -> bank]} {

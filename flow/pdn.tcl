@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # M5 straps over each SRAM join its M4 supply bars to the core grid's M6. The
 # halo below the SRAM is narrower, so that the core's M5 straps still reach the
 # top rail of the rows under it.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
   -halo {2.0 1.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}

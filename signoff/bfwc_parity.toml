@@ -11,15 +11,18 @@ def = "build/parity/flow/final/bfwc.def"
 gds = "build/parity/flow/final/bfwc.gds"
 
 # MODES
-# The functional constraints take clk's period from BFWC_CLK_PERIOD_PS, in ps: A0's 900 MHz.
+# The functional constraints take clk's period from BFWC_CLK_PERIOD_PS, in ps: A0's 900 MHz. Both
+# modes name the derivative's SRAM master, which carries the wider derate of a typical-only view;
+# without SRAM_MASTER the constraints derate A0's.
 [[mode]]
 name = "func"
 sdc = ["constraints/bfwc_func.sdc"]
-vars = { BFWC_CLK_PERIOD_PS = "1111" }
+vars = { BFWC_CLK_PERIOD_PS = "1111", SRAM_MASTER = "fakeram7_256x34" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bfwc_shift.sdc"]
+vars = { SRAM_MASTER = "fakeram7_256x34" }
 
 # DROP-IN
 # The derivative takes A0's slot: its ports, pin shapes, pin order and outline are A0's, compared
