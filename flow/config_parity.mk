@@ -1,0 +1,19 @@
+# PARITY DERIVATIVE
+# bfwc_parity keeps A0's outline, pins and every setting above but the SRAM master, which the
+# Makefile names (fakeram7_256x34, 8.93 x 42 um against 8.36 x 42).
+
+# SRAM ROW
+# The row keeps A0's west end and channel settings, so the CSI pins stay west of it. The macro
+# placer snaps each SRAM to the site grid, which gives 14.02 um channels between the wider macros
+# (A0 has 14.05) and 4.08 um pair gaps, so the row grows east by 6.51 um rather than 12 x 0.57.
+# A channel row segment is 10.02 um between the 2 um row halos and takes one tap in its middle.
+
+# GRID
+# The SRAM grid's M5 straps at 2.16 um pitch (flow/pdn.tcl) put four of each net over the 8.93 um
+# macro, as over A0's, and each reaches all of the macro's M4 supply bars.
+
+# START
+# Cells, taps and SRAMs fill 53.5% of A0's core at the placed start, from A0's 14,549 um2 with
+# 287.28 um2 more of SRAM footprint and about 160 um2 of parity logic. The floorplan check holds
+# the derivative to that figure within 1%.
+export START_UTILIZATION_PCT = 53.5
