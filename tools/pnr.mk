@@ -101,9 +101,9 @@ layout-check:
 	  LAYOUT_CONFIG='$(addprefix $(CURDIR)/,$(LAYOUT_CONFIG_FILES))' \
 	  openroad -no_splash -no_init -threads $(PNR_THREADS) -exit $(CURDIR)/flow/check_floorplan.tcl
 
-# The compact derivative's and the low-power revision's pictures carry their names; A0's and the
-# grade's keep theirs.
-PICTURE_SUFFIX = $(if $(filter compact lp,$(GRADE)),_$(GRADE))
+# The compact derivative's, the low-power revision's and the parity derivative's pictures carry
+# their names; A0's and the grade's keep theirs.
+PICTURE_SUFFIX = $(if $(filter compact lp parity,$(GRADE)),_$(GRADE))
 
 layout-picture:
 	mkdir -p doc
@@ -111,7 +111,7 @@ layout-picture:
 	  openroad -no_splash -gui $(CURDIR)/flow/picture.tcl
 
 # The routed layout coloured by threshold voltage, one picture for each grade.
-VT_PICTURE ?= doc/routed_vt_$(if $(filter 1g compact lp,$(GRADE)),$(GRADE),a0).png
+VT_PICTURE ?= doc/routed_vt_$(if $(filter 1g compact lp parity,$(GRADE)),$(GRADE),a0).png
 
 layout-vt-picture:
 	mkdir -p doc
