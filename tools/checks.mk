@@ -58,7 +58,10 @@ endef
 
 # SCAN SHIFT
 # The chains are traced in the netlist against the layout's chain order, which gives each
-# chain's length and scan_out polarity, and then flushed in simulation.
+# chain's length and scan_out polarity, and then flushed in simulation. Shifting drives the
+# banks' ports at random, so the run tells the SRAM model to let reads of unwritten words pass
+# (+sram_unwritten_reads); the parity derivative's model stops at such a read otherwise, and A0's
+# ignores the option.
 CHAIN_REPORT ?= $(LAYOUT_REPORTS)/scan_chains.txt
 SCAN_SEED ?= 1
 
@@ -71,7 +74,7 @@ scan-check: $(CELL_MODELS)
 	  --report $(CHAIN_REPORT) --arguments $(CHECK_OUT)/chains.args \
 	  || { echo "SCAN SHIFT FAIL: the chains do not trace"; exit 1; }
 	@$(call simulate,$(CHECK_OUT)/scan.log,SCAN SHIFT,$(SIM_MODELS) $(CHECK_NETLIST) \
-	  tb/scan/bfwc_scan_tb.sv --top bfwc_scan_tb --seed $(SCAN_SEED) +seed=$(SCAN_SEED) \
+	  tb/scan/bfwc_scan_tb.sv --top bfwc_scan_tb --seed $(SCAN_SEED) +seed=$(SCAN_SEED) +sram_unwritten_reads \
 	  -f $(CHECK_OUT)/chains.args)
 
 # RESET
