@@ -37,6 +37,11 @@ reason = "the parity derivative is a drop-in for A0: the same outline, ports, pi
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# A0's SRAM is named only for its view: the [frozen] table reads A0's routed layout, whose banks
+# are fakeram7_256x32. No instance of the derivative uses it.
+[[macro]]
+name = "fakeram7_256x32"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
