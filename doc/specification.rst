@@ -1597,6 +1597,16 @@ GHz grade, the compact derivative and the low-power revision" gives in its
 section "Continuous integration". That figure gives 15,006 um2 and 53.5% as
 well.
 
+The first layout of the derivative (run parity-01) measured 53.82% at the
+placed start, 15,085.0 um2 of cells, taps and SRAMs, within 1% of the planned
+53.5%, which stays the derivative's setting. Its synthesis gave 9,056.7 um2 of
+cells against A0's 8,823.2 um2, so the parity logic takes about 234 um2 rather
+than the 160 um2 estimated above, and that accounts for 74 of the 89 um2 by
+which the start exceeds the plan. The SRAM row of that layout is 211.70 um
+long, 6.51 um longer than A0's, because the macro placer snaps every SRAM to
+the site grid (channels of 14.02 um and pair gaps of 4.08 um). The run record
+"Parity derivative: sizing the floorplan" gives the figures.
+
 - The macro row grows by 12 x 0.57 = 6.84 um, from about 205 um to about
   212 um, and each facing pair by 1.14 um. Each pair keeps its channel of at
   least 14 um with the taps in it, and the logic east of the row narrows by

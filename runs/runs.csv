@@ -75,3 +75,5 @@ signoff-29,release 1.5 build sign-off of A1 at the release bars with the frozen 
 signoff-30,release 1.5 build sign-off of the 1 GHz grade at the release bars (commit 4dcf2bc),0.052,0.000,0.018,0,0,15318,signoff_28_release_1_5.rst
 signoff-31,release 1.5 build sign-off of the compact derivative at the release bars (commit 4dcf2bc),0.049,0.000,0.015,0,0,15152,signoff_28_release_1_5.rst
 signoff-32,release 1.5 build sign-off of the low-power revision at the release bars (commit 4dcf2bc); power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,15304,signoff_28_release_1_5.rst
+parity-01,parity derivative routed and extracted (A0's floorplan and pins with 256x34 SRAMs; placed start 53.82%),0.037,0.000,0.013,0,0,15686,parity_02_closure.rst
+parity-02,sign-off checks on parity-01 by parts (slack electrical ir clocks frozen design placement grid macros routing sdc constrained exceptions; no whole sign-off): all passed once A0's SRAM view was named for the frozen table,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst
