@@ -396,22 +396,51 @@ CI_GRADE_CHECKS ?= lock,design
 CI_PIN_SOURCE = PIN_SOURCE_DEF=$(PLACED_DEF)
 CI_LP_STEPS ?= ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
 CI_PARITY_STEPS ?= ci-signoff-parity ci-place-parity ci-equivalence-parity ci-early-parity
-CI_STEPS ?= ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
-  ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
-  $(CI_LP_STEPS) $(CI_PARITY_STEPS)
+# A0's placement comes first, because the other configurations take their pins from it. The
+# rest runs in two lanes side by side, whose build folders and sign-off folders do not meet, and
+# each lane's log is printed when both have ended.
+CI_FIRST ?= ci-place-a0
+CI_LANE_A ?= ci-signoff-a0 ci-model ci-equivalence-a0 ci-early-a0 ci-signoff-1g ci-place-1g \
+  ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
+CI_LANE_B ?= ci-signoff-a1 $(CI_LP_STEPS) $(CI_PARITY_STEPS)
+CI_STEPS = $(CI_FIRST) $(CI_LANE_A) $(CI_LANE_B)
+CI_LOGS := $(BUILD)/ci
 .PHONY: ci ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
   ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
   ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp \
   ci-signoff-parity ci-place-parity ci-equivalence-parity ci-early-parity
 
+# $(call ci_lane,NAME,STEPS): runs the steps one by one, with the step's time, and writes the
+# names of those that passed and failed.
+define ci_lane
+for step in $(2); do \
+  start=$$(date +%s); echo "ci step $$step"; \
+  if $(MAKE) --no-print-directory $$step; then echo "$$step" >> $(CI_LOGS)/$(1).passed; result=passed; \
+  else echo "$$step" >> $(CI_LOGS)/$(1).failed; result=failed; fi; \
+  echo "ci step $$step $$result after $$(( $$(date +%s) - start )) s"; \
+done
+endef
+
 ci:
-	@passed=0; failed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$${failed:+:$$failed}"; \
-	test -z "$$failed"
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	$(call ci_lane,first,$(CI_FIRST)); \
+	if [ -e $(CI_LOGS)/first.failed ]; then \
+	  echo "ci: the lanes run one after the other, since $(CI_FIRST) failed"; \
+	  { $(call ci_lane,lane_a,$(CI_LANE_A)); } > $(CI_LOGS)/lane_a.log 2>&1; \
+	  { $(call ci_lane,lane_b,$(CI_LANE_B)); } > $(CI_LOGS)/lane_b.log 2>&1; \
+	else \
+	  { $(call ci_lane,lane_a,$(CI_LANE_A)); } > $(CI_LOGS)/lane_a.log 2>&1 & \
+	  { $(call ci_lane,lane_b,$(CI_LANE_B)); } > $(CI_LOGS)/lane_b.log 2>&1 & \
+	  wait; \
+	fi; \
+	for lane in lane_a lane_b; do echo "ci $$lane"; cat $(CI_LOGS)/$$lane.log; done; \
+	passed=$$(cat $(CI_LOGS)/*.passed 2>/dev/null | wc -l); \
+	failed=$$(cat $(CI_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
+	total=$$(echo $(CI_STEPS) | wc -w); \
+	missing=$$(( total - passed - $$(echo $$failed | wc -w) )); \
+	if [ $$missing -ne 0 ]; then failed="$$failed (and $$missing steps without a result)"; fi; \
+	echo "ci: $$passed passed, $$(( total - passed )) failed$${failed:+: $$failed}"; \
+	test $$passed -eq $$total
 
 ci-signoff-a0:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --out $(BUILD)/signoff/ci --only $(CI_CHECKS)
