@@ -434,8 +434,8 @@ ci:
 	  wait; \
 	fi; \
 	for lane in lane_a lane_b; do echo "ci $$lane"; cat $(CI_LOGS)/$$lane.log; done; \
-	passed=$$(cat $(CI_LOGS)/*.passed 2>/dev/null | wc -l); \
-	failed=$$(cat $(CI_LOGS)/*.failed 2>/dev/null | tr '\n' ' '); \
+	passed=$$(cat $(CI_LOGS)/*.passed 2>/dev/null | wc -l || true); \
+	failed=$$(cat $(CI_LOGS)/*.failed 2>/dev/null | tr '\n' ' ' | sed 's/ *$$//' || true); \
 	total=$$(echo $(CI_STEPS) | wc -w); \
 	missing=$$(( total - passed - $$(echo $$failed | wc -w) )); \
 	if [ $$missing -ne 0 ]; then failed="$$failed (and $$missing steps without a result)"; fi; \
