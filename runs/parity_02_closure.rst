@@ -162,13 +162,57 @@ at the east end. Placement is free in the derivative, and nothing in A0's floorp
 unit's region. The floorplan check's pivot rules (spare cluster mix and the floor field within
 30 um of the input stage) passed, and the input stage keeps 904 ps at SS.
 
+Whole sign-off (signoff-33)
+---------------------------
+
+`make signoff-parity` on a clean build of commit 807a486 rebuilt A0 and the derivative to GDS
+(the derivative's routed DEF is parity-01's) and ran the whole sign-off at six cores. It
+passed every check but one::
+
+    SIGNOFF FAIL bfwc_parity (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The record check found no row for the derivative in runs/signoff.csv ("runs/signoff.csv has no
+row for bfwc_parity: run once with --record, and commit it"). The sign-off command writes that
+row only in a run of its own with --record, so make stopped there and the own checks did not
+run in this build (they passed on the same layout in parity-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (signoff-33)
+     - Value
+   * - setup, func, SS / TT / FF
+     - +45.7 / +304.2 / +386.4 ps
+   * - hold, func, FF / TT / SS
+     - +10.0 / +25.9 / +39.7 ps
+   * - clock skew, port skew
+     - 29.2 ps, 16.3 ps
+   * - static IR drop, worst rail
+     - 0.93% (5.8 mV)
+   * - power on the workload, SS (estimates)
+     - 94.4 mW, of which 15.7 mW in the cells and clock tree
+   * - cells synthesized, placed
+     - 63,374, 75,810
+   * - parity goals
+     - 42 injected words read (at least 34), 0 missed (at most 0)
+   * - bench_precoder_cycles, lane_cycles_per_precoder
+     - 17,091, 51,273 (at most 65,536)
+   * - coverage, lines and branches
+     - 98.7%, 97.6%
+   * - mutants caught, all and control
+     - 30 of 30, 15 of 20
+   * - DRC
+     - clean on 63 of 315 windows
+
+The five control survivors are argued equivalent at the ports in the bench's notes (the
+derivative's section of tb/README.rst, through its patch), with probe runs; none is proved.
+
 Unchecked here
 --------------
 
-- No whole sign-off of the derivative was run. The sign-off's lock, bench, coverage, mutants,
-  gate simulation, size, equivalence, rtl, structure, crossings, power, DRC, LVS, corners,
-  parasitics and goals checks did not run on parity-01.
-- The derivative's testbench with the parity injections was not run on the routed netlist.
+- The derivative's own checks were not run in the build of signoff-33, which stopped at the
+  record check; they passed on the same layout in parity-02.
 - The static drop was not estimated at placement or global route. The grid and the strap count
   over each SRAM are A0's, and the routed layout's check read 0.93%.
 - The RTL may still change. A later RTL gives a new synthesis and a new layout, which must be

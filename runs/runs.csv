@@ -77,3 +77,4 @@ signoff-31,release 1.5 build sign-off of the compact derivative at the release b
 signoff-32,release 1.5 build sign-off of the low-power revision at the release bars (commit 4dcf2bc); power 66.12 mW and logic 13.57 mW on the workload at SS (estimates),0.061,0.000,0.013,0,0,15304,signoff_28_release_1_5.rst
 parity-01,parity derivative routed and extracted (A0's floorplan and pins with 256x34 SRAMs; placed start 53.82%),0.037,0.000,0.013,0,0,15686,parity_02_closure.rst
 parity-02,sign-off checks on parity-01 by parts (slack electrical ir clocks frozen design placement grid macros routing sdc constrained exceptions; no whole sign-off): all passed once A0's SRAM view was named for the frozen table,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst
+signoff-33,whole sign-off of the parity derivative on parity-01's layout (commit 807a486): SIGNOFF FAIL on record alone (no row in runs/signoff.csv yet); parity goals 42 and 0,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst

@@ -14,7 +14,13 @@ derivative bfwc_compact is A0's design at 900 MHz laid out again in 80% of A0's 
 A0's pin order, for a chip that leaves the block a smaller strip. The low-power revision bfwc_lp
 is A0's function, cycle for cycle, with a clock gate in front of each SRAM and clock gates on
 registers that rarely change, laid out in A0's outline with A0's pins for the next full-mask
-stepping; it draws about 30% less on the workload (estimates).
+stepping; it draws about 30% less on the workload (estimates). The parity derivative bfwc_parity,
+after release 1.5 and not yet released, is A0 with a parity bit on each half of every SRAM word
+(256x34 SRAMs), a check on every read and the discard of the precoder whose computation read a
+failing word, in A0's outline with A0's pins. It changes one rule of the weight stream: a
+precoder cut by a failing read of the output unit carries the discard flag from the failing
+beat through its final beat, so the receiving block must take the flag from the final beat
+([doc/integration.rst](doc/integration.rst), section on the parity derivative).
 
 ![Placed layout of A0, units in colour with the legend below the die](doc/placed.png)
 
@@ -81,35 +87,44 @@ derivative's and the low-power revision's routed DEFs are byte for byte those of
   the boxes (`make equivalence-lp-a0`). Its [frozen] table holds its ports, pin shapes, pin
   order and outline to A0's routed layout, and the hand-off comparison finds its LEF abstract
   and pin order equal to A0's.
+- **The parity derivative bfwc_parity is not signed off yet** and is not part of release 1.5.
+  Its whole sign-off on the layout of parity-01 (signoff-33, from commit 807a486) passed 29
+  checks and failed one, record, because runs/signoff.csv had no row for the derivative yet: the
+  sign-off command writes one only in a run of its own with --record. Its two parity goals held
+  (42 injected words read, at least 34; 0 missed), with A0's 17,091 cycles on the workload, and
+  its [frozen] table finds its ports, pin shapes, pin order and outline equal to A0's routed
+  layout. Its own checks passed on the same layout in parity-02
+  ([runs/parity_02_closure.rst](runs/parity_02_closure.rst)).
+  A run of its own with --record was started after it; see the run table for its result.
 - The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, the
   low-power revision's is that RTL with the patch of lp/, and the grade and the derivative run
   it unchanged. The derivative also takes A0's synthesized netlist.
 
-| target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact | bfwc_lp |
-|---|---|---|---|---|---|---|
-| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-28 | 1.111 ns, signoff-29 | 1.000 ns, signoff-30 | 1.111 ns, signoff-31 | 1.111 ns, signoff-32 |
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-28 | 51,273, signoff-29 | 51,273, signoff-30 | 51,273, signoff-31 | 51,273, signoff-32 |
-| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-30 |  |  |
-| lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-28 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-29 | 62,643 synthesized, 76,653 placed, signoff-30 | A0's 62,021 synthesized, 74,828 placed, signoff-31 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-32 |
-| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-28 | +45.9 ps (func, SS), signoff-29 | +52.1 ps (func, SS), signoff-30 | +49.1 ps (func, SS), signoff-31 | +61.0 ps (func, SS), signoff-32 |
-| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-28 | +15.3 ps (FF), signoff-29 | +17.5 ps (FF), signoff-30 | +14.6 ps (FF), signoff-31 | +13.3 ps (FF), signoff-32 |
-| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-28 | 49.2 ps, 33.8 ps, signoff-29 | 22.4 ps, 13.0 ps, signoff-30 | 26.9 ps, 13.4 ps, signoff-31 | 59.0 ps, 44.3 ps, signoff-32 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-28 own checks | 279.6 ps, signoff-29 goal and own checks | 782.0 ps, signoff-30 own checks | 838.9 ps, signoff-31 own checks | 881.2 ps, signoff-32 own checks |
-| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-28 | 0.93% (5.9 mV), signoff-29 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-30 | 1.07% (6.7 mV), signoff-31 | 0.65% (4.1 mV), signoff-32 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-28 | clean, signoff-29 | clean, signoff-30 | clean, signoff-31 | clean, signoff-32 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-28 | unchanged (frozen outline), signoff-29 | A0's (frozen outline, ports, pins and pin order), signoff-30 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-31 | A0's (frozen outline, ports, pins and pin order), signoff-32 |
-| starting utilization | 52% in A0; the derivative's and the low-power revision's own planned figures | 51.94% after scan swap and spares, floorplan check of the CI run on 8be5aff | unchanged | 52.18%, floorplan check of the CI run on 8be5aff | 64.94% against the planned 65.1%, floorplan check of the CI run on 8be5aff | 51.10% against the planned 51.1%, floorplan check of the CI run on 8be5aff |
-| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-28 own checks | 0.00%, signoff-29 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-30 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-31 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-32 own checks |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-29 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff |
-| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-29 goals |  |  |  |
-| A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-29; GDS layers from the wells to M1 equal A0's, signoff-29 own checks |  |  |  |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-28 | 98.7%, 97.7%, signoff-29 | 98.7%, 97.7%, signoff-30 | 98.7%, 97.7%, signoff-31 | 98.7%, 97.8%, signoff-32 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-28 (a draw, see below) | 29 of 30, 17 of 20, signoff-29 | 29 of 30, 16 of 20, signoff-30 | 29 of 30, 16 of 20, signoff-31 | 29 of 30, 16 of 20, signoff-32 |
-| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-28 | 94.1 mW (estimate), signoff-29 | 104.7 mW (estimate), signoff-30 | 94.3 mW (estimate), signoff-31 | 66.1 mW (estimate; goal met), signoff-32 |
-| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-28 | 15.5 mW (estimate), signoff-29 | 17.4 mW (estimate), signoff-30 | 15.7 mW (estimate), signoff-31 | 13.6 mW (estimate; goal met), signoff-32 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-28 own checks | two proofs, RTL to synthesized to routed, signoff-29 own checks | one proof against the RTL, signoff-30 own checks | one proof against the RTL, signoff-31 own checks | one proof against its own RTL, signoff-32 own checks; its RTL proved equal to A0's (equivalence-lp-a0) |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.5 build | worst 0.83 ps, release 1.5 build | worst 0.93 ps, release 1.5 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.5 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.5 build |
+| target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact | bfwc_lp | bfwc_parity |
+|---|---|---|---|---|---|---|---|
+| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-28 | 1.111 ns, signoff-29 | 1.000 ns, signoff-30 | 1.111 ns, signoff-31 | 1.111 ns, signoff-32 | 1.111 ns, signoff-33 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-28 | 51,273, signoff-29 | 51,273, signoff-30 | 51,273, signoff-31 | 51,273, signoff-32 | 51,273, signoff-33 |
+| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-30 |  |  |  |
+| lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 | 3 | 3 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-28 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-29 | 62,643 synthesized, 76,653 placed, signoff-30 | A0's 62,021 synthesized, 74,828 placed, signoff-31 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-32 | 63,374 synthesized from its own RTL, 75,810 placed, signoff-33 |
+| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-28 | +45.9 ps (func, SS), signoff-29 | +52.1 ps (func, SS), signoff-30 | +49.1 ps (func, SS), signoff-31 | +61.0 ps (func, SS), signoff-32 | +45.7 ps (func, SS), signoff-33 |
+| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-28 | +15.3 ps (FF), signoff-29 | +17.5 ps (FF), signoff-30 | +14.6 ps (FF), signoff-31 | +13.3 ps (FF), signoff-32 | +10.0 ps (FF), signoff-33 |
+| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-28 | 49.2 ps, 33.8 ps, signoff-29 | 22.4 ps, 13.0 ps, signoff-30 | 26.9 ps, 13.4 ps, signoff-31 | 59.0 ps, 44.3 ps, signoff-32 | 29.2 ps, 16.3 ps, signoff-33 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-28 own checks | 279.6 ps, signoff-29 goal and own checks | 782.0 ps, signoff-30 own checks | 838.9 ps, signoff-31 own checks | 881.2 ps, signoff-32 own checks | 904.1 ps, parity-02 own checks |
+| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-28 | 0.93% (5.9 mV), signoff-29 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-30 | 1.07% (6.7 mV), signoff-31 | 0.65% (4.1 mV), signoff-32 | 0.93% (5.8 mV), signoff-33 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-28 | clean, signoff-29 | clean, signoff-30 | clean, signoff-31 | clean, signoff-32 | clean, signoff-33 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-28 | unchanged (frozen outline), signoff-29 | A0's (frozen outline, ports, pins and pin order), signoff-30 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-31 | A0's (frozen outline, ports, pins and pin order), signoff-32 | A0's (frozen outline, ports, pins and pin order), signoff-33 |
+| starting utilization | 52% in A0; the derivative's and the low-power revision's own planned figures | 51.94% after scan swap and spares, floorplan check of the CI run on 8be5aff | unchanged | 52.18%, floorplan check of the CI run on 8be5aff | 64.94% against the planned 65.1%, floorplan check of the CI run on 8be5aff | 51.10% against the planned 51.1%, floorplan check of the CI run on 8be5aff | 53.82% against the planned 53.5%, floorplan check of the CI run on 807a486 |
+| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-28 own checks | 0.00%, signoff-29 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-30 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-31 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-32 own checks | 0.00%, parity-02 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-29 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff | 2.40% in 33 clusters; 25.3 um and 21.8 um worst, floorplan check of the CI run on 807a486 |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-29 goals |  |  |  |  |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-29; GDS layers from the wells to M1 equal A0's, signoff-29 own checks |  |  |  |  |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-28 | 98.7%, 97.7%, signoff-29 | 98.7%, 97.7%, signoff-30 | 98.7%, 97.7%, signoff-31 | 98.7%, 97.8%, signoff-32 | 98.7%, 97.6%, signoff-33 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-28 (a draw, see below) | 29 of 30, 17 of 20, signoff-29 | 29 of 30, 16 of 20, signoff-30 | 29 of 30, 16 of 20, signoff-31 | 29 of 30, 16 of 20, signoff-32 | 30 of 30, 15 of 20, signoff-33 (five survivors argued in its bench notes) |
+| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-28 | 94.1 mW (estimate), signoff-29 | 104.7 mW (estimate), signoff-30 | 94.3 mW (estimate), signoff-31 | 66.1 mW (estimate; goal met), signoff-32 | 94.4 mW (estimate), signoff-33 |
+| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-28 | 15.5 mW (estimate), signoff-29 | 17.4 mW (estimate), signoff-30 | 15.7 mW (estimate), signoff-31 | 13.6 mW (estimate; goal met), signoff-32 | 15.7 mW (estimate), signoff-33 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-28 own checks | two proofs, RTL to synthesized to routed, signoff-29 own checks | one proof against the RTL, signoff-30 own checks | one proof against the RTL, signoff-31 own checks | one proof against its own RTL, signoff-32 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | one proof against its own RTL, parity-02 own checks |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.5 build | worst 0.83 ps, release 1.5 build | worst 0.93 ps, release 1.5 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.5 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.5 build | not yet in a release build; make handoff-parity and the model check are in the Makefile |
 
 Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
 [bfwc_compact](doc/routed_vt_compact.png) and [bfwc_lp](doc/routed_vt_lp.png) (RVT cyan, LVT
@@ -150,32 +165,37 @@ two changes that would save about 0.09 mW were not made.
 make ci
 ```
 
-It runs its steps one after the other and ends with a line that counts the steps that passed
-and failed. For A0 it runs `signoff run signoff/bfwc.toml --only lock,design,bench,coverage,mutants`,
-the reference model's self-test, synthesis, the floorplan and placement with the CI floorplan
-check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed
-DEF. For A1 it runs the design and testbench checks (`signoff run signoff/bfwc_a1.toml --only
-lock,design,bench`) on the patched sources. For the 1 GHz grade and the compact derivative it
-runs the lock and design checks, the floorplan and placement with the CI floorplan check, and
-`signoff run --early` on each placed DEF; both run A0's bench, the grade at its own clock, in
-their whole sign-offs. For the low-power revision, whose RTL is its own, it runs the lock,
-design and testbench checks (`signoff run signoff/bfwc_lp.toml --only lock,design,bench`),
-synthesis, the floorplan and placement with the CI floorplan check, equivalence of the placed
-netlist with the revision's RTL, and `signoff run --early` on its placed DEF. `.ci/run`
-installs what these use and calls it. On a clean clone of commit 8be5aff with an empty HOME,
-run beside the release build, it took 14 min 41 s and printed `ci: 16 passed, 0 failed`.
+It runs A0's placement first, because the other configurations take their pins from it, and
+then the other steps in two lanes side by side; each step's line gives its time, and the last
+line counts the steps that passed and failed. For A0 it runs `signoff run signoff/bfwc.toml
+--only lock,design,bench,coverage,mutants`, the reference model's self-test, synthesis, the
+floorplan and placement with the CI floorplan check, equivalence of the placed netlist with the
+RTL, and `signoff run --early` on the placed DEF. For A1 it runs the design and testbench checks
+(`signoff run signoff/bfwc_a1.toml --only lock,design,bench`) on the patched sources. For the
+1 GHz grade and the compact derivative it runs the lock and design checks, the floorplan and
+placement with the CI floorplan check, and `signoff run --early` on each placed DEF; both run
+A0's bench, the grade at its own clock, in their whole sign-offs. For the low-power revision and
+the parity derivative, whose RTL is their own, it runs the lock, design and testbench checks
+(`signoff run signoff/bfwc_lp.toml --only lock,design,bench`, and the same with
+signoff/bfwc_parity.toml), synthesis, the floorplan and placement with the CI floorplan check,
+equivalence of the placed netlist with its RTL, and `signoff run --early` on its placed DEF.
+`.ci/run` installs what these use and calls it. On a clean clone of commit 807a486 with an empty
+HOME, run beside the parity derivative's whole sign-off, it took 18 min 59 s and printed `ci: 20
+passed, 0 failed`; the lanes took 17 min 29 s and 14 min 43 s after A0's placement (85 s).
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
 grade in build/1g (`make GRADE=1g`), the compact derivative in build/compact
-(`make GRADE=compact`) and the low-power revision in build/lp (`make GRADE=lp`), whose
-sign-off also proves its RTL equal to A0's (`make equivalence-lp-a0`). `SIGNOFF_ARGS=--release` runs every
-configuration's sign-off at the release bars, A1's included. `make handoff HANDOFF_REVISION=a0` (or `a1`), `make handoff-1g`,
-`make handoff-compact` and `make handoff-lp` then write the hand-off views, `make timing-model-check
-HANDOFF_REVISION=a0` (or `a1`, or `make GRADE=1g timing-model-check`, `make GRADE=compact
-timing-model-check`, `make GRADE=lp timing-model-check`) compares their timing models with the
-block timed flat, and `make handoff-compare` compares the grade's and the low-power revision's
-abstracts and pin orders, and the derivative's pin order, with A0's. `make baseline-1g` times A0's routed layout with the grade's constraints.
+(`make GRADE=compact`), the low-power revision in build/lp (`make GRADE=lp`), whose sign-off
+also proves its RTL equal to A0's (`make equivalence-lp-a0`), and the parity derivative in
+build/parity (`make GRADE=parity`). `SIGNOFF_ARGS=--release` runs every configuration's
+sign-off at the release bars, A1's included. `make handoff HANDOFF_REVISION=a0` (or `a1`),
+`make handoff-1g`, `make handoff-compact`, `make handoff-lp` and `make handoff-parity` then write
+the hand-off views, `make timing-model-check HANDOFF_REVISION=a0` (or `a1`, or `make GRADE=1g
+timing-model-check`, and the same with GRADE=compact, lp or parity) compares their timing models
+with the block timed flat, and `make handoff-compare` compares the grade's, the low-power
+revision's and the parity derivative's abstracts and pin orders, and the compact derivative's
+pin order, with A0's. `make baseline-1g` times A0's routed layout with the grade's constraints.
 
 ## Layout of the repository
 
@@ -184,13 +204,14 @@ abstracts and pin orders, and the derivative's pin order, with A0's. `make basel
 | rtl/ | SystemVerilog RTL of A0, one module per file; `bfwc` is the top |
 | eco/ | A1's RTL and testbench changes, as patches that make applies to a copy of rtl/ and tb/ |
 | lp/ | the low-power revision's RTL changes, as a patch that make applies to a copy of rtl/ |
+| parity/ | the parity derivative's RTL and testbench changes, as patches that make applies to copies of rtl/ and tb/ |
 | tb/ | the top-level testbench, the SRAM and clock-gate simulation models, unit benches |
 | model/ | the bit-exact reference model, the accuracy study and the case generator |
 | tests/cases/ | stimulus and expected weights written by the model's generator |
 | constraints/ | SDC by mode: func, shift, and the flow's own; clk's period comes from the configuration |
-| flow/ | floorplan, pins, macros, taps, power grid, scan, spares, placement hooks, the A1 change script, hand-off scripts; config.mk holds the settings, config_compact.mk the compact derivative's own and config_lp.mk the low-power revision's |
+| flow/ | floorplan, pins, macros, taps, power grid, scan, spares, placement hooks, the A1 change script, hand-off scripts; config.mk holds the settings, config_compact.mk the compact derivative's own, config_lp.mk the low-power revision's and config_parity.mk the parity derivative's |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of both revisions, the 1 GHz grade, the compact derivative and the low-power revision, their shared settings, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both revisions, the 1 GHz grade, the compact derivative, the low-power revision and the parity derivative, their shared settings, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, A1 change, hand-off, pin order, pictures |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | the tools' make includes, the synthesis script and their versions (see tools/README.rst) |
