@@ -127,8 +127,9 @@ derivative's and the low-power revision's routed DEFs are byte for byte those of
 | hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.5 build | worst 0.83 ps, release 1.5 build | worst 0.93 ps, release 1.5 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.5 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.5 build | not yet in a release build; make handoff-parity and the model check are in the Makefile |
 
 Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
-[bfwc_compact](doc/routed_vt_compact.png) and [bfwc_lp](doc/routed_vt_lp.png) (RVT cyan, LVT
-yellow, no SLVT cell in any). The derivative's and the low-power revision's placed layouts by
+[bfwc_compact](doc/routed_vt_compact.png), [bfwc_lp](doc/routed_vt_lp.png) and
+[bfwc_parity](doc/routed_vt_parity.png) (RVT cyan, LVT yellow, no SLVT cell in any; the parity
+derivative's is parity-01's layout, also by unit in [doc/placed_parity.png](doc/placed_parity.png)). The derivative's and the low-power revision's placed layouts by
 unit are [doc/placed_compact.png](doc/placed_compact.png) and [doc/placed_lp.png](doc/placed_lp.png),
 with the legend of A0's above; the revision's pictures are of its release layout (routed DEF
 94dbae3c9d315c38…, the layout of lp-11).
