@@ -205,6 +205,13 @@ run in this build (they passed on the same layout in parity-02).
    * - DRC
      - clean on 63 of 315 windows
 
+On the same build, `make handoff-parity` wrote the derivative's views in 115 s and `make
+GRADE=parity timing-model-check` passed 12 of 12 cases in 293 s (worst difference 0.69 ps, early
+clock to output; setup and hold within 0.10 ps). `make handoff-compare` stopped at the 1 GHz
+grade, whose layout that build had not made, so its parity comparison was run alone::
+
+    LEF PIN COMPARE PASS: build/parity/handoff/parity/bfwc.lef and build/parity/handoff/parity/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: macro bfwc 348.192 by 83.16 um, 337 pins and 335 rows of pin order equal
+
 The five control survivors are argued equivalent at the ports in the bench's notes (the
 derivative's section of tb/README.rst, through its patch), with probe runs; none is proved.
 

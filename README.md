@@ -94,8 +94,10 @@ derivative's and the low-power revision's routed DEFs are byte for byte those of
   (42 injected words read, at least 34; 0 missed), with A0's 17,091 cycles on the workload, and
   its [frozen] table finds its ports, pin shapes, pin order and outline equal to A0's routed
   layout. Its own checks passed on the same layout in parity-02
-  ([runs/parity_02_closure.rst](runs/parity_02_closure.rst)).
-  A run of its own with --record was started after it; see the run table for its result.
+  ([runs/parity_02_closure.rst](runs/parity_02_closure.rst)). On the same build, `make
+  handoff-parity` wrote its views, `make GRADE=parity timing-model-check` passed 12 of 12 cases,
+  and the comparison of `make handoff-compare` finds its LEF abstract and pin order equal to A0's
+  (337 pins, 335 rows). A sign-off run of its own with --record was started after signoff-33.
 - The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, the
   low-power revision's is that RTL with the patch of lp/, and the grade and the derivative run
   it unchanged. The derivative also takes A0's synthesized netlist.
@@ -124,7 +126,7 @@ derivative's and the low-power revision's routed DEFs are byte for byte those of
 | power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-28 | 94.1 mW (estimate), signoff-29 | 104.7 mW (estimate), signoff-30 | 94.3 mW (estimate), signoff-31 | 66.1 mW (estimate; goal met), signoff-32 | 94.4 mW (estimate), signoff-33 |
 | cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-28 | 15.5 mW (estimate), signoff-29 | 17.4 mW (estimate), signoff-30 | 15.7 mW (estimate), signoff-31 | 13.6 mW (estimate; goal met), signoff-32 | 15.7 mW (estimate), signoff-33 |
 | routed netlist equal to the RTL | proved | one proof against the RTL, signoff-28 own checks | two proofs, RTL to synthesized to routed, signoff-29 own checks | one proof against the RTL, signoff-30 own checks | one proof against the RTL, signoff-31 own checks | one proof against its own RTL, signoff-32 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | one proof against its own RTL, parity-02 own checks |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.5 build | worst 0.83 ps, release 1.5 build | worst 0.93 ps, release 1.5 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.5 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.5 build | not yet in a release build; make handoff-parity and the model check are in the Makefile |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.5 build | worst 0.83 ps, release 1.5 build | worst 0.93 ps, release 1.5 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.5 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.5 build | worst 0.69 ps (early clock to output), setup and hold within 0.10 ps, 12 of 12 cases, on the build of signoff-33 |
 
 Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
 [bfwc_compact](doc/routed_vt_compact.png), [bfwc_lp](doc/routed_vt_lp.png) and
