@@ -174,7 +174,13 @@ passed every check but one::
 The record check found no row for the derivative in runs/signoff.csv ("runs/signoff.csv has no
 row for bfwc_parity: run once with --record, and commit it"). The sign-off command writes that
 row only in a run of its own with --record, so make stopped there and the own checks did not
-run in this build (they passed on the same layout in parity-02).
+run in this build (they passed on the same layout in parity-02). That run (signoff-34, `signoff run
+signoff/bfwc_parity.toml --record` on the same build) then wrote the derivative's 20 rows and
+gave::
+
+    SIGNOFF PASS bfwc_parity: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A whole sign-off that compares its figures with those rows has not run yet.
 
 .. list-table::
    :header-rows: 1

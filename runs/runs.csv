@@ -78,3 +78,4 @@ signoff-32,release 1.5 build sign-off of the low-power revision at the release b
 parity-01,parity derivative routed and extracted (A0's floorplan and pins with 256x34 SRAMs; placed start 53.82%),0.037,0.000,0.013,0,0,15686,parity_02_closure.rst
 parity-02,sign-off checks on parity-01 by parts (slack electrical ir clocks frozen design placement grid macros routing sdc constrained exceptions; no whole sign-off): all passed once A0's SRAM view was named for the frozen table,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst
 signoff-33,whole sign-off of the parity derivative on parity-01's layout (commit 807a486): SIGNOFF FAIL on record alone (no row in runs/signoff.csv yet); parity goals 42 and 0,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst
+signoff-34,the parity derivative's sign-off with --record on the build of signoff-33: SIGNOFF PASS with the record check not applicable; writes its rows to runs/signoff.csv,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst

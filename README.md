@@ -97,7 +97,9 @@ derivative's and the low-power revision's routed DEFs are byte for byte those of
   ([runs/parity_02_closure.rst](runs/parity_02_closure.rst)). On the same build, `make
   handoff-parity` wrote its views, `make GRADE=parity timing-model-check` passed 12 of 12 cases,
   and the comparison of `make handoff-compare` finds its LEF abstract and pin order equal to A0's
-  (337 pins, 335 rows). A sign-off run of its own with --record was started after signoff-33.
+  (337 pins, 335 rows). A sign-off run of its own with --record (signoff-34) then wrote the
+  derivative's rows to runs/signoff.csv and gave SIGNOFF PASS, with the record check not
+  applicable in such a run; a whole sign-off that compares with those rows has not run yet.
 - The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, the
   low-power revision's is that RTL with the patch of lp/, and the grade and the derivative run
   it unchanged. The derivative also takes A0's synthesized netlist.
