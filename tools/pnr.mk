@@ -27,7 +27,7 @@ FLOORPLAN_COMMAND = mkdir -p $(LAYOUT_RESULTS) && cp constraints/*.sdc $(LAYOUT_
   $(LAYOUT_FLOW) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 
 PLACE_OUTPUT = $(LAYOUT_RESULTS)/3_5_place_dp.def
-PLACE_INPUTS = $(LAYOUT_CONFIG_FILES) flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(LAYOUT_CONFIG_FILES) flow/post_global_place.tcl flow/place_seed.tcl flow/spares.tcl flow/scan_stitch.tcl \
   flow/post_place.tcl $(wildcard constraints/*.sdc) tools/pnr.mk
 PLACE_SETTINGS = $(PNR_VERSION) threads=$(PNR_THREADS)
 PLACE_COMMAND = $(LAYOUT_FLOW) do-place
