@@ -17,3 +17,13 @@
 # 287.28 um2 more of SRAM footprint and about 160 um2 of parity logic. The floorplan check holds
 # the derivative to that figure within 1%.
 export START_UTILIZATION_PCT = 53.5
+
+# PLACEMENT
+# The plan keeps the lanes, the pivot unit and the sequencer where A0 has them, so global
+# placement goes on from A0's global placement (flow/place_seed.tcl), which lies beside the
+# placed layout that gives the pins.
+export PLACE_SEED_DEF = $(dir $(PIN_SOURCE_DEF))3_3_place_gp.def
+# From A0's places the forward capture registers were drawn 135 um west towards their sources,
+# and the pivot input stage ended at 683 ps at SS in the first such run, so the flow holds the
+# stage at the specification's 700 ps from the clock tree on, as for the 1 GHz grade.
+export PIVOT_STAGE_RESERVE_PS = 700

@@ -1,3 +1,8 @@
+# SEED FROM A0
+if {[info exists ::env(PLACE_SEED_DEF)] && $::env(PLACE_SEED_DEF) ne ""} {
+  source $::env(FLOW_DIR)/place_seed.tcl
+}
+
 # GLOBAL PLACEMENT BEFORE SPARES
 write_db $::env(RESULTS_DIR)/3_3_place_gp_bare.odb
 
