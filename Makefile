@@ -323,14 +323,17 @@ sim:
 # The early check takes the placed design, or the synthesized netlist until there is one.
 EARLY_INPUT := $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_JOBS ?= 8
+# Four CI lanes run side by side, each with a share of the cores.
+CI_JOBS ?= 4
 # A whole sign-off at a pinned core count, so that its runs repeat.
 SIGNOFF_JOBS ?= 6
 PYTHON ?= /usr/bin/python3
 SIGNOFF_A1_CONFIG := signoff/bfwc_a1.toml
 
+EARLY_JOBS ?= $(CI_JOBS)
+
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_JOBS) --early $(EARLY_INPUT)
 
 # Both revisions, the 1 GHz grade and the compact derivative, one whole sign-off at a time, each
 # followed by the project's own checks. A1's spare counts and its slack into the pivot input stage
@@ -397,13 +400,19 @@ CI_PIN_SOURCE = PIN_SOURCE_DEF=$(PLACED_DEF)
 CI_LP_STEPS ?= ci-signoff-lp ci-place-lp ci-equivalence-lp ci-early-lp
 CI_PARITY_STEPS ?= ci-signoff-parity ci-place-parity ci-equivalence-parity ci-early-parity
 # A0's placement comes first, because the other configurations take their pins from it. The
-# rest runs in two lanes side by side, whose build folders and sign-off folders do not meet, and
-# each lane's log is printed when both have ended.
+# rest runs in four lanes side by side, whose build folders and sign-off folders do not meet, and
+# each lane's log is printed when all have ended.
 CI_FIRST ?= ci-place-a0
-CI_LANE_A ?= ci-signoff-a0 ci-model ci-equivalence-a0 ci-early-a0 ci-signoff-1g ci-place-1g \
-  ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
-CI_LANE_B ?= ci-signoff-a1 $(CI_LP_STEPS) $(CI_PARITY_STEPS)
-CI_STEPS = $(CI_FIRST) $(CI_LANE_A) $(CI_LANE_B)
+CI_LANE_A ?= ci-signoff-a0 ci-model ci-equivalence-a0 ci-early-a0
+CI_LANE_B ?= ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
+CI_LANE_C ?= ci-signoff-a1 $(CI_LP_STEPS)
+CI_LANE_D ?= $(CI_PARITY_STEPS)
+CI_LANES = lane_a lane_b lane_c lane_d
+ci_lane_steps.lane_a = $(CI_LANE_A)
+ci_lane_steps.lane_b = $(CI_LANE_B)
+ci_lane_steps.lane_c = $(CI_LANE_C)
+ci_lane_steps.lane_d = $(CI_LANE_D)
+CI_STEPS = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(ci_lane_steps.$(lane)))
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci ci-signoff-a0 ci-signoff-a1 ci-model ci-place-a0 ci-equivalence-a0 ci-early-a0 \
   ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact \
@@ -426,14 +435,12 @@ ci:
 	$(call ci_lane,first,$(CI_FIRST)); \
 	if [ -e $(CI_LOGS)/first.failed ]; then \
 	  echo "ci: the lanes run one after the other, since $(CI_FIRST) failed"; \
-	  { $(call ci_lane,lane_a,$(CI_LANE_A)); } > $(CI_LOGS)/lane_a.log 2>&1; \
-	  { $(call ci_lane,lane_b,$(CI_LANE_B)); } > $(CI_LOGS)/lane_b.log 2>&1; \
+	  $(foreach lane,$(CI_LANES),{ $(call ci_lane,$(lane),$(ci_lane_steps.$(lane))); } > $(CI_LOGS)/$(lane).log 2>&1;) \
 	else \
-	  { $(call ci_lane,lane_a,$(CI_LANE_A)); } > $(CI_LOGS)/lane_a.log 2>&1 & \
-	  { $(call ci_lane,lane_b,$(CI_LANE_B)); } > $(CI_LOGS)/lane_b.log 2>&1 & \
+	  $(foreach lane,$(CI_LANES),{ $(call ci_lane,$(lane),$(ci_lane_steps.$(lane))); } > $(CI_LOGS)/$(lane).log 2>&1 &) \
 	  wait; \
 	fi; \
-	for lane in lane_a lane_b; do echo "ci $$lane"; cat $(CI_LOGS)/$$lane.log; done; \
+	for lane in $(CI_LANES); do echo "ci $$lane"; cat $(CI_LOGS)/$$lane.log; done; \
 	passed=$$(cat $(CI_LOGS)/*.passed 2>/dev/null | wc -l || true); \
 	failed=$$(cat $(CI_LOGS)/*.failed 2>/dev/null | tr '\n' ' ' | sed 's/ *$$//' || true); \
 	total=$$(echo $(CI_STEPS) | wc -w); \
