@@ -1617,7 +1617,13 @@ the site grid (channels of 14.02 um and pair gaps of 4.08 um). The run record
 - Every SRAM's M4 supply bars must still be reached by the M5 straps at
   2.16 um pitch over the macro, now 8.93 um wide.
 - The lanes, the pivot unit, the sequencer and the pins stay where A0 has
-  them.
+  them. Placed from the middle of the core as A0 is, the derivative's
+  units settled in another arrangement, with the pivot unit at the west
+  end (parity-01), so global placement goes on from A0's: every cell whose
+  name A0 has starts at A0's place, and the rest are put among them
+  (parity-03). The forward capture registers then drift towards their
+  sources, so the pivot input stage is held at 700 ps from the clock tree
+  on, as in the 1 GHz grade.
 - The released scripts name the SRAM master in the macro placement, the
   power grid's cell list, the SRAM derate in the constraints and the
   sign-off's macro model. The master becomes one setting whose default is
