@@ -403,9 +403,9 @@ CI_PARITY_STEPS ?= ci-signoff-parity ci-place-parity ci-equivalence-parity ci-ea
 # rest runs in four lanes side by side, whose build folders and sign-off folders do not meet, and
 # each lane's log is printed when all have ended.
 CI_FIRST ?= ci-place-a0
-CI_LANE_A ?= ci-signoff-a0 ci-model ci-equivalence-a0 ci-early-a0
+CI_LANE_A ?= ci-signoff-a0 ci-model ci-equivalence-a0
 CI_LANE_B ?= ci-signoff-1g ci-place-1g ci-early-1g ci-signoff-compact ci-place-compact ci-early-compact
-CI_LANE_C ?= ci-signoff-a1 $(CI_LP_STEPS)
+CI_LANE_C ?= ci-signoff-a1 $(CI_LP_STEPS) ci-early-a0
 CI_LANE_D ?= $(CI_PARITY_STEPS)
 CI_LANES = lane_a lane_b lane_c lane_d
 ci_lane_steps.lane_a = $(CI_LANE_A)
