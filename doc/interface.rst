@@ -694,11 +694,13 @@ W during the solves, where word l x 16 + i of a bank holds port 2i or
 injection into channel bank k with WRITES below 16K therefore hits H of the
 next report that uses k's pair and gives a discard precoder, and with WRITES
 from 16K to 32K - 1 it hits a weight and cuts that precoder. The solves
-write W a group of lanes' layers at a time, and the order of the layers and
-words within the 16K writes is not part of the interface, so the beat that a
-given write number cuts is known only where a layer is alone in its group
-(every layer of a one-layer report, and layer 15 of a 16-layer report with
-three lanes). The number and order of the writes to a covariance bank depend on K, the layout and the
+write W a group of lanes' layers at a time, the groups in layer order from
+layer 0 and each group in the backward solve's order, word 15 first and
+word 0 last. The order among a group's layers at one word is not part of
+the interface, so the beat that a given write number cuts is known only
+where a layer is alone in its group (every layer of a one-layer report, and
+layer 15 of a 16-layer report with three lanes). There, write 16K + 16f +
+15 - i holds word i of layer f. The number and order of the writes to a covariance bank depend on K, the layout and the
 beams, and are not part of the interface. A corrupted covariance word that is
 read gives a discard precoder.
 

@@ -79,3 +79,6 @@ parity-01,parity derivative routed and extracted (A0's floorplan and pins with 2
 parity-02,sign-off checks on parity-01 by parts (slack electrical ir clocks frozen design placement grid macros routing sdc constrained exceptions; no whole sign-off): all passed once A0's SRAM view was named for the frozen table,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst
 signoff-33,whole sign-off of the parity derivative on parity-01's layout (commit 807a486): SIGNOFF FAIL on record alone (no row in runs/signoff.csv yet); parity goals 42 and 0,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst
 signoff-34,the parity derivative's sign-off with --record on the build of signoff-33: SIGNOFF PASS with the record check not applicable; writes its rows to runs/signoff.csv,0.046,0.000,0.010,0,0,15686,parity_02_closure.rst
+parity-03,parity derivative placed on from A0's global placement (units where A0 has them) with the pivot input stage held at 700 ps; routed and extracted,0.036,0.000,0.018,0,0,15658,parity_03_placement.rst
+signoff-35,whole sign-off of parity-03 with --record (commit b95ff78): SIGNOFF PASS with the record check not applicable; the derivative's rows in runs/signoff.csv,0.046,0.000,0.016,0,0,15658,parity_03_placement.rst
+signoff-36,the parity derivative's bench check with --record --only bench after the added parity tests (free-order weight cuts, injections armed while writing, clears near a failing read): bench_parity_injected 97 (was 42) and parity_missed 0 renewed in runs/signoff.csv; no layout check,,,,,,,parity_03_placement.rst

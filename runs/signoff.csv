@@ -95,7 +95,7 @@ bfwc_lp,synth_cells,57849
 bfwc_lp,timed_endpoints,49412
 bfwc_lp,wire_length_um,409130
 bfwc_parity,bench_lanes,3
-bfwc_parity,bench_parity_injected,42
+bfwc_parity,bench_parity_injected,97
 bfwc_parity,bench_parity_missed,0
 bfwc_parity,bench_precoder_cycles,17091
 bfwc_parity,bench_steady_end_ns,118250
