@@ -461,6 +461,45 @@ Clocks  Figure                      func SS  func TT  func FF  shift SS  shift T
 160 ps  input to output, late       -0.11    -0.13    -0.07    -0.11     -0.13     -0.07
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
+Other rows of A0's clock axis (run model-01). `make timing-model-check HANDOFF_REVISION=a0
+HANDOFF_CHECK_TRANSITIONS="0 10 80 320"` timed A0's models of the release 1.6 layout (routed DEF
+6310464485fcf277…) at four more rows of the clock axis, again with every other input at the same
+transition, and all 24 cases passed. The reset setup at 320 ps reads up to 0.08 ps
+pessimistic, the largest setup or hold difference in these rows. The clock-to-output figures
+equal those of the 40 and 160 ps rows, except at 10 ps, where the early figure is the larger.
+
+======  ==========================  =======  =======  =======  ========  ========  ========
+Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
+======  ==========================  =======  =======  =======  ========  ========  ========
+0 ps    setup, rst_n and reg_rst_n  +0.00    -0.01    -0.00    +0.00     -0.01     -0.01
+0 ps    setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+0 ps    hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+0 ps    clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
+0 ps    clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
+0 ps    input to output, late       -0.13    -0.15    -0.12    -0.13     -0.15     -0.12
+
+10 ps   setup, rst_n and reg_rst_n  -0.00    +0.00    +0.00    -0.00     +0.01     +0.01
+10 ps   setup, other inputs         +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
+10 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+10 ps   clock to output, late       -0.56    -0.36    -0.24    -0.56     -0.36     -0.24
+10 ps   clock to output, early      -0.76    -0.47    -0.53    -0.76     -0.47     -0.53
+10 ps   input to output, late       -0.23    -0.18    +0.09    -0.23     -0.18     +0.09
+
+80 ps   setup, rst_n and reg_rst_n  -0.01    +0.01    -0.00    -0.01     +0.01     -0.01
+80 ps   setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+80 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+80 ps   clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
+80 ps   clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
+80 ps   input to output, late       -0.11    -0.13    -0.07    -0.11     -0.13     -0.07
+
+320 ps  setup, rst_n and reg_rst_n  -0.06    -0.06    -0.02    -0.07     -0.08     -0.01
+320 ps  setup, other inputs         +0.01    +0.01    -0.01    +0.01     -0.01     -0.01
+320 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+320 ps  clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
+320 ps  clock to output, early      -0.53    -0.33    -0.29    -0.53     -0.33     -0.29
+320 ps  input to output, late       -0.11    -0.12    -0.07    -0.11     -0.12     -0.07
+======  ==========================  =======  =======  =======  ========  ========  ========
+
 A1:
 
 ======  ==========================  =======  =======  =======  ========  ========  ========
@@ -677,8 +716,9 @@ What was not checked
 - The model check times each model at two points of its tables, 40 and 160 ps at every input
   and 4 fF at every output; the calibration times the data axis at a clock transition of 20 ps.
   The other rows of the setup and hold tables carry the corrections measured in the row at
-  20 ps, which the checks at 40 and 160 ps support but do not show for the rows at 0, 5, 10, 80
-  and 320 ps. Data and clock transitions that differ from each other were timed by the
+  20 ps. For A0 alone the rows at 0, 10, 80 and 320 ps were timed as well (run model-01, section
+  Timing model check), and every case passed there too; the row at 5 ps and the other
+  configurations' rows other than 40 and 160 ps were not timed. Data and clock transitions that differ from each other were timed by the
   calibration only. The clock-to-output tables are not corrected. Pulse width, period and clock
   latency of the models were not compared.
 - In A1, the sign-off command's frozen check counts each new V1 via as a change of M1. The

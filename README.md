@@ -171,22 +171,24 @@ make ci
 ```
 
 It runs A0's placement first, because the other configurations take their pins from it, and
-then the other steps in two lanes side by side; each step's line gives its time, and the last
-line counts the steps that passed and failed. For A0 it runs `signoff run signoff/bfwc.toml
---only lock,design,bench,coverage,mutants`, the reference model's self-test, synthesis, the
-floorplan and placement with the CI floorplan check, equivalence of the placed netlist with the
-RTL, and `signoff run --early` on the placed DEF. For A1 it runs the design and testbench checks
-(`signoff run signoff/bfwc_a1.toml --only lock,design,bench`) on the patched sources. For the
-1 GHz grade and the compact derivative it runs the lock and design checks, the floorplan and
-placement with the CI floorplan check, and `signoff run --early` on each placed DEF; both run
-A0's bench, the grade at its own clock, in their whole sign-offs. For the low-power revision and
-the parity derivative, whose RTL is their own, it runs the lock, design and testbench checks
-(`signoff run signoff/bfwc_lp.toml --only lock,design,bench`, and the same with
-signoff/bfwc_parity.toml), synthesis, the floorplan and placement with the CI floorplan check,
-equivalence of the placed netlist with its RTL, and `signoff run --early` on its placed DEF.
-`.ci/run` installs what these use and calls it. On a clean clone of commit 807a486 with an empty
-HOME, run beside the parity derivative's whole sign-off, it took 18 min 59 s and printed `ci: 20
-passed, 0 failed`; the lanes took 17 min 29 s and 14 min 43 s after A0's placement (85 s).
+then the other steps in four lanes side by side (A0; the grade and the compact derivative; A1
+and the low-power revision; the parity derivative), with four cores for each sign-off step;
+each step's line gives its time, and the last line counts the steps that passed and failed. For
+A0 it runs `signoff run signoff/bfwc.toml --only lock,design,bench,coverage,mutants`, the
+reference model's self-test, synthesis, the floorplan and placement with the CI floorplan
+check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed
+DEF. For A1 it runs the design and testbench checks (`signoff run signoff/bfwc_a1.toml --only
+lock,design,bench`) on the patched sources. For the 1 GHz grade and the compact derivative it
+runs the lock and design checks, the floorplan and placement with the CI floorplan check, and
+`signoff run --early` on each placed DEF; both run A0's bench, the grade at its own clock, in
+their whole sign-offs. For the low-power revision and the parity derivative, whose RTL is their
+own, it runs the lock, design and testbench checks (`signoff run signoff/bfwc_lp.toml --only
+lock,design,bench`, and the same with signoff/bfwc_parity.toml), synthesis, the floorplan and
+placement with the CI floorplan check, equivalence of the placed netlist with its RTL, and
+`signoff run --early` on its placed DEF. `.ci/run` installs what these use and calls it. On a
+clean clone of commit 341fa29 with an empty HOME, run beside the release 1.6 build, it took
+15 min 32 s and printed `ci: 20 passed, 0 failed`; after A0's placement (69 s) the lanes took
+577, 709, 702 and 863 s, the last one mostly the parity derivative's testbench check (580 s).
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
