@@ -577,6 +577,63 @@ Review of release 1.4
      - The row has two cells.
      - README, section Layout of the repository
 
+Review of release 1.5
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - The parity derivative's first layout (parity-01) put the pivot unit
+       at the west end of the strip, where the plan keeps the lanes, the
+       pivot unit and the sequencer where A0 has them. Nothing in the
+       floorplan held the units.
+     - minor
+     - Global placement goes on from A0's global placement
+       (flow/place_seed.tcl, parity-03), and the flow holds the pivot
+       input stage at 700 ps from the clock tree on, since the forward
+       capture registers drift towards their sources (683.2 ps unheld).
+       The layout has 11% more wire than parity-01.
+     - doc/placed_parity.png against doc/placed.png; the pivot input
+       stage in the own checks (768.9 ps); runs/parity_03_placement.rst
+   * - H2
+     - The interface description said that the order of the weight
+       writes is not part of the interface, yet named the beat that a
+       write number cuts for a layer alone in its group, which needs that
+       order.
+     - minor
+     - The description gives the order for such a layer (groups in layer
+       order, word 15 first) and leaves only the order among a group's
+       layers free.
+     - the cases run's weight injections with a known beat
+   * - H3
+     - The parity bench left untested a cut at beat 0 of a multi-layer
+       precoder, an injection armed while its bank is written and a clear
+       of STATUS.PARITY near a failing read.
+     - minor
+     - The cases run sweeps all 32 weight writes of one channel bank in a
+       two-layer report (every beat cut twice, beat 0 included), cuts
+       reports of 2 to 16 layers at a random weight write, arms nine
+       injections during writes against the interface's window, and
+       clears the flag near five failing reads. Two failing reads in one
+       cycle, a clear in the very cycle of a failing read and the count's
+       wrap stay untested, with the reasons in the bench's notes.
+     - the derivative's bench check (parity_injected 97, missed 0,
+       signoff-36 and the release build)
+   * - H4
+     - CI on the head of main after release 1.5 took 1,297 s, over the
+       20 minutes that the project aims at.
+     - minor
+     - CI runs four lanes after A0's placement, with four cores for each
+       sign-off step.
+     - the README's CI figure (15 min 32 s on a clean clone of 341fa29)
+
 Review of the parity derivative
 -------------------------------
 

@@ -1605,7 +1605,11 @@ than the 160 um2 estimated above, and that accounts for 74 of the 89 um2 by
 which the start exceeds the plan. The SRAM row of that layout is 211.70 um
 long, 6.51 um longer than A0's, because the macro placer snaps every SRAM to
 the site grid (channels of 14.02 um and pair gaps of 4.08 um). The run record
-"Parity derivative: sizing the floorplan" gives the figures.
+"Parity derivative: sizing the floorplan" gives the figures. Placed on from A0's
+global placement (parity-03, below), the derivative measures 54.34%
+(15,231.1 um2): the incremental placement's timing repair adds cells, and the
+spare rule then gives each of the 33 clusters seven units of the mix instead
+of six (2.73% of the cell area). That is still within 1% of the plan.
 
 - The macro row grows by 12 x 0.57 = 6.84 um, from about 205 um to about
   212 um, and each facing pair by 1.14 um. Each pair keeps its channel of at

@@ -120,7 +120,14 @@ Open
 - The seeded layout has 11% more wire than parity-01 (509,203 against 456,941 um) and 15% more
   than A0 (442,620 um in signoff-28). The estimate grew during the incremental placement, which
   started at an overflow of 0.33 because the longer SRAM row and the unmatched cells overlap
-  A0's places. Power moved by 0.05 mW. No setting of the incremental placement was tried.
+  A0's places, while the weight of density started low. Power moved by 0.05 mW.
+- parity-04, a trial made while the release 1.6 build was running and not adopted, started the
+  incremental placement with a density weight of 0.001 (-init_density_penalty) in a clone of
+  its own. The placement estimate ended at 374,159 um, the units stood as in A0 with the output
+  unit back at the south-west, and the routed layout had 466,567 um of wire, setup +38.3 ps at SS
+  and hold +12.4 ps at FF (flow figures), and 866.6 ps into the pivot input stage, far above the
+  reserve. It had no sign-off. It is the next step for the derivative's layout; release 1.6
+  keeps parity-03, which its build had already started from.
 - The pivot input stage keeps 768.9 ps only because the flow holds it, against 892.9 ps in A0.
 
 Added parity tests
