@@ -126,8 +126,12 @@ Open
   its own. The placement estimate ended at 374,159 um, the units stood as in A0 with the output
   unit back at the south-west, and the routed layout had 466,567 um of wire, setup +38.3 ps at SS
   and hold +12.4 ps at FF (flow figures), and 866.6 ps into the pivot input stage, far above the
-  reserve. It had no sign-off. It is the next step for the derivative's layout; release 1.6
-  keeps parity-03, which its build had already started from.
+  reserve. The sign-off's slack, electrical, clocks and ir checks, run on it with `--only` in
+  a folder of its own, passed: setup +45.7 ps at SS, but hold only +6.4 ps at FF (parity-03
+  +15.8 ps), clock skew 36.0 ps and port skew 25.0 ps, IR drop 0.93%. Its frozen item could not
+  run there, since A0's routed DEF was copied into that build only after the run had started.
+  With less wire but a thinner hold margin it is not clearly better. Release 1.6 keeps
+  parity-03, from which its build had already started.
 - The pivot input stage keeps 768.9 ps only because the flow holds it, against 892.9 ps in A0.
 
 Added parity tests

@@ -83,4 +83,4 @@ parity-03,parity derivative placed on from A0's global placement (units where A0
 signoff-35,whole sign-off of parity-03 with --record (commit b95ff78): SIGNOFF PASS with the record check not applicable; the derivative's rows in runs/signoff.csv,0.046,0.000,0.016,0,0,15658,parity_03_placement.rst
 signoff-36,the parity derivative's bench check with --record --only bench after the added parity tests (free-order weight cuts; injections armed while writing; clears near a failing read): bench_parity_injected 97 (was 42) and parity_missed 0 renewed in runs/signoff.csv; no layout check,,,,,,,parity_03_placement.rst
 model-01,A0's timing models (release 1.6 layout 6310464485fcf277) checked against flat timing at clock rows 0 10 80 and 320 ps: 24 of 24 cases passed; worst setup or hold difference -0.08 ps (reset setup at 320 ps),,,,,,,signoff_37_release_1_6.rst
-parity-04,trial not adopted: parity-03 with the incremental placement's density weight starting at 0.001; units as in A0 and 466567 um of wire; routed and extracted (flow figures) with no sign-off,0.038,0.000,0.012,0,0,15674,parity_03_placement.rst
+parity-04,trial not adopted: parity-03 with the incremental placement's density weight starting at 0.001; units as in A0 and 466567 um of wire; routed and extracted; sign-off slack electrical clocks and ir checks passed by parts (setup +45.7 ps SS; hold +6.4 ps FF),0.046,0.000,0.006,0,0,15674,parity_03_placement.rst
