@@ -208,7 +208,7 @@ Sign-off
 --------
 
 A1 is signed off at the release bars (``signoff run signoff/bfwc_a1.toml --release``, SIGNOFF
-PASS in signoff-27 and in the release 1.5 build). Its [frozen] table holds A1's placement, base
+PASS in signoff-27 and in the release 1.5 and 1.6 builds). Its [frozen] table holds A1's placement, base
 layers, clock tree, pins, pin order, outline and ports to A0's routed layout, and compares M1
 with an except list. Each new or removed V1 via counts as an M1 change, because the via's lower
 enclosure lies on M1, so the respin's 81 vias are listed by the names that the check prints:

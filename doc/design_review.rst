@@ -637,9 +637,10 @@ Review of release 1.5
 Review of the parity derivative
 -------------------------------
 
-The covers of this table ran on the derivative's layout of parity-01: its whole sign-off
-(signoff-33), the sign-off's bench, coverage and mutant checks, and its own checks
-(runs/parity_02_closure.rst).
+The covers of this table ran in the release 1.6 build, on the derivative's layout of parity-03:
+its whole sign-off at the release bars (signoff-42), the sign-off's bench, coverage and mutant
+checks, and its own checks (runs/signoff_37_release_1_6.rst). The first covers ran on parity-01
+(signoff-33, runs/parity_02_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +659,8 @@ The covers of this table ran on the derivative's layout of parity-01: its whole 
      - Every injection is in the cases run, which alone prints
        ``FIGURE parity_injected`` and ``FIGURE parity_missed`` and fails by
        itself on any miss. The workload run is A0's.
-     - the derivative's bench check and its two goals: 42 injected
-       (at least 34), 0 missed, signoff-33
+     - the derivative's bench check and its two goals: 97 injected
+       (at least 34), 0 missed, signoff-42
    * - R31
      - Write and read trees that share one wrong bit range agree with each
        other, so injecting parity bits alone would not find a data bit
@@ -668,7 +669,7 @@ The covers of this table ran on the derivative's layout of parity-01: its whole 
      - PARITY_INJECT inverts any bit 0 to 33 after the parity bits are
        formed. The cases run injects every bank, both halves and every bit
        position.
-     - the cases run's injections and FIGURE lines, signoff-33; the sign-off's
+     - the cases run's injections and FIGURE lines, signoff-42; the sign-off's
        mutant draw, whose mutants in the upper half's write parity tree,
        the injection's bit decode and register and the output unit's cut
        were all caught
@@ -680,10 +681,11 @@ The covers of this table ran on the derivative's layout of parity-01: its whole 
      - The specification, the interface description and the integration
        notes state the final-beat rule as a requirement on the receiving
        block.
-     - the cases run's twelve weight injections, checked beat by beat
-       (beat 0, the final beat, and beats 121, 124 and 127 of a 16-layer
-       precoder); doc/interface.rst and doc/integration.rst, sections on
-       the parity derivative
+     - the cases run's weight injections, checked beat by beat (beat 0,
+       the final beat, and beats 121, 124 and 127 of a 16-layer
+       precoder), and its sweep of a two-layer precoder, which cuts every
+       beat twice, beat 0 included; doc/interface.rst and
+       doc/integration.rst, sections on the parity derivative
    * - R33
      - The locked registers run probes 0x0006 and 0x0007 and compares
        CAPABILITY whole, so on the derivative it arms an injection and
@@ -693,16 +695,16 @@ The covers of this table ran on the derivative's layout of parity-01: its whole 
        checks the new registers' reset values, read-back and self-disarm,
        and expects CAPABILITY bit 8. The changed checks are listed in the
        bench's notes.
-     - the derivative's registers run, signoff-33
+     - the derivative's registers run, signoff-42
    * - R34
      - The area, the tree delay and the SRAM master named in the released
        scripts were misstated or fixed in the plan.
      - minor
      - The start is derived from the LEF footprint (53.5% planned, 53.82%
-       measured). The write parity is formed between bank_data and wd_in,
+       measured on parity-01, 54.34% on parity-03). The write parity is formed between bank_data and wd_in,
        where A0's placed timing leaves 639 ps at SS (signoff-21). The SRAM
        master is one setting whose default is A0's, and the derivative's
        [[macro]] entry stands in its own configuration.
      - the CI floorplan check; the routed DEFs of A0, A1, the grade, the
        compact derivative and the low-power revision, byte for byte those
-       of release 1.4
+       of release 1.4 in the release 1.5 and 1.6 builds

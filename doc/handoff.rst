@@ -1,5 +1,5 @@
-Hand-off of BFWC: A0, A1, the 1 GHz grade, the compact derivative and the low-power revision
-=============================================================================================
+Hand-off of BFWC: A0, A1, the 1 GHz grade, the compact derivative, the low-power revision and the parity derivative
+==================================================================================================================
 
 BFWC is handed to chip integration as two revisions of one block, both signed off: A0, and A1,
 the next stepping, which adds the pivot floor and the sticky FLOOR status bit by a metal-only
@@ -7,20 +7,23 @@ change of A0 from V1 up. The 1 GHz grade bfwc_1g is A0's design at a shorter clo
 out to fit A0's slot. The compact derivative bfwc_compact is A0's design at 900 MHz laid out
 again in 80% of A0's die area, with A0's pin order. The low-power revision bfwc_lp is A0's
 function with clock gates in front of the SRAMs and on rarely changing registers, laid out in
-A0's outline with A0's pins. All five come from one build of this repository. This note says
-what is handed over, how it is built, which spares A1 used and which are left, and the margin
-that each corner keeps. The figures are those of the release 1.5 build (run records signoff-28
-to signoff-32, runs/signoff_28_release_1_5.rst), unless a line names another run. Every layout,
-and its figures, is that of release 1.4.
+A0's outline with A0's pins. The parity derivative bfwc_parity is A0 with parity on every SRAM
+word and the discard of a subband that read a failing word, laid out in A0's outline with A0's
+pins. All six come from one build of this repository. This note says what is handed over, how
+it is built, which spares A1 used and which are left, and the margin that each corner keeps.
+The figures are those of the release 1.6 build (run records signoff-37 to signoff-42,
+runs/signoff_37_release_1_6.rst), unless a line names another run. Every layout but the parity
+derivative's, and its figures, is that of release 1.4.
 
 Views
 -----
 
 `make handoff HANDOFF_REVISION=a0` and `make handoff HANDOFF_REVISION=a1` write the views of
 each revision into build/handoff/a0/ and build/handoff/a1/, from the routed layout that
-`make signoff` built, and `make handoff-1g`, `make handoff-compact` and `make handoff-lp` those
-of the grade, the derivative and the low-power revision into build/1g/handoff/1g/,
-build/compact/handoff/compact/ and build/lp/handoff/lp/. They are build outputs and are not committed; SHA256SUMS in each folder
+`make signoff` built, and `make handoff-1g`, `make handoff-compact`, `make handoff-lp` and `make
+handoff-parity` those of the grade, the compact derivative, the low-power revision and the parity
+derivative into build/1g/handoff/1g/, build/compact/handoff/compact/, build/lp/handoff/lp/ and
+build/parity/handoff/parity/. They are build outputs and are not committed; SHA256SUMS in each folder
 lists them.
 
 .. list-table::
@@ -264,7 +267,7 @@ The low-power revision
 The low-power revision bfwc_lp is A0's function with a clock gate in front of each SRAM and
 gated or held registers in the cells, laid out in A0's outline with A0's pins, pin order and
 supply straps. `make handoff-lp` writes the same views as for A0 into build/lp/handoff/lp/.
-Its figures come from its sign-off in the release build (signoff-32) and its own checks there,
+Its figures come from its sign-off in the release build (signoff-41) and its own checks there,
 which equal those of lp-12 on the same layout (runs/lp_02_closure.rst). Power figures are
 estimates.
 
@@ -325,6 +328,72 @@ The revision's thinnest margin is hold at FF (13.3 ps). Its spares follow A0's r
 33 clusters, gates within 25.3 um and two flops within 22.1 um of every cell. `make
 handoff-compare` finds its LEF abstract and pin order equal to A0's, as for the 1 GHz grade
 (section The 1 GHz grade as a drop-in).
+
+The parity derivative
+---------------------
+
+The parity derivative bfwc_parity is A0 with a parity bit on each half of every SRAM word
+(fakeram7_256x34), a check on every read and the discard of the subband whose computation read a
+failing word, laid out in A0's outline with A0's pins, pin order and supply straps, and with its
+units where A0 has them. `make handoff-parity` writes the same views as for A0 into
+build/parity/handoff/parity/, with the GDS's SRAM boxes and the model's SRAM paths those of
+fakeram7_256x34. Its figures come from its sign-off in the release build (signoff-42) and its
+own checks there, on the layout of parity-03 (runs/parity_03_placement.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - bfwc_parity
+     - A0
+     - Bound
+   * - setup, func, SS / TT / FF
+     - 46.0 / 298.9 / 382.6 ps
+     - 45.9 / 286.8 / 376.5 ps
+     - 0
+   * - hold, func, FF / TT / SS
+     - 15.8 / 25.8 / 43.3 ps
+     - 15.3 / 27.1 / 42.5 ps
+     - 0
+   * - setup into the pivot input stage, SS
+     - 768.9 ps (held by the flow)
+     - 892.9 ps
+     - 700 ps
+   * - static IR drop, worst rail, SS
+     - 0.92% (5.8 mV)
+     - 0.93% (5.9 mV)
+     - 3%
+   * - power on the workload, SS (SRAMs)
+     - 94.3 mW (78.6 mW)
+     - 94.1 mW (78.6 mW)
+     -
+   * - leakage, SS
+     - 1.79 mW
+     - 1.80 mW
+     -
+   * - LVT and SLVT share of placed cells
+     - 19.1% and 0.0%
+     - 22.4% and 0.0%
+     - SLVT at most 28%
+   * - spares, all unused
+     - 2.75% of cell area, 33 clusters
+     - 2.48% of cell area, 33 clusters
+     - 2 to 3%
+   * - wire length
+     - 509,203 um
+     - 442,615 um
+     -
+   * - router violations, overflow
+     - 0, 0
+     - 0, 0
+     - 0
+
+The derivative's thinnest margin is hold at FF (15.8 ps), on a scan input of the sequencer. Its
+spares follow A0's rule with A0's 33 clusters, gates within 25.3 um and two flops within 21.5 um
+of every cell. `make handoff-compare` finds its LEF abstract and pin order equal to A0's. At the
+chip level it differs from A0 in the weight stream's final-beat rule and the new registers,
+which the integration notes give, and in its SRAM views.
 
 Timing model check
 ------------------
@@ -432,14 +501,14 @@ Results
 
 The tables give the worst difference of model slack less flat slack for each kind of figure, in
 each mode and corner and at each clock transition. A positive figure means that the model is
-optimistic. They come from the release 1.5 build (commit 4dcf2bc, runs signoff-28 to
-signoff-32): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
-`make GRADE=1g timing-model-check` for the 1 GHz grade, and `make handoff-compact` and `make
-GRADE=compact timing-model-check` for the compact derivative, and `make handoff-lp` and `make
-GRADE=lp timing-model-check` for the low-power revision. Every case passes in both rows, in
-each of the five. Every comparison file of this build equals release 1.4's byte for byte, so
-the tables are release 1.4's. scripts/model_check_table.py wrote them from the check's comparison
-files.
+optimistic. They come from the release 1.6 build (commit 341fa29, runs signoff-37 to
+signoff-42): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
+`make GRADE=1g timing-model-check` for the 1 GHz grade, `make handoff-compact` and `make
+GRADE=compact timing-model-check` for the compact derivative, `make handoff-lp` and `make
+GRADE=lp timing-model-check` for the low-power revision, and `make handoff-parity` and `make
+GRADE=parity timing-model-check` for the parity derivative. Every case passes in both rows, in
+each of the six. The tables of the first five equal those of release 1.4 and 1.5.
+scripts/model_check_table.py wrote them from the check's comparison files.
 
 A0:
 
@@ -578,6 +647,26 @@ Clocks  Figure                      func SS  func TT  func FF  shift SS  shift T
 160 ps  clock to output, late       -0.93    -0.56    -0.59    -0.93     -0.56     -0.59
 160 ps  clock to output, early      -0.51    -0.39    -0.29    -0.51     -0.39     -0.29
 160 ps  input to output, late       -0.16    -0.13    -0.10    -0.16     -0.13     -0.10
+======  ==========================  =======  =======  =======  ========  ========  ========
+
+The parity derivative:
+
+======  ==========================  =======  =======  =======  ========  ========  ========
+Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
+======  ==========================  =======  =======  =======  ========  ========  ========
+40 ps   setup, rst_n and reg_rst_n  -0.00    +0.00    +0.00    -0.00     +0.01     -0.00
+40 ps   setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+40 ps   hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+40 ps   clock to output, late       -0.94    -0.57    -0.57    -0.94     -0.57     -0.57
+40 ps   clock to output, early      -0.51    -0.29    -0.20    -0.51     -0.29     -0.20
+40 ps   input to output, late       -0.23    -0.15    -0.09    -0.23     -0.15     -0.10
+
+160 ps  setup, rst_n and reg_rst_n  -0.02    -0.04    -0.01    -0.03     -0.04     -0.01
+160 ps  setup, other inputs         -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
+160 ps  hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+160 ps  clock to output, late       -0.94    -0.56    -0.57    -0.94     -0.56     -0.57
+160 ps  clock to output, early      -0.51    -0.29    -0.19    -0.51     -0.29     -0.19
+160 ps  input to output, late       -0.23    -0.15    -0.10    -0.23     -0.15     -0.10
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 Setup and hold stay within 0.04 ps in every table, at 160 ps as at 40 ps, so the corrections

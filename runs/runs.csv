@@ -84,3 +84,9 @@ signoff-35,whole sign-off of parity-03 with --record (commit b95ff78): SIGNOFF P
 signoff-36,the parity derivative's bench check with --record --only bench after the added parity tests (free-order weight cuts; injections armed while writing; clears near a failing read): bench_parity_injected 97 (was 42) and parity_missed 0 renewed in runs/signoff.csv; no layout check,,,,,,,parity_03_placement.rst
 model-01,A0's timing models (release 1.6 layout 6310464485fcf277) checked against flat timing at clock rows 0 10 80 and 320 ps: 24 of 24 cases passed; worst setup or hold difference -0.08 ps (reset setup at 320 ps),,,,,,,signoff_37_release_1_6.rst
 parity-04,trial not adopted: parity-03 with the incremental placement's density weight starting at 0.001; units as in A0 and 466567 um of wire; routed and extracted; sign-off slack electrical clocks and ir checks passed by parts (setup +45.7 ps SS; hold +6.4 ps FF),0.046,0.000,0.006,0,0,15674,parity_03_placement.rst
+signoff-37,release 1.6 build sign-off of A0 at the release bars (commit 341fa29),0.046,0.000,0.015,0,0,15105,signoff_37_release_1_6.rst
+signoff-38,release 1.6 build sign-off of A1 at the release bars (commit 341fa29),0.046,0.000,0.015,0,0,15105,signoff_37_release_1_6.rst
+signoff-39,release 1.6 build sign-off of the 1 GHz grade at the release bars (commit 341fa29),0.052,0.000,0.018,0,0,15318,signoff_37_release_1_6.rst
+signoff-40,release 1.6 build sign-off of the compact derivative at the release bars (commit 341fa29),0.049,0.000,0.015,0,0,15152,signoff_37_release_1_6.rst
+signoff-41,release 1.6 build sign-off of the low-power revision at the release bars (commit 341fa29),0.061,0.000,0.013,0,0,15304,signoff_37_release_1_6.rst
+signoff-42,release 1.6 build sign-off of the parity derivative at the release bars on parity-03's layout (commit 341fa29),0.046,0.000,0.016,0,0,15658,signoff_37_release_1_6.rst

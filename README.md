@@ -14,8 +14,7 @@ derivative bfwc_compact is A0's design at 900 MHz laid out again in 80% of A0's 
 A0's pin order, for a chip that leaves the block a smaller strip. The low-power revision bfwc_lp
 is A0's function, cycle for cycle, with a clock gate in front of each SRAM and clock gates on
 registers that rarely change, laid out in A0's outline with A0's pins for the next full-mask
-stepping; it draws about 30% less on the workload (estimates). The parity derivative bfwc_parity,
-after release 1.5 and not yet released, is A0 with a parity bit on each half of every SRAM word
+stepping; it draws about 30% less on the workload (estimates). The parity derivative bfwc_parity is A0 with a parity bit on each half of every SRAM word
 (256x34 SRAMs), a check on every read and the discard of the precoder whose computation read a
 failing word, in A0's outline with A0's pins. It changes one rule of the weight stream: a
 precoder cut by a failing read of the output unit carries the discard flag from the failing
@@ -33,18 +32,17 @@ and the proof of the low-power revision against A0 is described in
 
 ## Status
 
-Release 1.5 was built by one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit 4dcf2bc, with every configuration's sign-off at the release bars, A1's included, followed
-by `make handoff` and `make timing-model-check` for each configuration and `make
-handoff-compare`. Every figure below comes from that build unless it names another run
-([runs/signoff_28_release_1_5.rst](runs/signoff_28_release_1_5.rst); runs signoff-28 for A0,
-signoff-29 for A1, signoff-30 for the grade, signoff-31 for the compact derivative and
-signoff-32 for the low-power revision). What is new is A1's sign-off: its frozen table now
-excepts, by net name, the V1 vias that the respin adds or removes
-([runs/eco_a1_frozen_except.rst](runs/eco_a1_frozen_except.rst)). A0's, A1's, the grade's, the
-derivative's and the low-power revision's routed DEFs are byte for byte those of release 1.4
-(SHA-256 6310464485fcf277…, ab1e2a6b86bfc156…, d7c8e217370fbad6…, 4aadae7ec17c55de… and
-94dbae3c9d315c38…), and so are their sign-off figures.
+Release 1.6 was built by one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit 341fa29, with every configuration's sign-off at the release bars, followed by `make
+handoff` and `make timing-model-check` for each configuration and `make handoff-compare`. Every
+figure below comes from that build unless it names another run
+([runs/signoff_37_release_1_6.rst](runs/signoff_37_release_1_6.rst); runs signoff-37 for A0,
+signoff-38 for A1, signoff-39 for the grade, signoff-40 for the compact derivative, signoff-41
+for the low-power revision and signoff-42 for the parity derivative). What is new is the parity
+derivative. A0's, A1's, the grade's, the compact derivative's and the low-power revision's routed
+DEFs are byte for byte those of release 1.4 and 1.5 (SHA-256 6310464485fcf277…,
+ab1e2a6b86bfc156…, d7c8e217370fbad6…, 4aadae7ec17c55de… and 94dbae3c9d315c38…), and so are
+their sign-off figures.
 
 - **A0 is signed off**: `signoff run signoff/bfwc.toml --release` gave SIGNOFF PASS, and the
   project's own checks (`make own-checks`) passed.
@@ -87,53 +85,51 @@ derivative's and the low-power revision's routed DEFs are byte for byte those of
   the boxes (`make equivalence-lp-a0`). Its [frozen] table holds its ports, pin shapes, pin
   order and outline to A0's routed layout, and the hand-off comparison finds its LEF abstract
   and pin order equal to A0's.
-- **The parity derivative bfwc_parity is not signed off yet** and is not part of release 1.5.
-  Its whole sign-off on the layout of parity-01 (signoff-33, from commit 807a486) passed 29
-  checks and failed one, record, because runs/signoff.csv had no row for the derivative yet: the
-  sign-off command writes one only in a run of its own with --record. Its two parity goals held
-  (42 injected words read, at least 34; 0 missed), with A0's 17,091 cycles on the workload, and
-  its [frozen] table finds its ports, pin shapes, pin order and outline equal to A0's routed
-  layout. Its own checks passed on the same layout in parity-02
-  ([runs/parity_02_closure.rst](runs/parity_02_closure.rst)). On the same build, `make
-  handoff-parity` wrote its views, `make GRADE=parity timing-model-check` passed 12 of 12 cases,
-  and the comparison of `make handoff-compare` finds its LEF abstract and pin order equal to A0's
-  (337 pins, 335 rows). A sign-off run of its own with --record (signoff-34) then wrote the
-  derivative's rows to runs/signoff.csv and gave SIGNOFF PASS, with the record check not
-  applicable in such a run; a whole sign-off that compares with those rows has not run yet.
+- **The parity derivative bfwc_parity is signed off**: `signoff run signoff/bfwc_parity.toml
+  --release` gave SIGNOFF PASS, with its goals: 97 injected words read and flagged (at least 34)
+  and 0 missed, A0's 17,091 cycles a precoder on the workload (51,273 lane cycles, at most
+  65,536) and A0's die area. Its own checks (`make GRADE=parity own-checks`) passed, the pivot
+  input stage at 768.9 ps, which the flow holds at 700 ps from the clock tree on. Its [frozen]
+  table holds its ports, pin shapes, pin order and outline to A0's routed layout, and the
+  hand-off comparison finds its LEF abstract and pin order equal to A0's. Its units stand where
+  A0 has them, because its global placement goes on from A0's
+  ([runs/parity_03_placement.rst](runs/parity_03_placement.rst)); that layout has 15% more wire
+  than A0's. Its weight stream's final-beat rule is a requirement on the receiving block
+  ([doc/integration.rst](doc/integration.rst)).
 - The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, the
-  low-power revision's is that RTL with the patch of lp/, and the grade and the derivative run
-  it unchanged. The derivative also takes A0's synthesized netlist.
+  low-power revision's is that RTL with the patch of lp/, the parity derivative's is that RTL
+  with the patch of parity/, and the grade and the compact derivative run it unchanged. The derivative also takes A0's synthesized netlist.
 
 | target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact | bfwc_lp | bfwc_parity |
 |---|---|---|---|---|---|---|---|
-| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-28 | 1.111 ns, signoff-29 | 1.000 ns, signoff-30 | 1.111 ns, signoff-31 | 1.111 ns, signoff-32 | 1.111 ns, signoff-33 |
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-28 | 51,273, signoff-29 | 51,273, signoff-30 | 51,273, signoff-31 | 51,273, signoff-32 | 51,273, signoff-33 |
-| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-30 |  |  |  |
+| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-37 | 1.111 ns, signoff-38 | 1.000 ns, signoff-39 | 1.111 ns, signoff-40 | 1.111 ns, signoff-41 | 1.111 ns, signoff-42 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-37 | 51,273, signoff-38 | 51,273, signoff-39 | 51,273, signoff-40 | 51,273, signoff-41 | 51,273, signoff-42 |
+| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-39 |  |  |  |
 | lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 | 3 | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-28 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-29 | 62,643 synthesized, 76,653 placed, signoff-30 | A0's 62,021 synthesized, 74,828 placed, signoff-31 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-32 | 63,374 synthesized from its own RTL, 75,810 placed, signoff-33 |
-| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-28 | +45.9 ps (func, SS), signoff-29 | +52.1 ps (func, SS), signoff-30 | +49.1 ps (func, SS), signoff-31 | +61.0 ps (func, SS), signoff-32 | +45.7 ps (func, SS), signoff-33 |
-| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-28 | +15.3 ps (FF), signoff-29 | +17.5 ps (FF), signoff-30 | +14.6 ps (FF), signoff-31 | +13.3 ps (FF), signoff-32 | +10.0 ps (FF), signoff-33 |
-| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-28 | 49.2 ps, 33.8 ps, signoff-29 | 22.4 ps, 13.0 ps, signoff-30 | 26.9 ps, 13.4 ps, signoff-31 | 59.0 ps, 44.3 ps, signoff-32 | 29.2 ps, 16.3 ps, signoff-33 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-28 own checks | 279.6 ps, signoff-29 goal and own checks | 782.0 ps, signoff-30 own checks | 838.9 ps, signoff-31 own checks | 881.2 ps, signoff-32 own checks | 904.1 ps, parity-02 own checks |
-| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-28 | 0.93% (5.9 mV), signoff-29 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-30 | 1.07% (6.7 mV), signoff-31 | 0.65% (4.1 mV), signoff-32 | 0.93% (5.8 mV), signoff-33 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-28 | clean, signoff-29 | clean, signoff-30 | clean, signoff-31 | clean, signoff-32 | clean, signoff-33 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-28 | unchanged (frozen outline), signoff-29 | A0's (frozen outline, ports, pins and pin order), signoff-30 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-31 | A0's (frozen outline, ports, pins and pin order), signoff-32 | A0's (frozen outline, ports, pins and pin order), signoff-33 |
-| starting utilization | 52% in A0; the derivative's and the low-power revision's own planned figures | 51.94% after scan swap and spares, floorplan check of the CI run on 8be5aff | unchanged | 52.18%, floorplan check of the CI run on 8be5aff | 64.94% against the planned 65.1%, floorplan check of the CI run on 8be5aff | 51.10% against the planned 51.1%, floorplan check of the CI run on 8be5aff | 53.82% against the planned 53.5%, floorplan check of the CI run on 807a486 |
-| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-28 own checks | 0.00%, signoff-29 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-30 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-31 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-32 own checks | 0.00%, parity-02 own checks |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-29 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff | 2.40% in 33 clusters; 25.3 um and 21.8 um worst, floorplan check of the CI run on 807a486 |
-| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-29 goals |  |  |  |  |
-| A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-29; GDS layers from the wells to M1 equal A0's, signoff-29 own checks |  |  |  |  |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-28 | 98.7%, 97.7%, signoff-29 | 98.7%, 97.7%, signoff-30 | 98.7%, 97.7%, signoff-31 | 98.7%, 97.8%, signoff-32 | 98.7%, 97.6%, signoff-33 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-28 (a draw, see below) | 29 of 30, 17 of 20, signoff-29 | 29 of 30, 16 of 20, signoff-30 | 29 of 30, 16 of 20, signoff-31 | 29 of 30, 16 of 20, signoff-32 | 30 of 30, 15 of 20, signoff-33 (five survivors argued in its bench notes) |
-| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-28 | 94.1 mW (estimate), signoff-29 | 104.7 mW (estimate), signoff-30 | 94.3 mW (estimate), signoff-31 | 66.1 mW (estimate; goal met), signoff-32 | 94.4 mW (estimate), signoff-33 |
-| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-28 | 15.5 mW (estimate), signoff-29 | 17.4 mW (estimate), signoff-30 | 15.7 mW (estimate), signoff-31 | 13.6 mW (estimate; goal met), signoff-32 | 15.7 mW (estimate), signoff-33 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-28 own checks | two proofs, RTL to synthesized to routed, signoff-29 own checks | one proof against the RTL, signoff-30 own checks | one proof against the RTL, signoff-31 own checks | one proof against its own RTL, signoff-32 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | one proof against its own RTL, parity-02 own checks |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.5 build | worst 0.83 ps, release 1.5 build | worst 0.93 ps, release 1.5 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.5 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.5 build | worst 0.69 ps (early clock to output), setup and hold within 0.10 ps, 12 of 12 cases, on the build of signoff-33 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-37 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-38 | 62,643 synthesized, 76,653 placed, signoff-39 | A0's 62,021 synthesized, 74,828 placed, signoff-40 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-41 | 63,374 synthesized from its own RTL, 76,130 placed, signoff-42 |
+| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-37 | +45.9 ps (func, SS), signoff-38 | +52.1 ps (func, SS), signoff-39 | +49.1 ps (func, SS), signoff-40 | +61.0 ps (func, SS), signoff-41 | +46.0 ps (func, SS), signoff-42 |
+| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-37 | +15.3 ps (FF), signoff-38 | +17.5 ps (FF), signoff-39 | +14.6 ps (FF), signoff-40 | +13.3 ps (FF), signoff-41 | +15.8 ps (FF), signoff-42 |
+| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-37 | 49.2 ps, 33.8 ps, signoff-38 | 22.4 ps, 13.0 ps, signoff-39 | 26.9 ps, 13.4 ps, signoff-40 | 59.0 ps, 44.3 ps, signoff-41 | 29.3 ps, 13.9 ps, signoff-42 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-37 own checks | 279.6 ps, signoff-38 goal and own checks | 782.0 ps, signoff-39 own checks | 838.9 ps, signoff-40 own checks | 881.2 ps, signoff-41 own checks | 768.9 ps (held at 700 ps by the flow), signoff-42 own checks |
+| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-37 | 0.93% (5.9 mV), signoff-38 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-39 | 1.07% (6.7 mV), signoff-40 | 0.65% (4.1 mV), signoff-41 | 0.92% (5.8 mV), signoff-42 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-37 | clean, signoff-38 | clean, signoff-39 | clean, signoff-40 | clean, signoff-41 | clean, signoff-42 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-37 | unchanged (frozen outline), signoff-38 | A0's (frozen outline, ports, pins and pin order), signoff-39 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-40 | A0's (frozen outline, ports, pins and pin order), signoff-41 | A0's (frozen outline, ports, pins and pin order), signoff-42 |
+| starting utilization | 52% in A0; the derivative's and the low-power revision's own planned figures | 51.94% after scan swap and spares, floorplan check of the CI run on 8be5aff | unchanged | 52.18%, floorplan check of the CI run on 8be5aff | 64.94% against the planned 65.1%, floorplan check of the CI run on 8be5aff | 51.10% against the planned 51.1%, floorplan check of the CI run on 8be5aff | 54.34% against the planned 53.5%, floorplan check of the CI run on 341fa29 |
+| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-37 own checks | 0.00%, signoff-38 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-39 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-40 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-41 own checks | 0.00% of 76,130 (LVT 19.1%), signoff-42 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-38 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff | 2.75% in 33 clusters; 25.3 um and 21.5 um worst, floorplan check of the CI run on 341fa29 |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-38 goals |  |  |  |  |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-38; GDS layers from the wells to M1 equal A0's, signoff-38 own checks |  |  |  |  |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-37 | 98.7%, 97.7%, signoff-38 | 98.7%, 97.7%, signoff-39 | 98.7%, 97.7%, signoff-40 | 98.7%, 97.8%, signoff-41 | 98.7%, 97.6%, signoff-42 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-37 (a draw, see below) | 29 of 30, 17 of 20, signoff-38 | 29 of 30, 16 of 20, signoff-39 | 29 of 30, 16 of 20, signoff-40 | 29 of 30, 16 of 20, signoff-41 | 30 of 30, 15 of 20, signoff-42 (five survivors argued in its bench notes) |
+| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-37 | 94.1 mW (estimate), signoff-38 | 104.7 mW (estimate), signoff-39 | 94.3 mW (estimate), signoff-40 | 66.1 mW (estimate; goal met), signoff-41 | 94.3 mW (estimate), signoff-42 |
+| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-37 | 15.5 mW (estimate), signoff-38 | 17.4 mW (estimate), signoff-39 | 15.7 mW (estimate), signoff-40 | 13.6 mW (estimate; goal met), signoff-41 | 15.7 mW (estimate), signoff-42 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-37 own checks | two proofs, RTL to synthesized to routed, signoff-38 own checks | one proof against the RTL, signoff-39 own checks | one proof against the RTL, signoff-40 own checks | one proof against its own RTL, signoff-41 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | one proof against its own RTL, signoff-42 own checks |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.6 build | worst 0.83 ps, release 1.6 build | worst 0.93 ps, release 1.6 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.6 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.6 build | worst 0.94 ps (late clock to output at wgt_tag[13], both rows), setup and hold within 0.04 ps, release 1.6 build |
 
 Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
 [bfwc_compact](doc/routed_vt_compact.png), [bfwc_lp](doc/routed_vt_lp.png) and
 [bfwc_parity](doc/routed_vt_parity.png) (RVT cyan, LVT yellow, no SLVT cell in any; the parity
-derivative's is parity-01's layout, also by unit in [doc/placed_parity.png](doc/placed_parity.png)). The derivative's and the low-power revision's placed layouts by
+derivative's is its release layout, parity-03, also by unit in [doc/placed_parity.png](doc/placed_parity.png)). The derivative's and the low-power revision's placed layouts by
 unit are [doc/placed_compact.png](doc/placed_compact.png) and [doc/placed_lp.png](doc/placed_lp.png),
 with the legend of A0's above; the revision's pictures are of its release layout (routed DEF
 94dbae3c9d315c38…, the layout of lp-11).
@@ -142,9 +138,11 @@ Some of these figures rest on samples or estimates:
 
 - DRC ran on a sample of the die's windows of 10 um, the sign-off command's draw for a die of
   more than 36 windows (36 of them or a fifth, whichever is more): 63 of 315 for A0, A1, the
-  grade and the low-power revision, 52 of 256 for the derivative, also at the release bars.
+  grade, the low-power revision and the parity derivative, 52 of 256 for the compact
+  derivative, also at the release bars.
 - The RTL check proved all but 965 of A0's 35,025 compare points (962 of A1's 35,027, 967 of
-  the grade's 35,026 and 962 of the derivative's 35,008), and all but 939 of the low-power
+  the grade's 35,026, 962 of the compact derivative's 35,008 and 992 of the parity
+  derivative's 35,423), and all but 939 of the low-power
   revision's 11,491 registers' next states. Those rest on 64 random runs of
   20,000 cycles, which found no difference. They are registers of arithmetic datapaths, most of
   them at a multiplier's inputs or outputs (signoff-01 record).
@@ -152,17 +150,22 @@ Some of these figures rest on samples or estimates:
   all modules and 20 in control logic. A mutant that no run catches counts as caught where the
   command's bounded proof shows that it changes nothing, and that proof is limited in processor
   time, so the count can differ by one or two between machines and runs. Mutant 20, for one,
-  was proved equivalent in the release 1.0, 1.2, 1.3, 1.4 and 1.5 builds and ended undecided, as a
+  was proved equivalent in the release 1.0, 1.2, 1.3, 1.4, 1.5 and 1.6 builds and ended undecided, as a
   survivor, in the release 1.1 build (A0 28 of 30, against 29); [tb/README.rst](tb/README.rst)
   argues each survivor.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
   power and IR drop figures above. The drop assumes supply at every M7 strap
   ([doc/integration.rst](doc/integration.rst)).
 
-Nothing stands in signoff/pending. Open and not analysed: the 80 and 320 ps rows of the timing
-models' clock axis, and the late clock-to-output differences. The low-power revision's hold
-buffers were counted by class (runs/lp_02_closure.rst, section Hold buffers by class), and the
-two changes that would save about 0.09 mW were not made.
+Nothing stands in signoff/pending. Open and not analysed: the late clock-to-output differences
+of the timing models, and the rows of their clock axis other than 40 and 160 ps in every
+configuration but A0, whose rows at 0, 10, 80 and 320 ps passed too (model-01). The low-power
+revision's hold buffers were counted by class (runs/lp_02_closure.rst, section Hold buffers by
+class), and the two changes that would save about 0.09 mW were not made. The parity
+derivative's layout has 15% more wire than A0's; a placement trial with less wire had a thinner
+hold margin and was not adopted (parity-04). Its bench leaves two failing reads in one cycle, a
+clear of STATUS.PARITY in the very cycle of a failing read and PARITY_COUNT's wrap untested, as
+its notes say.
 
 ## Test command
 
