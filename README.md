@@ -191,7 +191,8 @@ placement with the CI floorplan check, equivalence of the placed netlist with it
 `signoff run --early` on its placed DEF. `.ci/run` installs what these use and calls it. On a
 clean clone of commit 341fa29 with an empty HOME, run beside the release 1.6 build, it took
 15 min 32 s and printed `ci: 20 passed, 0 failed`; after A0's placement (69 s) the lanes took
-577, 709, 702 and 863 s, the last one mostly the parity derivative's testbench check (580 s).
+577, 709, 702 and 863 s, the last one mostly the parity derivative's testbench check (580 s). A clean clone of the release commit, run alone with an empty HOME, took 10 min 24 s and
+printed the same line.
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
