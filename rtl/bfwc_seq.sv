@@ -1381,8 +1381,13 @@ module bfwc_seq
   logic scale_busy;
   logic scale_start;
   logic [5:0] scale_count;
+  logic diagonal_pending;
 
-  assign abort = pivot_discard & (phase == PH_CHOL);
+  // A discard ends the subband whenever the pivot that it answers is a diagonal of the subband in
+  // progress, which diagonal_pending records from the pivot's issue to its result. The phase
+  // register is no guide here: it runs one operation ahead, so column 31's pivot answers in
+  // PH_SOLVE.
+  assign abort = pivot_discard & diagonal_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1597,7 +1602,6 @@ module bfwc_seq
   logic signed [7:0] b_now;
   logic signed [7:0] bmax_next;
   logic [4:0] pivot_column;
-  logic diagonal_pending;
 
   // The column exponents follow the last diagonal, from column 31 down, while the Gram pass loads.
 
