@@ -390,8 +390,8 @@ result [expr {$unchained == 0}] "every scan flop in a chain" "$unchained of [dic
 
 # SPARES
 # Spare area 2 to 3 % of the standard cells (taps aside); gates and two spare
-# flops within 30 um of every cell; the cluster nearest the pivot unit holds at
-# least 8 MAJ and 9 AO22.
+# flops within 30 um of every cell; the cluster nearest the pivot input stage
+# holds at least 10 MAJ and 10 AO22.
 set spare_area 0.0
 set other_area 0.0
 set clusters [dict create]
@@ -547,10 +547,10 @@ if {$stage_count > 0} {
     incr majority [string match MAJ* [lindex $member 2]]
     incr and_or [string match AO22* [lindex $member 2]]
   }
-  set pivot_ok [expr {$majority >= 8 && $and_or >= 9}]
+  set pivot_ok [expr {$majority >= 10 && $and_or >= 10}]
   set pivot_mix [format "cluster %s, %.1f um away: %d MAJ, %d AO22" $nearest_cluster $best $majority $and_or]
 }
-result $pivot_ok "pivot cluster holds 8 MAJ and 9 AO22" $pivot_mix
+result $pivot_ok "pivot cluster holds 10 MAJ and 10 AO22" $pivot_mix
 
 # The floor field's flops lie beside the stage register that the respin feeds.
 set field_distance 0.0

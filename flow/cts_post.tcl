@@ -139,7 +139,7 @@ read_sdc $::env(LAYOUT_SDC_FILE)
 estimate_parasitics -placement
 
 # PIVOT INPUT STAGE RESERVE
-# Where PIVOT_STAGE_RESERVE_PS is set (the 1 GHz grade), paths into the data pins of the pivot
+# Where PIVOT_STAGE_RESERVE_PS is set (the 1 GHz grade and the parity derivative), paths into the data pins of the pivot
 # input stage are bounded to clk's period less the reserve, clock latencies and uncertainty
 # counted as in a setup check, so that every repair from here on holds the stage's setup slack
 # at the reserve, with the flow's margin on top. The respin's pivot floor is built from spares

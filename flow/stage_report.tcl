@@ -49,8 +49,9 @@ proc report_stage {stage} {
   set stage_cells [get_cells -quiet $::env(PIVOT_STAGE_PATTERN)]
   lassign [worst_path -path_delay max {*}$scene_args \
     -to [get_pins -quiet -of_objects $stage_cells -filter "name == D"]] slack from to
-  # From the tree on, the flow's own constraints hold the grade's reserve there as uncertainty
-  # (flow/cts_post.tcl); the routed timing of each mode reads the sign-off constraints alone.
+  # From the tree on, a set_max_delay of clk's period less the reserve on the stage's data pins
+  # holds the reserve (flow/cts_post.tcl), so the slack found here is against that bound. The
+  # routed timing of each mode reads the sign-off constraints alone.
   if {[info exists ::env(PIVOT_STAGE_RESERVE_PS)] && $::env(PIVOT_STAGE_RESERVE_PS) ne "" \
       && $stage ni {6_func 6_shift}} {
     puts $out [format "pivot input stage setup %.1f ps  %s -> %s (%.1f ps less the reserve of %s ps)" \
