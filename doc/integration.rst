@@ -16,6 +16,9 @@ Clocks
   them in the register bridge only, through two-flop synchronizers.
 - Both clocks must run while either reset is low, because each reset is
   released through a synchronizer and its state crosses to the other domain.
+- reg_clk may stop while both resets are high and no register access is in
+  progress. The streams go on, and the next access is answered once reg_clk
+  runs again.
 - In scan shift mode both clocks run at the period given in the
   specification's modes table. No scan chain mixes the two clocks, so their
   shift clocks need no alignment.

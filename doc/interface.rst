@@ -282,7 +282,9 @@ Order, back-pressure and throughput
 
 - Every report with the right marker gives exactly one precoder, without
   further input, unless rst_n intervenes. Precoders leave in report order.
-- No precoder starts before its report's final beat has been taken.
+- No precoder starts before its report's final beat, the beat with csi_last,
+  has been taken. This holds for a long report too, whose rejection is known
+  earlier.
 - The block holds two buffers. A report takes one from the acceptance of its
   header until its precoder's final beat has been taken. A header waits with
   csi_ready low until the next buffer in turn is free, so at most two reports
@@ -402,10 +404,12 @@ Unlisted addresses read 0 and ignore writes. Reads have no side effects.
      - 0
      - error variance of amplitude code n, value = field x 2^-15
 
-BUSY is 1 while any buffer is not free, a report is being parsed or the output
-unit is sending. Writing 1 to a W1C bit clears it, and writing 0 leaves it.
-The cycle in which an event sets its bit is not specified, so a checker reads
-STATUS after the report concerned has ended or its precoder has been sent.
+BUSY is 1 while any buffer is not free, a report is being parsed or its beats
+dropped, or the output unit is sending. Writing 1 to a W1C bit clears it, and
+writing 0 leaves it. The cycle in which an event sets its bit is not specified
+beyond this: DROPPED and REJECTED are set once the report's beat with csi_last
+has been taken, and DISCARDED and FLOOR before the first beat of the
+subband's precoder leaves.
 
 In A1 PIVOT_FLOOR resets to 8'h80, which as a signed byte (-128) is below
 every pivot's upper byte, so the floor is off after rst_n and the block
@@ -438,11 +442,12 @@ Resets
    * - both
      - Both of the above.
 
-Each reset must stay low for at least 50 ns, alone or together, with both
-clocks running. A reset's state reaches the other domain through a two-flop
-synchronizer (two reg_clk periods), and the register bridge then needs three
-more reg_clk periods to drop its request or acknowledge and see the handshake
-low. That makes five reg_clk periods. The clk domain needs far less.
+Each reset must stay low for at least five reg_clk periods (50 ns with
+reg_clk at 10 ns), alone or together, with both clocks running. A reset's
+state reaches the other domain through a two-flop synchronizer (two reg_clk
+periods), and the register bridge then needs three more reg_clk periods to
+drop its request or acknowledge and see the handshake low. The clk domain
+needs far less.
 
 After a reset the first access behaves as follows:
 

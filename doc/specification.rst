@@ -1700,7 +1700,11 @@ the same reports. The figure is the relative error
 ``||W - W_double||_F / ||W_double||_F`` in dB, taken before and after the
 output rounding. The random rows hold 20 reports each at delta = 0.25 with
 the default variance table, and the case rows hold the reports of the named
-test cases that give weights.
+test cases that give weights. The figures hold at the LOADING values of those
+reports (delta = 0.25 in the random rows, the case's own in the case rows),
+and no accuracy is specified at other values. With a small LOADING and zero
+variances the specified arithmetic can send precoders that are far from
+W_double without a discard.
 
 The figures below are the output of ``python3 model/accuracy.py`` (fixed seeds) on the
 model as committed with this table.
