@@ -307,8 +307,18 @@ def reset_leaf(design, register, tree):
             if direction == "input":
                 stack.append(pins[pin])
     leaves = sorted(net for net in cone if net in tree)
-    expect(len(leaves) == 1, "%s: expected one reset net in its next state, found %s" % (register, leaves))
-    return leaves[0], tree[leaves[0]]
+    expect(leaves, "%s: no reset net in its next state" % register)
+
+    # Repeaters may feed the cone from several nets of the tree, which all carry the reset. Take
+    # the one driven nearest the register.
+    home = design.place(design.register(register))
+
+    def distance(net):
+        x, y = design.place(design.driver[net][0])
+        return abs(x - home[0]) + abs(y - home[1]), net
+
+    leaf = min(leaves, key=distance)
+    return leaf, tree[leaf]
 
 
 def nearest_released(design, tree, point):
@@ -320,6 +330,33 @@ def nearest_released(design, tree, point):
         candidates.append((abs(x - point[0]) + abs(y - point[1]), net))
     expect(candidates, "no net carries the released reset")
     return sorted(candidates)[0][1]
+
+
+def check_read_next(design, read_next, strobe_inverted, held_inverted, address, status_address, reset_leaves):
+    # The next state of read data bit 4 holds the bit while the read strobe is low, and is 0 on a
+    # read of STATUS, whose bit 4 is free in A0. Random values on every other leaf of its cone; the
+    # proof of A1 against its RTL decides.
+    import random
+    generator = random.Random(4)
+    mask = (1 << 64) - 1
+    leaves_of_cone, _ = cone_leaves(design, read_next)
+    for trial in range(2):
+        leaves = {net: generator.getrandbits(64) for net in leaves_of_cone}
+        stage_inverted, port, test = reset_leaves
+        released = ((leaves.get(test, 0) & leaves.get(port, mask))
+                    | (mask & ~leaves.get(test, 0) & ~leaves.get(stage_inverted, 0)))
+        if trial == 0:
+            leaves[strobe_inverted] = mask
+            value = design.evaluate(read_next, leaves, mask)
+            expect(value == released & ~leaves[held_inverted] & mask,
+                   "bus_rdata[4]: the next state does not hold the bit while the read strobe is low")
+        else:
+            leaves[strobe_inverted] = 0
+            for bit in range(16):
+                if address[bit] in leaves:
+                    leaves[address[bit]] = 0 if (status_address >> bit) & 1 else mask
+            value = design.evaluate(read_next, leaves, mask)
+            expect(value == 0, "bus_rdata[4]: a read of STATUS does not give 0 in bit 4")
 
 
 def cone_leaves(design, net):
@@ -572,46 +609,8 @@ def plan(design, names, avoid=()):
          "Y", "a1_status_next")
     move(change, flop, "D", flop_tie, "a1_status_next")
 
-    # STATUS READ
-    read_register = design.register("%s.bus_rdata[4]" % regs)
-    read_next = design.pin_net(read_register, "D")
-    mux, mux_pin = design.driver[read_next]
-    mux_cell, mux_pins = design.instances[mux]
-    strobe_inverted = inverted_output(design, "%s.read" % regs)
-    held_inverted = design.pin_net(read_register, "QN")
-    # The data input of the hold multiplexer is the pin whose cone holds neither the read strobe
-    # nor the register itself; the multiplexer must pass it exactly while read is high.
-    data_pins = []
-    for pin, (direction, _) in design.cells[mux_cell]["pins"].items():
-        if direction != "input":
-            continue
-        leaves, _ = cone_leaves(design, mux_pins[pin])
-        if strobe_inverted not in leaves and held_inverted not in leaves:
-            data_pins.append(pin)
-    expect(len(data_pins) == 1, "bus_rdata[4]: expected one data pin on %s, found %s" % (mux, data_pins))
-    data_pin = data_pins[0]
-    data_net = mux_pins[data_pin]
-    patterns, mask4 = variables(4)
-    strobe, held, data, released_value = patterns
-    leaves = {strobe_inverted: mask4 & ~strobe, held_inverted: mask4 & ~held}
-    for net, polarity in tree.items():
-        leaves[net] = released_value if polarity == 1 else mask4 & ~released_value
-    values = {}
-    for pin, (direction, _) in design.cells[mux_cell]["pins"].items():
-        if direction != "input":
-            continue
-        values[pin] = data if pin == data_pin else design.evaluate(mux_pins[pin], leaves, mask4)
-    result = apply_function(design.function_of(mux_cell, mux_pin), values, mask4)
-    expect(result == released_value & ((strobe & data) | (mask4 & ~strobe & held)),
-           "bus_rdata[4]: %s is not the hold multiplexer of the read strobe" % mux)
-    data_driver, _ = design.driver[data_net]
-    driver_cell, driver_pins = design.instances[data_driver]
-    expect(driver_cell.startswith("INV"), "bus_rdata[4]: read data is not driven by an inverter (%s)" % driver_cell)
-    read_inverted = driver_pins["A"]
-
     # STATUS DECODE
     address = [inverted_output(design, "%s.bus_addr[%d]" % (bridge, i)) for i in range(16)]
-    status_register = design.register("%s.discarded" % regs)
     _, cone = cone_leaves(design, design.pin_net(design.register("%s.bus_rdata[3]" % regs), "D"))
     patterns, mask16 = variables(16)
     leaves = {address[i]: mask16 & ~patterns[i] for i in range(16)}
@@ -631,6 +630,13 @@ def plan(design, names, avoid=()):
     expect(decode, "no net decodes the STATUS address (active low) in the read data of STATUS bit 3")
     decode_inverted = sorted(decode)[0][1]
 
+    # STATUS READ
+    read_register = design.register("%s.bus_rdata[4]" % regs)
+    read_next = design.pin_net(read_register, "D")
+    mux, mux_pin = design.driver[read_next]
+    mux_cell, mux_pins = design.instances[mux]
+    strobe_inverted = inverted_output(design, "%s.read" % regs)
+    held_inverted = design.pin_net(read_register, "QN")
     mux_place = design.place(mux)
     hops = max(1, math.ceil((abs(flop_place[0] - mux_place[0]) + abs(flop_place[1] - mux_place[1])) / HOP_UM))
     previous = flag_inverted
@@ -639,10 +645,56 @@ def plan(design, names, avoid=()):
                  flop_place[1] + (mux_place[1] - flop_place[1]) * hop / hops)
         gate(change, "BUFx2_ASAP7_75t_R", point, 40, {"A": previous}, "Y", "a1_status_read_%d" % (hop + 1))
         previous = "a1_status_read_%d" % (hop + 1)
-    gate(change, "OAI22xp5_ASAP7_75t_R", mux_place, 40,
-         {"A1": decode_inverted, "A2": previous, "B1": read_inverted, "B2": read_inverted},
-         "Y", "a1_status_read_data")
-    move(change, mux, data_pin, data_net, "a1_status_read_data")
+
+    # Where the next state's last gate is a hold multiplexer with a pin of its own for the read
+    # data, the FLOOR term goes into that pin. Otherwise it is ORed into the next state.
+    data_pins = []
+    for pin, (direction, _) in design.cells[mux_cell]["pins"].items():
+        if direction != "input":
+            continue
+        leaves, _ = cone_leaves(design, mux_pins[pin])
+        if strobe_inverted not in leaves and held_inverted not in leaves:
+            data_pins.append(pin)
+    read_inverted = None
+    data_pin = None
+    if len(data_pins) == 1:
+        data_pin = data_pins[0]
+        data_net = mux_pins[data_pin]
+        patterns, mask4 = variables(4)
+        strobe, held, data, released_value = patterns
+        leaves = {strobe_inverted: mask4 & ~strobe, held_inverted: mask4 & ~held}
+        for net, polarity in tree.items():
+            leaves[net] = released_value if polarity == 1 else mask4 & ~released_value
+        values = {}
+        for pin, (direction, _) in design.cells[mux_cell]["pins"].items():
+            if direction != "input":
+                continue
+            values[pin] = data if pin == data_pin else design.evaluate(mux_pins[pin], leaves, mask4)
+        result = apply_function(design.function_of(mux_cell, mux_pin), values, mask4)
+        data_driver, _ = design.driver[data_net]
+        driver_cell, driver_pins = design.instances[data_driver]
+        if result == released_value & ((strobe & data) | (mask4 & ~strobe & held)) and driver_cell.startswith("INV"):
+            read_inverted = driver_pins["A"]
+    if read_inverted is not None:
+        gate(change, "OAI22xp5_ASAP7_75t_R", mux_place, 40,
+             {"A1": decode_inverted, "A2": previous, "B1": read_inverted, "B2": read_inverted},
+             "Y", "a1_status_read_data")
+        move(change, mux, data_pin, data_net, "a1_status_read_data")
+    else:
+        data_pin = None
+        check_read_next(design, read_next, strobe_inverted, held_inverted, address, names["status_address"],
+                        names["reset_leaves"])
+        mux_released = nearest_released(design, tree, mux_place)
+        gate(change, "NOR2xp33_ASAP7_75t_R", mux_place, 40, {"A": strobe_inverted, "B": decode_inverted}, "Y",
+             "a1_status_read_select")
+        gate(change, "NAND2xp5_ASAP7_75t_R", mux_place, 40, {"A": "a1_status_read_select", "B": mux_released}, "Y",
+             "a1_status_read_select_n")
+        gate(change, "NOR2xp33_ASAP7_75t_R", mux_place, 40, {"A": "a1_status_read_select_n", "B": previous}, "Y",
+             "a1_status_read_floor")
+        gate(change, "AO22x1_ASAP7_75t_R", mux_place, 40,
+             {"A1": "a1_status_read_floor", "A2": "a1_status_read_floor", "B1": read_next, "B2": read_next},
+             "Y", "a1_status_read_data")
+        move(change, read_register, "D", read_next, "a1_status_read_data")
 
     return {"gates": gates, "moves": moves, "flop": flop,
             "found": {"forward_d_true": data_true, "forward_d_inverted": data_inverted,
