@@ -1582,34 +1582,23 @@ The macro's footprint comes from the kit's LEF files:
      - 375.06
 
 Each macro grows by (8.93 - 8.36) x 42 = 0.57 x 42 = 23.94 um2, and twelve by
-287.28 um2. Section `Floorplan`_ gives A0's placed design as 14,549 um2 of
-cells, taps and SRAMs in its 346.032 x 81.0 um core (28,028.6 um2), 51.91%.
-The SRAMs take 12 x 351.12 = 4,213.44 um2 of that, so the cells and taps
-take 14,549 - 4,213.44 = 10,335.6 um2. The derivative starts at
+287.28 um2. A0's placed design holds 14,567.0 um2 of cells, taps and SRAMs in
+its 346.032 x 81.0 um core (28,028.6 um2), 51.97% by the CI floorplan check on
+the layout of run repair-01. The derivative's synthesis gives 300.6 um2 more
+logic than A0's, besides the SRAMs, so the derivative starts at
 
-    14,549 + 287.28 + 160 = 14,996 um2, 14,996 / 28,028.6 = 53.5%
+    14,567.0 + 287.28 + 300.6 = 15,154.9 um2, 15,154.9 / 28,028.6 = 54.1%
 
-by A0's rule, after the scan swap, the spares and the taps. 53.5% is the
+by A0's rule, after the scan swap, the spares and the taps. 54.1% is the
 derivative's own planned starting utilization, held within 1% by the CI
-floorplan check. The CI floorplan check of the release 1.4 build read 51.94%
-for A0 (14,558.5 um2), as the run record "Release 1.4 build of A0, A1, the 1
-GHz grade, the compact derivative and the low-power revision" gives in its
-section "Continuous integration". That figure gives 15,006 um2 and 53.5% as
-well.
-
-The first layout of the derivative (run parity-01) measured 53.82% at the
-placed start, 15,085.0 um2 of cells, taps and SRAMs, within 1% of the planned
-53.5%, which stays the derivative's setting. Its synthesis gave 9,056.7 um2 of
-cells against A0's 8,823.2 um2, so the parity logic takes about 234 um2 rather
-than the 160 um2 estimated above, and that accounts for 74 of the 89 um2 by
-which the start exceeds the plan. The SRAM row of that layout is 211.70 um
-long, 6.51 um longer than A0's, because the macro placer snaps every SRAM to
-the site grid (channels of 14.02 um and pair gaps of 4.08 um). The run record
-"Parity derivative: sizing the floorplan" gives the figures. Placed on from A0's
-global placement (parity-03, below), the derivative measures 54.34%
-(15,231.1 um2): the incremental placement's timing repair adds cells, and the
-spare rule then gives each of the 33 clusters seven units of the mix instead
-of six (2.73% of the cell area). That is still within 1% of the plan.
+floorplan check. The SRAM row is 211.70 um long, 6.51 um longer than A0's,
+because the macro placer snaps every SRAM to the site grid (channels of
+14.02 um and pair gaps of 4.08 um), as the run record "Parity derivative:
+sizing the floorplan" gives. Placed on from A0's global placement (below),
+the derivative measures 54.66% (15,320.2 um2, run repair-01). The incremental
+placement's timing repair adds cells, and the spare rule then gives each of
+the 33 clusters seven units of the mix instead of six (2.72% of the cell
+area).
 
 - The macro row grows by 12 x 0.57 = 6.84 um, from about 205 um to about
   212 um, and each facing pair by 1.14 um. Each pair keeps its channel of at

@@ -13,10 +13,10 @@
 # macro, as over A0's, and each reaches all of the macro's M4 supply bars.
 
 # START
-# Cells, taps and SRAMs fill 53.5% of A0's core at the placed start, from A0's 14,549 um2 with
-# 287.28 um2 more of SRAM footprint and about 160 um2 of parity logic. The floorplan check holds
-# the derivative to that figure within 1%.
-export START_UTILIZATION_PCT = 53.5
+# Cells, taps and SRAMs fill 54.1% of A0's core at the placed start, from A0's 14,567.0 um2 with
+# 287.28 um2 more of SRAM footprint and 300.6 um2 of parity logic, as synthesis gives it. The
+# floorplan check holds the derivative to that figure within 1%.
+export START_UTILIZATION_PCT = 54.1
 
 # PLACEMENT
 # The plan keeps the lanes, the pivot unit and the sequencer where A0 has them, so global
