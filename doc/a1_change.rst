@@ -44,10 +44,11 @@ the script with an error before any edit.
    * - address is STATUS, inverted
      - the net in the cone of ``u_regs.bus_rdata[3]`` that depends on ``u_reg_cdc.bus_addr``
        alone and is low only for address 0x0002, checked over all 65,536 addresses
-   * - read data bit 4 before the read register
-     - the data pin of the hold multiplexer at ``u_regs.bus_rdata[4]``, checked to pass it
-       exactly while ``read`` is high out of reset; the inverter that drives it gives the
-       inverted bit
+   * - next state of ``u_regs.bus_rdata[4]``
+     - the net on the register's D pin, checked on 128 random values of its cone to hold the
+       bit while ``read`` is low and to give 0 on a read of STATUS, whose bit 4 is free in A0.
+       Where synthesis ends the next state in a hold multiplexer with a data pin of its own,
+       the term goes into that pin instead, after a check over every input value
 
 Pivot floor
 -----------
@@ -103,7 +104,7 @@ between the comparator and the multiplexers.
 
 All gates of the comparator, the select and the multiplexers come from one cluster: the one
 nearest to the pivot input stage among those that hold every cell the change needs (7 MAJ,
-6 AOI22, 4 OAI22, 2 AO22, 2 INV, 1 NAND2). On A0 that is ``spare_30``, about 13 um from the
+6 AOI22, 4 OAI22, 2 AO22, 2 INV, 1 NAND2). On A0 that is ``spare_3``, 12.9 um from the
 stage. A first mapping that took each gate from the nearest cluster alone mixed two clusters
 in the carry chain and missed setup by 140 ps (eco-a1 record).
 
@@ -112,10 +113,11 @@ Reset value of the field
 
 ``floor_q[7]`` resets to one, so that the field reads 0x80 after reset and the floor is off
 until software writes it (design review, finding A1-1). Its next state is ORed with the reset
-by a NOR2xp33 and an INVx1, placed at the driver of the next state, ahead of the three
-repeaters that carry it about 275 um from the register file's write logic to the flop. There
-the reset net that the next state already reads runs close by: taken at the flop, the same net
-reached a slew of 400 ps at SS.
+by a NOR2xp33 and an INVx1, placed at the driver of the next state, ahead of the two
+repeaters that carry it about 166 um from the register file's write logic to the flop. There
+the reset net that the next state already reads runs close by, while at the flop the reset
+nets are long and slow (400 ps of slew at SS in an earlier layout). Where repeaters feed the
+next state from several nets of the reset tree, the one driven nearest the register is taken.
 
 The pivot floor therefore uses 24 spare gates of the 30 allowed.
 
@@ -124,7 +126,7 @@ FLOOR status bit
 
 The bit lives in a spare flop: the free spare SDFHx1 nearest to the home cluster on a clk leaf
 that is reached from the clk port through buffers only, so that no clock gate can hide an event
-from it. On A0 that is ``spare_30_flop_0``. It stays in its scan chain with its SI, SE and CLK
+from it. On A0 that is ``spare_3_flop_0``. It stays in its scan chain with its SI, SE and CLK
 as in A0, and its QN keeps the next SI load. Its next state is::
 
   next = replace & valid0 | floor & ~((status_clear & bus_wdata[4]) | reset)
@@ -151,28 +153,35 @@ as in A0, and its QN keeps the next SI load. Its next state is::
    * - read to the register file
      - BUFx2 chain
      - one beside the flop and one every 70 um on the way
+   * - read of STATUS
+     - NOR2xp33
+     - ``read`` QN, STATUS decode inverted
+   * - read of STATUS out of reset
+     - NAND2xp5
+     - the read of STATUS, the released reset
+   * - FLOOR term
+     - NOR2xp33
+     - the inverted read of STATUS, the flop's QN at the end of the read chain
    * - read data bit 4
-     - OAI22xp5
-     - (STATUS decode inverted, the flop's QN) and (read data bit 4 inverted on both B inputs),
-       which gives read data bit 4 OR (STATUS AND FLOOR); it takes the hold multiplexer's data
-       pin from A0's net
+     - AO22x1
+     - (FLOOR term, FLOOR term) and (A0's next state, A0's next state), which gives A0's next
+       state OR (read AND STATUS AND FLOOR); it takes the D pin of ``u_regs.bus_rdata[4]``
 
 The event is ready late in the cycle, after the comparator, so it cannot also travel the
-250 um to the register file in the same cycle; the flop sits in the pivot cluster and the clear
+160 um to the register file in the same cycle; the flop sits in the pivot cluster and the clear
 strobe and the read term, each a flop-to-flop path with a whole cycle, make the trip instead.
-With three repeaters on each leg at 110 um, the OAI22 that drives the clear's first leg reached
-321 ps of slew at SS against the limit of 320 ps, so each leg now has a repeater beside its
-driver and one every 70 um, four on each side. The FLOOR bit uses 12 spare gates and one spare
-flop. After the change A0's inverter that drove the read data bit drives nothing; it keeps its
-place and master.
+In an earlier layout, with three repeaters on each leg at 110 um, the OAI22 that drives the
+clear's first leg reached 321 ps of slew at SS against the limit of 320 ps, so each leg has a
+repeater beside its driver and one every 70 um, three on each side over the 160 um of this layout. The FLOOR bit
+uses 13 spare gates and one spare flop.
 
 Routing
 -------
 
 The script reconnects the spare pins, takes their inputs off their tie nets, moves the A0 pins
 that change nets, removes the wires of every net whose pins changed, and routes them again
-with an incremental global and detailed route on M2 to M7. The router then moved the wires of
-six other signal nets near the pivot cluster to make way, and no clock net and no supply wire.
+with an incremental global and detailed route on M2 to M7. In this layout the router moved no
+other signal net, no clock net and no supply wire (route-check).
 `make own-checks-a1` compares the routed DEF with A0's (cells, pins, supply wiring and clock
 nets must be equal; moved nets are listed) and the GDS layers below V1 with A0's, where every
 layer from the wells to M1 must be equal after merging. The new V1 vias land on the cells' M1
@@ -186,42 +195,44 @@ moved. The record eco-a1 gives those runs.
 Checks
 ------
 
-- ``spare-check`` counts, on the routed netlists, the spares that each change uses (24 and 12
+- ``spare-check`` counts, on the routed netlists, the spares that each change uses (24 and 13
   gates, 1 flop) against the limit of 30 gates, and those left by type and cluster. It feeds
   the two goals of signoff/bfwc_a1.toml.
 - ``layer-check``, ``route-check`` as above.
 - ``equivalence-a1`` proves the routed A1 netlist equal to A1's RTL in two steps, each of which
   must end in a proof: A1's RTL against A1's synthesized netlist, then that netlist against the
   routed one. The RTL keeps the FLOOR bit in the register file as ``u_regs.floored``, and the
-  routed netlist holds it in the spare flop ``spare_30_flop_0``. The second step therefore reads
+  routed netlist holds it in the spare flop ``spare_3_flop_0``. The second step therefore reads
   a copy of the routed netlist in which that flop carries the register's name, found by
   scripts/a1_register_names.py from the change's edit record (the one spare flop that the
   change used, and the one synthesized register without a flop of its name). A rename changes
   no connection, so the proof holds for the netlist as routed. With the flop under its own name,
   and against the RTL directly, the job found no relation between the registers within its
-  budget. A copy with one of the change's gates (``spare_30_23``) turned from NOR2 into NAND2
-  failed the second step at ``reg_rdata[4]``.
+  budget. On the release 1.6 layout, a copy with one of the change's gates (``spare_30_23``)
+  turned from NOR2 into NAND2 failed the second step at ``reg_rdata[4]``.
 - ``pivot-check`` on A1 reports the setup slack into the pivot input stage at SS, A1's own
   target, which must not be negative.
 
 Sign-off
 --------
 
-A1 is signed off at the release bars (``signoff run signoff/bfwc_a1.toml --release``, SIGNOFF
-PASS in signoff-27 and in the release 1.5 and 1.6 builds). Its [frozen] table holds A1's placement, base
-layers, clock tree, pins, pin order, outline and ports to A0's routed layout, and compares M1
-with an except list. Each new or removed V1 via counts as an M1 change, because the via's lower
-enclosure lies on M1, so the respin's 81 vias are listed by the names that the check prints:
+A1 is signed off at the release bars (``signoff run signoff/bfwc_a1.toml --release``). Its
+[frozen] table holds A1's placement, base layers, clock tree, pins, pin order, outline and ports
+to A0's routed layout, and compares M1 with an except list. Each new or removed V1 via counts as
+an M1 change, because the via's lower enclosure lies on M1, so the respin's 81 vias are listed
+by the names that the check prints:
 
-- ``a1_*``, the change's own nets (36 vias),
+- ``a1_*``, the change's own nets,
 - the nets of A0 that the change taps or leaves, such as ``u_pivot._0301_``, ``_0200_``,
-  ``u_regs._0108_`` and the reset nets ``net3807``, ``net4584`` and ``net6140``,
-- the tie nets of the spares that it uses (``spare_30_low_0`` to ``_8``),
-- nets beside the change's long routes whose V1 via the router moved (tie nets of spare groups
-  0, 2, 4, 8 and 9, and ``u_csi._4176_``).
+  ``u_regs._0131_`` and the reset nets ``net3676``, ``net3681`` and ``net12232``,
+- the tie nets of the spares that it uses (``spare_3_low_0`` to ``_8`` and ``spare_10_low_*``),
+  and the FLOOR flop's scan net,
+- nets beside the change's routes whose V1 via the router moved (tie nets of spare groups 0
+  and 2).
 
 The list was taken from the check's own output, and the run record eco-a1-frozen-except
 (runs/eco_a1_frozen_except.rst) gives each step. The check's ``listed`` item finds no listed
 name that matches no change. Every via lands on an M1 pin of a cell that does not change, and
 ``layer-check`` holds M1 on these nets: the merged GDS layers from the wells to M1 equal A0's.
-A new change of A1 must run the frozen check without the list first and list what it prints.
+A new layout of A0, or a new change of A1, takes its list from the check's output in the same
+way, removing the names that the ``listed`` item prints.

@@ -110,3 +110,62 @@ The ninth item, ``listed``, found 0 excepted names that match no change, so the 
 name that the layout does not need. A1's goals held (24 and 12 spare gates, 279.6 ps into the
 pivot input stage) and its own checks ended ``A1 OWN CHECKS PASS``, the layer check among them.
 The release 1.5 build repeats it from a clean checkout (runs/signoff_28_release_1_5.rst).
+
+The list on the repaired A0 layout
+----------------------------------
+
+The repair of the column 31 discard changed A0's RTL, so A0 was laid out again (run repair-01,
+routed DEF fa4464f1f5aa56bf) and A1 was mapped onto it anew: the home cluster is now
+``spare_3`` and the FLOOR flop ``spare_3_flop_0``, and the read term is ORed in at the D pin of
+``u_regs.bus_rdata[4]``. The release 1.6 list then failed both ways, since most of its names
+belong to the old layout. The same procedure as above, with each run also taking out the names
+that the ``listed`` item printed, reached a pass after seven runs of ``signoff run
+signoff/bfwc_a1.toml --only frozen`` (A1's routed DEF cd8ac5e1e1240196):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 72
+
+   * - Run
+     - changes
+     - unused
+     - names added (a) and removed (r) for the next run
+   * - 1
+     - 27
+     - 28
+     - a: net12232, net3676, net3681, scan_chain_6_spare_3_flop_0, spare_10_low_0;
+       r: net3807, net4584, net6140, scan_chain_12_spare_30_flop_0, spare_30_low_0
+   * - 2
+     - 22
+     - 23
+     - a: spare_10_low_1, _2, _4, spare_3_low_0, _1; r: spare_30_low_1 to _5
+   * - 3
+     - 17
+     - 18
+     - a: spare_3_low_2 to _5, _7; r: spare_30_low_6 to _8, spare_4_low_1, _2
+   * - 4
+     - 12
+     - 13
+     - a: spare_3_low_8, u_pivot._0303_, _0307_, _0421_, _0422_; r: spare_4_low_7,
+       spare_8_low_3, spare_9_low_3, u_csi._4176_, u_pivot._0306_
+   * - 5
+     - 7
+     - 8
+     - a: u_pivot._0424_, _0425_, _0433_, _2479_, u_regs._0017_; r: u_pivot._1259_, _1260_,
+       _1263_, _1265_, _2510_
+   * - 6
+     - 2
+     - 3
+     - a: u_regs._0050_, _0131_; r: u_regs._0042_, _0108_, _0109_
+   * - 7
+     - 0
+     - 0
+     - pass: ``layer/M1: frozen.except allows 81 changes``
+
+The list now holds ``a1_*`` and 44 names. Of the release 1.6 names, ``_0200_`` to ``_0207_``,
+the pivot nets ``u_pivot._0301_`` to ``_0321_`` that the comparator taps, ``u_regs._0021_`` and
+the neighbouring tie nets ``spare_0_low_7`` and ``spare_2_low_7`` stay. The new ones are the
+reset nets that the change reads here (net3676, net3681, net12232), the FLOOR flop's scan net,
+the tie nets of clusters 3 and 10, the read strobe, STATUS decode and next state of
+``u_regs.bus_rdata[4]`` (``u_regs._0017_``, ``_0050_``, ``_0131_``) and the floor's reset
+term (``u_pivot._2479_``).

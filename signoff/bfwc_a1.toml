@@ -26,14 +26,14 @@ start = "build/flow/final/bfwc.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["M1"]
 except = ["a1_*", "_0200_", "_0201_", "_0202_", "_0203_", "_0204_", "_0205_", "_0206_", "_0207_",
-  "net3807", "net4584", "net6140", "scan_chain_12_spare_30_flop_0", "spare_0_low_7",
-  "spare_2_low_7", "spare_30_low_0", "spare_30_low_1", "spare_30_low_2", "spare_30_low_3",
-  "spare_30_low_4", "spare_30_low_5", "spare_30_low_6", "spare_30_low_7", "spare_30_low_8",
-  "spare_4_low_1", "spare_4_low_2", "spare_4_low_7", "spare_8_low_3", "spare_9_low_3",
-  "u_csi._4176_", "u_pivot._0301_", "u_pivot._0302_", "u_pivot._0304_", "u_pivot._0305_",
-  "u_pivot._0306_", "u_pivot._0308_", "u_pivot._0321_", "u_pivot._1259_", "u_pivot._1260_",
-  "u_pivot._1263_", "u_pivot._1265_", "u_pivot._2510_", "u_regs._0021_", "u_regs._0042_",
-  "u_regs._0108_", "u_regs._0109_"]
+  "net12232", "net3676", "net3681", "scan_chain_6_spare_3_flop_0", "spare_0_low_7",
+  "spare_10_low_0", "spare_10_low_1", "spare_10_low_2", "spare_10_low_4", "spare_2_low_7",
+  "spare_3_low_0", "spare_3_low_1", "spare_3_low_2", "spare_3_low_3", "spare_3_low_4",
+  "spare_3_low_5", "spare_3_low_7", "spare_3_low_8", "u_pivot._0301_", "u_pivot._0302_",
+  "u_pivot._0303_", "u_pivot._0304_", "u_pivot._0305_", "u_pivot._0307_", "u_pivot._0308_",
+  "u_pivot._0321_", "u_pivot._0421_", "u_pivot._0422_", "u_pivot._0424_", "u_pivot._0425_",
+  "u_pivot._0433_", "u_pivot._2479_", "u_regs._0017_", "u_regs._0021_", "u_regs._0050_",
+  "u_regs._0131_"]
 reason = "A1 rewires spares from V1 up. Its new and removed V1 vias land on M1 pins of unchanged cells: the change's own nets (a1_*), the nets of A0 that it taps or leaves, the tie nets of the spares that it uses, and nets beside its long routes that the router moved. M1 on these nets is held by make layer-check, which finds the merged GDS layers from the wells to M1 equal to A0's."
 
 # A1'S OWN TARGETS
