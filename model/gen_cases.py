@@ -327,8 +327,10 @@ def malformed():
 def pivot_discard():
     case = Case("pivot_discard",
                 "Reports whose matrix has a pivot that is not positive, with delta = 0 and "
-                "variance 0 for amplitude codes 0 and 7, between good reports.",
-                "pivot discard (STATUS.DISCARDED), recovery after a discarded subband",
+                "variance 0 for amplitude codes 0 and 7, between good reports. The discarded reports "
+                "meet their first pivot that is not positive in columns 0, 2, 1 and 31, in that order.",
+                "pivot discard (STATUS.DISCARDED) in the first and the last column, recovery "
+                "after a discarded subband",
                 config_writes(variance=(0, 40, 40, 60, 80, 120, 200, 0), loading=0))
     rng = random.Random(9009)
     case.add(random_report(rng, 0x900, 8, 1, 4), "good, full rank from the variances")
@@ -344,7 +346,19 @@ def pivot_discard():
         case.add(report,
                  "one layer of amplitude code 7 only: rank one, a Schur pivot rounds to %s"
                  % ("a negative value" if tag == 0x902 else "zero"), "discard")
-    case.add(random_report(rng, 0x904, 8, 0, 4), "good after the discards")
+    report = last_column_report(random.Random(LAST_COLUMN_SEED), 0x904)
+    for revision in ("A0", "A1"):
+        regs = model.Registers(revision)
+        for addr, data in case.writes:
+            regs.write(addr, data)
+        outcome = model.compute(report, regs)
+        if getattr(outcome, "pivot_column", None) != 31 or not outcome.discard:
+            raise SystemExit("seed %d no longer gives its first pivot that is not positive in column 31 "
+                             "(%s, %s)" % (LAST_COLUMN_SEED, revision, outcome.discard_reason or "weights"))
+    case.add(report,
+             "sixteen orthogonal beams, one without amplitude on polarization 1: rank 31, the first "
+             "pivot that is not positive is the last one (%d)" % outcome.pivots[31], "discard")
+    case.add(random_report(rng, 0x905, 8, 0, 4), "good after the discards")
     return case
 
 
@@ -358,6 +372,34 @@ def rank_one_report(rng, tag):
 # column 2) or zero (column 1) under the pivot_discard configuration.
 NEGATIVE_PIVOT_SEED = 8
 ZERO_PIVOT_SEED = 1
+
+
+# Seed of last_column_report whose pivot of column 31 rounds to a negative value (-36) under the
+# pivot_discard configuration, while pivots 0 to 30 stay above 100.
+LAST_COLUMN_SEED = 0
+
+
+def last_column_report(rng, tag):
+    """Four layers of the 16x1 layout that together hold the sixteen orthogonal beams of one
+    oversampling group, each with an error variance on polarization 0 and all but one on
+    polarization 1.
+
+    The beam left out on polarization 1 carries amplitude code 0 there, so with delta = 0 no
+    channel or error term reaches its direction and the matrix has rank 31. Every leading minor
+    but the full one is regular, and only the pivot of column 31 can round to zero or below.
+    """
+    q1 = rng.randrange(4)
+    directions = list(range(16))
+    rng.shuffle(directions)
+    silent = rng.randrange(16)
+    layers = []
+    for l in range(4):
+        layer = []
+        for k in directions[4 * l:4 * l + 4]:
+            amp = (rng.randrange(1, 7), 0 if k == silent else rng.randrange(1, 7))
+            layer.append(model.Beam(4 * k + q1, 0, amp, (rng.randrange(8), rng.randrange(8))))
+        layers.append(layer)
+    return model.Report(tag, 4, 2, 4, layers)
 
 
 def first_bad_pivot(report, writes):
