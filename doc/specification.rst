@@ -801,7 +801,7 @@ The placer and the CI floorplan check count the SRAMs' LEF footprint
 (8.36 x 42 um, 4,213 um2 for twelve), which asks for a core of about
 28,030 um2, 0.6% more. The layout takes that figure. Its core is
 346.032 x 81.0 um (300 rows), an aspect ratio of 4.27, and the placed design
-measures 51.91% (14,549 um2 of cells, taps and SRAMs). The height leaves
+measures 51.97% (14,567.0 um2 of cells, taps and SRAMs, run repair-01). The height leaves
 37 um of logic below the SRAM row, and with 300 rows the SRAMs' top edge
 meets the core's with their M4 pins on track. The first trial outline, a
 core of about 300 x 72 um, was sized for the first cell estimate.
@@ -1126,9 +1126,9 @@ margin of 1.08 um on each side:
 - At 268 rows, 5716 sites is the widest core within 23,164 um2. One more site
   gives 23,166.6 um2.
 
-Starting utilization follows from the outline. The placed start of A0, after
-the scan swap, the spares and the taps, holds 14,549 um2 of cells, taps and
-SRAMs, which is 65.1% of the derivative's core. A0's 52% rule sized A0's
+Starting utilization follows from the outline. When the derivative was sized,
+the placed start of A0, after the scan swap, the spares and the taps, held
+14,549 um2 of cells, taps and SRAMs, which is 65.1% of the derivative's core. A0's 52% rule sized A0's
 outline and stays A0's. The CI floorplan check holds the derivative to its
 own planned figure within 1%, read from the derivative's settings.
 
@@ -1778,9 +1778,9 @@ model as committed with this table.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1ea215c, the RTL of the signed-off A0 (run
-signoff-01). The outline was fixed from the 52% rule on the three-lane netlist:
-die 348.192 x 83.16 um, core 346.032 x 81.0 um, 51.91% after the scan swap and
-spares. From here an RTL change needs a reason from a report, a review or a
+The RTL is frozen at commit a7a5e30, the RTL of the signed-off A0. The outline
+was fixed from the 52% rule on the three-lane netlist of the first freeze (run
+signoff-01): die 348.192 x 83.16 um, core 346.032 x 81.0 um, 51.91% after the
+scan swap and spares. The run record repair-01 gives the one change since. From here an RTL change needs a reason from a report, a review or a
 failing test, written in its commit and in runs/. A1's change is a patch
 applied to a copy of this RTL, never an edit of it.
