@@ -50,10 +50,10 @@ bfwc_a1,hold_slack_ns,0.014685
 bfwc_a1,lane_cycles_per_precoder,51273
 bfwc_a1,max_delays_ns,11.111
 bfwc_a1,period_ns,1.111
-bfwc_a1,pivot_stage_slack_ps,279.6
+bfwc_a1,pivot_stage_slack_ps,328.8
 bfwc_a1,power_mw,93.9846
 bfwc_a1,setup_slack_ns,0.054487
-bfwc_a1,status_spare_gates,12
+bfwc_a1,status_spare_gates,13
 bfwc_a1,synth_cells,62308
 bfwc_a1,timed_endpoints,47226
 bfwc_a1,wire_length_um,437375
