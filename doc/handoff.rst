@@ -11,9 +11,13 @@ A0's outline with A0's pins. The parity derivative bfwc_parity is A0 with parity
 word and the discard of a subband that read a failing word, laid out in A0's outline with A0's
 pins. All six come from one build of this repository. This note says what is handed over, how
 it is built, which spares A1 used and which are left, and the margin that each corner keeps.
-The figures are those of the release 1.6 build (run records signoff-37 to signoff-42,
-runs/signoff_37_release_1_6.rst), unless a line names another run. Every layout but the parity
-derivative's, and its figures, is that of release 1.4.
+The figures are those of the release 1.7 build (run records signoff-43 to signoff-48,
+runs/signoff_43_release_1_7.rst), unless a line names another run. Every layout is new in that
+release, because the repair of the column 31 discard changed A0's RTL (run record repair-01).
+A0, A1, the grade, the compact derivative and the low-power revision are signed off on those
+layouts. The parity derivative is not: its sign-off (signoff-48) failed its electrical check,
+because rst_n meets logic with no port buffer on its new layout, so its views are not for
+release until a mended layout passes.
 
 Views
 -----
@@ -67,7 +71,7 @@ latency, and are to be timed with the block's set_max_delay -ignore_clock_latenc
 Spares used and left
 --------------------
 
-A1 uses 24 spare gates for the pivot floor and its field's reset value, and 12 spare gates and
+A1 uses 24 spare gates for the pivot floor and its field's reset value, and 13 spare gates and
 one spare flop for the FLOOR bit, against the limit of 30 gates for each change.
 
 .. list-table::
@@ -83,15 +87,15 @@ one spare flop for the FLOOR bit, against the limit of 30 gates for each change.
      - 0
      - 7 MAJx2, 6 AOI22xp5, 4 OAI22xp5, 2 AO22x1, 3 INVx1, 1 NAND2xp5, 1 NOR2xp33
    * - FLOOR bit
-     - 12
+     - 13
      - 1
-     - 8 BUFx2, 2 OAI22xp5, 1 NOR2xp33, 1 AO22x1, and one SDFHx1
+     - 6 BUFx2, 3 NOR2xp33, 2 AO22x1, 1 OAI22xp5, 1 NAND2xp5, and one SDFHx1
 
-After A1, 2,611 spare cells are left in the 33 clusters: 395 NAND2xp5, 394 NOR2xp33,
-393 INVx1, 199 AO22x1, 198 XOR2xp5, 198 XNOR2xp5, 195 MAJx2, 192 AOI22xp5, 192 OAI22xp5,
-190 BUFx2 and 65 SDFHx1. Twenty-six clusters are untouched. The pivot cluster spare_30 keeps
+After A1, 2,610 spare cells are left in the 33 clusters: 394 NAND2xp5, 393 INVx1,
+392 NOR2xp33, 198 AO22x1, 198 XOR2xp5, 198 XNOR2xp5, 195 MAJx2, 193 OAI22xp5, 192 AOI22xp5,
+192 BUFx2 and 65 SDFHx1. Twenty-nine clusters are untouched. The pivot cluster spare_3 keeps
 3 MAJx2, 7 AO22x1, 2 OAI22xp5, no AOI22xp5 and one spare flop, so a further change at the pivot
-input stage would draw AOI22 cells from the next cluster, spare_31, about 36 um away.
+input stage would draw AOI22 cells from the next nearest cluster, spare_21.
 `make spare-check` writes the table of each cluster (build/a1/eco/spares_left.csv).
 
 Margin left
@@ -106,16 +110,16 @@ Margin left
      - A1
      - Bound
    * - setup, func, SS / TT / FF
-     - 45.9 / 286.8 / 376.5 ps
-     - 45.9 / 286.9 / 376.3 ps
+     - 54.5 / 269.7 / 355.1 ps
+     - 54.5 / 269.1 / 355.9 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 15.3 / 27.1 / 42.5 ps
-     - 15.3 / 27.2 / 42.6 ps
+     - 14.7 / 23.0 / 32.1 ps
+     - 14.7 / 23.0 / 32.1 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 892.9 ps
-     - 279.6 ps
+     - 780.6 ps
+     - 328.8 ps
      - 700 ps in A0, 0 in A1
    * - static IR drop, worst rail, SS
      - 0.93% (5.9 mV)
@@ -126,11 +130,11 @@ Margin left
      - 0
      - 0
 
-The thinnest margin is hold at FF. Of the ten worst hold endpoints at FF in A0, as the
-project's timer reads them (`make hold-report`, 17.1 ps at the worst where sign-off reads
-15.3 ps), six are SRAM write data inputs fed from the crossbar's bank registers (17.1 to
-18.6 ps) and four are scan shift paths (18.4 to 18.6 ps). The register port's inputs follow at
-20.2 ps. With so little margin, the parent should time these endpoints flat with the block's
+The thinnest margin is hold at FF. The ten worst hold endpoints at FF in A0, as the
+project's timer reads them (`make hold-report`, 13.5 ps at the worst where sign-off reads
+14.7 ps), are scan shift paths, eight of them into the lanes' register files (13.5 to
+18.2 ps). The register port's scan inputs follow at 19.6 ps and the register clock's reset
+synchronizer at 20.6 ps. With so little margin, the parent should time these endpoints flat with the block's
 netlist and SPEF. Routing closed with the stock reserve of a quarter of the tracks on M2 to M7,
 except a tenth on M6, and detailed routing left no violation.
 
@@ -139,8 +143,8 @@ The 1 GHz grade
 
 The grade bfwc_1g is A0's RTL at a clk period of 1.000 ns, laid out on its own in A0's outline
 with A0's pins (section The 1 GHz grade as a drop-in). `make handoff-1g` writes the same views
-as for A0 into build/1g/handoff/1g/. Its figures come from its sign-off (signoff-18) and its
-own checks on the same layout (run grade-08).
+as for A0 into build/1g/handoff/1g/. Its figures come from its sign-off in the release 1.7
+build (signoff-45) and its own checks there.
 
 .. list-table::
    :header-rows: 1
@@ -151,36 +155,36 @@ own checks on the same layout (run grade-08).
      - A0
      - Bound
    * - setup, func, SS / TT / FF
-     - 52.1 / 250.4 / 310.3 ps
-     - 45.9 / 286.8 / 376.5 ps
+     - 56.3 / 214.0 / 289.3 ps
+     - 54.5 / 269.7 / 355.1 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 17.5 / 30.4 / 45.7 ps
-     - 15.3 / 27.1 / 42.5 ps
+     - 18.5 / 32.1 / 48.1 ps
+     - 14.7 / 23.0 / 32.1 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 782.0 ps
-     - 892.9 ps
+     - 754.1 ps
+     - 780.6 ps
      - 700 ps
    * - static IR drop, worst rail, SS
-     - 1.03% (6.5 mV)
+     - 1.04% (6.5 mV)
      - 0.93% (5.9 mV)
      - 3%
    * - power on the workload, SS (SRAMs)
      - 104.7 mW (87.3 mW)
-     - 94.1 mW (78.6 mW)
+     - 94.0 mW (78.6 mW)
      -
    * - leakage, SS
-     - 1.85 mW
-     - 1.80 mW
+     - 1.86 mW
+     - 1.77 mW
      -
    * - LVT and SLVT share of placed cells
-     - 26.0% and 0.0%
-     - 22.4% and 0.0%
+     - 28.5% and 0.0%
+     - 17.3% and 0.0%
      - SLVT at most 28%
    * - spares, all unused
-     - 2.45% of cell area, 33 clusters
-     - 2.48%, 33 clusters
+     - 2.46% of cell area, 33 clusters
+     - 2.45%, 33 clusters
      - 2 to 3%
    * - router violations, overflow
      - 0, 0
@@ -188,7 +192,7 @@ own checks on the same layout (run grade-08).
      - 0
 
 The grade's thinnest margin is hold at FF. Its worst setup path at SS, by the flow's routed
-timing, is a lane's product alignment. Its route stage ends with a hold ECO
+timing, ends at a lane's product register (u_lane[2].u_unit.prod_ri, +48.6 ps). Its route stage ends with a hold ECO
 (runs/grade_1g_02_closure.rst). Its spares follow A0's rule, 33 clusters of the same mix on the
 same grid, with the pivot cluster beside the pivot input stage, so a metal-only change such as
 A1's finds the same kinds of cells, and the stage keeps the specification's 700 ps of reserve
@@ -201,8 +205,8 @@ The compact derivative
 The derivative bfwc_compact is A0's synthesized netlist laid out again in a die of
 310.824 x 74.52 um, with A0's pin order (section The compact derivative's pin order). `make
 handoff-compact` writes the same views as for A0 into build/compact/handoff/compact/. Its
-figures come from its sign-off (signoff-19) and its own checks on the same layout (run
-compact-01).
+figures come from its sign-off in the release 1.7 build (signoff-46) and its own checks
+there.
 
 .. list-table::
    :header-rows: 1
@@ -217,47 +221,47 @@ compact-01).
      - 348.192 x 83.16 um, 28,955.6 um2
      - 23,164 um2 for the derivative
    * - setup, func, SS / TT / FF
-     - 49.1 / 312.6 / 388.8 ps
-     - 45.9 / 286.8 / 376.5 ps
+     - 59.8 / 302.5 / 386.2 ps
+     - 54.5 / 269.7 / 355.1 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 14.6 / 26.5 / 42.4 ps
-     - 15.3 / 27.1 / 42.5 ps
+     - 16.6 / 26.4 / 40.4 ps
+     - 14.7 / 23.0 / 32.1 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 838.9 ps
-     - 892.9 ps
+     - 783.2 ps
+     - 780.6 ps
      - 700 ps
    * - static IR drop, worst rail, SS
-     - 1.07% (6.7 mV)
+     - 0.87% (5.5 mV)
      - 0.93% (5.9 mV)
      - 3%
    * - power on the workload, SS (SRAMs)
-     - 94.3 mW (78.6 mW)
-     - 94.1 mW (78.6 mW)
+     - 94.0 mW (78.6 mW)
+     - 94.0 mW (78.6 mW)
      -
    * - leakage, SS
+     - 1.79 mW
      - 1.77 mW
-     - 1.80 mW
      -
    * - LVT and SLVT share of placed cells
-     - 17.2% and 0.0%
-     - 22.4% and 0.0%
+     - 20.3% and 0.0%
+     - 17.3% and 0.0%
      - SLVT at most 28%
    * - spares, all unused
      - 2.51% of cell area, 21 clusters
-     - 2.48% of cell area, 33 clusters
+     - 2.45% of cell area, 33 clusters
      - 2 to 3%
    * - router violations, overflow
      - 0, 0
      - 0, 0
      - 0
 
-The derivative's thinnest margin is hold at FF, on scan shift paths into the lanes' register
-files (12.8 ps at the worst by `make hold-report`, where sign-off reads 14.6 ps). Its spares
-follow A0's rule on the smaller core: 21 clusters of A0's mix with gates within 27.5 um and two
-flops within 24.3 um of every cell, and the pivot cluster beside the pivot input stage, which
-keeps 838.9 ps for a metal-only floor such as A1's. At the chip level the derivative differs
+The derivative's thinnest margin is hold at FF, on scan shift paths into the lanes' and the
+sequencer's registers (16.6 ps at the worst by the flow's routed timing, as sign-off reads it).
+Its spares follow A0's rule on the smaller core: 21 clusters of A0's mix with gates within
+27.6 um and two flops within 24.4 um of every cell, and the pivot cluster beside the pivot input
+stage, which keeps 783.2 ps for a metal-only floor such as A1's. At the chip level the derivative differs
 from A0 in its outline, the places of its north and west pins, its 29 supply straps of each net
 and its IR drop; the integration notes list them.
 
@@ -267,9 +271,8 @@ The low-power revision
 The low-power revision bfwc_lp is A0's function with a clock gate in front of each SRAM and
 gated or held registers in the cells, laid out in A0's outline with A0's pins, pin order and
 supply straps. `make handoff-lp` writes the same views as for A0 into build/lp/handoff/lp/.
-Its figures come from its sign-off in the release build (signoff-41) and its own checks there,
-which equal those of lp-12 on the same layout (runs/lp_02_closure.rst). Power figures are
-estimates.
+Its figures come from its sign-off in the release 1.7 build (signoff-47) and its own checks
+there. Power figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -280,52 +283,53 @@ estimates.
      - A0
      - Bound
    * - setup, func, SS / TT / FF
-     - 61.0 / 260.2 / 351.7 ps
-     - 45.9 / 286.8 / 376.5 ps
+     - 48.6 / 271.3 / 367.8 ps
+     - 54.5 / 269.7 / 355.1 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 13.3 / 23.6 / 39.1 ps
-     - 15.3 / 27.1 / 42.5 ps
+     - 13.2 / 27.0 / 38.9 ps
+     - 14.7 / 23.0 / 32.1 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 881.2 ps
-     - 892.9 ps
+     - 788.7 ps
+     - 780.6 ps
      - 700 ps
    * - static IR drop, worst rail, SS
-     - 0.65% (4.1 mV)
+     - 0.62% (3.9 mV)
      - 0.93% (5.9 mV)
      - 3%
    * - power on the workload, SS (SRAMs)
-     - 66.1 mW (52.5 mW)
-     - 94.1 mW (78.6 mW)
+     - 66.2 mW (52.5 mW)
+     - 94.0 mW (78.6 mW)
      - 80.0 mW
    * - cells and clock tree on the workload, SS
-     - 13.6 mW
-     - 15.5 mW
+     - 13.7 mW
+     - 15.4 mW
      - 14.0 mW
    * - leakage, SS
-     - 1.80 mW
-     - 1.80 mW
+     - 1.77 mW
+     - 1.77 mW
      -
    * - LVT and SLVT share of placed cells
-     - 19.5% and 0.0%
-     - 22.4% and 0.0%
+     - 15.4% and 0.0%
+     - 17.3% and 0.0%
      - SLVT at most 28%
    * - spares, all unused
-     - 2.52% of cell area, 33 clusters
-     - 2.48% of cell area, 33 clusters
+     - 2.55% of cell area, 33 clusters
+     - 2.45% of cell area, 33 clusters
      - 2 to 3%
    * - SRAM clock after its port registers' mean, SS
-     - 58.8 to 86.6 ps
-     - 6.7 to 24.1 ps
+     - 29.4 to 78.2 ps
+     - 4.3 to 17.7 ps
      -
    * - router violations, overflow
      - 0, 0
      - 0, 0
      - 0
 
-The revision's thinnest margin is hold at FF (13.3 ps). Its spares follow A0's rule with A0's
-33 clusters, gates within 25.3 um and two flops within 22.1 um of every cell. `make
+The revision's thinnest margin is hold at FF (13.2 ps), where the flow's routed timing puts
+the worst path on a scan input of the sequencer's write queue (u_seq.write_queue_addr). Its spares follow A0's rule with A0's
+33 clusters, gates within 25.1 um and two flops within 22.0 um of every cell. `make
 handoff-compare` finds its LEF abstract and pin order equal to A0's, as for the 1 GHz grade
 (section The 1 GHz grade as a drop-in).
 
@@ -337,8 +341,10 @@ The parity derivative bfwc_parity is A0 with a parity bit on each half of every 
 failing word, laid out in A0's outline with A0's pins, pin order and supply straps, and with its
 units where A0 has them. `make handoff-parity` writes the same views as for A0 into
 build/parity/handoff/parity/, with the GDS's SRAM boxes and the model's SRAM paths those of
-fakeram7_256x34. Its figures come from its sign-off in the release build (signoff-42) and its
-own checks there, on the layout of parity-03 (runs/parity_03_placement.rst).
+fakeram7_256x34. Its figures come from its sign-off in the release 1.7 build (signoff-48), which
+failed one check, electrical: on this layout rst_n meets logic with no port buffer, so the
+derivative is not signed off on it. Its own checks did not run in that build; the pivot input
+stage is the flow's routed figure.
 
 .. list-table::
    :header-rows: 1
@@ -349,49 +355,49 @@ own checks there, on the layout of parity-03 (runs/parity_03_placement.rst).
      - A0
      - Bound
    * - setup, func, SS / TT / FF
-     - 46.0 / 298.9 / 382.6 ps
-     - 45.9 / 286.8 / 376.5 ps
+     - 67.1 / 302.1 / 379.9 ps
+     - 54.5 / 269.7 / 355.1 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 15.8 / 25.8 / 43.3 ps
-     - 15.3 / 27.1 / 42.5 ps
+     - 6.4 / 25.7 / 40.5 ps
+     - 14.7 / 23.0 / 32.1 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 768.9 ps (held by the flow)
-     - 892.9 ps
+     - 852.6 ps (held by the flow)
+     - 780.6 ps
      - 700 ps
    * - static IR drop, worst rail, SS
      - 0.92% (5.8 mV)
      - 0.93% (5.9 mV)
      - 3%
    * - power on the workload, SS (SRAMs)
-     - 94.3 mW (78.6 mW)
-     - 94.1 mW (78.6 mW)
+     - 94.5 mW (78.6 mW)
+     - 94.0 mW (78.6 mW)
      -
    * - leakage, SS
-     - 1.79 mW
-     - 1.80 mW
+     - 1.81 mW
+     - 1.77 mW
      -
    * - LVT and SLVT share of placed cells
-     - 19.1% and 0.0%
-     - 22.4% and 0.0%
+     - 19.6% and 0.0%
+     - 17.3% and 0.0%
      - SLVT at most 28%
    * - spares, all unused
-     - 2.75% of cell area, 33 clusters
-     - 2.48% of cell area, 33 clusters
+     - 2.72% of cell area, 33 clusters
+     - 2.45% of cell area, 33 clusters
      - 2 to 3%
    * - wire length
-     - 509,203 um
-     - 442,615 um
+     - 488,915 um
+     - 436,385 um
      -
    * - router violations, overflow
      - 0, 0
      - 0, 0
      - 0
 
-The derivative's thinnest margin is hold at FF (15.8 ps), on a scan input of the sequencer. Its
-spares follow A0's rule with A0's 33 clusters, gates within 25.3 um and two flops within 21.5 um
-of every cell. `make handoff-compare` finds its LEF abstract and pin order equal to A0's. At the
+The derivative's thinnest margin is hold at FF (6.4 ps), at an SRAM write data pin
+(u_xbar.u_bank[10].u_mem/wd_in[33], 7.0 ps by the flow's routed timing). Its spares follow A0's
+rule with A0's 33 clusters, gates within 25.6 um and two flops within 21.6 um of every cell. `make handoff-compare` finds its LEF abstract and pin order equal to A0's. At the
 chip level it differs from A0 in the weight stream's final-beat rule and the new registers,
 which the integration notes give, and in its SRAM views.
 
@@ -501,13 +507,16 @@ Results
 
 The tables give the worst difference of model slack less flat slack for each kind of figure, in
 each mode and corner and at each clock transition. A positive figure means that the model is
-optimistic. They come from the release 1.6 build (commit 341fa29, runs signoff-37 to
-signoff-42): `make handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and
-`make GRADE=1g timing-model-check` for the 1 GHz grade, `make handoff-compact` and `make
-GRADE=compact timing-model-check` for the compact derivative, `make handoff-lp` and `make
-GRADE=lp timing-model-check` for the low-power revision, and `make handoff-parity` and `make
+optimistic. They come from the release 1.7 build (runs signoff-43 to signoff-48): `make
+handoff` and `make timing-model-check` for A0 and A1, `make handoff-1g` and `make GRADE=1g
+timing-model-check` for the 1 GHz grade, `make handoff-compact` and `make GRADE=compact
+timing-model-check` for the compact derivative, `make handoff-lp` and `make GRADE=lp
+timing-model-check` for the low-power revision, and `make handoff-parity` and `make
 GRADE=parity timing-model-check` for the parity derivative. Every case passes in both rows, in
-each of the six. The tables of the first five equal those of release 1.4 and 1.5.
+each of the six. Setup and hold agree within 0.09 ps everywhere. The largest differences are
+the late clock-to-output figures (up to -0.97 ps, pessimistic, in the low-power revision) and,
+in the parity derivative, the path from rst_n to wgt_valid, which its model gives 0.91 ps
+faster than the block timed flat.
 scripts/model_check_table.py wrote them from the check's comparison files.
 
 A0:
@@ -515,58 +524,59 @@ A0:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  -0.00    +0.01    -0.00    +0.01     +0.01     -0.01
-40 ps   setup, other inputs         +0.01    -0.01    -0.01    +0.01     +0.01     -0.01
-40 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-40 ps   clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
-40 ps   clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
-40 ps   input to output, late       -0.11    -0.13    -0.08    -0.11     -0.13     -0.08
+40 ps   setup, rst_n and reg_rst_n  -0.01    +0.00    -0.00    +0.00     +0.00     -0.01
+40 ps   setup, other inputs         +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+40 ps   hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.75    -0.51    -0.51    -0.75     -0.51     -0.51
+40 ps   clock to output, early      -0.52    -0.36    -0.32    -0.52     -0.36     -0.32
+40 ps   input to output, late       +0.17    +0.18    +0.14    +0.17     +0.18     +0.14
 
-160 ps  setup, rst_n and reg_rst_n  -0.03    -0.00    -0.01    -0.03     +0.00     -0.01
-160 ps  setup, other inputs         -0.01    -0.01    +0.01    -0.01     -0.01     -0.01
-160 ps  hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
-160 ps  clock to output, late       -0.82    -0.46    -0.51    -0.82     -0.46     -0.51
-160 ps  clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
-160 ps  input to output, late       -0.11    -0.13    -0.07    -0.11     -0.13     -0.07
+160 ps  setup, rst_n and reg_rst_n  -0.01    -0.01    -0.01    -0.02     -0.02     -0.01
+160 ps  setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+160 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+160 ps  clock to output, late       -0.75    -0.50    -0.51    -0.75     -0.50     -0.51
+160 ps  clock to output, early      -0.53    -0.36    -0.33    -0.53     -0.36     -0.33
+160 ps  input to output, late       +0.17    +0.18    +0.14    +0.17     +0.18     +0.14
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
-Other rows of A0's clock axis (run model-01). `make timing-model-check HANDOFF_REVISION=a0
-HANDOFF_CHECK_TRANSITIONS="0 10 80 320"` timed A0's models of the release 1.6 layout (routed DEF
-6310464485fcf277…) at four more rows of the clock axis, again with every other input at the same
-transition, and all 24 cases passed. The reset setup at 320 ps reads up to 0.08 ps
+Other rows of A0's clock axis (run model-02). `make timing-model-check HANDOFF_REVISION=a0
+HANDOFF_CHECK_TRANSITIONS="0 10 80 320"` timed A0's models of the release 1.7 layout (routed DEF
+fa4464f1f5aa56bf…) at four more rows of the clock axis, again with every other input at the same
+transition, and all 24 cases passed. The reset setup at 320 ps reads up to 0.09 ps
 pessimistic, the largest setup or hold difference in these rows. The clock-to-output figures
-equal those of the 40 and 160 ps rows, except at 10 ps, where the early figure is the larger.
+stay within 0.01 ps of those of the 40 and 160 ps rows, except at 10 ps, where the early figure
+is the larger.
 
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-0 ps    setup, rst_n and reg_rst_n  +0.00    -0.01    -0.00    +0.00     -0.01     -0.01
-0 ps    setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-0 ps    hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-0 ps    clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
-0 ps    clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
-0 ps    input to output, late       -0.13    -0.15    -0.12    -0.13     -0.15     -0.12
+0 ps    setup, rst_n and reg_rst_n  -0.00    -0.00    -0.00    -0.00     -0.00     -0.01
+0 ps    setup, other inputs         -0.01    +0.01    -0.02    -0.01     +0.01     -0.02
+0 ps    hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+0 ps    clock to output, late       -0.75    -0.51    -0.52    -0.75     -0.51     -0.52
+0 ps    clock to output, early      -0.53    -0.36    -0.33    -0.53     -0.36     -0.33
+0 ps    input to output, late       -0.18    +0.16    -0.14    -0.18     +0.16     -0.14
 
-10 ps   setup, rst_n and reg_rst_n  -0.00    +0.00    +0.00    -0.00     +0.01     +0.01
+10 ps   setup, rst_n and reg_rst_n  +0.00    +0.00    -0.00    +0.00     +0.00     -0.01
 10 ps   setup, other inputs         +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
-10 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-10 ps   clock to output, late       -0.56    -0.36    -0.24    -0.56     -0.36     -0.24
-10 ps   clock to output, early      -0.76    -0.47    -0.53    -0.76     -0.47     -0.53
-10 ps   input to output, late       -0.23    -0.18    +0.09    -0.23     -0.18     +0.09
+10 ps   hold                        -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
+10 ps   clock to output, late       -0.49    -0.39    -0.25    -0.49     -0.39     -0.25
+10 ps   clock to output, early      -0.76    -0.49    -0.56    -0.76     -0.49     -0.56
+10 ps   input to output, late       -0.30    -0.17    +0.18    -0.30     -0.17     +0.18
 
-80 ps   setup, rst_n and reg_rst_n  -0.01    +0.01    -0.00    -0.01     +0.01     -0.01
-80 ps   setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-80 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-80 ps   clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
-80 ps   clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
-80 ps   input to output, late       -0.11    -0.13    -0.07    -0.11     -0.13     -0.07
+80 ps   setup, rst_n and reg_rst_n  -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
+80 ps   setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+80 ps   hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+80 ps   clock to output, late       -0.76    -0.51    -0.51    -0.76     -0.51     -0.51
+80 ps   clock to output, early      -0.53    -0.36    -0.33    -0.53     -0.36     -0.33
+80 ps   input to output, late       +0.17    +0.18    +0.15    +0.17     +0.18     +0.15
 
-320 ps  setup, rst_n and reg_rst_n  -0.06    -0.06    -0.02    -0.07     -0.08     -0.01
-320 ps  setup, other inputs         +0.01    +0.01    -0.01    +0.01     -0.01     -0.01
-320 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-320 ps  clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
-320 ps  clock to output, early      -0.53    -0.33    -0.29    -0.53     -0.33     -0.29
-320 ps  input to output, late       -0.11    -0.12    -0.07    -0.11     -0.12     -0.07
+320 ps  setup, rst_n and reg_rst_n  -0.03    -0.07    -0.02    -0.06     -0.09     -0.02
+320 ps  setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+320 ps  hold                        -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+320 ps  clock to output, late       -0.75    -0.51    -0.51    -0.75     -0.50     -0.51
+320 ps  clock to output, early      -0.52    -0.36    -0.33    -0.52     -0.36     -0.33
+320 ps  input to output, late       +0.17    +0.18    +0.14    +0.17     +0.18     +0.14
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 A1:
@@ -574,19 +584,19 @@ A1:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  -0.00    +0.01    -0.00    +0.01     +0.01     -0.01
-40 ps   setup, other inputs         +0.01    +0.01    +0.01    +0.01     +0.01     -0.01
-40 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-40 ps   clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
-40 ps   clock to output, early      -0.53    -0.34    -0.29    -0.53     -0.34     -0.29
-40 ps   input to output, late       -0.11    -0.13    -0.07    -0.11     -0.13     -0.07
+40 ps   setup, rst_n and reg_rst_n  -0.01    +0.01    -0.00    +0.00     +0.00     -0.01
+40 ps   setup, other inputs         +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+40 ps   hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.75    -0.50    -0.51    -0.75     -0.50     -0.51
+40 ps   clock to output, early      -0.52    -0.36    -0.33    -0.52     -0.36     -0.33
+40 ps   input to output, late       +0.17    +0.18    +0.14    +0.17     +0.18     +0.14
 
-160 ps  setup, rst_n and reg_rst_n  -0.03    -0.00    -0.01    -0.03     +0.00     -0.01
-160 ps  setup, other inputs         -0.01    -0.01    +0.01    -0.01     -0.01     -0.01
-160 ps  hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
-160 ps  clock to output, late       -0.82    -0.45    -0.51    -0.82     -0.45     -0.51
-160 ps  clock to output, early      -0.54    -0.34    -0.29    -0.54     -0.34     -0.29
-160 ps  input to output, late       -0.11    -0.13    -0.08    -0.11     -0.13     -0.08
+160 ps  setup, rst_n and reg_rst_n  -0.01    -0.01    -0.01    -0.02     -0.02     -0.01
+160 ps  setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+160 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+160 ps  clock to output, late       -0.75    -0.51    -0.51    -0.75     -0.51     -0.51
+160 ps  clock to output, early      -0.53    -0.36    -0.33    -0.53     -0.36     -0.33
+160 ps  input to output, late       +0.17    +0.18    +0.14    +0.17     +0.18     +0.14
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 The 1 GHz grade:
@@ -594,19 +604,19 @@ The 1 GHz grade:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  +0.00    -0.00    +0.00    -0.00     -0.00     -0.00
-40 ps   setup, other inputs         +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
-40 ps   hold                        -0.01    -0.01    +0.01    -0.01     -0.01     +0.01
-40 ps   clock to output, late       -0.93    -0.48    -0.56    -0.93     -0.48     -0.56
-40 ps   clock to output, early      -0.38    -0.29    -0.24    -0.38     -0.29     -0.24
-40 ps   input to output, late       -0.10    -0.18    -0.08    -0.10     -0.18     -0.08
+40 ps   setup, rst_n and reg_rst_n  -0.01    -0.00    -0.01    -0.01     -0.01     -0.01
+40 ps   setup, other inputs         +0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+40 ps   hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.73    -0.78    -0.35    -0.73     -0.78     -0.35
+40 ps   clock to output, early      -0.81    -0.36    -0.24    -0.81     -0.36     -0.24
+40 ps   input to output, late       -0.21    -0.14    -0.07    -0.21     -0.14     -0.07
 
-160 ps  setup, rst_n and reg_rst_n  -0.04    -0.04    -0.01    -0.03     -0.04     -0.01
-160 ps  setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-160 ps  hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
-160 ps  clock to output, late       -0.93    -0.48    -0.55    -0.93     -0.48     -0.55
-160 ps  clock to output, early      -0.37    -0.29    -0.25    -0.37     -0.29     -0.25
-160 ps  input to output, late       -0.10    -0.18    -0.08    -0.10     -0.18     -0.08
+160 ps  setup, rst_n and reg_rst_n  -0.03    -0.02    -0.01    -0.03     -0.01     -0.01
+160 ps  setup, other inputs         +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+160 ps  hold                        -0.01    -0.01    +0.01    -0.01     -0.01     +0.01
+160 ps  clock to output, late       -0.73    -0.78    -0.35    -0.73     -0.78     -0.35
+160 ps  clock to output, early      -0.81    -0.37    -0.24    -0.81     -0.37     -0.24
+160 ps  input to output, late       -0.21    -0.14    -0.07    -0.21     -0.14     -0.07
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 The compact derivative:
@@ -614,19 +624,19 @@ The compact derivative:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  +0.00    +0.01    -0.01    -0.00     +0.00     -0.00
-40 ps   setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-40 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-40 ps   clock to output, late       -0.53    -0.55    -0.27    -0.53     -0.55     -0.27
-40 ps   clock to output, early      -1.09    -0.38    -0.33    -1.09     -0.38     -0.33
-40 ps   input to output, late       -0.16    -0.17    -0.08    -0.16     -0.17     -0.08
+40 ps   setup, rst_n and reg_rst_n  +0.01    +0.00    +0.00    +0.00     -0.00     -0.01
+40 ps   setup, other inputs         -0.01    +0.01    -0.01    -0.01     -0.01     -0.01
+40 ps   hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+40 ps   clock to output, late       -0.87    -0.49    -0.55    -0.87     -0.49     -0.55
+40 ps   clock to output, early      -0.41    -0.32    -0.25    -0.41     -0.32     -0.25
+40 ps   input to output, late       -0.17    -0.17    -0.07    -0.17     -0.17     -0.07
 
-160 ps  setup, rst_n and reg_rst_n  -0.03    -0.01    -0.02    -0.02     -0.01     -0.01
-160 ps  setup, other inputs         -0.01    +0.01    +0.01    +0.01     +0.01     +0.01
-160 ps  hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
-160 ps  clock to output, late       -1.15    -0.55    -0.27    -1.15     -0.55     -0.27
-160 ps  clock to output, early      -0.80    -0.38    -0.34    -0.80     -0.38     -0.34
-160 ps  input to output, late       -0.17    -0.17    -0.08    -0.17     -0.17     -0.08
+160 ps  setup, rst_n and reg_rst_n  -0.03    -0.01    -0.02    -0.03     -0.01     -0.01
+160 ps  setup, other inputs         +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+160 ps  hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+160 ps  clock to output, late       -0.87    -0.49    -0.55    -0.87     -0.49     -0.55
+160 ps  clock to output, early      -0.41    -0.32    -0.25    -0.41     -0.32     -0.25
+160 ps  input to output, late       -0.17    -0.17    -0.07    -0.17     -0.17     -0.07
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 The low-power revision:
@@ -634,19 +644,19 @@ The low-power revision:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  -0.00    +0.01    -0.00    -0.00     -0.00     +0.00
-40 ps   setup, other inputs         -0.01    -0.01    +0.01    -0.01     -0.01     +0.01
-40 ps   hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
-40 ps   clock to output, late       -0.93    -0.56    -0.59    -0.93     -0.56     -0.59
-40 ps   clock to output, early      -0.51    -0.39    -0.29    -0.51     -0.39     -0.29
-40 ps   input to output, late       -0.16    -0.14    -0.09    -0.16     -0.14     -0.09
+40 ps   setup, rst_n and reg_rst_n  -0.00    +0.00    -0.00    +0.00     +0.00     -0.00
+40 ps   setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+40 ps   hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.97    -0.53    -0.55    -0.97     -0.53     -0.55
+40 ps   clock to output, early      -0.50    -0.30    -0.20    -0.50     -0.30     -0.20
+40 ps   input to output, late       -0.11    -0.17    -0.11    -0.11     -0.17     -0.11
 
-160 ps  setup, rst_n and reg_rst_n  +0.00    -0.01    -0.00    -0.00     +0.01     +0.00
-160 ps  setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-160 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-160 ps  clock to output, late       -0.93    -0.56    -0.59    -0.93     -0.56     -0.59
-160 ps  clock to output, early      -0.51    -0.39    -0.29    -0.51     -0.39     -0.29
-160 ps  input to output, late       -0.16    -0.13    -0.10    -0.16     -0.13     -0.10
+160 ps  setup, rst_n and reg_rst_n  -0.04    -0.09    -0.04    -0.08     -0.09     -0.03
+160 ps  setup, other inputs         +0.01    -0.01    +0.01    +0.01     +0.01     -0.01
+160 ps  hold                        -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+160 ps  clock to output, late       -0.97    -0.53    -0.56    -0.97     -0.53     -0.56
+160 ps  clock to output, early      -0.50    -0.31    -0.20    -0.50     -0.31     -0.20
+160 ps  input to output, late       -0.10    -0.17    -0.11    -0.10     -0.17     -0.11
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 The parity derivative:
@@ -654,19 +664,19 @@ The parity derivative:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  -0.00    +0.00    +0.00    -0.00     +0.01     -0.00
-40 ps   setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
-40 ps   hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-40 ps   clock to output, late       -0.94    -0.57    -0.57    -0.94     -0.57     -0.57
-40 ps   clock to output, early      -0.51    -0.29    -0.20    -0.51     -0.29     -0.20
-40 ps   input to output, late       -0.23    -0.15    -0.09    -0.23     -0.15     -0.10
+40 ps   setup, rst_n and reg_rst_n  -0.01    +0.00    +0.00    +0.00     -0.01     +0.00
+40 ps   setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+40 ps   hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
+40 ps   clock to output, late       -0.89    -0.60    -0.55    -0.89     -0.60     -0.55
+40 ps   clock to output, early      -0.62    -0.34    -0.19    -0.62     -0.34     -0.19
+40 ps   input to output, late       +0.76    +0.84    +0.91    +0.76     +0.84     +0.91
 
-160 ps  setup, rst_n and reg_rst_n  -0.02    -0.04    -0.01    -0.03     -0.04     -0.01
-160 ps  setup, other inputs         -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
-160 ps  hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
-160 ps  clock to output, late       -0.94    -0.56    -0.57    -0.94     -0.56     -0.57
-160 ps  clock to output, early      -0.51    -0.29    -0.19    -0.51     -0.29     -0.19
-160 ps  input to output, late       -0.23    -0.15    -0.10    -0.23     -0.15     -0.10
+160 ps  setup, rst_n and reg_rst_n  -0.01    -0.01    -0.01    -0.03     -0.01     -0.01
+160 ps  setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
+160 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
+160 ps  clock to output, late       -0.87    -0.60    -0.54    -0.87     -0.60     -0.54
+160 ps  clock to output, early      -0.62    -0.34    -0.19    -0.62     -0.34     -0.19
+160 ps  input to output, late       +0.76    +0.83    +0.91    +0.76     +0.83     +0.91
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 Setup and hold stay within 0.04 ps in every table, at 160 ps as at 40 ps, so the corrections
@@ -721,7 +731,7 @@ direction, layer and position). It prints one PASS line, or a FAIL line with the
 differences and the first five, and then exits 1. A file that cannot be read, a statement or
 table row that the script does not parse, and a file that ends inside a block are failures too.
 
-In the build of commit 45337fb (section Timing model check), A1 passes against A0::
+In the release 1.7 build, A1 passes against A0::
 
     LEF PIN COMPARE PASS: build/handoff/a1/bfwc.lef and build/handoff/a1/bfwc_pin_order.rst against build/handoff/a0/bfwc.lef and build/handoff/a0/bfwc_pin_order.rst: macro bfwc 348.192 by 83.16 um, 337 pins and 335 rows of pin order equal
 
@@ -767,7 +777,7 @@ compares, row by row, each pin's edge, order, name, direction and layer, and lea
 positions. It prints one PASS line, or a FAIL line with the count of differences and the first
 five and exits 1, and it fails on a file that it cannot read or a row that it does not parse.
 
-On the derivative's layout of run compact-01, in a build of commit febb6ed::
+In the release 1.7 build::
 
     PIN ORDER COMPARE PASS: build/compact/handoff/compact/bfwc_pin_order.rst against build/handoff/a0/bfwc_pin_order.rst: 335 pins in the same order, edge, direction and layer on the north, south, west edges
 
@@ -783,7 +793,7 @@ What rests on estimates
 -----------------------
 
 - The SRAM view is typical only: every path that touches fakeram7_256x32 at SS and FF, its
-  hold of about 50 ps at each input, and its power (4 mW each, 78.6 of the 94.3 mW) are
+  hold of about 50 ps at each input, and its power (4 mW each, 78.6 of the 94.0 mW) are
   estimates. So is the IR drop, which follows from that power.
 - The drop assumes supply at all 32 M7 straps of each rail; the integration notes say what the
   parent must connect, and its own drop adds to the block's.
@@ -793,19 +803,21 @@ What was not checked
 
 - DRC ran on 63 of the die's 315 windows (52 of 256 in the compact derivative), the sign-off
   command's sample for a die of this size, also at the release bars.
-- In the sign-off command's rtl check, 965 of A0's 35,025 compare points (962 of A1's 35,027,
-  967 of the grade's 35,026 and 962 of the derivative's 35,008) rest on 64 random runs of 20,000
-  cycles, not on a proof. They are registers of the multipliers and adders of the lanes, the
+- In the sign-off command's rtl check, 963 of A0's 35,027 compare points (965 of A1's 35,029,
+  972 of the grade's 35,025, 962 of the compact derivative's 35,010, 947 of the low-power
+  revision's 35,036 and 975 of the parity derivative's 35,429) rest on 64 random runs of
+  20,000 cycles, not on a proof. They are registers of the multipliers and adders of the lanes, the
   output scale, the CSI unit, the pivot's Newton step and the sequencer's address arithmetic.
-  Every routed netlist is proved equal to its RTL in full by other means: A0's, the grade's and
-  the derivative's by one equivalence job against the RTL each (`make equivalence-final`), A1's
+  Every routed netlist is proved equal to its RTL in full by other means: A0's, the grade's,
+  the derivatives' and the low-power revision's by one equivalence job against its RTL each
+  (`make equivalence-final`), A1's
   by two, the RTL against A1's synthesized netlist and that netlist against the routed one
   (`make equivalence-a1`, see the A1 change note). The sign-off command's equiv check proves the
   routed netlist against the synthesized one as well, with every point decided.
 - The model check times each model at two points of its tables, 40 and 160 ps at every input
   and 4 fF at every output; the calibration times the data axis at a clock transition of 20 ps.
   The other rows of the setup and hold tables carry the corrections measured in the row at
-  20 ps. For A0 alone the rows at 0, 10, 80 and 320 ps were timed as well (run model-01, section
+  20 ps. For A0 alone the rows at 0, 10, 80 and 320 ps were timed as well (run model-02, section
   Timing model check), and every case passed there too; the row at 5 ps and the other
   configurations' rows other than 40 and 160 ps were not timed. Data and clock transitions that differ from each other were timed by the
   calibration only. The clock-to-output tables are not corrected. Pulse width, period and clock

@@ -115,14 +115,14 @@ so each VDD strap sits 0.128 um east of a VSS strap. The routed DEF holds
 these shapes as the pins of VDD and VSS.
 
 The block's static drop at SS on the workload is 0.92% (5.8 mV) on VDD and
-0.93% (5.9 mV) on VSS (A0, signoff-16). That analysis held every point of
+0.93% (5.9 mV) on VSS (A0, signoff-43). That analysis held every point of
 every M7 strap at the supply, so the figure holds only when the chip connects
 every strap. The chip's own drop adds to it, and that includes the drop along
 each strap between the chip's connections to it. The specification's limit is
 3% per rail (18.9 mV at 0.63 V), so the chip's grid may drop at most 13.0 mV
 (2.1%) down to the straps if the cells are to stay within that limit.
 
-The analysis took 94.1 mW per instance (about 149 mA at 0.63 V, signoff-16),
+The analysis took 94.0 mW per instance (about 149 mA at 0.63 V, signoff-43),
 of which 78.6 mW is the SRAMs on their typical-only view. The drop and the
 power are therefore estimates. The power figures that the grid was sized for
 are in the specification, section Power grid.
@@ -173,9 +173,10 @@ the same place in the chip. Software sees two differences: PIVOT_FLOOR resets
 to 0x80 instead of 0, which keeps the floor off until it is written, and
 STATUS bit 4 (FLOOR) is a write-one-to-clear bit instead of reading 0. The
 field should be written while STATUS.BUSY is 0, because it is not held per
-subband. The LEF abstracts of the two revisions are identical, and their timing models
-differ by at most 0.92 ps at SS and 0.42 ps at FF in any arc (release build,
-signoff-04), from the changed wiring's parasitics.
+subband. The LEF abstracts and pin orders of the two revisions are identical
+(release 1.7 build). Their timing models differ only through the changed
+wiring's parasitics; each is checked against its own revision timed flat
+(hand-off note, section Timing model check).
 
 Speed grade bfwc_1g
 -------------------
@@ -221,10 +222,10 @@ these ways:
   x = 2.808 to 3.352 um and the last at 305.208 to 305.752 um, and each VDD
   strap lies 0.128 um east of a VSS strap. The chip grid must connect to all
   58.
-- The same current in the smaller die drops 1.00% (6.3 mV) on VDD and 1.07%
-  (6.7 mV) on VSS at SS on the workload, worst at a clock buffer near
-  (229.7, 65.1) um, with 94.3 mW per instance (signoff-19). The chip's grid
-  may then drop at most 12.2 mV (1.9%) down to the straps.
+- Its static drop at SS on the workload is 0.82% (5.2 mV) on VDD and 0.87%
+  (5.5 mV) on VSS, worst at a cell of lane 0 near (238.8, 42.7) um, with
+  94.0 mW per instance (signoff-46). The chip's grid may then drop at most
+  13.4 mV (2.1%) down to the straps.
 - Software, clocks, port budgets and the hand-off views' content are as in
   A0. The timing models differ from A0's by the derivative's own layout.
 
@@ -242,16 +243,16 @@ own cells, placement, clock trees and wiring, and its own hand-off views
 (`make handoff-lp`, in build/lp/handoff/lp/). At the chip level it differs
 from A0 in these ways:
 
-- It draws 66.1 mW on the sustained workload at SS instead of 94.1 mW
-  (lp-12, estimates). The SRAMs take 52.5 mW instead of 78.6 mW, because
+- It draws 66.2 mW on the sustained workload at SS instead of 94.0 mW
+  (signoff-47 and signoff-43, estimates). The SRAMs take 52.5 mW instead of 78.6 mW, because
   each SRAM's clock pin now takes an edge only in the cycles in which its
   bank is selected, 8% to 11% of them on the workload. The cells and the
-  clock tree take 13.6 mW instead of 15.5 mW.
+  clock tree take 13.7 mW instead of 15.4 mW.
 - The power is drawn where the banks are selected, so it follows the work:
   the SRAM clock power of a bank is nearly zero while the block waits for
   reports, and returns when a subband starts. The chip's grid and decap see
   that step; its size was not analysed. The static IR drop on the workload
-  is 0.65% (4.1 mV) at SS, against A0's 0.93%, with all twelve SRAMs at
+  is 0.62% (3.9 mV) at SS, against A0's 0.93%, with all twelve SRAMs at
   4 mW.
 - Clocks, port budgets, registers, software and behaviour are A0's, cycle
   for cycle. The timing models differ from A0's by the revision's own

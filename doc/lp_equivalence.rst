@@ -97,12 +97,20 @@ All runs are on four threads unless noted.
      - 218 s
      - equivalent
    * - whole top, translation
-     - lp-11 (the revision as signed off)
+     - lp-11 (releases 1.4 to 1.6)
      - 85 s
      - equivalent
    * - whole top, revision
-     - lp-11 (the revision as signed off)
+     - lp-11 (releases 1.4 to 1.6)
      - 194 s
+     - equivalent
+   * - whole top, translation
+     - release 1.7 (the revision as signed off, signoff-47)
+     - 218 s
+     - equivalent
+   * - whole top, revision
+     - release 1.7 (the revision as signed off, signoff-47)
+     - 358 s
      - equivalent
 
 The revision with the bank clock gates alone (commit c18b7e2) is proved equal to A0 over the
@@ -110,9 +118,10 @@ whole top in about 4.5 minutes. Commit ec2f02f also held the bank address, write
 sequencer registers where they could not matter, and gave no answer: a held bank address
 equals A0's only while its bank is selected, and the checker found no such relation between
 the registers within the budget. Those loads were taken out. The revision as it stands (the
-layout of lp-11, runs/lp_02_closure.rst) loads its registers only where the next value differs
-from the held one, so every register equals A0's in every cycle, and its RTL is proved equal to
-A0's over the whole top in about 4.7 minutes: ``make GRADE=lp equivalence-lp-a0`` passes.
+patch of lp-11, runs/lp_02_closure.rst, on the RTL of release 1.7) loads its registers only
+where the next value differs from the held one, so every register equals A0's in every cycle,
+and its RTL is proved equal to A0's over the whole top: ``make GRADE=lp equivalence-lp-a0``
+passes, in 9.6 minutes in the release 1.7 build.
 
 With the gates alone, a proof with both designs started by the reset (instead of the one-way
 claim) and one that looks for glitches on clocks each gave no answer within 30 minutes on two
@@ -142,7 +151,7 @@ The bank wrapper runs use the target's own script with the top ``bfwc_sram``, no
 revision's file list with the wrapper or the model replaced. The commands are given in the
 README of ``tools/``, section "Low-power revision against A0".
 
-The whole-top target was run on two bad copies of the revision as signed off (lp-11), written
+The whole-top target was run on two bad copies of the revision of lp-11, written
 outside the repository, with ``LP_RTL_FILES`` naming the copy and ``LP_EQUIVALENCE_DIR`` a
 folder of its own, on two threads:
 

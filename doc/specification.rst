@@ -1267,11 +1267,11 @@ Expected and measured figures
    * - Figure (mW, estimates)
      - A0, signoff-16
      - expected
-     - bfwc_lp, lp-11
+     - bfwc_lp, signoff-47
    * - power_mw
      - 94.10
      - 66.55
-     - 66.12
+     - 66.21
    * - macro_power_mw
      - 78.63
      - 52.55
@@ -1279,24 +1279,25 @@ Expected and measured figures
    * - logic_power_mw
      - 15.46
      - 14.0 (goal)
-     - 13.57
+     - 13.66
    * - clock tree and gates (clock_power_mw)
      - 3.30
      -
-     - 3.27
+     - 3.51
    * - flops (sequential_power_mw)
      - 6.99
      -
-     - 4.92
+     - 4.91
 
-The revision is signed off on lp-11's layout: its whole sign-off (lp-12)
-gave SIGNOFF PASS with the figures above, and so did its sign-off at the
-release bars in the release 1.4 and 1.5 builds (signoff-25 and signoff-32), with the same figures, and its RTL is proved equal to
-A0's over the whole top with the testbench's SRAM and clock gate models in
-place of the boxes (`make GRADE=lp equivalence-lp-a0`, doc/lp_equivalence.rst).
+The revision is signed off on the layout of the release 1.7 build: its
+sign-off at the release bars (signoff-47) gave SIGNOFF PASS with the figures
+above, and its RTL is proved equal to A0's over the whole top with the
+testbench's SRAM and clock gate models in place of the boxes (`make GRADE=lp
+equivalence-lp-a0`, doc/lp_equivalence.rst).
 
-The saving of 27.98 mW splits into 26.08 mW at the SRAM clocks and 1.90 mW in
-the cells and the clock tree. The expected figures come from A0's duties and
+Against A0 of the same build (signoff-43, 93.98 mW), the saving of 27.77 mW
+splits into 26.08 mW at the SRAM clocks and 1.69 mW in the cells and the
+clock tree. The expected figures come from A0's duties and
 report, before the first layout (runs/lp_01_power_breakdown.rst), and the
 runs that led to the measured ones are in runs/lp_02_closure.rst.
 

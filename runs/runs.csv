@@ -90,3 +90,19 @@ signoff-39,release 1.6 build sign-off of the 1 GHz grade at the release bars (co
 signoff-40,release 1.6 build sign-off of the compact derivative at the release bars (commit 341fa29),0.049,0.000,0.015,0,0,15152,signoff_37_release_1_6.rst
 signoff-41,release 1.6 build sign-off of the low-power revision at the release bars (commit 341fa29),0.061,0.000,0.013,0,0,15304,signoff_37_release_1_6.rst
 signoff-42,release 1.6 build sign-off of the parity derivative at the release bars on parity-03's layout (commit 341fa29),0.046,0.000,0.016,0,0,15658,signoff_37_release_1_6.rst
+repair-01/a0,A0 laid out again from synthesis after the column 31 discard repair (commit a7a5e30 and the flow checks of the same pass); routed and extracted; pivot input stage 780.6 ps,0.041,0.000,0.014,0,0,15170,repair_01_column_31.rst
+repair-01/a1,A1 mapped again onto repair-01/a0 by the mended change script (24 and 13 spare gates; FLOOR flop spare_3_flop_0; no other net moved); pivot input stage 328.8 ps,0.041,0.000,0.014,0,0,15170,repair_01_column_31.rst
+repair-01/1g,the 1 GHz grade laid out again from synthesis on the repaired RTL; pivot input stage 754.1 ps,0.049,0.000,0.020,0,0,15321,repair_01_column_31.rst
+repair-01/compact,the compact derivative laid out again from A0's repaired netlist; pivot input stage 783.2 ps,0.045,0.000,0.017,0,0,15025,repair_01_column_31.rst
+repair-01/lp,the low-power revision laid out again from synthesis on the repaired RTL; pivot input stage 788.7 ps,0.039,0.000,0.014,0,0,15302,repair_01_column_31.rst
+repair-01/parity,the parity derivative laid out again from synthesis on the repaired RTL and patch (planned start 54.1%; measured 54.66%); pivot input stage 852.6 ps held at 700 ps by the flow,0.061,0.000,0.007,0,0,15903,repair_01_column_31.rst
+frozen-a1-01,A1's frozen M1 except list taken again from the check's output on repair-01/a1: seven runs of --only frozen until 0 changes and 0 unused names (81 vias),,,,,,,eco_a1_frozen_except.rst
+record-01,--record --only size placement routing slack power sdc constrained exceptions on each repair-01 layout: main figures of all six configurations renewed in runs/signoff.csv,,,,,,,repair_01_column_31.rst
+record-02,--record --only goals on A1's repair-01 layout with its own checks' figures: status_spare_gates 13 and pivot_stage_slack_ps 328.8 renewed in runs/signoff.csv after A1's first release sign-off failed its record check on them,,,,,,,signoff_43_release_1_7.rst
+model-02,A0's timing models (release 1.7 layout fa4464f1f5aa56bf) checked against flat timing at clock rows 0 10 80 and 320 ps: 24 of 24 cases passed; worst setup or hold difference -0.09 ps (reset setup at 320 ps),,,,,,,signoff_43_release_1_7.rst
+signoff-43,release 1.7 build sign-off of A0 at the release bars (clean clone of ecaa3b5; layout repair-01/a0),0.054,0.000,0.015,0,0,15170,signoff_43_release_1_7.rst
+signoff-44,release 1.7 build sign-off of A1 at the release bars (commit a43f250; layout repair-01/a1); a first run failed record only,0.054,0.000,0.015,0,0,15170,signoff_43_release_1_7.rst
+signoff-45,release 1.7 build sign-off of the 1 GHz grade at the release bars (commit a43f250; layout repair-01/1g),0.056,0.000,0.018,0,0,15321,signoff_43_release_1_7.rst
+signoff-46,release 1.7 build sign-off of the compact derivative at the release bars (commit a43f250; layout repair-01/compact),0.060,0.000,0.017,0,0,15025,signoff_43_release_1_7.rst
+signoff-47,release 1.7 build sign-off of the low-power revision at the release bars (commit a43f250; layout repair-01/lp),0.049,0.000,0.013,0,0,15302,signoff_43_release_1_7.rst
+signoff-48,release 1.7 build sign-off of the parity derivative at the release bars (commit a43f250; layout repair-01/parity): SIGNOFF FAIL on electrical (rst_n meets logic with no port buffer),0.067,0.000,0.006,0,0,15903,signoff_43_release_1_7.rst

@@ -32,17 +32,32 @@ and the proof of the low-power revision against A0 is described in
 
 ## Status
 
-Release 1.6 was built by one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit 341fa29, with every configuration's sign-off at the release bars, followed by `make
-handoff` and `make timing-model-check` for each configuration and `make handoff-compare`. Every
-figure below comes from that build unless it names another run
-([runs/signoff_37_release_1_6.rst](runs/signoff_37_release_1_6.rst); runs signoff-37 for A0,
-signoff-38 for A1, signoff-39 for the grade, signoff-40 for the compact derivative, signoff-41
-for the low-power revision and signoff-42 for the parity derivative). What is new is the parity
-derivative. A0's, A1's, the grade's, the compact derivative's and the low-power revision's routed
-DEFs are byte for byte those of release 1.4 and 1.5 (SHA-256 6310464485fcf277…,
-ab1e2a6b86bfc156…, d7c8e217370fbad6…, 4aadae7ec17c55de… and 94dbae3c9d315c38…), and so are
-their sign-off figures.
+Release 1.7 repairs the discard of a subband whose first pivot <= 0 falls in column 31 of the
+factorization: such a subband now gives the discard precoder and sets STATUS.DISCARDED, as the
+specification says, in every configuration (runs/repair_01_column_31.rst). The repair changed
+A0's frozen RTL, so every configuration was laid out again from synthesis in one pass (run
+repair-01), with the CI floorplan check holding the pivot cluster to the specification's 10 MAJ
+and 10 AO22. No ECO or metal change of an earlier layout was needed on the new ones; A1's
+change script (flow/a1_eco_map.py) maps A1 onto the new A0 layout as part of `make a1`.
+
+**Five of the six configurations are signed off on the new layouts; the parity derivative is
+not.** Its sign-off at the release bars failed one check, electrical, because on its new layout
+the setup repair after placement took out rst_n's input buffer, so the port meets logic (two
+reset synchronizer flops, a repeater and an inverter) with no buffer between. Its release 1.6
+layout was signed off but carries the column 31 fault. The mend, holding the input ports'
+buffers through that repair in the derivative's flow, is the next step; it was not made in this
+release.
+
+Release 1.7 was built from a clean clone of commit ecaa3b5: the six layouts at THREADS=4, then
+`make signoff SIGNOFF_ARGS=--release` for every configuration, one sign-off at a time, and beside
+it `make handoff` and `make timing-model-check` for each configuration and `make
+handoff-compare`. Every figure below comes from that build unless it names another run
+([runs/signoff_43_release_1_7.rst](runs/signoff_43_release_1_7.rst); runs signoff-43 for A0,
+signoff-44 for A1, signoff-45 for the grade, signoff-46 for the compact derivative, signoff-47
+for the low-power revision and signoff-48 for the parity derivative). A1's record rows were
+renewed on the way (run record-02, commit a43f250). The routed DEFs equal those of run repair-01
+byte for byte (SHA-256 fa4464f1f5aa56bf…, cd8ac5e1e1240196…, 11de7ab17ff54340…,
+afba9fb218bb84fd…, e35bc0cf6e1789b0… and 11ff6ee1037c1135…).
 
 - **A0 is signed off**: `signoff run signoff/bfwc.toml --release` gave SIGNOFF PASS, and the
   project's own checks (`make own-checks`) passed.
@@ -56,11 +71,11 @@ their sign-off figures.
   its ports and each edge's pin order to A0's routed layout, and the hand-off comparison finds
   its pin order, edges, directions and layers equal to A0's.
 - **A1 is signed off**: `signoff run signoff/bfwc_a1.toml --release` gave SIGNOFF PASS, with its
-  goals (24 and 12 spare gates, at most 30 each; 279.6 ps into the pivot input stage, at least
+  goals (24 and 13 spare gates, at most 30 each; 328.8 ps into the pivot input stage, at least
   0), and its own checks (`make own-checks-a1`) passed. Its [frozen] table holds A1's
   placement, base layers, clock tree, pins, pin order, outline and ports to A0's routed layout.
-  Its M1 item excepts 46 names, taken from the item's own output: the change's own nets
-  (`a1_*`), the nets of A0 that the change taps or leaves, the tie nets of the spares that it
+  Its M1 item excepts the change's own nets (`a1_*`) and 44 more names, taken from the item's
+  own output: the nets of A0 that the change taps or leaves, the tie nets of the spares that it
   uses, and nets beside its long routes whose V1 via the router moved. Every one of the 81
   vias lands on an M1 pin of a cell that does not change, and the project's layer check (`make
   layer-check`) finds the merged GDS layers from the wells to M1 equal to A0's, which holds M1 on
@@ -69,70 +84,72 @@ their sign-off figures.
   proof (`make equivalence-a1`): the RTL against A1's synthesized netlist, then that netlist
   against the routed one, in a copy where the spare flop that holds the FLOOR bit carries the
   RTL register's name, found from the change's edit record. A0's, the grade's, the
-  derivative's and the low-power revision's routed netlists are proved against their RTL in one
+  derivatives' and the low-power revision's routed netlists are proved against their RTL in one
   job each.
 - The hand-off timing models agree with the block timed flat at every port within 1.5 ps
   (`make timing-model-check`, every mode at SS, TT and FF), with the clocks at 40 ps and at
-  160 ps, two rows that the models' calibration did not use
+  160 ps, two rows that the models' calibration did not use, in every configuration, and at
+  0, 10, 80 and 320 ps as well in A0 (model-02)
   ([doc/handoff.rst](doc/handoff.rst), section Timing model check).
 - **The low-power revision bfwc_lp is signed off**: `signoff run signoff/bfwc_lp.toml
-  --release` gave SIGNOFF PASS, with its two power goals: 66.1 mW on the workload at SS (at most
-  80.0) and 13.6 mW in the cells and clock tree (at most 14.0), against A0's 94.1 and 15.5 mW
-  (estimates: the SRAM view is typical only, its clock energy ignores ce_in, and 4 mW is added
-  to each SRAM). The 28.0 mW saved splits into 26.1 mW at the SRAM clocks and 1.9 mW in the cells
-  and clock tree. Its own checks (`make GRADE=lp own-checks`) passed, and its RTL is proved
+  --release` gave SIGNOFF PASS, with its two power goals: 66.2 mW on the workload at SS (at
+  most 80.0) and 13.7 mW in the cells and clock tree (at most 14.0), against A0's 94.0 and
+  15.4 mW (estimates: the SRAM view is typical only, its clock energy ignores ce_in, and 4 mW is
+  added to each SRAM). Its own checks (`make GRADE=lp own-checks`) passed, and its RTL is proved
   equal to A0's over the whole top with the testbench's SRAM and clock gate models in place of
   the boxes (`make equivalence-lp-a0`). Its [frozen] table holds its ports, pin shapes, pin
   order and outline to A0's routed layout, and the hand-off comparison finds its LEF abstract
   and pin order equal to A0's.
-- **The parity derivative bfwc_parity is signed off**: `signoff run signoff/bfwc_parity.toml
-  --release` gave SIGNOFF PASS, with its goals: 97 injected words read and flagged (at least 34)
-  and 0 missed, A0's 17,091 cycles a precoder on the workload (51,273 lane cycles, at most
-  65,536) and A0's die area. Its own checks (`make GRADE=parity own-checks`) passed, the pivot
-  input stage at 768.9 ps, which the flow holds at 700 ps from the clock tree on. Its [frozen]
-  table holds its ports, pin shapes, pin order and outline to A0's routed layout, and the
-  hand-off comparison finds its LEF abstract and pin order equal to A0's. Its units stand where
-  A0 has them, because its global placement goes on from A0's
-  ([runs/parity_03_placement.rst](runs/parity_03_placement.rst)); that layout has 15% more wire
+- **The parity derivative bfwc_parity is not signed off**: `signoff run signoff/bfwc_parity.toml
+  --release` gave `SIGNOFF FAIL bfwc_parity (not signed off): 29 passed; failed: electrical`,
+  with `port_buffers: 1 ports meet logic with no buffer or pad between: rst_n`. Every other check
+  passed, its goals among them: 97 injected words read and flagged (at least 34) and 0 missed,
+  A0's 17,091 cycles a precoder on the workload (51,273 lane cycles, at most 65,536) and A0's die
+  area. Its own checks did not run in this build, since they follow a passing sign-off. Its
+  global placement goes on from A0's, so that its units stand where A0 has them
+  ([runs/parity_03_placement.rst](runs/parity_03_placement.rst)); its layout has 12% more wire
   than A0's. Its weight stream's final-beat rule is a requirement on the receiving block
   ([doc/integration.rst](doc/integration.rst)).
-- The RTL is frozen at commit 1ea215c. A1's RTL is that RTL with the patches of eco/, the
+- The RTL is frozen at commit a7a5e30. A1's RTL is that RTL with the patches of eco/, the
   low-power revision's is that RTL with the patch of lp/, the parity derivative's is that RTL
-  with the patch of parity/, and the grade and the compact derivative run it unchanged. The derivative also takes A0's synthesized netlist.
+  with the patch of parity/, and the grade and the compact derivative run it unchanged. The
+  compact derivative also takes A0's synthesized netlist.
 
 | target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact | bfwc_lp | bfwc_parity |
 |---|---|---|---|---|---|---|---|
-| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-37 | 1.111 ns, signoff-38 | 1.000 ns, signoff-39 | 1.111 ns, signoff-40 | 1.111 ns, signoff-41 | 1.111 ns, signoff-42 |
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-37 | 51,273, signoff-38 | 51,273, signoff-39 | 51,273, signoff-40 | 51,273, signoff-41 | 51,273, signoff-42 |
-| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-39 |  |  |  |
+| sign-off at the release bars | SIGNOFF PASS | SIGNOFF PASS, own checks passed, signoff-43 | SIGNOFF PASS, own checks passed, signoff-44 | SIGNOFF PASS, own checks passed, signoff-45 | SIGNOFF PASS, own checks passed, signoff-46 | SIGNOFF PASS, own checks passed, signoff-47 | SIGNOFF FAIL: electrical (rst_n reaches logic with no port buffer), 29 other checks passed; own checks not run, signoff-48 |
+| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-43 | 1.111 ns, signoff-44 | 1.000 ns, signoff-45 | 1.111 ns, signoff-46 | 1.111 ns, signoff-47 | 1.111 ns, signoff-48 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-43 | 51,273, signoff-44 | 51,273, signoff-45 | 51,273, signoff-46 | 51,273, signoff-47 | 51,273, signoff-48 |
+| precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-45 |  |  |  |
 | lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 | 3 | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,021 synthesized, 74,278 placed (taps and fill not counted), signoff-37 | 62,126 synthesized from A1's RTL, the same 74,278 placed cells, signoff-38 | 62,643 synthesized, 76,653 placed, signoff-39 | A0's 62,021 synthesized, 74,828 placed, signoff-40 | 57,849 synthesized from its own RTL, 76,535 placed, signoff-41 | 63,374 synthesized from its own RTL, 76,130 placed, signoff-42 |
-| setup, every mode and corner | no negative slack | +45.9 ps (func, SS), signoff-37 | +45.9 ps (func, SS), signoff-38 | +52.1 ps (func, SS), signoff-39 | +49.1 ps (func, SS), signoff-40 | +61.0 ps (func, SS), signoff-41 | +46.0 ps (func, SS), signoff-42 |
-| hold, every mode and corner | no negative slack | +15.3 ps (FF), signoff-37 | +15.3 ps (FF), signoff-38 | +17.5 ps (FF), signoff-39 | +14.6 ps (FF), signoff-40 | +13.3 ps (FF), signoff-41 | +15.8 ps (FF), signoff-42 |
-| clock skew, port skew | the sign-off command's clock check | 49.2 ps, 33.8 ps, signoff-37 | 49.2 ps, 33.8 ps, signoff-38 | 22.4 ps, 13.0 ps, signoff-39 | 26.9 ps, 13.4 ps, signoff-40 | 59.0 ps, 44.3 ps, signoff-41 | 29.3 ps, 13.9 ps, signoff-42 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivative; no negative slack in A1 (A1's goal) | 892.9 ps, signoff-37 own checks | 279.6 ps, signoff-38 goal and own checks | 782.0 ps, signoff-39 own checks | 838.9 ps, signoff-40 own checks | 881.2 ps, signoff-41 own checks | 768.9 ps (held at 700 ps by the flow), signoff-42 own checks |
-| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-37 | 0.93% (5.9 mV), signoff-38 | 1.03% (6.5 mV), SRAMs at 4.45 mW, signoff-39 | 1.07% (6.7 mV), signoff-40 | 0.65% (4.1 mV), signoff-41 | 0.92% (5.8 mV), signoff-42 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-37 | clean, signoff-38 | clean, signoff-39 | clean, signoff-40 | clean, signoff-41 | clean, signoff-42 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-37 | unchanged (frozen outline), signoff-38 | A0's (frozen outline, ports, pins and pin order), signoff-39 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-40 | A0's (frozen outline, ports, pins and pin order), signoff-41 | A0's (frozen outline, ports, pins and pin order), signoff-42 |
-| starting utilization | 52% in A0; the derivative's and the low-power revision's own planned figures | 51.94% after scan swap and spares, floorplan check of the CI run on 8be5aff | unchanged | 52.18%, floorplan check of the CI run on 8be5aff | 64.94% against the planned 65.1%, floorplan check of the CI run on 8be5aff | 51.10% against the planned 51.1%, floorplan check of the CI run on 8be5aff | 54.34% against the planned 53.5%, floorplan check of the CI run on 341fa29 |
-| SLVT share | at most 28% of cells | 0.00% of 74,278, signoff-37 own checks | 0.00%, signoff-38 own checks | 0.00% of 76,653 (LVT 26.0%), signoff-39 own checks | 0.00% of 74,828 (LVT 17.2%), signoff-40 own checks | 0.00% of 76,535 (LVT 19.5%), signoff-41 own checks | 0.00% of 76,130 (LVT 19.1%), signoff-42 own checks |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um | 2.48% in 33 clusters; 25.5 um and 22.3 um worst, floorplan check of the CI run on 8be5aff | 2,611 spare cells left, signoff-38 own checks | 2.45% in 33 clusters; 25.4 um and 21.9 um worst, floorplan check of the CI run on 8be5aff | 2.51% in 21 clusters; 27.5 um and 24.3 um worst, floorplan check of the CI run on 8be5aff | 2.52% in 33 clusters; 25.3 um and 22.1 um worst, floorplan check of the CI run on 8be5aff | 2.75% in 33 clusters; 25.3 um and 21.5 um worst, floorplan check of the CI run on 341fa29 |
-| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 12 and 1 flop (FLOOR bit), signoff-38 goals |  |  |  |  |
-| A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-38; GDS layers from the wells to M1 equal A0's, signoff-38 own checks |  |  |  |  |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-37 | 98.7%, 97.7%, signoff-38 | 98.7%, 97.7%, signoff-39 | 98.7%, 97.7%, signoff-40 | 98.7%, 97.8%, signoff-41 | 98.7%, 97.6%, signoff-42 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20, signoff-37 (a draw, see below) | 29 of 30, 17 of 20, signoff-38 | 29 of 30, 16 of 20, signoff-39 | 29 of 30, 16 of 20, signoff-40 | 29 of 30, 16 of 20, signoff-41 | 30 of 30, 15 of 20, signoff-42 (five survivors argued in its bench notes) |
-| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.1 mW (estimate), signoff-37 | 94.1 mW (estimate), signoff-38 | 104.7 mW (estimate), signoff-39 | 94.3 mW (estimate), signoff-40 | 66.1 mW (estimate; goal met), signoff-41 | 94.3 mW (estimate), signoff-42 |
-| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.5 mW (estimate), signoff-37 | 15.5 mW (estimate), signoff-38 | 17.4 mW (estimate), signoff-39 | 15.7 mW (estimate), signoff-40 | 13.6 mW (estimate; goal met), signoff-41 | 15.7 mW (estimate), signoff-42 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-37 own checks | two proofs, RTL to synthesized to routed, signoff-38 own checks | one proof against the RTL, signoff-39 own checks | one proof against the RTL, signoff-40 own checks | one proof against its own RTL, signoff-41 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | one proof against its own RTL, signoff-42 own checks |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.82 ps (late clock to output, both rows), setup and hold within 0.04 ps, release 1.6 build | worst 0.83 ps, release 1.6 build | worst 0.93 ps, release 1.6 build | worst 1.15 ps (late clock to output, clocks at 160 ps), release 1.6 build | worst 0.93 ps (late clock to output at wgt_last, both rows), setup and hold within 0.02 ps, release 1.6 build | worst 0.94 ps (late clock to output at wgt_tag[13], both rows), setup and hold within 0.04 ps, release 1.6 build |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,369 synthesized, 74,872 placed (taps and fill not counted), signoff-43 | 62,308 synthesized from A1's RTL, the same 74,872 placed cells, signoff-44 | 62,574 synthesized, 76,252 placed, signoff-45 | A0's 62,369 synthesized, 73,268 placed, signoff-46 | 56,992 synthesized from its own RTL, 76,648 placed, signoff-47 | 64,928 synthesized from its own RTL, 78,317 placed, signoff-48 |
+| setup, every mode and corner | no negative slack | +54.5 ps (func, SS), signoff-43 | +54.5 ps (func, SS), signoff-44 | +56.3 ps (func, SS), signoff-45 | +59.8 ps (func, SS), signoff-46 | +48.6 ps (func, SS), signoff-47 | +67.1 ps (func, SS), signoff-48 |
+| hold, every mode and corner | no negative slack | +14.7 ps (FF), signoff-43 | +14.7 ps (FF), signoff-44 | +18.5 ps (FF), signoff-45 | +16.6 ps (FF), signoff-46 | +13.2 ps (FF), signoff-47 | +6.4 ps (FF), signoff-48 |
+| clock skew, port skew | the sign-off command's clock check | 43.5 ps, 31.9 ps, signoff-43 | 43.7 ps, 31.9 ps, signoff-44 | 23.3 ps, 8.6 ps, signoff-45 | 19.1 ps, 8.8 ps, signoff-46 | 48.4 ps, 37.9 ps, signoff-47 | 43.7 ps, 33.0 ps, signoff-48 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivatives; no negative slack in A1 (A1's goal) | 780.6 ps, signoff-43 own checks | 328.8 ps, signoff-44 goal and own checks | 754.1 ps (held at 700 ps by the flow), signoff-45 own checks | 783.2 ps, signoff-46 own checks | 788.7 ps, signoff-47 own checks | 852.6 ps (held at 700 ps by the flow), the flow's routed timing of repair-01/parity |
+| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-43 | 0.93% (5.9 mV), signoff-44 | 1.04% (6.5 mV), SRAMs at 4.45 mW, signoff-45 | 0.87% (5.5 mV), signoff-46 | 0.62% (3.9 mV), signoff-47 | 0.92% (5.8 mV), signoff-48 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-43 | clean, signoff-44 | clean, signoff-45 | clean, signoff-46 | clean, signoff-47 | clean, signoff-48 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the compact derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-43 | unchanged (frozen outline), signoff-44 | A0's (frozen outline, ports, pins and pin order), signoff-45 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-46 | A0's (frozen outline, ports, pins and pin order), signoff-47 | A0's (frozen outline, ports, pins and pin order), signoff-48 |
+| starting utilization | 52% in A0; the derivatives' and the low-power revision's own planned figures | 51.97% after scan swap and spares, floorplan check of the CI run on a43f250 | unchanged | 52.17%, floorplan check of the CI run on a43f250 | 65.16% against the planned 65.1%, floorplan check of the CI run on a43f250 | 50.80% against the planned 51.1%, floorplan check of the CI run on a43f250 | 54.66% against the planned 54.1%, floorplan check of the CI run on a43f250 |
+| SLVT share | at most 28% of cells | 0.00% of 74,872 (LVT 17.3%), signoff-43 own checks | 0.00%, signoff-44 own checks | 0.00% of 76,252 (LVT 28.5%), signoff-45 own checks | 0.00% of 73,268 (LVT 20.3%), signoff-46 own checks | 0.00% of 76,648 (LVT 15.4%), signoff-47 own checks | 0 SLVT cells of 78,317 (LVT 19.6%), the routed picture's count of the same layout |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um; the pivot cluster at least 10 MAJ and 10 AO22 | 2.45% in 33 clusters; 25.3 um and 21.8 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2,610 spare cells left, signoff-44 own checks | 2.46% in 33 clusters; 25.5 um and 22.0 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.51% in 21 clusters; 27.6 um and 24.4 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.55% in 33 clusters; 25.1 um and 22.0 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.72% in 33 clusters; 25.6 um and 21.6 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 |
+| spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 13 and 1 flop (FLOOR bit), signoff-44 goals |  |  |  |  |
+| A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-44; GDS layers from the wells to M1 equal A0's, signoff-44 own checks |  |  |  |  |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-43 | 98.7%, 97.7%, signoff-44 | 98.7%, 97.7%, signoff-45 | 98.7%, 97.7%, signoff-46 | 98.7%, 97.8%, signoff-47 | 98.7%, 97.6%, signoff-48 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 15 of 20, signoff-43 (a draw, see below) | 29 of 30, 16 of 20, signoff-44 | 29 of 30, 15 of 20, signoff-45 | 29 of 30, 15 of 20, signoff-46 | 29 of 30, 15 of 20, signoff-47 | 30 of 30, 15 of 20, signoff-48 |
+| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.0 mW (estimate), signoff-43 | 94.0 mW (estimate), signoff-44 | 104.7 mW (estimate), signoff-45 | 93.9 mW (estimate), signoff-46 | 66.2 mW (estimate; goal met), signoff-47 | 94.5 mW (estimate), signoff-48 |
+| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.4 mW (estimate), signoff-43 | 15.4 mW (estimate), signoff-44 | 17.4 mW (estimate), signoff-45 | 15.3 mW (estimate), signoff-46 | 13.7 mW (estimate; goal met), signoff-47 | 15.9 mW (estimate), signoff-48 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-43 own checks | two proofs, RTL to synthesized to routed, signoff-44 own checks | one proof against the RTL, signoff-45 own checks | one proof against the RTL, signoff-46 own checks | one proof against its own RTL, signoff-47 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | not run in the release 1.7 build (own checks, which follow a passing sign-off) |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.75 ps (late clock to output, both rows), setup and hold within 0.02 ps, release 1.7 build; 24 of 24 cases at 0, 10, 80 and 320 ps as well (model-02) | worst 0.75 ps (late clock to output, both rows), setup and hold within 0.02 ps, release 1.7 build | worst 0.81 ps (early clock to output at scan_out[12], both rows), setup and hold within 0.03 ps, release 1.7 build | worst 0.87 ps (late clock to output at wgt_tag[0], both rows), setup and hold within 0.03 ps, release 1.7 build | worst 0.97 ps (late clock to output at wgt_tag[6], both rows), setup and hold within 0.09 ps, release 1.7 build | worst 0.91 ps (rst_n to wgt_valid, the model faster; late clock to output 0.89 ps), setup and hold within 0.03 ps, release 1.7 build |
 
 Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
 [bfwc_compact](doc/routed_vt_compact.png), [bfwc_lp](doc/routed_vt_lp.png) and
-[bfwc_parity](doc/routed_vt_parity.png) (RVT cyan, LVT yellow, no SLVT cell in any; the parity
-derivative's is its release layout, parity-03, also by unit in [doc/placed_parity.png](doc/placed_parity.png)). The derivative's and the low-power revision's placed layouts by
-unit are [doc/placed_compact.png](doc/placed_compact.png) and [doc/placed_lp.png](doc/placed_lp.png),
-with the legend of A0's above; the revision's pictures are of its release layout (routed DEF
-94dbae3c9d315c38…, the layout of lp-11).
+[bfwc_parity](doc/routed_vt_parity.png) (RVT cyan, LVT yellow, no SLVT cell in any). A0's routed
+layout is [doc/routed.png](doc/routed.png), and the compact derivative's, the low-power
+revision's and the parity derivative's placed layouts by unit are
+[doc/placed_compact.png](doc/placed_compact.png), [doc/placed_lp.png](doc/placed_lp.png) and
+[doc/placed_parity.png](doc/placed_parity.png), with the legend of A0's above. Every picture is
+of the release 1.7 layouts (run repair-01).
 
 Some of these figures rest on samples or estimates:
 
@@ -140,32 +157,48 @@ Some of these figures rest on samples or estimates:
   more than 36 windows (36 of them or a fifth, whichever is more): 63 of 315 for A0, A1, the
   grade, the low-power revision and the parity derivative, 52 of 256 for the compact
   derivative, also at the release bars.
-- The RTL check proved all but 965 of A0's 35,025 compare points (962 of A1's 35,027, 967 of
-  the grade's 35,026, 962 of the compact derivative's 35,008 and 992 of the parity
-  derivative's 35,423), and all but 939 of the low-power
-  revision's 11,491 registers' next states. Those rest on 64 random runs of
-  20,000 cycles, which found no difference. They are registers of arithmetic datapaths, most of
-  them at a multiplier's inputs or outputs (signoff-01 record).
-- The mutant figures are a draw of the sign-off command at its default seed: 30 mutants over
-  all modules and 20 in control logic. A mutant that no run catches counts as caught where the
+- The RTL check proved all but 963 of A0's 35,027 compare points (965 of A1's 35,029, 972 of the
+  grade's 35,025, 962 of the compact derivative's 35,010, 947 of the low-power revision's 35,036
+  and 975 of the parity derivative's 35,429). Those rest on 64 random runs of 20,000 cycles,
+  which found no difference. They are registers of arithmetic datapaths, most of them at a
+  multiplier's inputs or outputs (signoff-01 record).
+- The mutant figures are a draw of the sign-off command at its default seed: 30 mutants over all
+  modules and 20 in control logic. A mutant that no run catches counts as caught where the
   command's bounded proof shows that it changes nothing, and that proof is limited in processor
-  time, so the count can differ by one or two between machines and runs. Mutant 20, for one,
-  was proved equivalent in the release 1.0, 1.2, 1.3, 1.4, 1.5 and 1.6 builds and ended undecided, as a
-  survivor, in the release 1.1 build (A0 28 of 30, against 29); [tb/README.rst](tb/README.rst)
-  argues each survivor.
+  time, so the count can differ by one or two between machines and runs.
+  [tb/README.rst](tb/README.rst) argues survivors 20, 23, 31, 97, 99, 108 and 110. Survivor 111
+  (`store_lane[0]` inverted in the default of `nxt_store_lane`) survives in this release's draw
+  on A0's RTL, in A0, A1, the grade, the compact derivative and the low-power revision, where
+  release 1.6's A0 caught 16 of 20 control mutants without it. Its argument of equivalence at
+  the ports, with a probe, was run only on the parity derivative's copy of the same code (that
+  derivative's bench notes); on A0's RTL it was not run, and A0's bench notes are a locked file
+  that does not list it, so it stands here as an open weakness. A0 catches 15 of its 20 control
+  mutants (the limit is 14).
 - SRAM timing and power rest on the typical-only SRAM view and are estimates, and so are the
   power and IR drop figures above. The drop assumes supply at every M7 strap
   ([doc/integration.rst](doc/integration.rst)).
 
-Nothing stands in signoff/pending. Open and not analysed: the late clock-to-output differences
-of the timing models, and the rows of their clock axis other than 40 and 160 ps in every
-configuration but A0, whose rows at 0, 10, 80 and 320 ps passed too (model-01). The low-power
-revision's hold buffers were counted by class (runs/lp_02_closure.rst, section Hold buffers by
-class), and the two changes that would save about 0.09 mW were not made. The parity
-derivative's layout has 15% more wire than A0's; a placement trial with less wire had a thinner
-hold margin and was not adopted (parity-04). Its bench leaves two failing reads in one cycle, a
-clear of STATUS.PARITY in the very cycle of a failing read and PARITY_COUNT's wrap untested, as
-its notes say.
+Nothing stands in signoff/pending. Open:
+
+- The parity derivative is not signed off on its release 1.7 layout (electrical: rst_n meets
+  logic with no port buffer), and its own checks did not run in the release build. Its release
+  1.6 layout, signed off, carries the column 31 fault.
+
+Open, and not analysed:
+
+- The parity derivative's thinnest margin is hold at FF, 6.4 ps by the sign-off (7.0 ps
+  by the flow's timer), at an SRAM write data pin (wd_in[33] of bank 10), against 15.8 ps on
+  release 1.6's layout. It passes every corner; the cause was not analysed.
+- The parity derivative's layout has 12% more wire than A0's (488,920 against 436,385 um).
+- The late clock-to-output differences of the timing models, and the rows of their clock axis
+  other than 40 and 160 ps in every configuration but A0, whose rows at 0, 10, 80 and 320 ps
+  passed too (model-02).
+- The low-power revision's hold buffers were counted by class (runs/lp_02_closure.rst,
+  section Hold buffers by class) on release 1.6's layout, and the two changes that would save
+  about 0.09 mW were not made.
+- The parity derivative's bench leaves two failing reads in one cycle, a clear of
+  STATUS.PARITY in the very cycle of a failing read and PARITY_COUNT's wrap untested, as its
+  notes say.
 
 ## Test command
 
@@ -189,10 +222,11 @@ own, it runs the lock, design and testbench checks (`signoff run signoff/bfwc_lp
 lock,design,bench`, and the same with signoff/bfwc_parity.toml), synthesis, the floorplan and
 placement with the CI floorplan check, equivalence of the placed netlist with its RTL, and
 `signoff run --early` on its placed DEF. `.ci/run` installs what these use and calls it. On a
-clean clone of commit 341fa29 with an empty HOME, run beside the release 1.6 build, it took
-15 min 32 s and printed `ci: 20 passed, 0 failed`; after A0's placement (69 s) the lanes took
-577, 709, 702 and 863 s, the last one mostly the parity derivative's testbench check (580 s). A clean clone of the release commit, run alone with an empty HOME, took 10 min 24 s and
-printed the same line.
+clean clone of commit a43f250 with an empty HOME, run at the lowest priority beside the release
+1.7 sign-offs, it took 37 min 42 s and printed `ci: 20 passed, 0 failed`; after A0's placement
+(150 s) the lanes took 1,267, 1,685, 1,634 and 2,102 s, the last one mostly the parity
+derivative's testbench check (1,379 s). Its floorplan checks gave the starting utilizations and
+spare figures of the table above.
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
