@@ -27,3 +27,4 @@ export PLACE_SEED_DEF = $(dir $(PIN_SOURCE_DEF))3_3_place_gp.def
 # and the pivot input stage ended at 683 ps at SS in the first such run, so the flow holds the
 # stage at the specification's 700 ps from the clock tree on, as for the 1 GHz grade.
 export PIVOT_STAGE_RESERVE_PS = 700
+export KEEP_PORT_BUFFERS = 1

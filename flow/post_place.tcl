@@ -3,7 +3,39 @@
 # constraints, so that the placed design meets timing before the clock tree.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+# Where KEEP_PORT_BUFFERS is 1, each input port's net and the buffer that it drives are held, so
+# that the repair cannot take the port buffer out and leave the port on logic.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) == 1} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { continue }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    incr held
+  }
+  utl::info FLW 963 "port buffers held on $held input nets"
+}
 repair_timing -setup -skip_last_gasp
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) == 1} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { continue }
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
