@@ -11,13 +11,12 @@ A0's outline with A0's pins. The parity derivative bfwc_parity is A0 with parity
 word and the discard of a subband that read a failing word, laid out in A0's outline with A0's
 pins. All six come from one build of this repository. This note says what is handed over, how
 it is built, which spares A1 used and which are left, and the margin that each corner keeps.
-The figures are those of the release 1.7 build (run records signoff-43 to signoff-48,
+The figures are those of the release 1.7 build (run records signoff-43 to signoff-49,
 runs/signoff_43_release_1_7.rst), unless a line names another run. Every layout is new in that
 release, because the repair of the column 31 discard changed A0's RTL (run record repair-01).
-A0, A1, the grade, the compact derivative and the low-power revision are signed off on those
-layouts. The parity derivative is not: its sign-off (signoff-48) failed its electrical check,
-because rst_n meets logic with no port buffer on its new layout, so its views are not for
-release until a mended layout passes.
+The parity derivative's layout was made again from placement with its input port buffers held
+through the post-placement setup repair (run repair-02), and its figures are those of its
+sign-off on that layout (signoff-49). All six are signed off.
 
 Views
 -----
@@ -341,10 +340,8 @@ The parity derivative bfwc_parity is A0 with a parity bit on each half of every 
 failing word, laid out in A0's outline with A0's pins, pin order and supply straps, and with its
 units where A0 has them. `make handoff-parity` writes the same views as for A0 into
 build/parity/handoff/parity/, with the GDS's SRAM boxes and the model's SRAM paths those of
-fakeram7_256x34. Its figures come from its sign-off in the release 1.7 build (signoff-48), which
-failed one check, electrical: on this layout rst_n meets logic with no port buffer, so the
-derivative is not signed off on it. Its own checks did not run in that build; the pivot input
-stage is the flow's routed figure.
+fakeram7_256x34. Its figures come from its sign-off in the release 1.7 build (signoff-49) and its
+own checks there, on the layout of run repair-02.
 
 .. list-table::
    :header-rows: 1
@@ -355,15 +352,15 @@ stage is the flow's routed figure.
      - A0
      - Bound
    * - setup, func, SS / TT / FF
-     - 67.1 / 302.1 / 379.9 ps
+     - 52.0 / 280.1 / 363.4 ps
      - 54.5 / 269.7 / 355.1 ps
      - 0
    * - hold, func, FF / TT / SS
-     - 6.4 / 25.7 / 40.5 ps
+     - 10.1 / 17.6 / 23.4 ps
      - 14.7 / 23.0 / 32.1 ps
      - 0
    * - setup into the pivot input stage, SS
-     - 852.6 ps (held by the flow)
+     - 860.8 ps (held by the flow)
      - 780.6 ps
      - 700 ps
    * - static IR drop, worst rail, SS
@@ -371,15 +368,15 @@ stage is the flow's routed figure.
      - 0.93% (5.9 mV)
      - 3%
    * - power on the workload, SS (SRAMs)
-     - 94.5 mW (78.6 mW)
+     - 94.3 mW (78.6 mW)
      - 94.0 mW (78.6 mW)
      -
    * - leakage, SS
-     - 1.81 mW
+     - 1.78 mW
      - 1.77 mW
      -
    * - LVT and SLVT share of placed cells
-     - 19.6% and 0.0%
+     - 16.8% and 0.0%
      - 17.3% and 0.0%
      - SLVT at most 28%
    * - spares, all unused
@@ -387,7 +384,7 @@ stage is the flow's routed figure.
      - 2.45% of cell area, 33 clusters
      - 2 to 3%
    * - wire length
-     - 488,915 um
+     - 487,265 um
      - 436,385 um
      -
    * - router violations, overflow
@@ -395,8 +392,7 @@ stage is the flow's routed figure.
      - 0, 0
      - 0
 
-The derivative's thinnest margin is hold at FF (6.4 ps), at an SRAM write data pin
-(u_xbar.u_bank[10].u_mem/wd_in[33], 7.0 ps by the flow's routed timing). Its spares follow A0's
+The derivative's thinnest margin is hold at FF (10.1 ps, a scan shift path from scan_in[4] into lane 0's register file, 6.8 ps by the flow's routed timing). Its spares follow A0's
 rule with A0's 33 clusters, gates within 25.6 um and two flops within 21.6 um of every cell. `make handoff-compare` finds its LEF abstract and pin order equal to A0's. At the
 chip level it differs from A0 in the weight stream's final-beat rule and the new registers,
 which the integration notes give, and in its SRAM views.
@@ -514,9 +510,9 @@ timing-model-check` for the compact derivative, `make handoff-lp` and `make GRAD
 timing-model-check` for the low-power revision, and `make handoff-parity` and `make
 GRADE=parity timing-model-check` for the parity derivative. Every case passes in both rows, in
 each of the six. Setup and hold agree within 0.09 ps everywhere. The largest differences are
-the late clock-to-output figures (up to -0.97 ps, pessimistic, in the low-power revision) and,
-in the parity derivative, the path from rst_n to wgt_valid, which its model gives 0.91 ps
-faster than the block timed flat.
+the clock-to-output figures, all pessimistic: in the parity derivative up to -1.41 ps late (at
+scan_out[12], clocks at 160 ps) and -1.37 ps early, and elsewhere up to -0.97 ps (late, in the
+low-power revision).
 scripts/model_check_table.py wrote them from the check's comparison files.
 
 A0:
@@ -664,19 +660,19 @@ The parity derivative:
 ======  ==========================  =======  =======  =======  ========  ========  ========
 Clocks  Figure                      func SS  func TT  func FF  shift SS  shift TT  shift FF
 ======  ==========================  =======  =======  =======  ========  ========  ========
-40 ps   setup, rst_n and reg_rst_n  -0.01    +0.00    +0.00    +0.00     -0.01     +0.00
-40 ps   setup, other inputs         +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-40 ps   hold                        +0.01    +0.01    +0.01    +0.01     +0.01     +0.01
-40 ps   clock to output, late       -0.89    -0.60    -0.55    -0.89     -0.60     -0.55
-40 ps   clock to output, early      -0.62    -0.34    -0.19    -0.62     -0.34     -0.19
-40 ps   input to output, late       +0.76    +0.84    +0.91    +0.76     +0.84     +0.91
+40 ps   setup, rst_n and reg_rst_n  -0.00    +0.00    +0.00    +0.00     -0.01     +0.00
+40 ps   setup, other inputs         -0.01    +0.01    +0.01    -0.01     +0.01     +0.01
+40 ps   hold                        +0.01    -0.01    -0.01    +0.01     -0.01     -0.01
+40 ps   clock to output, late       -0.61    -0.67    -0.37    -0.62     -0.67     -0.37
+40 ps   clock to output, early      -1.37    -0.54    -0.27    -1.37     -0.54     -0.27
+40 ps   input to output, late       -0.21    -0.17    -0.09    -0.21     -0.17     -0.09
 
-160 ps  setup, rst_n and reg_rst_n  -0.01    -0.01    -0.01    -0.03     -0.01     -0.01
-160 ps  setup, other inputs         -0.01    +0.01    -0.01    -0.01     +0.01     -0.01
-160 ps  hold                        +0.01    -0.01    +0.01    +0.01     -0.01     +0.01
-160 ps  clock to output, late       -0.87    -0.60    -0.54    -0.87     -0.60     -0.54
-160 ps  clock to output, early      -0.62    -0.34    -0.19    -0.62     -0.34     -0.19
-160 ps  input to output, late       +0.76    +0.83    +0.91    +0.76     +0.83     +0.91
+160 ps  setup, rst_n and reg_rst_n  -0.01    -0.04    -0.01    -0.03     -0.05     -0.01
+160 ps  setup, other inputs         -0.01    -0.01    -0.01    -0.01     -0.01     -0.01
+160 ps  hold                        +0.01    +0.01    -0.01    +0.01     +0.01     -0.01
+160 ps  clock to output, late       -1.41    -0.66    -0.37    -1.41     -0.66     -0.37
+160 ps  clock to output, early      -0.77    -0.54    -0.27    -0.77     -0.54     -0.27
+160 ps  input to output, late       -0.21    -0.16    -0.09    -0.21     -0.16     -0.09
 ======  ==========================  =======  =======  =======  ========  ========  ========
 
 Setup and hold stay within 0.04 ps in every table, at 160 ps as at 40 ps, so the corrections
@@ -805,7 +801,7 @@ What was not checked
   command's sample for a die of this size, also at the release bars.
 - In the sign-off command's rtl check, 963 of A0's 35,027 compare points (965 of A1's 35,029,
   972 of the grade's 35,025, 962 of the compact derivative's 35,010, 947 of the low-power
-  revision's 35,036 and 975 of the parity derivative's 35,429) rest on 64 random runs of
+  revision's 35,036 and 985 of the parity derivative's 35,429) rest on 64 random runs of
   20,000 cycles, not on a proof. They are registers of the multipliers and adders of the lanes, the
   output scale, the CSI unit, the pivot's Newton step and the sequencer's address arithmetic.
   Every routed netlist is proved equal to its RTL in full by other means: A0's, the grade's,

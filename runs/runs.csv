@@ -106,3 +106,6 @@ signoff-45,release 1.7 build sign-off of the 1 GHz grade at the release bars (co
 signoff-46,release 1.7 build sign-off of the compact derivative at the release bars (commit a43f250; layout repair-01/compact),0.060,0.000,0.017,0,0,15025,signoff_43_release_1_7.rst
 signoff-47,release 1.7 build sign-off of the low-power revision at the release bars (commit a43f250; layout repair-01/lp),0.049,0.000,0.013,0,0,15302,signoff_43_release_1_7.rst
 signoff-48,release 1.7 build sign-off of the parity derivative at the release bars (commit a43f250; layout repair-01/parity): SIGNOFF FAIL on electrical (rst_n meets logic with no port buffer),0.067,0.000,0.006,0,0,15903,signoff_43_release_1_7.rst
+repair-02/parity,the parity derivative laid out again from placement with each input port's net and loads held through the post-placement setup repair (commit 20fd9a8); routed DEF 28650dae72bc3fe8; pivot input stage 860.8 ps held at 700 ps by the flow,0.043,0.000,0.007,0,0,15903,signoff_43_release_1_7.rst
+signoff-49,release 1.7 sign-off of the parity derivative at the release bars on repair-02/parity (commit 20fd9a8),0.052,0.000,0.010,0,0,15903,signoff_43_release_1_7.rst
+record-03,--record --only size placement routing slack power sdc constrained exceptions on repair-02/parity: the parity derivative's main figures renewed in runs/signoff.csv beside its release sign-off,,,,,,,signoff_43_release_1_7.rst

@@ -100,17 +100,17 @@ bfwc_parity,bench_parity_missed,0
 bfwc_parity,bench_precoder_cycles,17091
 bfwc_parity,bench_steady_end_ns,118250
 bfwc_parity,bench_steady_start_ns,61286
-bfwc_parity,cell_area_um2,11300.4
+bfwc_parity,cell_area_um2,11193.7
 bfwc_parity,core_area_um2,28028.6
 bfwc_parity,die_area_um2,28955.6
 bfwc_parity,excepted_endpoints,3572
 bfwc_parity,exceptions,11
-bfwc_parity,hold_slack_ns,0.006371
+bfwc_parity,hold_slack_ns,0.01014
 bfwc_parity,lane_cycles_per_precoder,51273
 bfwc_parity,max_delays_ns,11.111
 bfwc_parity,period_ns,1.111
-bfwc_parity,power_mw,94.5353
-bfwc_parity,setup_slack_ns,0.067121
+bfwc_parity,power_mw,94.2582
+bfwc_parity,setup_slack_ns,0.052005
 bfwc_parity,synth_cells,64928
 bfwc_parity,timed_endpoints,47768
-bfwc_parity,wire_length_um,488915
+bfwc_parity,wire_length_um,487265

@@ -91,9 +91,35 @@ port's net and its loads (dont_touch) in the derivative's flow:
 - held from the post-placement setup repair to the end of the flow: rst_n drove one buffer
   after routing, but the flow's routed hold at FF fell to -15.1 ps (scan_in[0] to
   u_out.next_data[29]), since hold repair could no longer buffer the port nets;
-- held through the post-placement setup repair only: not finished when this record was written.
+- held through the post-placement setup repair only (commit 20fd9a8): rst_n drives one buffer
+  (load_slew18642) after routing, and the flow's routed figures are setup +43.0 ps at SS, hold
+  +6.8 ps at FF and 860.8 ps into the pivot input stage. That is run repair-02, below.
 
-Neither trial was signed off. The derivative stays unsigned in release 1.7.
+The parity derivative again (repair-02, signoff-49)
+--------------------------------------------------
+
+The second mend was committed (20fd9a8) and the clone brought forward to it. `make GRADE=parity
+gds` redid the derivative's layout from placement (routed DEF 28650dae72bc3fe8…); A0's placement
+was redone as well, since the script changed, and gave A0's placed DEF again, so A0's later
+stages were not redone (routed DEF fa4464f1f5aa56bf…). `make GRADE=parity layout-check` passed
+every rule (54.66% against the planned 54.1%, spares 2.72% in 33 clusters, the pivot cluster at
+10 MAJ and 10 AO22). `signoff run signoff/bfwc_parity.toml --record --only
+size,placement,routing,slack,power,sdc,constrained,exceptions` renewed the derivative's main rows
+of runs/signoff.csv on this layout (its own folder), beside `make signoff-parity
+SIGNOFF_ARGS=--release`, whose record check came after those rows were written::
+
+    PASS  electrical   13 of 13 items passed, 1082 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bfwc_parity: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup 52.0 / 280.1 / 363.4 ps (func, SS / TT / FF), hold 10.1 /
+17.6 / 23.4 ps (FF / TT / SS), IR drop 0.92% (5.8 mV), power 94.3 mW (15.6 mW in the cells and
+clock tree), 64,928 cells synthesized and 77,412 placed, 487,265 um of wire, coverage
+98.7% and 97.6%, 97 injected and 0 missed, pivot input stage
+860.8 ps (own checks). `make handoff-parity` and `make GRADE=parity timing-model-check` on
+this layout: 12 of 12 cases passed, worst -1.41 ps (late clock to output at scan_out[12],
+clocks at 160 ps); its table in doc/handoff.rst is of this layout. scripts/lef_pin_compare.py
+found its LEF abstract and pin order equal to A0's (337 pins and 335 rows).
 
 Every sign-off compared its figures with runs/signoff.csv (record) and ran at the release bars,
 where nothing may be open. Beside them, `make handoff` and `make timing-model-check` (or their
@@ -237,10 +263,14 @@ Hand-off and model checks
      - 163 s
      - 423 s, 12 of 12 cases
      - -0.97 ps, late clock to output, wgt_tag[6]
-   * - bfwc_parity
+   * - bfwc_parity (repair-01)
      - 165 s
      - 506 s, 12 of 12 cases
      - +0.91 ps, rst_n to wgt_valid (the model is faster)
+   * - bfwc_parity (repair-02)
+     - 300 s
+     - 513 s, 12 of 12 cases
+     - -1.41 ps, late clock to output at 160 ps, scan_out[12]
 
 The tables that scripts/model_check_table.py writes from the comparison files are those of
 doc/handoff.rst, section Timing model check. `make handoff-compare` gave::

@@ -40,13 +40,11 @@ repair-01), with the CI floorplan check holding the pivot cluster to the specifi
 and 10 AO22. No ECO or metal change of an earlier layout was needed on the new ones; A1's
 change script (flow/a1_eco_map.py) maps A1 onto the new A0 layout as part of `make a1`.
 
-**Five of the six configurations are signed off on the new layouts; the parity derivative is
-not.** Its sign-off at the release bars failed one check, electrical, because on its new layout
-the setup repair after placement took out rst_n's input buffer, so the port meets logic (two
-reset synchronizer flops, a repeater and an inverter) with no buffer between. Its release 1.6
-layout was signed off but carries the column 31 fault. The mend, holding the input ports'
-buffers through that repair in the derivative's flow, is the next step; it was not made in this
-release.
+**All six configurations are signed off on the new layouts.** The parity derivative's first
+sign-off on its new layout (signoff-48) failed its electrical check, since the setup repair after
+placement had taken out rst_n's input buffer; its flow now holds the input ports' buffers through
+that repair (KEEP_PORT_BUFFERS in flow/config_parity.mk, commit 20fd9a8), and its layout made
+again from placement with it (run repair-02) is signed off (signoff-49).
 
 Release 1.7 was built from a clean clone of commit ecaa3b5: the six layouts at THREADS=4, then
 `make signoff SIGNOFF_ARGS=--release` for every configuration, one sign-off at a time, and beside
@@ -54,10 +52,13 @@ it `make handoff` and `make timing-model-check` for each configuration and `make
 handoff-compare`. Every figure below comes from that build unless it names another run
 ([runs/signoff_43_release_1_7.rst](runs/signoff_43_release_1_7.rst); runs signoff-43 for A0,
 signoff-44 for A1, signoff-45 for the grade, signoff-46 for the compact derivative, signoff-47
-for the low-power revision and signoff-48 for the parity derivative). A1's record rows were
-renewed on the way (run record-02, commit a43f250). The routed DEFs equal those of run repair-01
+for the low-power revision and signoff-49 for the parity derivative, at commit 20fd9a8). A1's
+record rows were
+renewed on the way (run record-02, commit a43f250), and the parity derivative's main rows on its
+new layout (run record-03). The routed DEFs equal those of run repair-01
 byte for byte (SHA-256 fa4464f1f5aa56bf…, cd8ac5e1e1240196…, 11de7ab17ff54340…,
-afba9fb218bb84fd…, e35bc0cf6e1789b0… and 11ff6ee1037c1135…).
+afba9fb218bb84fd… and e35bc0cf6e1789b0…), and the parity derivative's equals run repair-02's
+(28650dae72bc3fe8…).
 
 - **A0 is signed off**: `signoff run signoff/bfwc.toml --release` gave SIGNOFF PASS, and the
   project's own checks (`make own-checks`) passed.
@@ -100,15 +101,16 @@ afba9fb218bb84fd…, e35bc0cf6e1789b0… and 11ff6ee1037c1135…).
   the boxes (`make equivalence-lp-a0`). Its [frozen] table holds its ports, pin shapes, pin
   order and outline to A0's routed layout, and the hand-off comparison finds its LEF abstract
   and pin order equal to A0's.
-- **The parity derivative bfwc_parity is not signed off**: `signoff run signoff/bfwc_parity.toml
-  --release` gave `SIGNOFF FAIL bfwc_parity (not signed off): 29 passed; failed: electrical`,
-  with `port_buffers: 1 ports meet logic with no buffer or pad between: rst_n`. Every other check
-  passed, its goals among them: 97 injected words read and flagged (at least 34) and 0 missed,
-  A0's 17,091 cycles a precoder on the workload (51,273 lane cycles, at most 65,536) and A0's die
-  area. Its own checks did not run in this build, since they follow a passing sign-off. Its
-  global placement goes on from A0's, so that its units stand where A0 has them
-  ([runs/parity_03_placement.rst](runs/parity_03_placement.rst)); its layout has 12% more wire
-  than A0's. Its weight stream's final-beat rule is a requirement on the receiving block
+- **The parity derivative bfwc_parity is signed off**: `signoff run signoff/bfwc_parity.toml
+  --release` gave SIGNOFF PASS, with its goals: 97 injected words read and flagged (at least
+  34) and 0 missed, A0's 17,091 cycles a precoder on the workload (51,273 lane cycles, at most
+  65,536) and A0's die area. Its own checks (`make GRADE=parity own-checks`) passed, the pivot
+  input stage at 860.8 ps, which the flow holds at 700 ps from the clock tree on. Its
+  [frozen] table holds its ports, pin shapes, pin order and outline to A0's routed layout, and
+  the hand-off comparison finds its LEF abstract and pin order equal to A0's. Its global
+  placement goes on from A0's, so that its units stand where A0 has them
+  ([runs/parity_03_placement.rst](runs/parity_03_placement.rst)); its layout has 12% more
+  wire than A0's. Its weight stream's final-beat rule is a requirement on the receiving block
   ([doc/integration.rst](doc/integration.rst)).
 - The RTL is frozen at commit a7a5e30. A1's RTL is that RTL with the patches of eco/, the
   low-power revision's is that RTL with the patch of lp/, the parity derivative's is that RTL
@@ -117,30 +119,30 @@ afba9fb218bb84fd…, e35bc0cf6e1789b0… and 11ff6ee1037c1135…).
 
 | target (specification) | limit | A0 | A1 | bfwc_1g | bfwc_compact | bfwc_lp | bfwc_parity |
 |---|---|---|---|---|---|---|---|
-| sign-off at the release bars | SIGNOFF PASS | SIGNOFF PASS, own checks passed, signoff-43 | SIGNOFF PASS, own checks passed, signoff-44 | SIGNOFF PASS, own checks passed, signoff-45 | SIGNOFF PASS, own checks passed, signoff-46 | SIGNOFF PASS, own checks passed, signoff-47 | SIGNOFF FAIL: electrical (rst_n reaches logic with no port buffer), 29 other checks passed; own checks not run, signoff-48 |
-| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-43 | 1.111 ns, signoff-44 | 1.000 ns, signoff-45 | 1.111 ns, signoff-46 | 1.111 ns, signoff-47 | 1.111 ns, signoff-48 |
-| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-43 | 51,273, signoff-44 | 51,273, signoff-45 | 51,273, signoff-46 | 51,273, signoff-47 | 51,273, signoff-48 |
+| sign-off at the release bars | SIGNOFF PASS | SIGNOFF PASS, own checks passed, signoff-43 | SIGNOFF PASS, own checks passed, signoff-44 | SIGNOFF PASS, own checks passed, signoff-45 | SIGNOFF PASS, own checks passed, signoff-46 | SIGNOFF PASS, own checks passed, signoff-47 | SIGNOFF PASS, own checks passed, signoff-49 |
+| clk period (func) | 1.111 ns; 1.000 ns in the grade | 1.111 ns, signoff-43 | 1.111 ns, signoff-44 | 1.000 ns, signoff-45 | 1.111 ns, signoff-46 | 1.111 ns, signoff-47 | 1.111 ns, signoff-49 |
+| lane cycles per 16-layer precoder | at most 65,536 | 51,273 (17,091 cycles x 3 lanes), signoff-43 | 51,273, signoff-44 | 51,273, signoff-45 | 51,273, signoff-46 | 51,273, signoff-47 | 51,273, signoff-49 |
 | precoder time (cycles x clk period) | at most 18,204 ns in the grade |  |  | 17,091 ns, signoff-45 |  |  |  |
 | lanes | 3 to 5 | 3 (synth-01 and synth-02 compared 3 and 4) | 3 | 3 | 3 | 3 | 3 |
-| cells | about 50,000, an estimate since corrected to the measured size | 62,369 synthesized, 74,872 placed (taps and fill not counted), signoff-43 | 62,308 synthesized from A1's RTL, the same 74,872 placed cells, signoff-44 | 62,574 synthesized, 76,252 placed, signoff-45 | A0's 62,369 synthesized, 73,268 placed, signoff-46 | 56,992 synthesized from its own RTL, 76,648 placed, signoff-47 | 64,928 synthesized from its own RTL, 78,317 placed, signoff-48 |
-| setup, every mode and corner | no negative slack | +54.5 ps (func, SS), signoff-43 | +54.5 ps (func, SS), signoff-44 | +56.3 ps (func, SS), signoff-45 | +59.8 ps (func, SS), signoff-46 | +48.6 ps (func, SS), signoff-47 | +67.1 ps (func, SS), signoff-48 |
-| hold, every mode and corner | no negative slack | +14.7 ps (FF), signoff-43 | +14.7 ps (FF), signoff-44 | +18.5 ps (FF), signoff-45 | +16.6 ps (FF), signoff-46 | +13.2 ps (FF), signoff-47 | +6.4 ps (FF), signoff-48 |
-| clock skew, port skew | the sign-off command's clock check | 43.5 ps, 31.9 ps, signoff-43 | 43.7 ps, 31.9 ps, signoff-44 | 23.3 ps, 8.6 ps, signoff-45 | 19.1 ps, 8.8 ps, signoff-46 | 48.4 ps, 37.9 ps, signoff-47 | 43.7 ps, 33.0 ps, signoff-48 |
-| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivatives; no negative slack in A1 (A1's goal) | 780.6 ps, signoff-43 own checks | 328.8 ps, signoff-44 goal and own checks | 754.1 ps (held at 700 ps by the flow), signoff-45 own checks | 783.2 ps, signoff-46 own checks | 788.7 ps, signoff-47 own checks | 852.6 ps (held at 700 ps by the flow), the flow's routed timing of repair-01/parity |
-| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-43 | 0.93% (5.9 mV), signoff-44 | 1.04% (6.5 mV), SRAMs at 4.45 mW, signoff-45 | 0.87% (5.5 mV), signoff-46 | 0.62% (3.9 mV), signoff-47 | 0.92% (5.8 mV), signoff-48 |
-| DRC and LVS | no error beyond a stock block's | clean, signoff-43 | clean, signoff-44 | clean, signoff-45 | clean, signoff-46 | clean, signoff-47 | clean, signoff-48 |
-| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the compact derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-43 | unchanged (frozen outline), signoff-44 | A0's (frozen outline, ports, pins and pin order), signoff-45 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-46 | A0's (frozen outline, ports, pins and pin order), signoff-47 | A0's (frozen outline, ports, pins and pin order), signoff-48 |
-| starting utilization | 52% in A0; the derivatives' and the low-power revision's own planned figures | 51.97% after scan swap and spares, floorplan check of the CI run on a43f250 | unchanged | 52.17%, floorplan check of the CI run on a43f250 | 65.16% against the planned 65.1%, floorplan check of the CI run on a43f250 | 50.80% against the planned 51.1%, floorplan check of the CI run on a43f250 | 54.66% against the planned 54.1%, floorplan check of the CI run on a43f250 |
-| SLVT share | at most 28% of cells | 0.00% of 74,872 (LVT 17.3%), signoff-43 own checks | 0.00%, signoff-44 own checks | 0.00% of 76,252 (LVT 28.5%), signoff-45 own checks | 0.00% of 73,268 (LVT 20.3%), signoff-46 own checks | 0.00% of 76,648 (LVT 15.4%), signoff-47 own checks | 0 SLVT cells of 78,317 (LVT 19.6%), the routed picture's count of the same layout |
-| spares | 2 to 3% of cell area; gates and two flops within 30 um; the pivot cluster at least 10 MAJ and 10 AO22 | 2.45% in 33 clusters; 25.3 um and 21.8 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2,610 spare cells left, signoff-44 own checks | 2.46% in 33 clusters; 25.5 um and 22.0 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.51% in 21 clusters; 27.6 um and 24.4 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.55% in 33 clusters; 25.1 um and 22.0 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.72% in 33 clusters; 25.6 um and 21.6 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 |
+| cells | about 50,000, an estimate since corrected to the measured size | 62,369 synthesized, 74,872 placed (taps and fill not counted), signoff-43 | 62,308 synthesized from A1's RTL, the same 74,872 placed cells, signoff-44 | 62,574 synthesized, 76,252 placed, signoff-45 | A0's 62,369 synthesized, 73,268 placed, signoff-46 | 56,992 synthesized from its own RTL, 76,648 placed, signoff-47 | 64,928 synthesized from its own RTL, 77,412 placed, signoff-49 |
+| setup, every mode and corner | no negative slack | +54.5 ps (func, SS), signoff-43 | +54.5 ps (func, SS), signoff-44 | +56.3 ps (func, SS), signoff-45 | +59.8 ps (func, SS), signoff-46 | +48.6 ps (func, SS), signoff-47 | +52.0 ps (func, SS), signoff-49 |
+| hold, every mode and corner | no negative slack | +14.7 ps (FF), signoff-43 | +14.7 ps (FF), signoff-44 | +18.5 ps (FF), signoff-45 | +16.6 ps (FF), signoff-46 | +13.2 ps (FF), signoff-47 | +10.1 ps (FF), signoff-49 |
+| clock skew, port skew | the sign-off command's clock check | 43.5 ps, 31.9 ps, signoff-43 | 43.7 ps, 31.9 ps, signoff-44 | 23.3 ps, 8.6 ps, signoff-45 | 19.1 ps, 8.8 ps, signoff-46 | 48.4 ps, 37.9 ps, signoff-47 | 28.2 ps, 11.2 ps, signoff-49 |
+| setup slack into the pivot input stage at SS | at least 700 ps in A0, the grade and the derivatives; no negative slack in A1 (A1's goal) | 780.6 ps, signoff-43 own checks | 328.8 ps, signoff-44 goal and own checks | 754.1 ps (held at 700 ps by the flow), signoff-45 own checks | 783.2 ps, signoff-46 own checks | 788.7 ps, signoff-47 own checks | 860.8 ps (held at 700 ps by the flow), signoff-49 own checks |
+| static IR drop per rail at SS | at most 3% | 0.93% (5.9 mV), signoff-43 | 0.93% (5.9 mV), signoff-44 | 1.04% (6.5 mV), SRAMs at 4.45 mW, signoff-45 | 0.87% (5.5 mV), signoff-46 | 0.62% (3.9 mV), signoff-47 | 0.92% (5.8 mV), signoff-49 |
+| DRC and LVS | no error beyond a stock block's | clean, signoff-43 | clean, signoff-44 | clean, signoff-45 | clean, signoff-46 | clean, signoff-47 | clean, signoff-49 |
+| outline | strip at least 4:1, die area at most 28,956 um2 (locked goal); at most 23,164 um2 in the compact derivative | die 348.192 x 83.16 um (28,955.6 um2), core 346.032 x 81.0 um (4.27), signoff-43 | unchanged (frozen outline), signoff-44 | A0's (frozen outline, ports, pins and pin order), signoff-45 | die 310.824 x 74.52 um (23,162.6 um2, 4.17), core 308.664 x 72.36 um (4.27), signoff-46 | A0's (frozen outline, ports, pins and pin order), signoff-47 | A0's (frozen outline, ports, pins and pin order), signoff-49 |
+| starting utilization | 52% in A0; the derivatives' and the low-power revision's own planned figures | 51.97% after scan swap and spares, floorplan check of the CI run on a43f250 | unchanged | 52.17%, floorplan check of the CI run on a43f250 | 65.16% against the planned 65.1%, floorplan check of the CI run on a43f250 | 50.80% against the planned 51.1%, floorplan check of the CI run on a43f250 | 54.66% against the planned 54.1%, floorplan check of repair-02/parity |
+| SLVT share | at most 28% of cells | 0.00% of 74,872 (LVT 17.3%), signoff-43 own checks | 0.00%, signoff-44 own checks | 0.00% of 76,252 (LVT 28.5%), signoff-45 own checks | 0.00% of 73,268 (LVT 20.3%), signoff-46 own checks | 0.00% of 76,648 (LVT 15.4%), signoff-47 own checks | 0.00% of 77,412 (LVT 16.8%), signoff-49 own checks |
+| spares | 2 to 3% of cell area; gates and two flops within 30 um; the pivot cluster at least 10 MAJ and 10 AO22 | 2.45% in 33 clusters; 25.3 um and 21.8 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2,610 spare cells left, signoff-44 own checks | 2.46% in 33 clusters; 25.5 um and 22.0 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.51% in 21 clusters; 27.6 um and 24.4 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.55% in 33 clusters; 25.1 um and 22.0 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of the CI run on a43f250 | 2.72% in 33 clusters; 25.6 um and 21.6 um worst; pivot cluster 10 MAJ and 10 AO22, floorplan check of repair-02/parity |
 | spare gates of each A1 change | at most 30 |  | 24 (pivot floor), 13 and 1 flop (FLOOR bit), signoff-44 goals |  |  |  |  |
 | A1 placement, masters and layers below V1 | as in A0 |  | cells, placement and base layers unchanged (frozen check, its 81 V1 vias excepted by net name), signoff-44; GDS layers from the wells to M1 equal A0's, signoff-44 own checks |  |  |  |  |
-| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-43 | 98.7%, 97.7%, signoff-44 | 98.7%, 97.7%, signoff-45 | 98.7%, 97.7%, signoff-46 | 98.7%, 97.8%, signoff-47 | 98.7%, 97.6%, signoff-48 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 15 of 20, signoff-43 (a draw, see below) | 29 of 30, 16 of 20, signoff-44 | 29 of 30, 15 of 20, signoff-45 | 29 of 30, 15 of 20, signoff-46 | 29 of 30, 15 of 20, signoff-47 | 30 of 30, 15 of 20, signoff-48 |
-| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.0 mW (estimate), signoff-43 | 94.0 mW (estimate), signoff-44 | 104.7 mW (estimate), signoff-45 | 93.9 mW (estimate), signoff-46 | 66.2 mW (estimate; goal met), signoff-47 | 94.5 mW (estimate), signoff-48 |
-| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.4 mW (estimate), signoff-43 | 15.4 mW (estimate), signoff-44 | 17.4 mW (estimate), signoff-45 | 15.3 mW (estimate), signoff-46 | 13.7 mW (estimate; goal met), signoff-47 | 15.9 mW (estimate), signoff-48 |
-| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-43 own checks | two proofs, RTL to synthesized to routed, signoff-44 own checks | one proof against the RTL, signoff-45 own checks | one proof against the RTL, signoff-46 own checks | one proof against its own RTL, signoff-47 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | not run in the release 1.7 build (own checks, which follow a passing sign-off) |
-| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.75 ps (late clock to output, both rows), setup and hold within 0.02 ps, release 1.7 build; 24 of 24 cases at 0, 10, 80 and 320 ps as well (model-02) | worst 0.75 ps (late clock to output, both rows), setup and hold within 0.02 ps, release 1.7 build | worst 0.81 ps (early clock to output at scan_out[12], both rows), setup and hold within 0.03 ps, release 1.7 build | worst 0.87 ps (late clock to output at wgt_tag[0], both rows), setup and hold within 0.03 ps, release 1.7 build | worst 0.97 ps (late clock to output at wgt_tag[6], both rows), setup and hold within 0.09 ps, release 1.7 build | worst 0.91 ps (rst_n to wgt_valid, the model faster; late clock to output 0.89 ps), setup and hold within 0.03 ps, release 1.7 build |
+| testbench coverage | 90% of lines and branches | 98.7%, 97.7%, signoff-43 | 98.7%, 97.7%, signoff-44 | 98.7%, 97.7%, signoff-45 | 98.7%, 97.7%, signoff-46 | 98.7%, 97.8%, signoff-47 | 98.7%, 97.6%, signoff-49 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 15 of 20, signoff-43 (a draw, see below) | 29 of 30, 16 of 20, signoff-44 | 29 of 30, 15 of 20, signoff-45 | 29 of 30, 15 of 20, signoff-46 | 29 of 30, 15 of 20, signoff-47 | 30 of 30, 15 of 20, signoff-49 |
+| power on the workload at SS | at most 80.0 mW in bfwc_lp (locked goal) | 94.0 mW (estimate), signoff-43 | 94.0 mW (estimate), signoff-44 | 104.7 mW (estimate), signoff-45 | 93.9 mW (estimate), signoff-46 | 66.2 mW (estimate; goal met), signoff-47 | 94.3 mW (estimate), signoff-49 |
+| cells and clock tree power on the workload at SS (power less the SRAMs') | at most 14.0 mW in bfwc_lp (locked goal) | 15.4 mW (estimate), signoff-43 | 15.4 mW (estimate), signoff-44 | 17.4 mW (estimate), signoff-45 | 15.3 mW (estimate), signoff-46 | 13.7 mW (estimate; goal met), signoff-47 | 15.6 mW (estimate), signoff-49 |
+| routed netlist equal to the RTL | proved | one proof against the RTL, signoff-43 own checks | two proofs, RTL to synthesized to routed, signoff-44 own checks | one proof against the RTL, signoff-45 own checks | one proof against the RTL, signoff-46 own checks | one proof against its own RTL, signoff-47 own checks; its RTL proved equal to A0's (equivalence-lp-a0) | one proof against its own RTL, signoff-49 own checks |
+| hand-off timing models against flat timing | within 1.5 ps at every port (the hand-off note derives it) | worst 0.75 ps (late clock to output, both rows), setup and hold within 0.02 ps, release 1.7 build; 24 of 24 cases at 0, 10, 80 and 320 ps as well (model-02) | worst 0.75 ps (late clock to output, both rows), setup and hold within 0.02 ps, release 1.7 build | worst 0.81 ps (early clock to output at scan_out[12], both rows), setup and hold within 0.03 ps, release 1.7 build | worst 0.87 ps (late clock to output at wgt_tag[0], both rows), setup and hold within 0.03 ps, release 1.7 build | worst 0.97 ps (late clock to output at wgt_tag[6], both rows), setup and hold within 0.09 ps, release 1.7 build | worst 1.41 ps (late clock to output at scan_out[12], clocks at 160 ps), setup and hold within 0.05 ps, release 1.7 build (layout repair-02) |
 
 Layouts coloured by threshold voltage: [A0](doc/routed_vt_a0.png), [bfwc_1g](doc/routed_vt_1g.png),
 [bfwc_compact](doc/routed_vt_compact.png), [bfwc_lp](doc/routed_vt_lp.png) and
@@ -159,7 +161,7 @@ Some of these figures rest on samples or estimates:
   derivative, also at the release bars.
 - The RTL check proved all but 963 of A0's 35,027 compare points (965 of A1's 35,029, 972 of the
   grade's 35,025, 962 of the compact derivative's 35,010, 947 of the low-power revision's 35,036
-  and 975 of the parity derivative's 35,429). Those rest on 64 random runs of 20,000 cycles,
+  and 985 of the parity derivative's 35,429). Those rest on 64 random runs of 20,000 cycles,
   which found no difference. They are registers of arithmetic datapaths, most of them at a
   multiplier's inputs or outputs (signoff-01 record).
 - The mutant figures are a draw of the sign-off command at its default seed: 30 mutants over all
@@ -178,18 +180,13 @@ Some of these figures rest on samples or estimates:
   power and IR drop figures above. The drop assumes supply at every M7 strap
   ([doc/integration.rst](doc/integration.rst)).
 
-Nothing stands in signoff/pending. Open:
-
-- The parity derivative is not signed off on its release 1.7 layout (electrical: rst_n meets
-  logic with no port buffer), and its own checks did not run in the release build. Its release
-  1.6 layout, signed off, carries the column 31 fault.
+Nothing stands in signoff/pending.
 
 Open, and not analysed:
 
-- The parity derivative's thinnest margin is hold at FF, 6.4 ps by the sign-off (7.0 ps
-  by the flow's timer), at an SRAM write data pin (wd_in[33] of bank 10), against 15.8 ps on
-  release 1.6's layout. It passes every corner; the cause was not analysed.
-- The parity derivative's layout has 12% more wire than A0's (488,920 against 436,385 um).
+- The parity derivative's thinnest margin is hold at FF, 10.1 ps by the sign-off (a scan shift path from scan_in[4] into lane 0's register file, 6.8 ps by the flow's routed timing),
+  against 15.8 ps on release 1.6's layout. It passes every corner; the cause was not analysed.
+- The parity derivative's layout has 12% more wire than A0's (487,265 against 436,385 um).
 - The late clock-to-output differences of the timing models, and the rows of their clock axis
   other than 40 and 160 ps in every configuration but A0, whose rows at 0, 10, 80 and 320 ps
   passed too (model-02).
@@ -226,7 +223,9 @@ clean clone of commit a43f250 with an empty HOME, run at the lowest priority bes
 1.7 sign-offs, it took 37 min 42 s and printed `ci: 20 passed, 0 failed`; after A0's placement
 (150 s) the lanes took 1,267, 1,685, 1,634 and 2,102 s, the last one mostly the parity
 derivative's testbench check (1,379 s). Its floorplan checks gave the starting utilizations and
-spare figures of the table above.
+spare figures of the table above, except the parity derivative's: its flow change
+(commit 20fd9a8) came after that run, and its placement with the floorplan check ran in the
+release build (`make GRADE=parity gds`, `make GRADE=parity layout-check`), not in CI.
 
 `make signoff` rebuilds A0 to GDS, signs it off and runs its own checks, builds A1 from A0's
 routed database, signs it off and runs A1's own checks, and then does the same for the 1 GHz
