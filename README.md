@@ -151,7 +151,8 @@ layout is [doc/routed.png](doc/routed.png), and the compact derivative's, the lo
 revision's and the parity derivative's placed layouts by unit are
 [doc/placed_compact.png](doc/placed_compact.png), [doc/placed_lp.png](doc/placed_lp.png) and
 [doc/placed_parity.png](doc/placed_parity.png), with the legend of A0's above. Every picture is
-of the release 1.7 layouts (run repair-01).
+of the repair-01 layouts; the parity derivative's are of repair-01/parity, before the mend of
+its port buffers, and were not drawn again from repair-02.
 
 Some of these figures rest on samples or estimates:
 
